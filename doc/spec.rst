@@ -490,11 +490,20 @@ Test
 
 Full scan in eight balanced chains shifts at 20 MHz on ``hl_clk``. Scan inputs
 are ``hl_data[7:0]`` and scan outputs ``cl_data[7:0]``, muxed in
-``hitclust_top`` by ``test_mode``. In test mode the SPI flops are clocked from
-``hl_clk`` through the test clock mux, so one scan clock serves every chain. No
-chain ends on the first stage of a synchronizer. Scan flops are
-``sg13g2_sdfrbp_1``, and the clock gates' test enables are driven by
-``scan_en``.
+``hitclust_top`` by ``test_mode`` through the kit cells ``g_scan_mux[i].u_mux``.
+In test mode the SPI flops are clocked from ``hl_clk`` through the test clock
+mux, so one scan clock serves every chain. Scan flops are ``sg13g2_sdfrbp_1``,
+and the clock gates' test enables are driven by ``scan_en``.
+
+The RTL ties each scan mux's ``A1`` input low. The flow replaces every flop by
+its scan twin before the power grid is built, and stitches the chains after
+global placement (``flow/scan_stitch.tcl``). The 5,846 flops are split by height
+into eight bands, south to north, with 731 or 730 flops each. Chain ``i`` takes
+band ``i``, enters at ``hl_data[i]``, runs west to east and back in 50 um rows,
+and ends on the ``A1`` input of the mux in front of ``cl_data[i]``. The first
+stage of each synchronizer is followed in its chain by its second stage, so no
+chain ends on a first stage and a first stage feeds no other flop. The flow
+writes the order of each chain to ``scan_chains.tsv`` beside its databases.
 
 .. list-table:: Modes
    :header-rows: 1

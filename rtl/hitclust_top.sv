@@ -101,9 +101,19 @@ module hitclust_top (
         .clk_out     (spi_clk)
     );
 
-    // Scan outputs share the low cluster data pads
+    // Scan outputs share the low cluster data pads. The muxes are kit cells, so
+    // that they outlive synthesis while scan_out is still tied low; stitching
+    // moves each A1 pin to its chain's last flop
     assign cl_data_pin[31:8] = cl_data_core[31:8];
-    assign cl_data_pin[7:0]  = test_mode_core ? scan_out : cl_data_core[7:0];
+
+    for (genvar i = 0; i < 8; i++) begin : g_scan_mux
+        sg13g2_mux2_1 u_mux (
+            .A0 (cl_data_core[i]),
+            .A1 (scan_out[i]),
+            .S  (test_mode_core),
+            .X  (cl_data_pin[i])
+        );
+    end
 
     hitclust_core u_core (
         .clk       (clk),
