@@ -53,6 +53,7 @@ export MACRO_PLACE_HALO    = 40 40
 export TAPCELL_TCL         = flow/tapcell.tcl
 export PDN_TCL             = flow/pdn.tcl
 export POST_PDN_TCL        = flow/pad_straps.tcl
+export MAKE_TRACKS         = flow/make_tracks.tcl
 export MIN_ROUTING_LAYER   = Metal2
 export MAX_ROUTING_LAYER   = Metal5
 
@@ -60,5 +61,9 @@ export MAX_ROUTING_LAYER   = Metal5
 export PLACE_DENSITY         = 0.45
 export GPL_TIMING_DRIVEN     = 0
 export DONT_BUFFER_PORTS     = 1
-export POST_GLOBAL_PLACE_TCL = flow/place_check.tcl
+export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
+
+# Clock tree, routing and finishing
+include flow/config_cts.mk
+include flow/config_route.mk

@@ -17,9 +17,11 @@ ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 # Inputs of each stage, by content
 FLOW_SYNTH_INPUTS     = $(FLOW_CONFIG) $(HITCLUST_RTL) $(HITCLUST_SDC)
 FLOW_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pads.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl \
-	flow/pdn.tcl flow/pad_straps.tcl
-FLOW_GLOBAL_INPUTS    = flow/place_check.tcl flow/sdc_check.tcl
+	flow/pdn.tcl flow/pad_straps.tcl flow/make_tracks.tcl
+FLOW_GLOBAL_INPUTS    = flow/global_place_post.tcl flow/scan_stitch.tcl flow/place_check.tcl flow/sdc_check.tcl
 FLOW_PLACE_INPUTS     = flow/place_repair.tcl
+FLOW_CTS_INPUTS       = flow/config_cts.mk flow/cts_pre.tcl flow/cts_repair.tcl $(HITCLUST_SDC)
+FLOW_ROUTE_INPUTS     = flow/config_route.mk flow/global_route_pre.tcl
 
 # Rewrite a stamp only when the hash of its inputs changes, so that make reruns
 # a stage when the content of an input changes, not its date
@@ -41,6 +43,12 @@ $(FLOW_STAMPS)/global: $(FLOW_STAMPS)/floorplan $(FLOW_GLOBAL_INPUTS) flow-alway
 $(FLOW_STAMPS)/place: $(FLOW_STAMPS)/global $(FLOW_PLACE_INPUTS) flow-always
 	$(flow_stamp)
 
+$(FLOW_STAMPS)/cts: $(FLOW_STAMPS)/place $(FLOW_CTS_INPUTS) flow-always
+	$(flow_stamp)
+
+$(FLOW_STAMPS)/route: $(FLOW_STAMPS)/cts $(FLOW_ROUTE_INPUTS) flow-always
+	$(flow_stamp)
+
 .PHONY: flow-always
 flow-always:
 
@@ -57,11 +65,36 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/global $(FLOW_RESULTS)/2_floorp
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-.PHONY: synth floorplan global-place place
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) do-4_1_cts do-4_cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+# Netlist of the placed and stitched design, for the scan shift simulation
+$(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb
+	echo "read_db $<; write_verilog $@" > $(FLOW_WORK)/write_place_v.tcl
+	openroad -no_init -no_splash -exit $(FLOW_WORK)/write_place_v.tcl
+
+.PHONY: synth floorplan global-place place cts global-route route final gds
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+global-route: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
 
 # Reports and checks on the placed design
 .PHONY: check-floorplan check-floorplan-bad early timing count

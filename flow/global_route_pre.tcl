@@ -1,0 +1,8 @@
+# Before global routing
+
+# Keep more of Metal2 and Metal3 free for pin access, which shortens detailed
+# routing. The placer reads the stock adjustment, so this is set here alone.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
