@@ -1,10 +1,22 @@
-include = "signoff/hitclust.limits.toml"
+include = ["signoff/hitclust.limits.toml", "signoff/hitclust.coverage.toml"]
 design = "design.json"
+
+# A stage database other than the final one can be judged while working:
+# signoff run signoff/hitclust.toml --only crossings -D stage=3_place
+[vars]
+stage = "6_final"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/hitclust/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/hitclust/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/hitclust/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/hitclust/base/$stage.odb"
+gds = "build/flow/results/ihp-sg13g2/hitclust/base/6_final_sealed.gds"
+
+# Scan muxes in the flops and the chain ends at the cl_data[7:0] muxes are
+# stitched after global placement, and act only in test mode
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "the scan chains are stitched after global placement and change nothing outside test mode"
 
 # Output pads drive the 10 pF board load that the specification sets, above
 # the 2.63 pF max_capacitance of their Liberty view, whose tables reach 30 pF
@@ -57,3 +69,38 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Clock-domain crossings and the asynchronous reset, in the functional modes.
+# In shift mode every flop runs on hl_clk and rst_n drives the reset pins directly.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_chip_reset.*", "u_core.u_core_reset.*"]
+modes = ["func", "bist"]
+reason = "rst_n is released into the clk domain through the two reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+modes = ["func", "bist"]
+reason = "the SPI flops are reset directly, since sclk runs only during a transfer and rst_n must not be released during one (Hit clusterer specification, Reset and initialization)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.read_toggle", "u_core.u_spi.write_toggle"]
+modes = ["func", "bist"]
+reason = "each SPI request flips a toggle, which u_request_sync brings into the clk domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.held_address", "u_core.u_spi.held_write_data"]
+modes = ["func", "bist"]
+reason = "the request's address and data are held from the toggle's flip until the next frame, and are used only in the cycle that the synchronized toggle flags"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi.read_hold"]
+to = ["u_core.u_spi.shift"]
+modes = ["func", "bist"]
+reason = "read_hold is loaded about five clk cycles after the address byte ends and the sclk side takes it eight sclk periods (800 ns) after that edge, at the start of the data phase"
