@@ -15,6 +15,7 @@ CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests
 case_dir = CASE_DIR
 
 OPEN_LIMIT = 24
+LABEL_LIMIT = 40
 MEMBER_LIMIT = 900
 IDLE_MARGIN = 512
 INIT_CYCLES = 2200
@@ -309,6 +310,56 @@ def skip_fill(case):
         case.hit(column, row - 2, step=1, gap=80 if index == 0 else 0)
 
 
+def label_ladder(case, background, rotation, bridges):
+    # Labels stay in use until the flush, so the ladder must leave the reserve of eight free
+    # at N_CLUSTERS = 48, or the chip would force a close
+    if case.model.open or background + 4 * bridges > LABEL_LIMIT:
+        case.fail(f'label ladder of {background + 4 * bridges} labels needs a drained chip and at most {LABEL_LIMIT}')
+
+    # Open isolated clusters first, so that every bridge below takes the next four labels
+    for _ in range(background):
+        x, y = case.region()
+        case.hit(x + 8, y + 8, step=0)
+
+    # Merge four corner clusters per bridge, turning the corners by one each bridge
+    corners = [(-1, -1), (1, 1), (1, -1), (-1, 1)]
+    for index in range(bridges):
+        x, y = case.region()
+        center = (x + 8, y + 8)
+        order = [(rotation + index + i) % 4 for i in range(4)]
+        for corner in order:
+            dx, dy = corners[corner]
+            case.hit(center[0] + 2 * dx, center[1] + 2 * dy, step=0)
+        for corner in order:
+            dx, dy = corners[corner]
+            case.hit(center[0] + dx, center[1] + dy, step=0)
+        case.hit(*center, step=1)
+        for corner in order:
+            dx, dy = corners[corner]
+            case.hit(center[0] + 3 * dx, center[1] + 3 * dy, step=0)
+
+
+def skip_twins(case, column, row):
+    # A row of 31 pixels under the twins Q, then the pixels P sixteen columns to the left of them.
+    # Each Q has the bank, byte and root of its P but another word, and its erase comes first.
+    for x in range(column, column + 31):
+        case.hit(x, row + 1, step=1)
+    for x in range(column + 16, column + 32, 2):
+        case.hit(x, row, step=0)
+    for x in range(column, column + 16, 2):
+        case.hit(x, row, step=0)
+
+    # Age it from afar, then hit every P again while its erase is pending
+    far = (column + 64) % model.SENSOR_SIZE
+    case.hit(far, (row + 100) % model.SENSOR_SIZE, step=case.model.window + 1)
+    for x in range(column, column + 16, 2):
+        case.hit(x, row, step=0)
+
+    # After the stream, each new cluster must still hold its pixel
+    for index, x in enumerate(range(column, column + 16, 2)):
+        case.hit(x, row - 1, step=1, gap=80 if index == 0 else 0)
+
+
 def erase_race(case, lead, length):
     # End a short row on P, age it from afar, and hit P a few hits later
     x, y = case.region()
@@ -373,6 +424,12 @@ def clustered():
         for lead in range(10):
             erase_race(case, lead, length)
     case.flush_drain()
+
+    # Merge on every label up to 39, each one in every corner and below the survivor
+    for background in (0, 2):
+        for rotation in range(4):
+            label_ladder(case, background, rotation, 10 - background // 2)
+            case.flush_drain()
     directed = case.hits - directed
 
     # Place directed shapes first
@@ -458,6 +515,12 @@ def forwarding():
 def label_reuse():
     case = Case('label_reuse', 4, window=20)
     window = case.model.window
+
+    # Skip entries in every bank, on even and odd words, each with a twin erase ahead of its own
+    for shift in (0, 4, 8, 12):
+        for row in (40, 42):
+            skip_twins(case, 32 + shift, row)
+            case.flush_drain()
 
     for repeat in range(170):
         spacing = repeat % 12 - 1

@@ -5,6 +5,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gen_cases
 import hitclust_model as model
 
 
@@ -180,6 +181,15 @@ def test_stimulus_round_trip():
     clusterer = model.run(commands)
     assert clusterer.window == 10
     assert clusterer.words() == list(cluster(0x3FFA, (255, 0, 0x3FF, 0), (254, 1, 5, 10)))
+
+
+def test_generator_refuses_long_ladder():
+    case = gen_cases.Case('ladder', 0)
+    try:
+        gen_cases.label_ladder(case, 4, 0, 10)
+    except gen_cases.CaseError:
+        return
+    raise AssertionError('a ladder of 44 labels was accepted')
 
 
 def main():

@@ -110,12 +110,14 @@ module hitclust_tb;
   string phase     = "start";
   bit    failed    = 1'b0;
 
-  // Link clock
+  // Link clock, which can be held low to model an upstream that has not started it yet
+  bit clock_held = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      hl_clk = ~hl_clk;
+      if (!(clock_held && !hl_clk)) hl_clk = ~hl_clk;
     end
   end
 
@@ -714,8 +716,8 @@ module hitclust_tb;
     spi_mosi = command[31];
     #(SPI_CS_SETUP);
     for (int i = 31; i > 31 - bits; i--) begin
-      captured[i] = spi_miso;
-      if (spi_miso && (i >= 16 || command[31]))
+      if (i >= 0) captured[i] = spi_miso;
+      if (spi_miso && (i >= 16 || i < 0 || command[31]))
         fail($sformatf("spi_miso high at bit %0d of frame %08h", i, command));
       spi_sclk = 1'b1;
       if (i == 0 && expect_reset) note_core_reset(command[2]);
@@ -724,7 +726,7 @@ module hitclust_tb;
       spi_mosi = (i > 0) ? command[i - 1] : 1'b0;
       #(SPI_HALF_PERIOD);
     end
-    if (bits == 32 && spi_miso) fail($sformatf("spi_miso high after the data phase of frame %08h", command));
+    if (bits >= 32 && spi_miso) fail($sformatf("spi_miso high after the data phase of frame %08h", command));
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     #(SPI_CS_HIGH);
@@ -1362,6 +1364,13 @@ module hitclust_tb;
     check_read(REG_WINDOW, 16'h0A5A, "WINDOW after frames cut short");
     check_read(REG_STATUS, STATUS_RUNNING, "STATUS after a CORE_RESET frame cut short");
 
+    // Clocks after the 32nd bit change nothing
+    enter_phase("frames of 40 clocks");
+    spi_frame({1'b1, REG_WINDOW, 8'h00, 16'h0055}, 40, unused, 1'b0);
+    check_read(REG_WINDOW, 16'h0055, "WINDOW after a write frame of 40 clocks");
+    spi_frame({1'b0, REG_ID, 8'h00, 16'h0000}, 40, value, 1'b0);
+    if (value !== CHIP_ID) fail($sformatf("ID reads %04h in a frame of 40 clocks", value));
+
     // Back to the reset configuration
     spi_write(REG_WINDOW, DEFAULT_WINDOW);
     spi_write(REG_LATE_BAND, DEFAULT_LATE_BAND);
@@ -1434,6 +1443,18 @@ module hitclust_tb;
     spi_read(REG_FORCED_COUNT, value);
     if (value == 0) fail("FORCED_COUNT is 0 after 90 open clusters");
 
+    // Forced closes while hits that ignore hl_busy are replayed for want of a label
+    enter_phase("forced closes with replays");
+    spi_write(REG_FORCED_COUNT, 16'h0000);
+    begin_recording();
+    for (int i = 0; i < 90; i++) queue_pixel(3 * (i % 30) + 1, 3 * (i / 30) + 60, 14'h1280, 10'(i), 0, 1'b1);
+    wait_upstream_idle();
+    flush_and_drain();
+    recording = 1'b0;
+    check_conservation(0);
+    spi_read(REG_FORCED_COUNT, value);
+    if (value == 0) fail("FORCED_COUNT is 0 after 90 open clusters sent against hl_busy");
+
     // Drops: cl_ready low and hits that ignore hl_busy
     enter_phase("drops");
     begin_recording();
@@ -1455,6 +1476,23 @@ module hitclust_tb;
     spi_read(REG_DROP_COUNT, drops);
     if (drops == 0) fail("DROP_COUNT is 0 after 500 hits against a stopped link");
     check_conservation(64'(drops));
+
+    // A FLUSH that lands among hits in flight closes their clusters once each
+    enter_phase("FLUSH in full-rate traffic");
+    begin_recording();
+    start = total_sent;
+    stamp = 14'h1600;
+    for (int i = 0; i < 200; i++) begin
+      queue_pixel(3 * (i % 40) + 1, 3 * (i / 40) + 160, stamp, 10'(i));
+      stamp += 14'd8;
+    end
+    wait_hits(start + 60);
+    spi_write(REG_CONTROL, FLUSH);
+    wait_upstream_idle();
+    flush_and_drain();
+    recording = 1'b0;
+    check_conservation(0);
+    if (got_cluster_count != 200) fail($sformatf("%0d clusters from 200 isolated hits", got_cluster_count));
 
     // Every source but BIST_DONE is set
     enter_phase("interrupt");
@@ -1504,6 +1542,8 @@ module hitclust_tb;
 
   // rst_n clears a chip in use, and a transfer while rst_n is low is lost
   task automatic spi_reset_after_use();
+    logic [15:0] unused;
+
     enter_phase("rst_n after use");
     spi_write(REG_IRQ_ENABLE, 16'h001F);
     spi_write(REG_WINDOW, 16'h0456);
@@ -1527,6 +1567,45 @@ module hitclust_tb;
     wait_cycles(4);
     release_chip_reset();
     check_reset_values("rst_n with a WINDOW write while it was low");
+    while (core_down) tick();
+
+    // Enter and leave test mode under rst_n, which must act as a plain chip reset
+    enter_phase("test mode under rst_n");
+    spi_write(REG_WINDOW, 16'h0456);
+    assert_chip_reset();
+    wait_cycles(4);
+    test_mode = 1'b1;
+    wait_cycles(8);
+    test_mode = 1'b0;
+    wait_cycles(4);
+    release_chip_reset();
+    check_reset_values("test mode under rst_n");
+    while (core_down) tick();
+
+    // A frame cut short before the link clock starts changes nothing once hl_clk runs
+    enter_phase("SPI frame cut short before hl_clk starts");
+    assert_chip_reset();
+    wait_cycles(8);
+    clock_held = 1'b1;
+    #(period_ns * 2.0);
+    release_chip_reset();
+    spi_frame({1'b1, REG_WINDOW, 8'h00, 16'h0321}, 20, unused, 1'b0);
+    #(period_ns * 20.0);
+    clock_held = 1'b0;
+    check_read(REG_WINDOW, DEFAULT_WINDOW, "WINDOW after a frame cut short before hl_clk started");
+    while (core_down) tick();
+
+    // Configure the chip before the link clock starts; the write lands once hl_clk runs
+    enter_phase("SPI write before hl_clk starts");
+    assert_chip_reset();
+    wait_cycles(8);
+    clock_held = 1'b1;
+    #(period_ns * 2.0);
+    release_chip_reset();
+    spi_write(REG_WINDOW, 16'h0321);
+    #(period_ns * 20.0);
+    clock_held = 1'b0;
+    check_read(REG_WINDOW, 16'h0321, "WINDOW written before hl_clk started");
     while (core_down) tick();
   endtask
 
