@@ -1,12 +1,38 @@
 # Repair after the clock tree
 
-# Feed the forwarded clock's pad from the clock root, outside the tree, and
-# buffer the wire across the die to it
+# Feed the forwarded clock's pad from the clock root, outside the tree, by a
+# chain of buffers from beside the hl_clk pad across the die, one every 1000 um,
+# which keeps its latency below the tree's by more than the pads' rise and fall differ
 set block [ord::get_db_block]
-set root [[[$block findInst u_pad_hl_clk] findITerm p2c] getNet]
-[[$block findInst u_pad_cl_clk] findITerm c2p] connect $root
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set clock_in [[$block findInst u_pad_hl_clk] findITerm p2c]
+set clock_out [[$block findInst u_pad_cl_clk] findITerm c2p]
+$clock_out connect [$clock_in getNet]
 estimate_parasitics -placement
-repair_clock_nets
+
+set start_x [expr {[$core xMin] / $dbu + 5.0}]
+set start_y [expr {[[$clock_in getBBox] yMin] / $dbu}]
+set end_x [expr {[$core xMax] / $dbu - 5.0}]
+set end_y [expr {[[$clock_out getBBox] yMin] / $dbu}]
+set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+set stages [expr {int(ceil($length / 1000.0))}]
+for {set stage 0} {$stage <= $stages} {incr stage} {
+
+    # Walk east along the hl_clk pad's row, then north or south to the cl_clk pad
+    set walked [expr {$length * $stage / $stages}]
+    if {$walked <= $end_x - $start_x} {
+        set x [expr {$start_x + $walked}]
+        set y $start_y
+    } else {
+        set x $end_x
+        set y [expr {$start_y + ($end_y > $start_y ? 1 : -1) * ($walked - ($end_x - $start_x))}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins u_pad_cl_clk/c2p] \
+        -buffer_name cl_clk_buffer_$stage -net_name cl_clk_wire_$stage -location [list $x $y]
+}
+puts "Forwarded clock: [expr {$stages + 1}] buffers over [format %.0f $length] um"
+estimate_parasitics -placement
 
 # Read the constraints again with the tree built, so that the clocks are
 # propagated and the port delays count from the clock pins

@@ -1,5 +1,7 @@
 # Before global routing
 
+source flow/cluster_link_delay.tcl
+
 # Keep more of Metal2 and Metal3 free for pin access, which shortens detailed
 # routing. The placer reads the stock adjustment, so this is set here alone.
 set_global_routing_layer_adjustment Metal2 0.65
