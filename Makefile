@@ -37,7 +37,8 @@ include flow/flow.mk
 ci: model-test cases-check
 	$(MAKE) -j 2 ci-bench ci-flow
 
-ci-bench: mutants
+ci-bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-bench
 
 ci-flow: check-floorplan check-floorplan-bad early
 
@@ -46,6 +47,20 @@ image: $(FLOW_RESULTS)/3_place.odb
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen FLOW_DB=$< IMAGE=runs/placed.png openroad -no_init -no_splash -exit scripts/layout_image.tcl
 
-# Full sign-off
+# Own physical checks: utilization, current density and the pad list
+include flow/physical.mk
+
+# Full sign-off: the flow to the sealed GDS, the sign-off run, then the own
+# checks, each of which also shows that it fails on its bad input
+SIGNOFF_OUT = build/signoff/hitclust
+OWN_CHECKS  = check-floorplan check-floorplan-bad utilization utilization-bad \
+	current-density current-density-bad pad-list pad-list-bad
+
+.PHONY: signoff-run signoff-own
 signoff:
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out build/signoff/hitclust
+	$(MAKE) signoff-run; run=$$?; $(MAKE) -k signoff-own; own=$$?; exit $$((run || own))
+
+signoff-run: $(FLOW_RESULTS)/6_final_sealed.gds
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)
+
+signoff-own: $(OWN_CHECKS)

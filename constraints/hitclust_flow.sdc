@@ -6,8 +6,9 @@
 source constraints/hitclust_func.sdc
 unset_case_analysis [get_ports scan_en]
 
-# Leave hold at the cluster link outputs to the sign-off modes. With both
-# corners loaded, the timer takes the forwarded clock's latency from the slow
-# corner against fast data, and hold repair would then pad these paths by
-# nanoseconds. Each corner alone has the clock tree and clock-to-output of margin.
-set_false_path -hold -to [get_ports {cl_data[*] cl_valid}]
+# Leave the cluster link outputs to the sign-off modes. With both corners
+# loaded, the timer takes the forwarded clock's latency from one corner against
+# data from the other, so hold repair would pad these paths by nanoseconds and
+# setup repair would work on misses that no single corner has. Each path is one
+# flop, two delay cells and a pad, and sign-off times each corner alone.
+set_false_path -to [get_ports {cl_data[*] cl_valid}]

@@ -1,5 +1,9 @@
 # Before global routing
 
+# Read the flow constraints again, since the stage starts from the tree's copy
+set ::clock_tree_built 1
+read_sdc $::env(HITCLUST_FLOW_SDC)
+
 source flow/cluster_link_delay.tcl
 
 # Keep more of Metal2 and Metal3 free for pin access, which shortens detailed

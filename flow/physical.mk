@@ -1,0 +1,82 @@
+# Own physical checks
+
+FLOW_RESULTS ?= build/flow/results/ihp-sg13g2/hitclust/base
+PHYS_WORK    ?= build/phys
+PHYS_DB      ?= $(FLOW_RESULTS)/6_final.odb
+PHYS_THREADS ?= 1
+PHYS_OPENROAD = openroad -no_init -no_splash -threads $(PHYS_THREADS) -exit
+
+# The maps need matplotlib, which comes from the Debian package python3-matplotlib,
+# so the system interpreter is used rather than the first python3 on the path
+PHYS_PYTHON  ?= /usr/bin/python3
+
+.PHONY: utilization utilization-bad current-density current-density-bad pad-list pad-list-bad
+
+# Utilization, with the band that the Floorplan document gives in its Die and core section
+UTIL_DB   ?= $(PHYS_DB)
+UTIL_LOW  ?= 52.5
+UTIL_HIGH ?= 56.0
+
+utilization:
+	UTIL_DB=$(UTIL_DB) UTIL_LOW=$(UTIL_LOW) UTIL_HIGH=$(UTIL_HIGH) UTIL_STAGES=$(FLOW_RESULTS) \
+		$(PHYS_OPENROAD) scripts/utilization.tcl
+
+# Show the check failing on a design with 250,000 um2 of extra cells
+utilization-bad:
+	@mkdir -p $(PHYS_WORK)
+	UTIL_DB=$(UTIL_DB) BAD_DB=$(PHYS_WORK)/util_bad.odb $(PHYS_OPENROAD) tests/cases/util_bad.tcl
+	@set -o pipefail; if UTIL_DB=$(PHYS_WORK)/util_bad.odb UTIL_LOW=$(UTIL_LOW) UTIL_HIGH=$(UTIL_HIGH) \
+		$(PHYS_OPENROAD) scripts/utilization.tcl | tee $(PHYS_WORK)/util_bad.log; then \
+		echo "utilization-bad: the check passed a design above its band"; exit 1; \
+	elif grep -q "^FAIL: utilization .* lies outside" $(PHYS_WORK)/util_bad.log; then \
+		echo "utilization-bad: the check rejected the design above its band, as it must"; \
+	else \
+		echo "utilization-bad: the check failed for another reason"; exit 1; \
+	fi
+
+# Current density of the supply grid at the workload's power; 56% of the LEF limit is the
+# specification's 70% at 1.25 times that power (Specification, Power grid)
+CURRENT_IR     ?= build/signoff/hitclust/ir
+CURRENT_LEF    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+CURRENT_SHARE  ?= 0.56
+CURRENT_SUPPLY ?= 1.20
+CURRENT_MAPS   ?= $(PHYS_WORK)/maps
+
+current-density:
+	$(PHYS_PYTHON) scripts/current_density.py --ir $(CURRENT_IR) --db $(PHYS_DB) --lef $(CURRENT_LEF) \
+		--share $(CURRENT_SHARE) --supply $(CURRENT_SUPPLY) --maps $(CURRENT_MAPS) --work $(PHYS_WORK)/current
+
+# Show the check failing on a small grid with one Metal1 segment at 68% of its limit
+current-density-bad:
+	@mkdir -p $(PHYS_WORK)
+	@set -o pipefail; if $(PHYS_PYTHON) scripts/current_density.py --ir tests/cases/current_bad \
+		--geometry tests/cases/current_bad/geometry.tsv --lef $(CURRENT_LEF) --share $(CURRENT_SHARE) \
+		--supply $(CURRENT_SUPPLY) --maps $(PHYS_WORK)/current_bad/maps --work $(PHYS_WORK)/current_bad \
+		| tee $(PHYS_WORK)/current_bad.log; then \
+		echo "current-density-bad: the check passed a segment over its limit"; exit 1; \
+	elif grep -q "^FAIL: VDD segment on Metal1 at (120.00, 60.00)" $(PHYS_WORK)/current_bad.log; then \
+		echo "current-density-bad: the check rejected the segment over its limit, as it must"; \
+	else \
+		echo "current-density-bad: the check failed for another reason"; exit 1; \
+	fi
+
+# Pad list of the final database, checked against the pad plan
+PAD_DB   ?= $(PHYS_DB)
+PAD_LIST ?= $(PHYS_WORK)/pad_list.csv
+
+pad-list:
+	@mkdir -p $(dir $(PAD_LIST))
+	PAD_DB=$(PAD_DB) PAD_LIST=$(PAD_LIST) $(PHYS_OPENROAD) scripts/pad_list.tcl
+
+# Show the check failing on a copy with the spi_mosi and spi_miso pads swapped
+pad-list-bad:
+	@mkdir -p $(PHYS_WORK)
+	PAD_DB=$(PAD_DB) BAD_DB=$(PHYS_WORK)/pad_bad.odb $(PHYS_OPENROAD) tests/cases/pad_bad.tcl
+	@set -o pipefail; if PAD_DB=$(PHYS_WORK)/pad_bad.odb PAD_LIST=$(PHYS_WORK)/pad_list_bad.csv \
+		$(PHYS_OPENROAD) scripts/pad_list.tcl | tee $(PHYS_WORK)/pad_bad.log; then \
+		echo "pad-list-bad: the check passed a pad ring with two pads swapped"; exit 1; \
+	elif grep -q "^FAIL: north pad 8 is spi_miso, planned spi_mosi" $(PHYS_WORK)/pad_bad.log; then \
+		echo "pad-list-bad: the check rejected the swapped pads, as it must"; \
+	else \
+		echo "pad-list-bad: the check failed for another reason"; exit 1; \
+	fi
