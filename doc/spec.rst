@@ -563,6 +563,27 @@ and runs to its pad outside the tree. The ``cl_ready`` round trip then gains
 the tree's insertion delay, while the data words, launched from the leaves,
 still arrive inside the 5.3 ns budget.
 
+Clock tree
+~~~~~~~~~~
+
+The flow's clock tree step builds one tree for the flops and one for the SRAM
+clock pins and clock gates, joined at the root. Leaf clusters take at most
+eight sinks within 100 um, because the kit's fanout limit of 8 applies to
+clock nets too, and the trunk gets a buffer every 300 um. The forwarded clock
+leaves the root through a chain of four ``sg13g2_buf_16`` buffers from beside
+the ``hl_clk`` pad to the ``cl_clk`` pad (``flow/cts_repair.tcl``). Into
+10 pF the output pad's rising edge is about 0.5 ns slower than its falling
+edge at the fast corner, which is more than the tree and the flop put ahead
+of a data word. Two delay cells in front of each ``cl_data`` and ``cl_valid``
+pad keep the words behind the clock (``flow/cluster_link_delay.tcl``).
+
+``irq`` has 4.0 ns of output delay and drives 10 pF, which takes its pad
+4.7 ns at the slow corner. Of the 11.414 ns that remain after uncertainty,
+0.6 ns go to the flop and its buffer, so the clock may reach the ``irq`` flop
+at most 2.1 ns after the ``hl_clk`` pin. The flow's tree delivers it after
+about 3.2 ns, so ``irq`` misses its budget by about 0.8 ns (listed in
+signoff/pending).
+
 Sizes and margins
 -----------------
 

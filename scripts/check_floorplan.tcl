@@ -343,19 +343,50 @@ foreach inst $scan_flops {
 if {$stitched == 0} {
     puts "  chains not stitched yet"
 } else {
-    # Follow each chain from its scan input pad to its scan output pad
+    # Follow each chain from its scan input pad to its scan output mux, through
+    # the buffers and delay cells that repair puts on the scan nets
+    proc reached_inputs {net} {
+        set reached {}
+        set nets [list $net]
+        while {[llength $nets] > 0} {
+            set nets [lassign $nets current]
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend nets [$out getNet]
+                        }
+                    }
+                } else {
+                    lappend reached $iterm
+                }
+            }
+        }
+        return $reached
+    }
     set chain_lengths {}
     set visited {}
     for {set chain 0} {$chain < 8} {incr chain} {
         set length 0
         set net [[pad_of "hl_data\[$chain\]"] findITerm p2c]
         set net [$net getNet]
+        set ends_at_mux 0
+        set mux [$block findInst "g_scan_mux\\\[$chain\\\].u_mux"]
         while {1} {
             set next {}
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SCD"} {
-                    set next [$iterm getInst]
+            foreach iterm [reached_inputs $net] {
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SCD"} {
+                    lappend next [$iterm getInst]
+                } elseif {$pin eq "A1" && [$iterm getInst] eq $mux} {
+                    set ends_at_mux 1
                 }
+            }
+            if {[llength $next] > 1} {
+                fail "chain $chain forks after [expr {$length == 0 ? "its input" : "flop $length"}]"
+                break
             }
             if {$next eq {}} break
             if {[dict exists $visited [$next getName]]} {
@@ -367,6 +398,9 @@ if {$stitched == 0} {
             set out [$next findITerm Q]
             set net [$out getNet]
             if {$net eq "NULL"} break
+        }
+        if {!$ends_at_mux} {
+            fail "chain $chain does not end on the A1 input of its cl_data\[$chain\] scan mux"
         }
         lappend chain_lengths $length
         puts "  chain $chain: $length flops"
