@@ -61,7 +61,9 @@ module hitclust_core
         end
     end
 
-    assign core_async_rst_n = rst_n & ~soft_reset;
+    // Bypass the soft reset in test mode, or a one shifted into soft_reset
+    // would clear the core reset synchronizer in the middle of a scan shift
+    assign core_async_rst_n = test_mode ? rst_n : (rst_n & ~soft_reset);
 
     reset_sync u_core_reset (
         .clk         (clk),
