@@ -47,14 +47,16 @@ image: $(FLOW_RESULTS)/3_place.odb
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen FLOW_DB=$< IMAGE=runs/placed.png openroad -no_init -no_splash -exit scripts/layout_image.tcl
 
-# Own physical checks: utilization, current density and the pad list
+# Own checks: scan shift and reset with unknowns on the netlist, then
+# utilization, current density and the pad list on the layout
+include flow/checks.mk
 include flow/physical.mk
 
 # Full sign-off: the flow to the sealed GDS, the sign-off run, then the own
 # checks, each of which also shows that it fails on its bad input
 SIGNOFF_OUT = build/signoff/hitclust
-OWN_CHECKS  = check-floorplan check-floorplan-bad utilization utilization-bad \
-	current-density current-density-bad pad-list pad-list-bad
+OWN_CHECKS  = check-floorplan check-floorplan-bad scan-shift scan-shift-bad reset-x reset-x-bad \
+	utilization utilization-bad current-density current-density-bad pad-list pad-list-bad
 
 .PHONY: signoff-run signoff-own
 signoff:
