@@ -141,3 +141,133 @@ Routing layers
 
 Signals route on Metal2 to Metal5, and Metal1 is kept for pin access. TopMetal1
 and TopMetal2 carry only power.
+
+Seal ring and fill
+------------------
+
+The GDS that the flow streams has neither a seal ring nor fill. You add both
+with ``make gds-finish``, which reads ``6_final.gds`` from the flow's results
+and writes ``6_final_sealed.gds`` beside it, with its log in
+``build/gds/gds_finish.log``. The step takes about one minute and 0.8 GB. Seal
+ring and fill are drawn as plain shapes in ``hitclust_top`` itself, so no cell
+is added and every cell of the routed database keeps its place. Sign-off must
+read the sealed file, with the kit's density rules turned on.
+
+The seal ring comes from the kit's own generator, sized to the die outline
+that the flow streams (3,205.44 um square). Its boundary is the die edge, and
+its metal runs from 25.0 to 36.4 um inside the edge. The pad ring starts at the
+flow's seal-ring offset of 70 um, so 33.6 um stay free between ring and bond
+pads. The step stops with an error if any cell or shape of the design comes
+within 6 um of the ring's inner edge, if the layout already holds seal ring
+or fill shapes, or if its fill settings break one of the kit's fill rules,
+which it reads from the kit's rule files.
+
+Fill is placed on a fixed grid from the die corner, on the kit's filler
+datatype (22) of each layer, wherever a whole shape fits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Fill shape (um)
+     - Pitch (um)
+     - Clearance to drawn shapes (um)
+     - Where
+   * - Metal1
+     - 4.0 x 4.0
+     - 5.0
+     - 1.0
+     - outside the rows, memories and pad ring
+   * - Metal2
+     - 4.0 x 4.0
+     - 5.0
+     - 1.0
+     - over rows, outside memories and pad ring
+   * - Metal3, Metal4
+     - 3.0 x 3.0
+     - 5.0
+     - 1.0
+     - over rows, outside memories and pad ring
+   * - Metal5
+     - 3.0 x 3.0
+     - 5.0
+     - 1.0
+     - over rows and memories, outside the pad ring
+   * - TopMetal1, TopMetal2
+     - 8.0 x 8.0
+     - 11.5
+     - 3.5
+     - over rows, outside memories and pad ring
+   * - Activ and GatPoly
+     - 4.0 x 3.6 and 4.0 x 1.0, 0.6 apart
+     - 5.0 x 5.8
+     - 1.5 to every cell outline and front-end shape
+     - in the macro halos, the core ring and the band between seal ring and pads
+
+The pad ring here means the pad cells, corner cells, pad-ring fillers and
+bond pads, and fill keeps the clearance of its layer to their outlines. The
+memories and pads already draw about 30% of the die on Metal3 and Metal4,
+which is why those layers take the smaller squares. Metal5 is filled over the
+memories as well, because their layout draws nothing on Metal5 and the 800 um
+windows over the map banks would otherwise stay below the kit's 25% minimum
+with only the grid's straps above the macros. Front-end fill never lies over a
+cell, and the GatPoly bar never crosses the Activ square, so fill forms no
+device.
+
+To see the step reject a broken layout, run ``make gds-finish-bad``. It builds
+a small die with a Metal2 strap in the seal ring's band and a Metal1 fill
+square already present, and passes only if the step fails on both faults.
+
+The kit's density deck gives these global densities on the clock-tree
+database with the platform's filler and decap cells, streamed and finished
+but not yet routed, with no window marker. Routing adds little on a die of
+this size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Fill (% of die)
+     - Total
+     - Kit's limits
+   * - Activ
+     - 6.9
+     - 40.0%
+     - 35 to 55%
+   * - GatPoly
+     - 1.9
+     - 17.0%
+     - at least 15%
+   * - Metal1
+     - 9.3
+     - 43.5%
+     - 35 to 60%
+   * - Metal2
+     - 24.7
+     - 41.1%
+     - 35 to 60%
+   * - Metal3
+     - 14.6
+     - 45.4%
+     - 35 to 60%
+   * - Metal4
+     - 14.5
+     - 46.8%
+     - 35 to 60%
+   * - Metal5
+     - 20.8
+     - 43.8%
+     - 35 to 60%
+   * - TopMetal1
+     - 13.7
+     - 41.5%
+     - 25 to 70%
+   * - TopMetal2
+     - 13.9
+     - 36.6%
+     - 25 to 70%
+
+Note that the decap cells carry much of the rows' Activ, GatPoly and Metal1
+(10.1, 8.0 and 11.5% of the die). With plain filler cells in their place,
+Activ, GatPoly and Metal1 fall to about 30, 9 and 32%, below the kit's
+minimums, and the step would need fill inside the empty sites.

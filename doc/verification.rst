@@ -159,7 +159,7 @@ What the checks do not cover
 
 * Scan capture, ATPG patterns and fault coverage are not simulated. The shift
   check holds ``scan_en`` at 1 throughout.
-* The shift simulation has no delays, so it proves connectivity and order, not
+* The shift simulation has no delays, so it shows connectivity and order, not
   shift timing. Hold and setup in shift mode belong to the timing sign-off.
 * The SRAM macros are stubs in the shift check, so a chain through a macro
   would not be seen. The design has none.
