@@ -127,8 +127,9 @@ Power grid
 ----------
 
 A core ring on TopMetal1 and TopMetal2 (10 um wide, VDD outside) is joined to
-the twelve core supply pads by straps of 15 to 40 um, VDD on TopMetal2 and VSS
-on TopMetal1, with TopVia2 arrays where the layer changes. The pad straps are
+the twelve core supply pads by straps of up to 28 um, since the kit's slit
+rules start above 30 um. VDD straps are on TopMetal2 and VSS straps on
+TopMetal1, with TopVia2 arrays where the layer changes. The pad straps are
 drawn by flow/pad_straps.tcl, because the grid generator's own pad connection
 joined none of these pads. TopMetal1 straps run vertically and TopMetal2 straps
 horizontally, 4 um wide at a 75.6 um pitch. Over the SRAMs, Metal5 straps

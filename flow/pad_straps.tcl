@@ -7,7 +7,9 @@
 # arrays where its ring side is on the other layer or the VDD ring is in the way.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set strap_half_width [expr {20 * $dbu}]
+
+# Keep each strap at 28 um, under the 30 um that the kit allows without slits
+set strap_half_width [expr {14 * $dbu}]
 
 # Find the side of the core that a pad faces
 proc pad_side {inst} {
