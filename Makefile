@@ -52,6 +52,9 @@ image: $(FLOW_RESULTS)/3_place.odb
 include flow/checks.mk
 include flow/physical.mk
 
+# Sign-off GDS with the kit's seal ring and fill
+include flow/gds.mk
+
 # Full sign-off: the flow to the sealed GDS, the sign-off run, then the own
 # checks, each of which also shows that it fails on its bad input
 SIGNOFF_OUT = build/signoff/hitclust

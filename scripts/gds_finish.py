@@ -1,0 +1,334 @@
+# Seal ring and fill
+
+import collections
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+import klayout.db as db
+
+KIT = Path(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2", "libs.tech", "klayout")
+
+# Cells that keep fill out of their whole outline: memories, pad cells,
+# pad-ring fillers and bond pads
+BLOCK_CELLS = re.compile(r"RM_IHPSG13_.*|bondpad_.*|sg13g2_(IOPad\w*|Corner|Filler\d+)$")
+
+# Metal5 fill goes over the memories, whose layout draws nothing on Metal5.
+# Without it the 800 um windows over the map banks stay under the kit's 25%
+# minimum (M5Fil.h), with only the grid's straps above the macros.
+MEMORY_CELLS = re.compile(r"RM_IHPSG13_.*")
+OVER_MEMORY = ("Metal5",)
+
+# Layers that rule out front-end fill near them
+FRONT_END = {"Activ": (1, 0), "GatPoly": (5, 0), "Cont": (6, 0), "nSD_block": (7, 21), "pSD": (14, 0),
+             "TRANS": (26, 0), "SalBlock": (28, 0), "NWell": (31, 0), "nBuLay": (32, 0), "PWell_block": (46, 21)}
+EDGE_SEAL, EDGE_SEAL_BOUNDARY, NO_METAL_FILL, OUTLINE = (39, 0), (39, 4), (160, 0), (189, 4)
+FILL_DATATYPE, NO_FILL_DATATYPE = 22, 23
+
+# Metal fill: square side, pitch and clearance to drawn shapes of the same
+# layer, in um. The clearance is wider than the kit's minimum so that fill adds
+# little coupling to the wires. Metal3 and Metal4 take smaller squares because
+# the memories and pads already draw about 30% of the die on them, against a
+# global maximum of 60%, and so does Metal5, which is also filled over the
+# memories.
+Metal = collections.namedtuple("Metal", "name number side pitch clearance")
+METALS = [
+    Metal("Metal1", 8, 4.0, 5.0, 1.0),
+    Metal("Metal2", 10, 4.0, 5.0, 1.0),
+    Metal("Metal3", 30, 3.0, 5.0, 1.0),
+    Metal("Metal4", 50, 3.0, 5.0, 1.0),
+    Metal("Metal5", 67, 3.0, 5.0, 1.0),
+    Metal("TopMetal1", 126, 8.0, 11.5, 3.5),
+    Metal("TopMetal2", 134, 8.0, 11.5, 3.5),
+]
+
+# Front-end fill tile: an Activ square and a GatPoly bar above it, apart so
+# that no filler gate forms
+ACTIV_BOX = (0.0, 0.0, 4.0, 3.6)
+GATPOLY_BOX = (0.0, 4.2, 4.0, 5.2)
+FRONT_PITCH = (5.0, 5.8)
+FRONT_CLEARANCE = 1.5
+
+# Fill stays this far inside the seal ring, and so must the design
+SEAL_CLEARANCE = 6.0
+
+STARTED = time.time()
+
+
+def say(text):
+    print(f"gds_finish: {time.time() - STARTED:5.0f} s  {text}", flush=True)
+
+
+def fail(problems):
+    for problem in problems:
+        print(f"gds_finish: ERROR: {problem}", flush=True)
+    sys.exit(1)
+
+
+def settings():
+    """Paths and options, from klayout -rd variables or from the command line."""
+    given = {key: globals()[key] for key in ("in_gds", "out_gds", "top", "work") if key in globals()}
+    if not given:
+        import argparse
+        parser = argparse.ArgumentParser(description="Add the kit's seal ring and metal and front-end fill to a GDS.")
+        parser.add_argument("in_gds")
+        parser.add_argument("out_gds")
+        parser.add_argument("--top", default="hitclust_top")
+        parser.add_argument("--work", default="build/gds")
+        given = vars(parser.parse_args())
+    missing = [key for key in ("in_gds", "out_gds") if not given.get(key)]
+    if missing:
+        fail([f"missing setting {key} (-rd {key}=PATH)" for key in missing])
+    given.setdefault("top", "hitclust_top")
+    given.setdefault("work", "build/gds")
+    return given
+
+
+def kit_rules():
+    """The kit's rule values, its process file over its defaults, as its decks read them."""
+    rules = {}
+    for path in (KIT / "tech/drc/rule_decks/sg13g2_tech_default.json", KIT / "python/sg13g2_pycell_lib/sg13g2_tech_mod.json"):
+        if not path.exists():
+            fail([f"the kit's rule file {path} is missing"])
+        rules.update(json.loads(path.read_text())["drc_rules"])
+    return rules
+
+
+def check_fill_rules(rules):
+    """Hold the fill shapes above to the kit's fill rules."""
+    problems = []
+
+    def need(ok, text):
+        if not ok:
+            problems.append(f"the fill settings break the kit's rule {text}")
+
+    for metal in METALS:
+        if metal.name.startswith("TopMetal"):
+            prefix = metal.name.replace("TopMetal", "TM") + "Fil"
+            need(rules[f"{prefix}_a"] <= metal.side <= rules[f"{prefix}_a1"], f"{prefix}.a ({metal.name} fill side)")
+            need(metal.pitch - metal.side >= rules[f"{prefix}_b"], f"{prefix}.b ({metal.name} fill space)")
+            need(metal.clearance >= rules[f"{prefix}_c"], f"{prefix}.c ({metal.name} clearance)")
+        else:
+            need(rules["MFil_a1"] <= metal.side <= rules["MFil_a2"], f"MFil.a1 ({metal.name} fill side)")
+            need(metal.pitch - metal.side >= rules["MFil_b"], f"MFil.b ({metal.name} fill space)")
+            need(metal.clearance >= rules["MFil_c"], f"MFil.c ({metal.name} clearance)")
+    activ = sorted((ACTIV_BOX[2] - ACTIV_BOX[0], ACTIV_BOX[3] - ACTIV_BOX[1]))
+    poly = sorted((GATPOLY_BOX[2] - GATPOLY_BOX[0], GATPOLY_BOX[3] - GATPOLY_BOX[1]))
+    need(rules["AFil_a1"] <= activ[0] and activ[1] <= rules["AFil_a"], "AFil.a (Activ fill size)")
+    need(FRONT_PITCH[0] - (ACTIV_BOX[2] - ACTIV_BOX[0]) >= rules["AFil_b"], "AFil.b (Activ fill space)")
+    need(rules["GFil_b"] <= poly[0] and poly[1] <= rules["GFil_a"], "GFil.a (GatPoly fill size)")
+    need(FRONT_PITCH[0] - (GATPOLY_BOX[2] - GATPOLY_BOX[0]) >= rules["GFil_c"], "GFil.c (GatPoly fill space)")
+    need(FRONT_CLEARANCE >= max(rules[key] for key in ("AFil_c", "AFil_c1", "AFil_d", "AFil_e", "AFil_i", "GFil_d", "GFil_e", "GFil_f")),
+         "AFil.c to GFil.f (front-end clearance)")
+    need(SEAL_CLEARANCE >= rules["Seal_b"], "Seal.b (seal ring clearance)")
+    if problems:
+        fail(problems)
+
+
+def drawn(cell, number, datatype):
+    """Shapes of one layer in the cell and below it, flat."""
+    index = cell.layout().find_layer(number, datatype)
+    return db.Region(cell.begin_shapes_rec(index)) if index is not None else db.Region()
+
+
+def drawn_in_memories(layout, top, number):
+    """Outlines of the memories whose layout draws on the layer; fill over the others needs no keep-out."""
+    found = db.Region()
+    index = layout.find_layer(number, 0)
+    for instance in top.each_inst():
+        if MEMORY_CELLS.match(instance.cell.name) and index is not None and not instance.cell.bbox_per_layer(index).empty():
+            found.insert(instance.bbox())
+    return found
+
+
+def make_seal_ring(die, work):
+    """The kit's seal ring for the die, from the kit's own generator."""
+    script = KIT / "tech/scripts/sealring.py"
+    if not script.exists():
+        fail([f"the kit's seal ring generator {script} is missing"])
+    output = (Path(work) / "sealring.gds").resolve()
+    output.unlink(missing_ok=True)
+    environment = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=str(KIT))
+    command = ["klayout", "-n", "sg13g2", "-zz", "-r", str(script), "-rd", f"width={die.width():.3f}",
+               "-rd", f"height={die.height():.3f}", "-rd", f"offset_x={die.left:.3f}", "-rd", f"offset_y={die.bottom:.3f}",
+               "-rd", f"output={output}"]
+    say("running " + " ".join(command))
+    result = subprocess.run(command, env=environment, capture_output=True, text=True)
+    if result.returncode != 0 or not output.exists():
+        fail([f"the seal ring generator failed (exit {result.returncode}): {(result.stdout + result.stderr)[-600:]}"])
+    seal = db.Layout()
+    seal.read(str(output))
+    return seal
+
+
+def fill(layout, top, allowed, pattern, footprint, pitch, origin):
+    """Place the pattern cell on a fixed grid wherever its footprint fits, as flat shapes of the top cell, and drop it."""
+    pattern_name = pattern.name
+    scratch = layout.create_cell(f"{top.name}_fill_scratch")
+    dbu = layout.dbu
+    scratch.fill_region(allowed, pattern.cell_index(), footprint, db.Vector(round(pitch[0] / dbu), 0),
+                        db.Vector(0, round(pitch[1] / dbu)), origin, None, db.Vector(), None)
+    scratch.flatten(True)
+    for index in layout.layer_indexes():
+        if not scratch.shapes(index).is_empty():
+            top.shapes(index).insert(scratch.shapes(index))
+    layout.delete_cell(scratch.cell_index())
+    if layout.has_cell(pattern_name):
+        layout.delete_cell(layout.cell(pattern_name).cell_index())
+
+
+def main():
+    options = settings()
+    rules = kit_rules()
+    check_fill_rules(rules)
+    work = Path(options["work"])
+    work.mkdir(parents=True, exist_ok=True)
+
+    # Read the layout
+    say(f"reading {options['in_gds']}")
+    layout = db.Layout()
+    layout.read(options["in_gds"])
+    name = options["top"]
+    if not layout.has_cell(name):
+        fail([f"{options['in_gds']} has no cell {name}"])
+    top = layout.cell(name)
+    dbu = layout.dbu
+    problems = []
+    if [cell.name for cell in layout.top_cells()] != [name]:
+        problems.append(f"the top cells are {', '.join(cell.name for cell in layout.top_cells())}, not {name} alone")
+
+    # Take the die from the outline that the flow streams, else from the extent
+    index = layout.find_layer(*OUTLINE)
+    outline = db.Region(top.shapes(index)) if index is not None else db.Region()
+    die = outline.bbox() if not outline.is_empty() else top.bbox()
+    say(f"die {die.to_dtype(dbu)} um")
+
+    # Refuse a layout that already has a seal ring or fill
+    for index, info in zip(layout.layer_indexes(), layout.layer_infos()):
+        if ((info.layer, info.datatype) in (EDGE_SEAL, EDGE_SEAL_BOUNDARY) or info.datatype == FILL_DATATYPE) \
+                and not top.bbox_per_layer(index).empty():
+            problems.append(f"the layout already holds seal ring or fill shapes on {info.layer}/{info.datatype}")
+
+    # Make the seal ring and check that it is the die's size
+    seal = make_seal_ring(die.to_dtype(dbu), work)
+    seal_top = seal.top_cell()
+    boundary = drawn(seal_top, *EDGE_SEAL_BOUNDARY)
+    if boundary.bbox() != die:
+        problems.append(f"the seal ring boundary {boundary.bbox().to_dtype(dbu)} is not the die {die.to_dtype(dbu)}")
+    inside = drawn(seal_top, *EDGE_SEAL).holes().sized(-round(SEAL_CLEARANCE / dbu))
+    if inside.is_empty():
+        fail(problems + ["the seal ring leaves no room inside it"])
+
+    # Check that every cell and top-level shape stays inside the seal ring's clearance
+    outlines = db.Region()
+    for instance in top.each_inst():
+        outlines.insert(instance.bbox())
+    for outside in (outlines - inside).each():
+        problems.append(f"a cell at {outside.bbox().to_dtype(dbu).center()} reaches within {SEAL_CLEARANCE} um of the seal ring")
+    for index, info in zip(layout.layer_indexes(), layout.layer_infos()):
+        outside = db.Region(top.shapes(index)) - inside
+        if (info.layer, info.datatype) != OUTLINE and not outside.is_empty():
+            problems.append(f"a shape on {info.layer}/{info.datatype} at {outside.bbox().to_dtype(dbu).center()} reaches within "
+                            f"{SEAL_CLEARANCE} um of the seal ring")
+    if problems:
+        fail(problems)
+
+    # Copy the seal ring flat into the top cell
+    for index, info in zip(seal.layer_indexes(), seal.layer_infos()):
+        shapes = drawn(seal_top, info.layer, info.datatype)
+        if not shapes.is_empty():
+            top.shapes(layout.layer(info)).insert(shapes)
+    say("seal ring added")
+
+    # Sort the instances into blocks, memories and standard cells
+    blocks, memories, cells = db.Region(), db.Region(), db.Region()
+    for instance in top.each_inst():
+        master = instance.cell.name
+        if MEMORY_CELLS.match(master):
+            memories.insert(instance.bbox())
+        elif BLOCK_CELLS.match(master):
+            blocks.insert(instance.bbox())
+        elif not master.startswith("VIA_"):
+            cells.insert(instance.bbox())
+    cells.merge()
+
+    # Read the layout again for the keep-outs. Outlines stand for the blocks,
+    # and for the cells that draw nothing above Metal1, which spares flattening
+    # the rows' Metal1.
+    plain = db.Layout()
+    plain.read(options["in_gds"])
+    plain_top = plain.cell(name)
+    upper = [index for index, info in zip(plain.layer_indexes(), plain.layer_infos())
+             if info.layer in [metal.number for metal in METALS[1:]] and info.datatype in (0, 2)]
+    outlined = [cell for cell in map(plain.cell, plain_top.each_child_cell()) if not cell.name.startswith("VIA_")
+                and (BLOCK_CELLS.match(cell.name) or all(cell.bbox_per_layer(index).empty() for index in upper))]
+    outlined_names = {cell.name for cell in outlined}
+    for cell in outlined:
+        plain.prune_cell(cell.cell_index(), -1)
+    say(f"{memories.count()} memories, {blocks.count()} pad-ring blocks, {len(outlined_names)} masters taken by their outlines")
+
+    # Collect the shapes that rule out fill on every layer
+    no_fill = drawn(plain_top, *FRONT_END["TRANS"])
+    for info in plain.layer_infos():
+        if info.datatype == NO_FILL_DATATYPE:
+            no_fill += drawn(plain_top, info.layer, info.datatype)
+    no_fill.merge()
+
+    def report(layer_name, number, box):
+        count = top.shapes(layout.layer(number, FILL_DATATYPE)).size()
+        say(f"{layer_name}: {count} fill shapes of {box.to_dtype(dbu).width():.1f} x {box.to_dtype(dbu).height():.1f} um, "
+            f"{100 * count * box.area() / die.area():.1f}% of the die")
+
+    # Fill Metal1 to TopMetal2 on a grid tied to the die corner
+    for metal in METALS:
+        clearance = round(metal.clearance / dbu)
+        keep_out = (drawn(plain_top, metal.number, 0) + drawn(plain_top, metal.number, 2)).sized(clearance)
+        keep_out += blocks.sized(clearance) + no_fill.sized(max(clearance, round(1.1 / dbu)))
+        if metal.name not in OVER_MEMORY:
+            keep_out += memories.sized(clearance)
+        else:
+            keep_out += drawn_in_memories(layout, top, metal.number).sized(clearance)
+        keep_out += drawn(plain_top, *NO_METAL_FILL)
+
+        # Keep Metal1 fill out of the rows: the cells' own Metal1 leaves no room there
+        if metal.name == "Metal1":
+            keep_out += cells.sized(clearance)
+        square = db.DBox(0, 0, metal.side, metal.side).to_itype(dbu)
+        pattern = layout.create_cell(f"{name}_fill_{metal.name}")
+        pattern.shapes(layout.layer(metal.number, FILL_DATATYPE)).insert(square)
+        fill(layout, top, inside - keep_out, pattern, square, (metal.pitch, metal.pitch), die.p1)
+        report(metal.name, metal.number, square)
+
+    # Fill Activ and GatPoly outside every cell, block and front-end shape
+    front = db.Region()
+    for number, datatype in FRONT_END.values():
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            front += db.Region(top.shapes(index))
+    allowed = inside - (cells + blocks + memories + front + no_fill).sized(round(FRONT_CLEARANCE / dbu))
+    tile = layout.create_cell(f"{name}_fill_front_end")
+    tile.shapes(layout.layer(FRONT_END["Activ"][0], FILL_DATATYPE)).insert(db.DBox(*ACTIV_BOX).to_itype(dbu))
+    tile.shapes(layout.layer(FRONT_END["GatPoly"][0], FILL_DATATYPE)).insert(db.DBox(*GATPOLY_BOX).to_itype(dbu))
+    fill(layout, top, allowed, tile, tile.bbox(), FRONT_PITCH, die.p1)
+    for layer_name, box in (("Activ", ACTIV_BOX), ("GatPoly", GATPOLY_BOX)):
+        report(layer_name, FRONT_END[layer_name][0], db.DBox(*box).to_itype(dbu))
+
+    # Check that no helper cell is left
+    left = [cell.name for cell in layout.each_cell() if cell.name.startswith(f"{name}_fill")]
+    if left or [cell.name for cell in layout.top_cells()] != [name]:
+        fail([f"helper cells are left in the layout: {', '.join(left)}"])
+
+    # Write the layout
+    save = db.SaveLayoutOptions()
+    save.format, save.write_context_info = "GDS2", False
+    Path(options["out_gds"]).parent.mkdir(parents=True, exist_ok=True)
+    say(f"writing {options['out_gds']}")
+    layout.write(options["out_gds"], save)
+    say("done")
+
+
+main()
