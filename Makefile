@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/hitclust.toml
 THREADS ?= 8
 
-.PHONY: all cases cases-check model-test bench mutants coverage ci ci-bench ci-flow image signoff
+.PHONY: all cases cases-check model-test bench mutants coverage ci ci-bench ci-flow image image-routed signoff
 
 all: ci
 
@@ -46,6 +46,12 @@ ci-flow: check-floorplan check-floorplan-bad early
 image: $(FLOW_RESULTS)/3_place.odb
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen FLOW_DB=$< IMAGE=runs/placed.png openroad -no_init -no_splash -exit scripts/layout_image.tcl
+
+# Layout picture of the routed design
+image-routed: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen FLOW_DB=$< IMAGE=runs/routed.png IMAGE_WIRES=1 \
+		openroad -no_init -no_splash -exit scripts/layout_image.tcl
 
 # Own checks: scan shift and reset with unknowns on the netlist, then
 # utilization, current density and the pad list on the layout

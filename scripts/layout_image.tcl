@@ -3,14 +3,17 @@
 read_db $::env(FLOW_DB)
 set image $::env(IMAGE)
 
-# Draw cells, macros and pads without wires
+# Draw cells, macros and pads, with the wires of a routed design if asked
+set wires [expr {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES)}]
 set script [open /tmp/hitclust_layout_view.tcl w]
 puts $script "gui::fit"
 puts $script "gui::set_display_controls \"*\" visible false"
 puts $script "gui::set_display_controls \"Layers/*\" visible true"
 puts $script "gui::set_display_controls \"Instances/*\" visible true"
 puts $script "gui::set_display_controls \"Shape Types/*\" visible true"
-puts $script "gui::set_display_controls \"Shape Types/Routing/*\" visible false"
+puts $script "gui::set_display_controls \"Shape Types/Routing/*\" visible [expr {$wires ? true : false}]"
+puts $script "gui::set_display_controls \"Nets/*\" visible [expr {$wires ? true : false}]"
+puts $script "gui::set_display_controls \"Instances/Physical/*\" visible false"
 puts $script "gui::set_display_controls \"Misc/Scale bar\" visible true"
 puts $script "save_image -resolution 3 $image"
 close $script
