@@ -65,7 +65,8 @@ include flow/gds.mk
 # checks, each of which also shows that it fails on its bad input
 SIGNOFF_OUT = build/signoff/hitclust
 OWN_CHECKS  = check-floorplan check-floorplan-bad scan-shift scan-shift-bad reset-x reset-x-bad \
-	utilization utilization-bad current-density current-density-bad pad-list pad-list-bad
+	utilization utilization-bad current-density current-density-bad pad-list pad-list-bad \
+	signal-layers signal-layers-bad
 
 .PHONY: signoff-run signoff-own
 signoff:

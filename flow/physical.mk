@@ -80,3 +80,23 @@ pad-list-bad:
 	else \
 		echo "pad-list-bad: the check failed for another reason"; exit 1; \
 	fi
+
+# Signal wires on Metal1 to Metal5, ports and pad pins aside
+LAYERS_DB ?= $(PHYS_DB)
+
+.PHONY: signal-layers signal-layers-bad
+signal-layers:
+	LAYERS_DB=$(LAYERS_DB) $(PHYS_OPENROAD) scripts/check_signal_layers.tcl
+
+# Show the check failing on a copy with a TopMetal1 strip on a signal net
+signal-layers-bad:
+	@mkdir -p $(PHYS_WORK)
+	LAYERS_DB=$(LAYERS_DB) BAD_DB=$(PHYS_WORK)/signal_layer_bad.odb $(PHYS_OPENROAD) tests/cases/signal_layer_bad.tcl
+	@if LAYERS_DB=$(PHYS_WORK)/signal_layer_bad.odb $(PHYS_OPENROAD) scripts/check_signal_layers.tcl \
+		> $(PHYS_WORK)/signal_layer_bad.log; then \
+		echo "signal-layers-bad: the check passed a signal wire on TopMetal1"; exit 1; \
+	elif grep -q "^FAIL: signal net .* has a shape on TopMetal1" $(PHYS_WORK)/signal_layer_bad.log; then \
+		echo "signal-layers-bad: the check rejected the TopMetal1 wire, as it must"; \
+	else \
+		echo "signal-layers-bad: the check failed for another reason"; cat $(PHYS_WORK)/signal_layer_bad.log; exit 1; \
+	fi
