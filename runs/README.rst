@@ -2,9 +2,9 @@ Runs
 ====
 
 One line per run that decided something. Stage is the last stage reached.
-Areas are the die and the placed utilization. Hold, overflow and DRC come
-with the clock tree, global routing and the decks, which no run has reached
-yet.
+Areas are the die and the utilization at that stage. WNS and TNS are setup
+figures. Hold is the worst hold slack over modes and corners, overflow is the
+global router's, and DRC counts the markers of the kit's deck.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +69,13 @@ yet.
      - not run
      - die 3.205 mm square, 54.75% utilization
      - placement.rst, bench.rst
+   * - first full pass
+     - db7a66e
+     - GDS with seal ring and fill, sign-off timing, layout and decks
+     - -2.867 (sign-off, slow corner)
+     - -307.8 (sign-off, slow corner)
+     - -0.100 (shift, fast corner)
+     - 0
+     - DRC_CELL
+     - die 3.205 mm square, 56.28% utilization
+     - full_pass.rst

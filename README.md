@@ -8,80 +8,102 @@ header and one word per member once it has aged. The chip has a pad ring of
 86 pads, eleven SRAM macros and about 41,500 standard cells, and is built from
 SystemVerilog RTL with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed design](runs/placed.png)
+![Routed design](runs/routed.png)
 
-The picture shows the placed trial netlist: the four map banks in the west
-and centre with the lookup channel between them, the FIFO and table SRAMs on
-the north row, and the hit store in the south-east.
+The picture shows the first routed layout: the four map banks in the west and
+centre with the lookup channel between them, the FIFO and table SRAMs on the
+north row, the hit store in the south-east, and the TopMetal1 and TopMetal2
+grid over the whole core.
 
 | Document | Content |
 |---|---|
-| [doc/spec.rst](doc/spec.rst) | function, pipeline, hazards, resets, BIST, test, sizes and margins |
+| [doc/spec.rst](doc/spec.rst) | function, pipeline, hazards, resets, BIST, test, clock tree, sizes and margins |
 | [doc/interface.rst](doc/interface.rst) | pins, link protocols, SPI and registers |
-| [doc/floorplan.rst](doc/floorplan.rst) | die, pads, macros and power grid with their figures |
+| [doc/floorplan.rst](doc/floorplan.rst) | die, pads, macros, power grid, seal ring and fill |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and covering tests |
+| [doc/verification.rst](doc/verification.rst) | scan shift and four-state reset simulations of the netlist |
+| [doc/physical_checks.rst](doc/physical_checks.rst) | utilization, current density, pad list and signal layer checks |
 | [runs/](runs/README.rst) | run table and run records |
 
 ## Status
 
-Not signed off. The design has reached the trial netlist: the RTL is complete,
-the testbench passes against the reference model, and the flow runs through
-detailed placement on the planned floorplan. Clock tree, routing, GDS and the
-full sign-off run have not been made. The figures below come from commit
-078d3dc (CI's run of `make ci`).
+Not signed off. The design has been taken once through every stage to a
+sealed and filled GDS, and the sign-off command has judged that layout in its
+timing, layout and deck groups (runs/full_pass.rst). Every miss it found stands
+in signoff/pending. The RTL is not frozen yet. The layout figures come from
+the first full pass on the RTL of commit db7a66e; the bench, mutant and
+coverage figures from commit FIGURE_COMMIT.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, workload | at most 2.0 cycles per hit | 2.000 (9,000 cycles for 4,500 hits) | bench, `+test=workload` |
 | Bench runs | all pass | 12 of 12 | `signoff run --only bench` |
-| Mutants, all modules | at least 26 of 30 | 21 of 30 (open) | `signoff run --only mutants` |
+| Mutants, all modules | at least 26 of 30 | 25 of 30 (open) | `signoff run --only mutants` |
 | Mutants, control logic | at least 14 of 20 | 15 of 20 | `signoff run --only mutants` |
+| Coverage, lines and branches | 90% each | 98.7% and 98.4% before exclusions, 100% with eight listed exclusions | `signoff run --only coverage` |
 | Cells | about 31,000 | 41,526 at `N_CLUSTERS` = 48 (34% over) | runs/first_synthesis.rst |
-| Placed WNS, func, slow corner | no worse than -0.59 ns | -0.561 ns | runs/placement.rst |
-| Utilization | 53% at sizing | 54.75% at placement | doc/floorplan.rst |
-| Setup and hold, every mode and corner | no negative slack | not run | needs the clock tree |
-| IR drop | 1.6% at the workload's power | not run | needs routing |
-| DRC and LVS | clean | not run | needs the GDS |
+| Setup, func and bist, slow corner | no negative slack | -2.867 ns, 446 endpoints (open) | runs/full_pass.rst |
+| Hold, every mode and corner | no negative slack | func and bist pass; shift -0.100 ns at 11 scan inputs (open) | runs/full_pass.rst |
+| Shift mode outputs and removal | no negative slack | `spi_miso` -4.728 ns, `rst_n` removal -0.536 ns (open) | runs/full_pass.rst |
+| Cluster link outputs | 5.3 ns against `cl_clk` | setup +1.68 ns at the slow corner, hold met | runs/full_pass.rst |
+| Slew and capacitance | Liberty's limits | 87 and 60 pins over at the slow corner (open) | runs/full_pass.rst |
+| Power, workload | recorded | 142.8 mW | runs/full_pass.rst |
+| IR drop | 1.6% at the workload's power | not computed (open) | runs/full_pass.rst |
+| Utilization, routed | 52.5% to 56% | 56.28% (open) | `make utilization` |
+| Scan chains | eight, within one flop | 731 x 6 and 730 x 2 | `make check-floorplan` |
+| DRC and LVS | clean | DECKS_RESULT | runs/full_pass.rst |
 
 ### Closed
 
 - Specification, interface, review table, reference model and its cases.
-- Complete RTL at full size, with the RTL assertions on the map-write latency
-  and on labels in flight.
-- Testbench: twelve runs from the specification, all passing, with the port
-  assertion on the busy frame.
+- Complete RTL at full size, the testbench with twelve runs, coverage.
 - `N_CLUSTERS` set to 48 from the measured count and the workload's
   throughput.
-- Constraints for the func, bist and shift modes, and the flow through
-  detailed placement with a WNS inside 5% of the period.
+- Constraints for the func, bist and shift modes.
+- The flow from RTL to a sealed and filled GDS: scan replacement and stitching
+  into eight balanced chains, the clock tree with the forwarded clock outside
+  it, routing without overflow or router violations, seal ring and fill.
+- The project's own checks, each seen to fail on a bad input: floorplan and
+  scan, scan shift simulation, four-state reset simulation, utilization,
+  current density with maps, pad list and signal layers.
 
 ### Open
 
-- Mutants over all modules: 21 of 30 caught against a bar of 26 (listed in
-  signoff/pending with each survivor's reason).
-- The cell count is 34% above the planned 31,000, mostly in the cluster table
-  and the streamer.
-- Scan stitching, clock tree, routing, GDS with seal ring and fill, the full
-  sign-off run in every mode, the project's own sign-off scripts, coverage and
-  the RTL freeze.
+- The timing, electrical, grid, IR, utilization and deck misses of the first
+  full pass, one row each in signoff/pending, with their causes and the next
+  fixes in runs/full_pass.rst. A second layout with the fixes made so far
+  (the core soft reset bypass in test mode, 28 um pad straps, decap cells
+  before routing) was being routed when these figures were taken.
+- Mutants over all modules: 25 of 30 caught against a bar of 26. The five
+  survivors change nothing at the pins in zero-delay simulation.
+- The cell count is 34% above the planned 31,000.
+- The sign-off run's function and logic groups (gate simulation, equivalence,
+  RTL comparison) have not been run on a layout yet.
+- RTL freeze, after the RTL changes that the misses call for (`spi_miso` held
+  low in test mode).
 - Review rows 10 (cl_ready round trip) and 20 (scan capture between SPI and
-  core flops): their timing checks need the clock tree.
+  core flops) wait for a layout whose timing passes.
 
 ## Using the repository
 
 You need the tools of the `chip` machine: OpenROAD, OpenROAD-flow-scripts in
-`$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, KLayout, Python 3, the IHP
-SG13G2 PDK in `$PDK_ROOT`, and the installed `signoff` command, which is the
-project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
+`$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout,
+Python 3 with the Debian package `python3-matplotlib` (for the current density
+maps), the IHP SG13G2 PDK in `$PDK_ROOT`, and the installed `signoff` command,
+which is the project's sign-off. Only `SIGNOFF PASS` from it counts as signed
+off. The routing check of `signoff` counts the chip's bond pads against the
+top signal layer, so `make signal-layers` checks the signal wires themselves
+(listed in signoff/pending).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test and case check, then the bench with mutants beside the flow through placement, the floorplan check on the placed design and on a broken one, and the early sign-off |
+| `make ci` | the test command: model self-test and case check, then the bench with coverage and mutants beside the flow through placement, the floorplan check on the placed design and on a broken one, and the early sign-off |
 | `make cases` | regenerate the bench cases from the reference model |
 | `make bench` | run the testbench on the RTL |
-| `make synth`, `make floorplan`, `make global-place`, `make place` | flow stages, each saving its database under `build/flow` |
-| `make timing`, `make count`, `make image` | placed timing report, cells per unit, layout picture |
-| `make signoff` | the full sign-off run |
+| `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make final`, `make gds` | flow stages, each saving its database under `build/flow` |
+| `make gds-finish` | the sign-off GDS with the kit's seal ring and fill |
+| `make timing`, `make count`, `make image`, `make image-routed` | placed timing report, cells per unit, layout pictures |
+| `make signoff` | the whole flow, the sign-off run and the own checks |
 
 Build results go to `build/`, which you can make a link to a larger disk. A
 stage reruns when the content of its inputs changes.
