@@ -6,8 +6,7 @@ Each row below is a fault that they showed with a failing case, the fix that
 the design carries, and the test or run that covers it. A second set of cases
 (rows 15 to 20) came from a later reading of the plan against the
 requirements. The status column gives the result of the covering test or run
-on the design as it stands: passes, or open where the run has not been made
-yet (sign-off timing needs the clock tree).
+on the design as it stands: passes, or open with the result of the last run.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +99,9 @@ yet (sign-off timing needs the clock tree).
      - cl_clk taken from the clock root outside the tree; inputs driven by
        the limits' driver cell.
      - sign-off timing in func and bist, slow and fast corners
-     - open
+     - open: on the first full pass the cluster link outputs meet their
+       5.3 ns with 1.68 ns to spare at the slow corner, but the clock group
+       still fails on other paths, so the round trip is not yet shown clean
    * - 11
      - BIST started in mid-traffic: macros are accessed next to a BIST enable
        change, and old table state survives BIST, so slot 0 is issued twice.
@@ -181,4 +182,6 @@ yet (sign-off timing needs the clock tree).
        timed for setup and hold at 20 MHz.
      - shift-mode SDC (constraints/hitclust_shift.sdc); sign-off timing in
        shift
-     - open
+     - open: on the first full pass, hold misses by up to 0.100 ns at 11
+       scan inputs of SPI flops, because the flow constraints hold
+       test_mode at 0 and so never repair these paths

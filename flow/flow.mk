@@ -21,8 +21,7 @@ FLOW_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pads.tcl flow/scan.tcl flow/macr
 FLOW_GLOBAL_INPUTS    = flow/global_place_post.tcl flow/scan_stitch.tcl flow/place_check.tcl flow/sdc_check.tcl
 FLOW_PLACE_INPUTS     = flow/place_repair.tcl
 FLOW_CTS_INPUTS       = flow/config_cts.mk flow/cts_pre.tcl flow/cts_repair.tcl $(HITCLUST_SDC)
-FLOW_ROUTE_INPUTS     = flow/config_route.mk flow/global_route_pre.tcl flow/cluster_link_delay.tcl \
-	flow/detail_route_pre.tcl
+FLOW_ROUTE_INPUTS     = flow/config_route.mk flow/global_route_pre.tcl flow/cluster_link_delay.tcl
 
 # Rewrite a stamp only when the hash of its inputs changes, so that make reruns
 # a stage when the content of an input changes, not its date

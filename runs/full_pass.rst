@@ -126,10 +126,20 @@ Fixes made for the next build
        seal ring and fill step's clipped DRC)
      - straps of 28 um
      - 40c787c
-   * - Activ, GatPoly and Metal1 under their density minimums with plain fill
-       cells
-     - decap cells placed before detailed routing
-     - 40c787c, 53240ce
    * - delay cells without supply connections
-     - ``global_connect`` before detailed routing
-     - 40c787c
+     - ``global_connect`` after they are inserted
+     - REVERT_COMMIT
+
+A second build with the first two fixes also placed decap cells in every free
+site ahead of detailed routing, so that Activ, GatPoly and Metal1 would reach
+the kit's density minimums, which plain fill cells leave at about 30%, 9% and
+32% by the fill step's estimate. Detailed routing converged to 0 violations
+(15,241 after the first iteration), but the antenna repair that follows it
+could not place its diodes in the full rows::
+
+    [ERROR DPL-0036] Detailed placement failed.
+
+The decap step was taken out again. The front-end density of the sealed GDS
+is still to be judged by the deck, and decap cells will need room kept for
+the antenna diodes, or the antenna repair will need to take fill cells out
+first.
