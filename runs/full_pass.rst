@@ -128,7 +128,7 @@ Fixes made for the next build
      - 40c787c
    * - delay cells without supply connections
      - ``global_connect`` after they are inserted
-     - REVERT_COMMIT
+     - 288a932
 
 A second build with the first two fixes also placed decap cells in every free
 site ahead of detailed routing, so that Activ, GatPoly and Metal1 would reach
