@@ -76,6 +76,6 @@ global router's, and DRC counts the markers of the kit's deck.
      - -307.8 (sign-off, slow corner)
      - -0.100 (shift, fast corner)
      - 0
-     - DRC_CELL
+     - not finished, LVS clean
      - die 3.205 mm square, 56.28% utilization
      - full_pass.rst

@@ -67,8 +67,12 @@ scan shift simulation had found an RTL fault (below).
        on two flops, ``u_core.u_link.pad_data[4]`` among them
    * - routing
      - fail: the 66 signal ports lie on TopMetal2, at the bond pads
-   * - drc, lvs
-     - DRC_LVS_RESULT
+   * - lvs
+     - pass, 29 of 29 items, with the kit's SRAMs and pad cells as black boxes
+   * - drc
+     - not finished: the density rules alone ran for more than 40 minutes
+       (one fill rule, M1Fil.h, took 16), and the session stopped before the
+       main and extra rules ended
 
 Misses by class
 ---------------

@@ -32,7 +32,7 @@ sealed and filled GDS, and the sign-off command has judged that layout in its
 timing, layout and deck groups (runs/full_pass.rst). Every miss it found stands
 in signoff/pending. The RTL is not frozen yet. The layout figures come from
 the first full pass on the RTL of commit db7a66e; the bench, mutant and
-coverage figures from commit FIGURE_COMMIT.
+coverage figures from commit 457cd39 (CI's run of `make ci`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -51,7 +51,8 @@ coverage figures from commit FIGURE_COMMIT.
 | IR drop | 1.6% at the workload's power | not computed (open) | runs/full_pass.rst |
 | Utilization, routed | 52.5% to 56% | 56.28% (open) | `make utilization` |
 | Scan chains | eight, within one flop | 731 x 6 and 730 x 2 | `make check-floorplan` |
-| DRC and LVS | clean | DECKS_RESULT | runs/full_pass.rst |
+| LVS | clean | clean, 29 of 29 items | runs/full_pass.rst |
+| DRC | clean | not finished before the stop (open) | runs/full_pass.rst |
 
 ### Closed
 
@@ -63,6 +64,7 @@ coverage figures from commit FIGURE_COMMIT.
 - The flow from RTL to a sealed and filled GDS: scan replacement and stitching
   into eight balanced chains, the clock tree with the forwarded clock outside
   it, routing without overflow or router violations, seal ring and fill.
+  LVS of the first full pass is clean.
 - The project's own checks, each seen to fail on a bad input: floorplan and
   scan, scan shift simulation, four-state reset simulation, utilization,
   current density with maps, pad list and signal layers.
