@@ -29,10 +29,10 @@ grid over the whole core.
 
 Not signed off. The design has been taken once through every stage to a
 sealed and filled GDS, and the sign-off command has judged that layout in its
-timing, layout and deck groups (runs/full_pass.rst). Every miss it found stands
+timing and layout groups and in LVS (runs/full_pass.rst). Every miss it found stands
 in signoff/pending. The RTL is not frozen yet. The layout figures come from
-the first full pass on the RTL of commit db7a66e; the bench, mutant and
-coverage figures from commit 457cd39 (CI's run of `make ci`).
+the first full pass on the RTL of commit db7a66e. The bench, mutant and
+coverage figures come from commit 457cd39 (CI's run of `make ci`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -43,7 +43,7 @@ coverage figures from commit 457cd39 (CI's run of `make ci`).
 | Coverage, lines and branches | 90% each | 98.7% and 98.4% before exclusions, 100% with eight listed exclusions | `signoff run --only coverage` |
 | Cells | about 31,000 | 41,526 at `N_CLUSTERS` = 48 (34% over) | runs/first_synthesis.rst |
 | Setup, func and bist, slow corner | no negative slack | -2.867 ns, 446 endpoints (open) | runs/full_pass.rst |
-| Hold, every mode and corner | no negative slack | func and bist pass; shift -0.100 ns at 11 scan inputs (open) | runs/full_pass.rst |
+| Hold, every mode and corner | no negative slack | met in func and bist, -0.100 ns at 11 scan inputs in shift (open) | runs/full_pass.rst |
 | Shift mode outputs and removal | no negative slack | `spi_miso` -4.728 ns, `rst_n` removal -0.536 ns (open) | runs/full_pass.rst |
 | Cluster link outputs | 5.3 ns against `cl_clk` | setup +1.68 ns at the slow corner, hold met | runs/full_pass.rst |
 | Slew and capacitance | Liberty's limits | 87 and 60 pins over at the slow corner (open) | runs/full_pass.rst |
@@ -67,15 +67,19 @@ coverage figures from commit 457cd39 (CI's run of `make ci`).
   LVS of the first full pass is clean.
 - The project's own checks, each seen to fail on a bad input: floorplan and
   scan, scan shift simulation, four-state reset simulation, utilization,
-  current density with maps, pad list and signal layers.
+  current density with maps, pad list and signal layers. On the first full
+  pass the reset simulation, pad list and signal layers pass and utilization
+  misses. The current density check has not yet had sign-off's currents to
+  read, and the scan shift has run on placed netlists only.
 
 ### Open
 
 - The timing, electrical, grid, IR, utilization and deck misses of the first
   full pass, one row each in signoff/pending, with their causes and the next
-  fixes in runs/full_pass.rst. A second layout with the fixes made so far
-  (the core soft reset bypass in test mode, 28 um pad straps, decap cells
-  before routing) was being routed when these figures were taken.
+  fixes in runs/full_pass.rst. A second build with the core soft reset
+  bypass, 28 um pad straps and decap cells before routing routed without
+  violations, but its antenna repair found no room for diodes, so the decap
+  step was taken out again.
 - Mutants over all modules: 25 of 30 caught against a bar of 26. The five
   survivors change nothing at the pins in zero-delay simulation.
 - The cell count is 34% above the planned 31,000.
