@@ -22,9 +22,9 @@ Flow
      - flow WNS -0.067 ns, TNS -4.9 ns (both corners, placement parasitics)
    * - clock tree
      - latency 2.25 ns (table SRAM) to 4.69 ns (flops) at the slow corner,
-       placement parasitics; 1,161 hold buffers
+       placement parasitics, with 1,161 hold buffers
    * - global route
-     - no overflow; flow WNS -0.573 ns (``irq``), TNS -5.5 ns, 19 endpoints
+     - no overflow, flow WNS -0.573 ns (``irq``), TNS -5.5 ns, 19 endpoints
    * - detailed route
      - 0 violations after four iterations, then one round of antenna repair
        (31 nets) and a clean reroute
@@ -48,7 +48,7 @@ scan shift simulation had found an RTL fault (below).
      - Result
    * - structure, crossings, placement, antenna, parasitics, corners, macros,
        constrained, exceptions, sdc, power
-     - pass; power 142.8 mW on the workload
+     - pass, with 142.8 mW of power on the workload
    * - grid
      - fail: 132 supply pins of the 66 cluster link delay cells on no net
    * - ir
@@ -59,7 +59,7 @@ scan shift simulation had found an RTL fault (below).
        slow corner
    * - slack
      - fail: setup in func and bist at the slow corner -2.867 ns, 446 of
-       13,207 endpoints, 307.8 ns in all; in shift, ``spi_miso`` output setup
+       13,207 endpoints, 307.8 ns in all. In shift, ``spi_miso`` output setup
        -4.728 ns, removal of ``rst_n`` at 13 SPI flops -0.536 ns, hold -0.100 ns
        at 11 scan inputs
    * - clocks
@@ -85,7 +85,7 @@ there, which connects them.
 Wire load. The setup misses in func and bist run through long wires on weak
 cells. The worst path ends in ``sg13g2_nand2_1`` driving a 740 um wire of
 416 fF, with a 3.86 ns slew. The flow estimated that net at 129 fF from the
-kit's wire model, and the extraction gives 368 fF; over all nets the two agree
+kit's wire model, and the extraction gives 368 fF. Over all nets the two agree
 (0.16 and 0.17 fF per um), so the misses are outliers in dense channels.
 Repair after routing with extracted parasitics (an ECO stage), and slew and
 capacitance margins in the flow's own repair, are the next fixes. The slew and
