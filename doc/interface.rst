@@ -161,7 +161,8 @@ rising edge and changed on the falling edge), most significant bit first, with
    * - 15:0
      - write data on ``spi_mosi``, or read data on ``spi_miso``
 
-``spi_miso`` is 0 outside the data phase of a read. A read returns the
+``spi_miso`` is 0 outside the data phase of a read, and always 0 while
+``test_mode`` is high. A read returns the
 register's value as it was during the turnaround. A write takes effect in the
 ``clk`` domain a few ``hl_clk`` cycles after the 32nd rising edge of
 ``spi_sclk``. A frame that ends before its 32nd bit is discarded. The first

@@ -494,6 +494,8 @@ are ``hl_data[7:0]`` and scan outputs ``cl_data[7:0]``, muxed in
 In test mode the SPI flops are clocked from ``hl_clk`` through the test clock
 mux, so one scan clock serves every chain. Scan flops are ``sg13g2_sdfrbp_1``,
 and the clock gates' test enables are driven by ``scan_en``.
+``spi_miso`` is held low in test mode, since the SPI flops then shift on the
+scan clock and the pin would carry no register data.
 
 The RTL ties each scan mux's ``A1`` input low. The flow replaces every flop by
 its scan twin before the power grid is built, and stitches the chains after

@@ -61,6 +61,11 @@ export MAX_ROUTING_LAYER   = Metal5
 export PLACE_DENSITY         = 0.45
 export GPL_TIMING_DRIVEN     = 0
 export DONT_BUFFER_PORTS     = 1
+
+# Repair slew and capacitance with 20% in hand at every stage, since the wire
+# estimate before routing reads long nets in crowded channels below extraction
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 

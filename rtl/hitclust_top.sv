@@ -35,6 +35,7 @@ module hitclust_top (
     logic        spi_cs_n_core;
     logic        spi_mosi_core;
     logic        spi_miso_core;
+    logic        spi_miso_pin;
     logic        rst_n_core;
     logic        irq_core;
     logic        test_mode_core;
@@ -63,7 +64,7 @@ module hitclust_top (
     sg13g2_IOPadIn u_pad_spi_sclk (.pad (spi_sclk), .p2c (sclk_pin));
     sg13g2_IOPadIn u_pad_spi_cs_n (.pad (spi_cs_n), .p2c (spi_cs_n_core));
     sg13g2_IOPadIn u_pad_spi_mosi (.pad (spi_mosi), .p2c (spi_mosi_core));
-    sg13g2_IOPadOut30mA u_pad_spi_miso (.pad (spi_miso), .c2p (spi_miso_core));
+    sg13g2_IOPadOut30mA u_pad_spi_miso (.pad (spi_miso), .c2p (spi_miso_pin));
     sg13g2_IOPadIn u_pad_rst_n (.pad (rst_n), .p2c (rst_n_core));
     sg13g2_IOPadOut30mA u_pad_irq (.pad (irq), .c2p (irq_core));
     sg13g2_IOPadIn u_pad_test_mode (.pad (test_mode), .p2c (test_mode_core));
@@ -92,6 +93,9 @@ module hitclust_top (
     (* keep *) sg13g2_IOPadIOVss u_pad_iovss_e ();
     (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_s ();
     (* keep *) sg13g2_IOPadIOVss u_pad_iovss_s ();
+
+    // spi_miso stays low in test mode, where the SPI flops shift on the scan clock
+    assign spi_miso_pin = spi_miso_core & ~test_mode_core;
 
     // SPI flops run on the link clock in test mode, so one scan clock serves every chain
     clock_mux u_spi_clk_mux (
