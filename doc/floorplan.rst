@@ -143,6 +143,18 @@ Routing layers
 Signals route on Metal2 to Metal5, and Metal1 is kept for pin access. TopMetal1
 and TopMetal2 carry only power.
 
+Sign-off times the slow corner with 12% more wire capacitance than the kit's
+OpenRCX rules give, and the fast corner with 12% less. Before global routing
+the flow scales the platform's wire estimate the same way
+(``flow/corner_rc.tcl``). After detailed routing, ``make route`` runs one more
+stage (``flow/route_repair.tcl``): it extracts the routed wires with the kit's
+rules, scales them to each corner, repairs slew, capacitance, setup and hold on
+them, and routes the design again from its global routes. The router could not
+route only the changed nets: reading its own wires back from the database, it
+stopped on those to the off-grid SRAM and pad pins (DRT-1010), and with those
+taken off as well it drew about 500,000 shorts and minimum area misses on the
+wires that it had read back. ``make detail-route`` stops before this stage.
+
 Seal ring and fill
 ------------------
 

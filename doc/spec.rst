@@ -579,6 +579,15 @@ edge at the fast corner, which is more than the tree and the flop put ahead
 of a data word. Two delay cells in front of each ``cl_data`` and ``cl_valid``
 pad keep the words behind the clock (``flow/cluster_link_delay.tcl``).
 
+In shift mode the SPI flops take ``hl_clk`` through the test clock mux, 0.3 ns
+(fast corner) to 0.9 ns (slow corner) after the core flops. The flow's
+constraints hold ``test_mode`` low, so its repair sees neither the removal
+check of ``rst_n`` at the SPI flops that it resets directly nor the hold check
+where a scan chain enters an SPI flop from a core flop. Two delay cells in
+front of each such reset net and one in front of each such scan input cover
+both (``flow/shift_hold_delay.tcl``); each path has 50 ns of setup in shift
+mode.
+
 ``irq`` has 4.0 ns of output delay and drives 10 pF, which takes its pad
 4.7 ns at the slow corner. Of the 11.414 ns that remain after uncertainty,
 0.6 ns go to the flop and its buffer, so the clock may reach the ``irq`` flop

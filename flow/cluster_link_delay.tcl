@@ -29,7 +29,3 @@ puts "Cluster link: [llength $ports] outputs delayed"
 
 # Keep repair from taking the delay cells out as buffers
 set_dont_touch [get_cells cluster_link_delay*]
-
-# Connect the new cells' supply pins
-global_connect
-detailed_placement

@@ -21,7 +21,9 @@ FLOW_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pads.tcl flow/scan.tcl flow/macr
 FLOW_GLOBAL_INPUTS    = flow/global_place_post.tcl flow/scan_stitch.tcl flow/place_check.tcl flow/sdc_check.tcl
 FLOW_PLACE_INPUTS     = flow/place_repair.tcl
 FLOW_CTS_INPUTS       = flow/config_cts.mk flow/cts_pre.tcl flow/cts_repair.tcl $(HITCLUST_SDC)
-FLOW_ROUTE_INPUTS     = flow/config_route.mk flow/global_route_pre.tcl flow/cluster_link_delay.tcl
+FLOW_ROUTE_INPUTS     = flow/config_route.mk flow/global_route_pre.tcl flow/cluster_link_delay.tcl \
+	flow/shift_hold_delay.tcl flow/corner_rc.tcl
+FLOW_REPAIR_INPUTS    = flow/route_repair.tcl
 
 # Rewrite a stamp only when the hash of its inputs changes, so that make reruns
 # a stage when the content of an input changes, not its date
@@ -49,6 +51,9 @@ $(FLOW_STAMPS)/cts: $(FLOW_STAMPS)/place $(FLOW_CTS_INPUTS) flow-always
 $(FLOW_STAMPS)/route: $(FLOW_STAMPS)/cts $(FLOW_ROUTE_INPUTS) flow-always
 	$(flow_stamp)
 
+$(FLOW_STAMPS)/repair: $(FLOW_STAMPS)/route $(FLOW_REPAIR_INPUTS) flow-always
+	$(flow_stamp)
+
 .PHONY: flow-always
 flow-always:
 
@@ -71,8 +76,15 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/route $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# Repair on the extracted wires, then route the changed nets again
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/repair $(FLOW_RESULTS)/5_3_fillcell.odb
+	rm -f $(FLOW_RESULTS)/5_4_route_repair.odb
+	$(ORFS) run RUN_SCRIPT=flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair
+	cp $(FLOW_RESULTS)/5_4_route_repair.odb $@
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -85,13 +97,14 @@ $(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb
 	echo "read_db $<; write_verilog $@" > $(FLOW_WORK)/write_place_v.tcl
 	openroad -no_init -no_splash -exit $(FLOW_WORK)/write_place_v.tcl
 
-.PHONY: synth floorplan global-place place cts global-route route final gds
+.PHONY: synth floorplan global-place place cts global-route detail-route route final gds
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 global-route: $(FLOW_RESULTS)/5_1_grt.odb
+detail-route: $(FLOW_RESULTS)/5_3_fillcell.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds

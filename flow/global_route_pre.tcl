@@ -3,8 +3,14 @@
 # Read the flow constraints again, since the stage starts from the tree's copy
 set ::clock_tree_built 1
 read_sdc $::env(HITCLUST_FLOW_SDC)
+source flow/corner_rc.tcl
 
 source flow/cluster_link_delay.tcl
+source flow/shift_hold_delay.tcl
+
+# Connect the delay cells' supply pins and place them
+global_connect
+detailed_placement
 
 # Keep more of Metal2 and Metal3 free for pin access, which shortens detailed
 # routing. The placer reads the stock adjustment, so this is set here alone.

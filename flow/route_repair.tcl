@@ -1,0 +1,75 @@
+# Repair after detailed routing
+
+# The wire estimate before routing read some long nets in crowded channels at a
+# third of their extracted capacitance, so that sign-off found weak cells
+# driving 400 fF. This stage times the routed wires from an extraction with the
+# kit's OpenRCX rules, repairs slew, capacitance, setup and hold on them, and
+# routes the design again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+proc ::route_repair_extract {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/$name.spef
+    write_spef $spef
+    # Wire capacitance at +12% for the slow corner and -12% for the fast one,
+    # as sign-off takes maximum and minimum RC
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $spef.$corner
+        read_spef -corner $corner $spef.$corner
+    }
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Timing on the routed wires
+::route_repair_extract 5_4_route_repair_before
+
+# Repair in the sites of the fill cells
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,buffer,clone,split"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every signal net and route the whole design again from
+# the global routes. The router, reading its own wires back from the database,
+# stopped on those to off-grid SRAM and pad pins as non-orthogonal (DRT-1010),
+# and with those taken off too it drew a short or a minimum area miss on half a
+# million of the wires that it had read back.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# Route, repair antennas, then fill
+global_route -end_incremental
+global_connect
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt \
+    -or_seed $::env(OR_SEED) -verbose 1]
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas] && $round < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr round
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_repair_antennas.log
+if {![design_is_routed]} {
+    error "Route repair: nets left unrouted"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_4_route_repair.odb
+
+# Timing on the new wires
+::route_repair_extract 5_4_route_repair_after

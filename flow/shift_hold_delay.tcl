@@ -1,0 +1,75 @@
+# Shift mode hold at the SPI flops
+
+# In shift mode the SPI flops take hl_clk through the test clock mux, 0.3 ns
+# (fast corner) to 0.9 ns (slow corner) after the core flops. The flow's
+# constraints hold test_mode low, so repair sees neither path that this skew
+# breaks, and each gets delay cells here:
+# - rst_n into the SPI flops that rst_n alone resets: removal at the slow
+#   corner, 0.54 ns short in the first full pass;
+# - a scan chain entering the SPI flops from a core flop: hold at the fast
+#   corner, 0.10 ns short.
+# Both paths have 50 ns of setup in shift mode, and in the functional modes
+# rst_n is bounded by one clk period and scan_en holds the scan inputs off.
+
+# Cell behind a net, through buffers and delay cells
+proc ::shift_source {net} {
+    while {$net ne "NULL"} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+proc ::shift_pin {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set block [ord::get_db_block]
+set reset_loads {}
+set scan_loads {}
+foreach inst [$block getInsts] {
+    if {![string match u_core.u_spi.* [$inst getName]]} continue
+    if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
+    set reset [$inst findITerm RESET_B]
+    set source [::shift_source [$reset getNet]]
+    if {$source ne "" && [$source getName] eq "u_pad_rst_n"} {
+        dict lappend reset_loads [[$reset getNet] getName] $reset
+    }
+    set scan [$inst findITerm SCD]
+    set source [::shift_source [$scan getNet]]
+    if {$source ne "" && ![string match u_core.u_spi.* [$source getName]]} {
+        lappend scan_loads $scan
+    }
+}
+
+# rst_n: two delay cells in front of the SPI flops on each reset net
+set count 0
+dict for {net iterms} $reset_loads {
+    set pins [get_pins [lmap iterm $iterms { ::shift_pin $iterm }]]
+    foreach stage {0 1} {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pins \
+            -buffer_name shift_reset_delay -net_name shift_reset_delayed
+    }
+    incr count [llength $iterms]
+}
+puts "Shift hold: $count SPI reset pins behind delay cells"
+
+# Scan entries: one delay cell in front of each
+foreach iterm $scan_loads {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [::shift_pin $iterm] \
+        -buffer_name shift_scan_delay -net_name shift_scan_delayed
+}
+puts "Shift hold: [llength $scan_loads] scan entries into the SPI flops behind delay cells"
+
+set_dont_touch [get_cells {shift_reset_delay* shift_scan_delay*}]

@@ -106,7 +106,7 @@ top signal layer, so `make signal-layers` checks the signal wires themselves
 | `make ci` | the test command: model self-test and case check, then the bench with coverage and mutants beside the flow through placement, the floorplan check on the placed design and on a broken one, and the early sign-off |
 | `make cases` | regenerate the bench cases from the reference model |
 | `make bench` | run the testbench on the RTL |
-| `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make route`, `make final`, `make gds` | flow stages, each saving its database under `build/flow` |
+| `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make detail-route`, `make route`, `make final`, `make gds` | flow stages, each saving its database under `build/flow`; `make route` adds the repair on extracted wires after `detail-route` |
 | `make gds-finish` | the sign-off GDS with the kit's seal ring and fill |
 | `make timing`, `make count`, `make image`, `make image-routed` | placed timing report, cells per unit, layout pictures |
 | `make signoff` | the whole flow, the sign-off run and the own checks |
