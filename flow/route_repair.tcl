@@ -29,11 +29,15 @@ proc ::route_repair_extract {name} {
 # Timing on the routed wires
 ::route_repair_extract 5_4_route_repair_before
 
-# Repair in the sites of the fill cells
+# Repair in the sites of the fill cells. Routing again moves wires, so the
+# repair leaves 40% of slew and capacitance and 0.3 ns of setup in hand, and
+# takes no sg13g2_buf_1: on a trial run the weakest buffer drove 320 fF after
+# the second route.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,buffer,clone,split"
+set_dont_use sg13g2_buf_1
+repair_design -slew_margin 40 -cap_margin 40
+repair_timing -setup -setup_margin 0.3 -sequence "sizeup,swap,buffer,clone,split"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
@@ -66,10 +70,53 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_repair_antennas.log
 if {![design_is_routed]} {
     error "Route repair: nets left unrouted"
 }
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-orfs_write_db $::env(RESULTS_DIR)/5_4_route_repair.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_route_repair_first.odb
 
 # Timing on the new wires
-::route_repair_extract 5_4_route_repair_after
+::route_repair_extract 5_4_route_repair_first
+set tns_first [sta::total_negative_slack_cmd max]
+
+# A second round in this session, where the router routes only what changed.
+# Keep it only if the router ends clean and the total negative slack improves.
+proc ::route_repair_clean {report} {
+    expr {[file exists $report] && [catch {exec grep -q "violation type" $report}]}
+}
+set second [catch {
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin 40 -cap_margin 40
+    repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,buffer"
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    detailed_placement
+    global_route -end_incremental
+    global_connect
+    detailed_route {*}$route_args
+    if {[check_antennas]} {
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+} second_error]
+if {$second} {
+    puts "Route repair: second round stopped: $second_error"
+}
+set keep_second [expr {!$second && [design_is_routed] && ![check_antennas]
+    && [::route_repair_clean $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt]}]
+if {$keep_second} {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    ::route_repair_extract 5_4_route_repair_second
+    set tns_second [sta::total_negative_slack_cmd max]
+    puts "Route repair: total negative slack $tns_first after the first round, $tns_second after the second"
+    set keep_second [expr {$tns_second > $tns_first}]
+}
+if {$keep_second} {
+    orfs_write_db $::env(RESULTS_DIR)/5_4_route_repair.odb
+} else {
+    puts "Route repair: keeping the first round"
+    file copy -force $::env(RESULTS_DIR)/5_4_route_repair_first.odb $::env(RESULTS_DIR)/5_4_route_repair.odb
+}

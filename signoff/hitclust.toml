@@ -1,6 +1,10 @@
 include = ["signoff/hitclust.limits.toml", "signoff/hitclust.coverage.toml"]
 design = "design.json"
 
+# The decks read a 3.2 mm die with fill on nine layers; their density rules
+# alone ran over 40 minutes on the first full pass
+patience = 3
+
 # A stage database other than the final one can be judged while working:
 # signoff run signoff/hitclust.toml --only crossings -D stage=3_place
 [vars]
