@@ -62,7 +62,8 @@ include flow/physical.mk
 include flow/gds.mk
 
 # Full sign-off: the flow to the sealed GDS, the sign-off run, then the own
-# checks, each of which also shows that it fails on its bad input
+# checks, each of which also shows that it fails on its bad input.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_OUT = build/signoff/hitclust
 OWN_CHECKS  = check-floorplan check-floorplan-bad scan-shift scan-shift-bad reset-x reset-x-bad \
 	utilization utilization-bad current-density current-density-bad pad-list pad-list-bad \
@@ -73,6 +74,6 @@ signoff:
 	$(MAKE) signoff-run; run=$$?; $(MAKE) -k signoff-own; own=$$?; exit $$((run || own))
 
 signoff-run: $(FLOW_RESULTS)/6_final_sealed.gds
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 signoff-own: $(OWN_CHECKS)

@@ -36,6 +36,11 @@ proc ::route_repair_extract {name} {
 remove_fillers
 global_route -start_incremental
 set_dont_use sg13g2_buf_1
+
+# Keep repair off the nets into the delay cells, which it may not buffer
+# (RSZ-3006 before a dont_touch pin)
+set_dont_touch [get_nets -of_objects [get_pins -of_objects \
+    [get_cells {cluster_link_delay* shift_reset_delay* shift_scan_delay*}] -filter "direction == input"]]
 repair_design -slew_margin 40 -cap_margin 40
 repair_timing -setup -setup_margin 0.3 -sequence "sizeup,swap,buffer,clone,split"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
