@@ -38,12 +38,15 @@ global_route -start_incremental
 set_dont_use sg13g2_buf_1
 
 # Keep repair off the nets into the delay cells, which it may not buffer
-# (RSZ-3006 before a dont_touch pin)
-set_dont_touch [get_nets -of_objects [get_pins -of_objects \
+# (RSZ-3006 before a dont_touch pin), until antenna repair, which may need
+# to add diodes to them (ODB-0373 on a dont_touch net)
+set delay_nets [get_nets -of_objects [get_pins -of_objects \
     [get_cells {cluster_link_delay* shift_reset_delay* shift_scan_delay*}] -filter "direction == input"]]
+set_dont_touch $delay_nets
 repair_design -slew_margin 40 -cap_margin 40
 repair_timing -setup -setup_margin 0.3 -sequence "sizeup,swap,buffer,clone,split"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_dont_touch $delay_nets
 detailed_placement
 check_placement -verbose
 
@@ -79,49 +82,7 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-orfs_write_db $::env(RESULTS_DIR)/5_4_route_repair_first.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_route_repair.odb
 
 # Timing on the new wires
-::route_repair_extract 5_4_route_repair_first
-set tns_first [sta::total_negative_slack_cmd max]
-
-# A second round in this session, where the router routes only what changed.
-# Keep it only if the router ends clean and the total negative slack improves.
-proc ::route_repair_clean {report} {
-    expr {[file exists $report] && [catch {exec grep -q "violation type" $report}]}
-}
-set second [catch {
-    remove_fillers
-    global_route -start_incremental
-    repair_design -slew_margin 40 -cap_margin 40
-    repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,buffer"
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-    detailed_placement
-    global_route -end_incremental
-    global_connect
-    detailed_route {*}$route_args
-    if {[check_antennas]} {
-        repair_antennas
-        detailed_route {*}$route_args
-    }
-} second_error]
-if {$second} {
-    puts "Route repair: second round stopped: $second_error"
-}
-set keep_second [expr {!$second && [design_is_routed] && ![check_antennas]
-    && [::route_repair_clean $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt]}]
-if {$keep_second} {
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement
-    ::route_repair_extract 5_4_route_repair_second
-    set tns_second [sta::total_negative_slack_cmd max]
-    puts "Route repair: total negative slack $tns_first after the first round, $tns_second after the second"
-    set keep_second [expr {$tns_second > $tns_first}]
-}
-if {$keep_second} {
-    orfs_write_db $::env(RESULTS_DIR)/5_4_route_repair.odb
-} else {
-    puts "Route repair: keeping the first round"
-    file copy -force $::env(RESULTS_DIR)/5_4_route_repair_first.odb $::env(RESULTS_DIR)/5_4_route_repair.odb
-}
+::route_repair_extract 5_4_route_repair_after
