@@ -26,6 +26,3 @@ foreach port $ports {
     }
 }
 puts "Cluster link: [llength $ports] outputs delayed"
-
-# Keep repair from taking the delay cells out as buffers
-set_dont_touch [get_cells cluster_link_delay*]

@@ -8,9 +8,13 @@ source flow/corner_rc.tcl
 source flow/cluster_link_delay.tcl
 source flow/shift_hold_delay.tcl
 
-# Connect the delay cells' supply pins and place them
+# Connect the delay cells' supply pins and place them. global_connect skips
+# dont_touch cells, so it comes first.
 global_connect
 detailed_placement
+
+# Keep repair from taking the delay cells out as buffers
+set_dont_touch [get_cells {cluster_link_delay* shift_reset_delay* shift_scan_delay*}]
 
 # Keep more of Metal2 and Metal3 free for pin access, which shortens detailed
 # routing. The placer reads the stock adjustment, so this is set here alone.

@@ -71,5 +71,3 @@ foreach iterm $scan_loads {
         -buffer_name shift_scan_delay -net_name shift_scan_delayed
 }
 puts "Shift hold: [llength $scan_loads] scan entries into the SPI flops behind delay cells"
-
-set_dont_touch [get_cells {shift_reset_delay* shift_scan_delay*}]
