@@ -43,7 +43,12 @@ set_dont_use sg13g2_buf_1
 set delay_nets [get_nets -of_objects [get_pins -of_objects \
     [get_cells {cluster_link_delay* shift_reset_delay* shift_scan_delay*}] -filter "direction == input"]]
 set_dont_touch $delay_nets
+
+# Repair skips nets held constant, so test_mode is left free for slew and
+# capacitance; its pad drove 1.44 ns of slew in the second full pass
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 40 -cap_margin 40
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.3 -sequence "sizeup,swap,buffer,clone,split"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_dont_touch $delay_nets

@@ -4,8 +4,10 @@
 # (fast corner) to 0.9 ns (slow corner) after the core flops. The flow's
 # constraints hold test_mode low, so repair sees neither path that this skew
 # breaks, and each gets delay cells here:
-# - rst_n into the SPI flops that rst_n alone resets: removal at the slow
-#   corner, 0.54 ns short in the first full pass;
+# - rst_n into the flops that it resets without a gate between, the SPI flops
+#   and the chip reset synchronizer: removal at the slow corner, 0.54 ns short
+#   at the SPI flops in the first full pass and 0.06 ns at the synchronizer in
+#   the second;
 # - a scan chain entering the SPI flops from a core flop: hold at the fast
 #   corner, 0.10 ns short.
 # Both paths have 50 ns of setup in shift mode, and in the functional modes
@@ -39,13 +41,13 @@ set block [ord::get_db_block]
 set reset_loads {}
 set scan_loads {}
 foreach inst [$block getInsts] {
-    if {![string match u_core.u_spi.* [$inst getName]]} continue
     if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
     set reset [$inst findITerm RESET_B]
     set source [::shift_source [$reset getNet]]
     if {$source ne "" && [$source getName] eq "u_pad_rst_n"} {
         dict lappend reset_loads [[$reset getNet] getName] $reset
     }
+    if {![string match u_core.u_spi.* [$inst getName]]} continue
     set scan [$inst findITerm SCD]
     set source [::shift_source [$scan getNet]]
     if {$source ne "" && ![string match u_core.u_spi.* [$source getName]]} {
@@ -53,7 +55,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# rst_n: two delay cells in front of the SPI flops on each reset net
+# rst_n: two delay cells in front of the flops on each reset net
 set count 0
 dict for {net iterms} $reset_loads {
     set pins [get_pins [lmap iterm $iterms { ::shift_pin $iterm }]]
@@ -63,7 +65,7 @@ dict for {net iterms} $reset_loads {
     }
     incr count [llength $iterms]
 }
-puts "Shift hold: $count SPI reset pins behind delay cells"
+puts "Shift hold: $count reset pins on rst_n behind delay cells"
 
 # Scan entries: one delay cell in front of each
 foreach iterm $scan_loads {
