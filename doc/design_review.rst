@@ -99,9 +99,10 @@ on the design as it stands: passes, or open with the result of the last run.
      - cl_clk taken from the clock root outside the tree; inputs driven by
        the limits' driver cell.
      - sign-off timing in func and bist, slow and fast corners
-     - open: on the first full pass the cluster link outputs meet their
-       5.3 ns with 1.68 ns to spare at the slow corner, but the clock group
-       still fails on other paths, so the round trip is not yet shown clean
+     - passes on the second full pass: at the slow corner the cluster link
+       outputs meet their 5.3 ns with 1.354 ns to spare and ``cl_ready``
+       meets its capture flop with 1.041 ns; at the fast corner their hold
+       has 0.498 ns
    * - 11
      - BIST started in mid-traffic: macros are accessed next to a BIST enable
        change, and old table state survives BIST, so slot 0 is issued twice.
@@ -182,6 +183,6 @@ on the design as it stands: passes, or open with the result of the last run.
        timed for setup and hold at 20 MHz.
      - shift-mode SDC (constraints/hitclust_shift.sdc); sign-off timing in
        shift
-     - open: on the first full pass, hold misses by up to 0.100 ns at 11
-       scan inputs of SPI flops, because the flow constraints hold
-       test_mode at 0 and so never repair these paths
+     - passes on the second full pass: setup and hold in shift mode are
+       met at every corner, with delay cells in front of the scan entries
+       into the SPI flops (``flow/shift_hold_delay.tcl``)

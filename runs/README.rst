@@ -79,3 +79,24 @@ global router's, and DRC counts the markers of the kit's deck.
      - not finished, LVS clean
      - die 3.205 mm square, 56.28% utilization
      - full_pass.rst
+   * - route repair trial
+     - fc82775 on the first full pass's layout
+     - repair on extracted wires, whole reroute
+     - -2.867 before, -0.116 after repair, -1.617 after the reroute (flow
+       extraction scaled as sign-off's, slow corner)
+     - -307.8 before, -451.7 after the reroute
+     - +0.040 before
+     - 
+     - 0 router violations
+     - die 3.205 mm square
+     - second_pass.rst
+   * - second full pass
+     - RTL ae63409, flow e7b2fbf
+     - GDS with seal ring and fill, complete sign-off run
+     - -0.150 (sign-off, slow corner)
+     - -2.377 (sign-off, slow corner)
+     - met; shift removal -0.057
+     - 0
+     - not finished at this commit, LVS clean
+     - die 3.205 mm square, 56.35% utilization
+     - second_pass.rst
