@@ -10,10 +10,10 @@ SystemVerilog RTL with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed layout of the second full pass: the four map banks in the west and
-centre with the lookup channel between them, the FIFO and table SRAMs on the
-north row, the hit store in the south-east, and the TopMetal1 and TopMetal2
-grid over the whole core.
+The picture shows the routed layout of the second full pass: the four map
+banks in the west and centre with the lookup channel between them, the FIFO
+and table SRAMs on the north row, the hit store in the south-east, and the
+TopMetal1 and TopMetal2 grid over the whole core.
 
 | Document | Content |
 |---|---|
