@@ -593,9 +593,9 @@ mode.
 0.6 ns go to the flop and its buffer, so the clock may reach the ``irq`` flop
 at most about 2.1 ns after the ``hl_clk`` pin. With placement parasitics the
 flow put it at 3.2 ns and saw ``irq`` miss by 0.8 ns. Sign-off's extraction
-of the first full pass finds ``irq`` within its budget at the slow corner,
-with the clock at most flops about 2.4 ns after the pin, so the margin is
-small and ``irq`` is the port to watch when the tree changes.
+finds ``irq`` within its budget at the slow corner, with the clock at most
+flops about 2.4 ns after the pin: by 0.034 ns on the second full pass. The
+margin is small, and ``irq`` is the port to watch when the tree changes.
 
 Sizes and margins
 -----------------
