@@ -129,10 +129,22 @@ group, in the order they ended:
      - open: the 66 signal ports lie on TopMetal2, at the bond pads
    * - lvs
      - pass, 29 of 29 items, with the kit's SRAMs and pad cells as black boxes
+   * - rtl
+     - fail: 528 of 5,848 registers and 30 of 2,358 SRAM inputs reported as
+       not matching the RTL, with their points listed as not proved. The
+       same check passed 6 of 6 on the clock tree database of the same RTL
+       and synthesis, and equiv proves the synthesized and final netlists
+       equal, so the repairs after the tree left cones that this proof did
+       not decide.
    * - drc
-     - running when this record was committed: the density rules had reached
-       M1Fil.k after 26 minutes, beside the extra decks
-   * - rtl, goals, faults, levels, record
+     - the density rules ended after 57 minutes with 44 markers: Metal1 to
+       Metal5 below 25% in 42 of the 800 um windows (M1Fil.h 4, M2Fil.h 15,
+       M3Fil.h 10, M4Fil.h 8, M5Fil.h 5), all over the standard-cell logic in
+       the centre and north-east, global GatPoly below 15% (GFil.g) and
+       global Metal2 below 35% (M2.j). Three of the extra decks had ended
+       clean; the front-end and back-end rules were still running when this
+       record was committed.
+   * - goals, faults, levels, record
      - not yet reported when this record was committed
 
 Misses by class

@@ -30,8 +30,9 @@ TopMetal1 and TopMetal2 grid over the whole core.
 Not signed off. The design has been built twice through every stage to a
 sealed and filled GDS. The second full pass (runs/second_pass.rst) was judged
 by one complete sign-off run, every group in every mode and corner, followed
-by the project's own checks, all from `make signoff`. LVS is clean; the DRC
-decks were still running when this was committed. Every miss found so far
+by the project's own checks, all from `make signoff`. LVS is clean. The DRC
+density rules have ended, and the other DRC rules were still running when
+this was committed. Every miss found so far
 stands in signoff/pending, one row each. The
 layout figures below come from that pass: the RTL of commit ae63409 and the
 flow of commit e7b2fbf. The bench, mutant, coverage and logic figures come
@@ -49,6 +50,7 @@ commit message.
 | Mutants, control logic | at least 14 of 20 | passes | sign-off, second full pass |
 | Coverage, lines and branches | 90% each | passes, with eight listed exclusions | sign-off, second full pass |
 | Gate simulation, equivalence | all pass | 24 of 24 and 6 of 6 | sign-off, second full pass |
+| Final netlist against the RTL | every register and SRAM input proved | 528 registers and 30 SRAM inputs not proved (open) | sign-off, second full pass |
 | Cells | about 31,000 | 41,526 at `N_CLUSTERS` = 48 (34% over) | runs/first_synthesis.rst |
 | Setup, func and bist, slow corner | no negative slack | -0.150 ns, 32 endpoints, 2.377 ns in all (open) | runs/second_pass.rst |
 | Hold, every mode and corner | no negative slack | met | runs/second_pass.rst |
@@ -59,7 +61,7 @@ commit message.
 | Utilization, routed | 52.5% to 56% | 56.35% (open) | `make utilization` |
 | Scan chains | eight, within one flop | 731 x 6 and 730 x 2 | `make check-floorplan` |
 | LVS | clean | clean, 29 of 29 items | runs/second_pass.rst |
-| DRC | clean | not finished when this was committed (open) | runs/second_pass.rst |
+| DRC | clean | density rules: 44 markers (open); the other rules had not finished when this was committed | runs/second_pass.rst |
 
 ### Closed
 
@@ -88,8 +90,9 @@ commit message.
   setup by 0.150 ns at 32 endpoints, shift-mode removal at the chip reset
   synchronizer, slew on 4 pins, clock slew on 1 pin, the supply pins of the
   98 delay cells (which also stop the IR drop and so the current density
-  check), utilization at 56.35%, the DRC run, which had not finished when
-  this was committed, and the
+  check), utilization at 56.35%, 528 registers and 30 SRAM inputs that the
+  RTL comparison did not prove, 44 DRC density markers over the logic, and
+  the
   routing check's count of the TopMetal2 bond pads (a 'tool:' row;
   `make signal-layers` stands in).
 - Fixes already committed for the next build, which the second full pass
