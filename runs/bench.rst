@@ -80,9 +80,22 @@ Mutant 16 fails with::
     BENCH FAIL WINDOW after a frame cut short before hl_clk started reads 0000,
     expected 0064 (SPI frame cut short before hl_clk starts, cycle 121643)
 
-Five survivors remain, and none of them can change a pin in zero-delay
-simulation with the kit's functional SRAM models, so the bar of 26 is not
-reachable on this draw:
+A third round added one phase to the spi run. It opens 41 clusters whose
+oldest is not the lowest label (a cluster at (10,230), then 38 single hits on
+row 236 one tick apart, then a hit that joins the first cluster), so the chip
+must force one close. The phase checks that the cluster sent is the one at
+(3,236), whose last hit is the earliest, and that a later hit still joins the
+first cluster. That catches mutant 17, which sets ``age_final`` after the first
+search step instead of the last, so that the forced close takes the lowest
+open label::
+
+    BENCH FAIL forced close sent 80009290 05731400 05f3143f instead of the
+    oldest cluster
+
+With it the draw over all modules reaches 26 of 30 in ``signoff run --only
+lock,design,bench,mutants``, with the other eleven runs unchanged. Four
+survivors remain, and none of them can change a pin in zero-delay simulation
+with the kit's functional SRAM models:
 
 * 7, the BIST compare of ``u_fifo_hi`` stuck at 0. Only a faulty macro gives
   a read that differs.
@@ -90,13 +103,13 @@ reachable on this draw:
   rising edge, so the access moves half a cycle earlier with the same inputs,
   and its read data holds through the following write cycle until the capture
   flops take it.
-* 13, the clock of the SPI read gate inverted. ``read_hold`` loads half a
-  cycle early from registers that change only on rising edges. The frame
-  samples it about 3.5 cycles later at 10 MHz ``spi_sclk``, which only a
-  ``hl_clk`` below about 4 MHz or one stopped at that half cycle would reach.
-* 17, ``age_final`` cleared in its last search cycle. The forced-close search
-  reads it only in ``FORCE_EVAL``, and ``FORCE_IDLE`` clears it before the next
-  search.
+* 13, the clock of the SPI read gate inverted. ``read_hold`` then loads half a
+  cycle early, on the falling edge after the second rising edge, from
+  registers that change only on rising edges, so it takes the same value.
+  The frame reads it 800 ns after bit 7 at 10 MHz ``spi_sclk``. The design
+  needs ``hl_clk`` above 3.75 MHz for that at every phase, and the mutant
+  above 3.125 MHz, so the two differ only where the design itself returns
+  stale data, far below the 85 MHz that the specification gives ``hl_clk``.
 * 28, the release-queue age limit 2 changed to 3 in the non-shifting path.
   An entry behind the head never counts fewer erases than the head, so its age
   never passes the head's, and the head leaves at age 2.

@@ -1387,6 +1387,8 @@ module hitclust_tb;
     longint      start;
     logic [13:0] stamp;
     logic [31:0] late_member [$];
+    logic [31:0] oldest_member [$];
+    logic [31:0] joined_members [$];
 
     // Link errors: a lone beat 0, then a lone beat 1
     enter_phase("link errors");
@@ -1454,6 +1456,42 @@ module hitclust_tb;
     check_conservation(0);
     spi_read(REG_FORCED_COUNT, value);
     if (value == 0) fail("FORCED_COUNT is 0 after 90 open clusters sent against hl_busy");
+
+    // Check that a forced close takes the earliest last-hit time, which here is not the lowest label
+    enter_phase("forced close of the oldest cluster");
+    clear_received();
+    stamp = 14'h1290;
+    queue_pixel(10, 230, stamp, 10'h0A0);
+    for (int i = 1; i <= 38; i++) queue_pixel(3 * i, 236, stamp + 14'(i), 10'(i));
+    queue_pixel(11, 230, stamp + 14'd40, 10'h0A1);
+    queue_pixel(200, 236, stamp + 14'd40, 10'h0C1);
+    queue_pixel(203, 236, stamp + 14'd40, 10'h0C2);
+    wait_upstream_idle();
+
+    // Wait for the one forced close, well inside IDLE_LIMIT
+    start = last_activity_cycle;
+    while (got_cluster_count == 0) begin
+      tick();
+      if (cycle > start + 512) fail("no forced close with 41 open clusters");
+    end
+    oldest_member.delete();
+    oldest_member.push_back({1'b0, 8'd3, 8'd236, 10'd1, 5'd0});
+    if (cluster_text(last_header, last_members) != cluster_text({1'b1, 6'd0, 11'd1, stamp + 14'd1}, oldest_member))
+      fail({"forced close sent ", cluster_text(last_header, last_members), " instead of the oldest cluster"});
+    $display("[%0d] %s: forced close sent the oldest cluster", cycle, test_name);
+
+    // Join the youngest cluster, which must still be open
+    queue_pixel(12, 230, stamp + 14'd41, 10'h0A2);
+    wait_upstream_idle();
+    flush_and_drain();
+    joined_members.delete();
+    joined_members.push_back({1'b0, 8'd10, 8'd230, 10'h0A0, 5'd0});
+    joined_members.push_back({1'b0, 8'd11, 8'd230, 10'h0A1, 5'd31});
+    joined_members.push_back({1'b0, 8'd12, 8'd230, 10'h0A2, 5'd31});
+    if (!got_clusters.exists(cluster_text({1'b1, 6'd0, 11'd3, stamp}, joined_members)))
+      fail("a hit next to the youngest cluster did not join it after the forced close");
+    if (got_cluster_count != 41)
+      fail($sformatf("%0d clusters after the forced close, expected 41", got_cluster_count));
 
     // Drops: cl_ready low and hits that ignore hl_busy
     enter_phase("drops");
