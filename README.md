@@ -46,7 +46,7 @@ commit message.
 |---|---|---|---|
 | Throughput, workload | at most 2.0 cycles per hit | 2.000 (9,000 cycles for 4,500 hits) | bench, `+test=workload` |
 | Bench runs | all pass | 16 of 16 items, 12 runs | sign-off, second full pass |
-| Mutants, all modules | at least 26 of 30 | 25 of 30 (open) | sign-off, second full pass |
+| Mutants, all modules | at least 26 of 30 | 26 of 30 on the testbench of a0a75e3 (25 of 30 in the second full pass) | `signoff run --only lock,design,bench,mutants` |
 | Mutants, control logic | at least 14 of 20 | passes | sign-off, second full pass |
 | Coverage, lines and branches | 90% each | passes, with eight listed exclusions | sign-off, second full pass |
 | Gate simulation, equivalence | all pass | 24 of 24 and 6 of 6 | sign-off, second full pass |
@@ -68,6 +68,9 @@ commit message.
 - Specification, interface, review table, reference model and its cases.
 - Complete RTL at full size, the testbench with twelve runs, coverage; RTL
   freeze.
+- Mutants: 26 of 30 over all modules with the forced-close phase of
+  a0a75e3, and the control draw above its bar. The four survivors change
+  nothing at the pins in zero-delay simulation (runs/bench.rst).
 - `N_CLUSTERS` set to 48 from the measured count and the workload's
   throughput.
 - Constraints for the func, bist and shift modes.
@@ -99,8 +102,6 @@ commit message.
   predates: the delay cells' supply connections (fe5b76b), delay cells for
   `rst_n` at the chip reset synchronizer and slew repair of the `test_mode`
   net (b3fb3cb).
-- Mutants over all modules: 25 of 30 caught against a bar of 26. The five
-  survivors change nothing at the pins in zero-delay simulation.
 - The cell count is 34% above the planned 31,000.
 
 ## Using the repository
