@@ -137,13 +137,16 @@ group, in the order they ended:
        equal, so the repairs after the tree left cones that this proof did
        not decide.
    * - drc
-     - the density rules ended after 57 minutes with 44 markers: Metal1 to
-       Metal5 below 25% in 42 of the 800 um windows (M1Fil.h 4, M2Fil.h 15,
-       M3Fil.h 10, M4Fil.h 8, M5Fil.h 5), all over the standard-cell logic in
-       the centre and north-east, global GatPoly below 15% (GFil.g) and
-       global Metal2 below 35% (M2.j). Three of the extra decks had ended
-       clean; the front-end and back-end rules were still running when this
-       record was committed.
+     - 1,305 markers. The density rules ended after 57 minutes with 44:
+       Metal1 to Metal5 below 25% in 42 of the 800 um windows (M1Fil.h 4,
+       M2Fil.h 15, M3Fil.h 10, M4Fil.h 8, M5Fil.h 5), all over the
+       standard-cell logic in the centre and north-east, global GatPoly below
+       15% (GFil.g) and global Metal2 below 35% (M2.j). The main rules ended
+       after 20 minutes with 1,261: 1,160 Pad.fR (the recommended 7 um exit
+       length from the pads on Metal2 to TopMetal2), 45 TV2.a (TopVia2 width)
+       and 56 TV2.b (TopVia2 space) in the grid's TopVia2 arrays. The
+       front-end and well rules and four of the six extra decks ended clean;
+       two extra decks were still running when this record was committed.
    * - goals, faults, levels, record
      - not yet reported when this record was committed
 

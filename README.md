@@ -30,9 +30,8 @@ TopMetal1 and TopMetal2 grid over the whole core.
 Not signed off. The design has been built twice through every stage to a
 sealed and filled GDS. The second full pass (runs/second_pass.rst) was judged
 by one complete sign-off run, every group in every mode and corner, followed
-by the project's own checks, all from `make signoff`. LVS is clean. The DRC
-density rules have ended, and the other DRC rules were still running when
-this was committed. Every miss found so far
+by the project's own checks, all from `make signoff`. LVS is clean. All DRC
+decks but two of the six extra ones had ended when this was committed. Every miss found so far
 stands in signoff/pending, one row each. The
 layout figures below come from that pass: the RTL of commit ae63409 and the
 flow of commit e7b2fbf. The bench, mutant, coverage and logic figures come
@@ -61,7 +60,7 @@ commit message.
 | Utilization, routed | 52.5% to 56% | 56.35% (open) | `make utilization` |
 | Scan chains | eight, within one flop | 731 x 6 and 730 x 2 | `make check-floorplan` |
 | LVS | clean | clean, 29 of 29 items | runs/second_pass.rst |
-| DRC | clean | density rules: 44 markers (open); the other rules had not finished when this was committed | runs/second_pass.rst |
+| DRC | clean | 1,305 markers: 44 density, 1,160 pad exit length, 101 TopVia2 (open); two extra decks had not finished when this was committed | runs/second_pass.rst |
 
 ### Closed
 
@@ -94,7 +93,8 @@ commit message.
   synchronizer, slew on 4 pins, clock slew on 1 pin, the supply pins of the
   98 delay cells (which also stop the IR drop and so the current density
   check), utilization at 56.35%, 528 registers and 30 SRAM inputs that the
-  RTL comparison did not prove, 44 DRC density markers over the logic, and
+  RTL comparison did not prove, 1,305 DRC markers (metal density over the
+  logic, the pads' exit length, TopVia2 width and space in the grid), and
   the
   routing check's count of the TopMetal2 bond pads (a 'tool:' row;
   `make signal-layers` stands in).
