@@ -3,11 +3,13 @@ Second full pass
 
 This run built the design from the RTL of commit ae63409 (the RTL freeze)
 with the flow of commit e7b2fbf, through the new repair stage after routing,
-to the sealed and filled GDS, and judged it with one complete sign-off run
-(``make signoff SIGNOFF_FLAGS=--record THREADS=14``): every group, in the
-func, bist and shift modes at the slow, typical and fast corners, then the
-project's own checks. The design is one flat level, so the flat timing below
-is the level's own timing.
+to the sealed and filled GDS. ``make signoff SIGNOFF_FLAGS=--record
+THREADS=14`` then started a sign-off run of every group, in the func, bist and
+shift modes at the slow, typical and fast corners. Two of its six extra DRC
+decks, and the goals, faults, levels and record checks, had not ended when
+this record was committed, so the run is not complete and its own checks
+were run by hand with their make targets. The design is one flat level, so
+the flat timing below is the level's own timing.
 
 Changes since the first full pass
 ---------------------------------
@@ -91,7 +93,7 @@ Sign-off
 --------
 
 The command ran every group in one run with ``--record``. The results by
-group, in the order they ended:
+group, in the order they ended, as far as they had ended:
 
 .. list-table::
    :header-rows: 1

@@ -29,13 +29,13 @@ TopMetal1 and TopMetal2 grid over the whole core.
 
 Not signed off. The design has been built twice through every stage to a
 sealed and filled GDS. The second full pass (runs/second_pass.rst) was judged
-by one complete sign-off run, every group in every mode and corner, followed
-by the project's own checks, all from `make signoff`. LVS is clean. All DRC
-decks but two of the six extra ones had ended when this was committed. Every miss found so far
-stands in signoff/pending, one row each. The
-layout figures below come from that pass: the RTL of commit ae63409 and the
-flow of commit e7b2fbf. The bench, mutant, coverage and logic figures come
-from the same sign-off run.
+by a sign-off run of every group in every mode and corner, started by
+`make signoff`. LVS is clean. All DRC decks but two of the six extra ones had
+ended when this was committed, so the run is not yet complete. Every miss
+found so far stands in signoff/pending, one row each. The layout figures
+below come from that pass: the RTL of commit ae63409 and the flow of commit
+e7b2fbf. The bench, coverage and logic figures come from the same sign-off
+run, and the mutant count from the testbench of a0a75e3.
 
 RTL freeze: the RTL is frozen at commit ae63409. A later RTL change needs a
 reason from a report, a review finding or a failing test, named in its
@@ -77,7 +77,8 @@ commit message.
   into eight balanced chains, the clock tree with the forwarded clock outside
   it, routing without overflow or router violations, repair on the extracted
   wires after routing, seal ring and fill.
-- One complete sign-off run on that GDS, with every miss in signoff/pending.
+- A sign-off run of every group on that GDS, with every miss it reported in
+  signoff/pending.
 - The project's own checks, each seen to fail on a bad input and each run by
   `make signoff`: floorplan and scan, scan shift simulation, four-state reset
   simulation, utilization, current density with maps, pad list and signal
@@ -88,6 +89,9 @@ commit message.
 
 ### Open
 
+- The sign-off run of the second full pass is not complete: two of the six
+  extra DRC decks and the goals, faults, levels and record checks had not
+  ended when this was committed, so runs/signoff.csv is not written yet.
 - The misses of the second full pass, one row each in signoff/pending:
   setup by 0.150 ns at 32 endpoints, shift-mode removal at the chip reset
   synchronizer, slew on 4 pins, clock slew on 1 pin, the supply pins of the
