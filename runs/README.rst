@@ -92,11 +92,11 @@ global router's, and DRC counts the markers of the kit's deck.
      - second_pass.rst
    * - second full pass
      - RTL ae63409, flow e7b2fbf
-     - GDS with seal ring and fill, complete sign-off run
+     - GDS with seal ring and fill, sign-off run of every group (not ended)
      - -0.150 (sign-off, slow corner)
      - -2.377 (sign-off, slow corner)
      - met; shift removal -0.057
      - 0
-     - not finished at this commit, LVS clean
+     - 1,305 markers with two extra decks not ended, LVS clean
      - die 3.205 mm square, 56.35% utilization
      - second_pass.rst
