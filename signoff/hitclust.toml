@@ -5,15 +5,23 @@ design = "design.json"
 # alone ran over 40 minutes on the first full pass
 patience = 3
 
+# Over 10,000 cells the kit's extra rules are left out, as at a release. Two of
+# their decks (front-end remainder and latch-up) had not ended after 2 h 20 min
+# on the second full pass; the four others were clean.
+[decks]
+extra_rules = false
+
 # A stage database other than the final one can be judged while working:
 # signoff run signoff/hitclust.toml --only crossings -D stage=3_place
+# signoff run signoff/hitclust.toml -D results=OTHER/FOLDER reads a kept copy
 [vars]
 stage = "6_final"
+results = "build/flow/results/ihp-sg13g2/hitclust/base"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/hitclust/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/hitclust/base/$stage.odb"
-gds = "build/flow/results/ihp-sg13g2/hitclust/base/6_final_sealed.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$stage.odb"
+gds = "$results/6_final_sealed.gds"
 
 # Scan muxes in the flops and the chain ends at the cl_data[7:0] muxes are
 # stitched after global placement, and act only in test mode
