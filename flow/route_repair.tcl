@@ -9,6 +9,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
+# Pad strap cuts that crowd the grid's TopVia2 arrays
+source flow/strap_cuts.tcl
+::clear_strap_cuts
+
 define_process_corner -ext_model_index 0 X
 proc ::route_repair_extract {name} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
