@@ -41,6 +41,12 @@ remove_fillers
 global_route -start_incremental
 set_dont_use sg13g2_buf_1
 
+# Buffer register clock pins far from their tree buffer. On the second full
+# pass sinks 550 and 610 um away met the clock slew limit and one 1,260 um
+# away did not.
+source flow/clock_sink_buffer.tcl
+::buffer_far_clock_sinks 800 sg13g2_buf_8
+
 # Keep repair off the nets into the delay cells, which it may not buffer
 # (RSZ-3006 before a dont_touch pin), until antenna repair, which may need
 # to add diodes to them (ODB-0373 on a dont_touch net)
