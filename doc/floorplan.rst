@@ -175,39 +175,41 @@ within 6 um of the ring's inner edge, if the layout already holds seal ring
 or fill shapes, or if its fill settings break one of the kit's fill rules,
 which it reads from the kit's rule files.
 
-Fill is placed on a fixed grid from the die corner, on the kit's filler
-datatype (22) of each layer, wherever a whole shape fits:
+Fill is placed on fixed grids from the die corner, on the kit's filler
+datatype (22) of each layer, wherever a whole shape fits. On Metal1 to Metal5
+the large squares go first, and the 2 um squares follow on two grids offset by
+half their pitch, in the room that the shapes before them left:
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Fill shape (um)
+     - Fill squares (um)
      - Pitch (um)
      - Clearance to drawn shapes (um)
      - Where
    * - Metal1
-     - 4.0 x 4.0
-     - 5.0
-     - 1.0
-     - outside the rows, memories and pad ring
+     - 4.0, then 2.0
+     - 4.6, then 2.6
+     - 0.5
+     - over filler cells between the rails, outside logic cells, memories and pad ring
    * - Metal2
-     - 4.0 x 4.0
-     - 5.0
-     - 1.0
+     - 4.0, then 2.0
+     - 4.6, then 2.6
+     - 0.5
      - over rows, outside memories and pad ring
    * - Metal3, Metal4
-     - 3.0 x 3.0
-     - 5.0
-     - 1.0
+     - 3.0, then 2.0
+     - 4.0, then 2.6
+     - 0.5
      - over rows, outside memories and pad ring
    * - Metal5
-     - 3.0 x 3.0
-     - 5.0
-     - 1.0
+     - 3.0, then 2.0
+     - 5.0, then 2.6
+     - 0.5
      - over rows and memories, outside the pad ring
    * - TopMetal1, TopMetal2
-     - 8.0 x 8.0
+     - 8.0
      - 11.5
      - 3.5
      - over rows, outside memories and pad ring
@@ -220,21 +222,25 @@ datatype (22) of each layer, wherever a whole shape fits:
 The pad ring here means the pad cells, corner cells, pad-ring fillers and
 bond pads, and fill keeps the clearance of its layer to their outlines. The
 memories and pads already draw about 30% of the die on Metal3 and Metal4,
-which is why those layers take the smaller squares. Metal5 is filled over the
+which is why those layers take sparser large squares. Metal5 is filled over the
 memories as well, because their layout draws nothing on Metal5 and the 800 um
 windows over the map banks would otherwise stay below the kit's 25% minimum
-with only the grid's straps above the macros. Front-end fill never lies over a
-cell, and the GatPoly bar never crosses the Activ square, so fill forms no
-device.
+with only the grid's straps above the macros. Over the dense logic only the
+2 um squares fit between the wires. Without them the second full pass had 42
+windows of Metal1 to Metal5 under 25%, and Metal2 at 30.5% of the die against
+the kit's global 35%. Front-end fill never lies over a cell, and the GatPoly
+bar never crosses the Activ square, so fill forms no device. The rows' own
+GatPoly comes from the kit's 4 and 8 site filler cells, which draw a GatPoly
+bar and an Activ tie strip.
 
 To see the step reject a broken layout, run ``make gds-finish-bad``. It builds
 a small die with a Metal2 strap in the seal ring's band and a Metal1 fill
 square already present, and passes only if the step fails on both faults.
 
-The kit's density deck gives these global densities on the clock-tree
-database with the platform's filler and decap cells, streamed and finished
-but not yet routed, with no window marker. Routing adds little on a die of
-this size.
+The kit's density deck (density.drc, run by hand in deep mode) gives these
+densities on the second full pass's routed layout, finished with this step's
+fill. That layout has only the 1 and 2 site filler cells, so the rows draw
+little GatPoly.
 
 .. list-table::
    :header-rows: 1
@@ -244,32 +250,32 @@ this size.
      - Total
      - Kit's limits
    * - Activ
-     - 6.9
-     - 40.0%
+     - 7.0
+     - 35.9%
      - 35 to 55%
    * - GatPoly
      - 1.9
-     - 17.0%
+     - 13.7%
      - at least 15%
    * - Metal1
-     - 9.3
-     - 43.5%
+     - 13.5
+     - 40.9%
      - 35 to 60%
    * - Metal2
-     - 24.7
-     - 41.1%
+     - 18.0
+     - 36.5%
      - 35 to 60%
    * - Metal3
-     - 14.6
-     - 45.4%
+     - 13.7
+     - 47.6%
      - 35 to 60%
    * - Metal4
-     - 14.5
-     - 46.8%
+     - 16.4
+     - 50.7%
      - 35 to 60%
    * - Metal5
-     - 20.8
-     - 43.8%
+     - 20.0
+     - 44.2%
      - 35 to 60%
    * - TopMetal1
      - 13.7
@@ -280,7 +286,8 @@ this size.
      - 36.6%
      - 25 to 70%
 
-Note that the decap cells carry much of the rows' Activ, GatPoly and Metal1
-(10.1, 8.0 and 11.5% of the die). With plain filler cells in their place,
-Activ, GatPoly and Metal1 fall to about 30, 9 and 32%, below the kit's
-minimums, and the step would need fill inside the empty sites.
+Four 800 um windows stay under 25%, all over the dense logic north of the
+centre, between x = 1,200 and 2,400 um and y = 2,000 and 2,800 um: Metal2 at
+21.3 and 23.3%, and Metal3 at 22.5 and 23.3%. The wires there leave too few
+gaps even for the 2 um squares, so only a wider spread of that logic can
+close them.

@@ -29,22 +29,29 @@ FRONT_END = {"Activ": (1, 0), "GatPoly": (5, 0), "Cont": (6, 0), "nSD_block": (7
 EDGE_SEAL, EDGE_SEAL_BOUNDARY, NO_METAL_FILL, OUTLINE = (39, 0), (39, 4), (160, 0), (189, 4)
 FILL_DATATYPE, NO_FILL_DATATYPE = 22, 23
 
-# Metal fill: square side, pitch and clearance to drawn shapes of the same
-# layer, in um. The clearance is wider than the kit's minimum so that fill adds
-# little coupling to the wires. Metal3 and Metal4 take smaller squares because
-# the memories and pads already draw about 30% of the die on them, against a
-# global maximum of 60%, and so does Metal5, which is also filled over the
-# memories.
-Metal = collections.namedtuple("Metal", "name number side pitch clearance")
+# Metal fill: squares of each size in turn, as (side, pitch, grid offset) in
+# um, each in the room that the ones before left, and the clearance to drawn
+# shapes of the same layer. Between the wires over the logic only the small
+# squares fit; without them Metal1 to Metal5 stayed under the kit's 25% in the
+# 800 um windows there (M1Fil.h to M5Fil.h), and Metal2 under its global 35%
+# (M2.j). Metal3 to Metal5 take sparser first squares because the memories and
+# pads already draw about 30% of the die on them, against a maximum of 60%, and
+# Metal5 is also filled over the memories.
+Metal = collections.namedtuple("Metal", "name number squares clearance")
+SMALL = ((2.0, 2.6, (0.0, 0.0)), (2.0, 2.6, (1.3, 1.3)))
 METALS = [
-    Metal("Metal1", 8, 4.0, 5.0, 1.0),
-    Metal("Metal2", 10, 4.0, 5.0, 1.0),
-    Metal("Metal3", 30, 3.0, 5.0, 1.0),
-    Metal("Metal4", 50, 3.0, 5.0, 1.0),
-    Metal("Metal5", 67, 3.0, 5.0, 1.0),
-    Metal("TopMetal1", 126, 8.0, 11.5, 3.5),
-    Metal("TopMetal2", 134, 8.0, 11.5, 3.5),
+    Metal("Metal1", 8, ((4.0, 4.6, (0.0, 0.0)),) + SMALL, 0.5),
+    Metal("Metal2", 10, ((4.0, 4.6, (0.0, 0.0)),) + SMALL, 0.5),
+    Metal("Metal3", 30, ((3.0, 4.0, (0.0, 0.0)),) + SMALL, 0.5),
+    Metal("Metal4", 50, ((3.0, 4.0, (0.0, 0.0)),) + SMALL, 0.5),
+    Metal("Metal5", 67, ((3.0, 5.0, (0.0, 0.0)),) + SMALL, 0.5),
+    Metal("TopMetal1", 126, ((8.0, 11.5, (0.0, 0.0)),), 3.5),
+    Metal("TopMetal2", 134, ((8.0, 11.5, (0.0, 0.0)),), 3.5),
 ]
+
+# Standard cells that draw no device: Metal1 fill may go over them, between
+# their supply rails
+FILLER_CELLS = re.compile(r"sg13g2_fill_\d+$")
 
 # Front-end fill tile: an Activ square and a GatPoly bar above it, apart so
 # that no filler gate forms
@@ -107,15 +114,16 @@ def check_fill_rules(rules):
             problems.append(f"the fill settings break the kit's rule {text}")
 
     for metal in METALS:
-        if metal.name.startswith("TopMetal"):
-            prefix = metal.name.replace("TopMetal", "TM") + "Fil"
-            need(rules[f"{prefix}_a"] <= metal.side <= rules[f"{prefix}_a1"], f"{prefix}.a ({metal.name} fill side)")
-            need(metal.pitch - metal.side >= rules[f"{prefix}_b"], f"{prefix}.b ({metal.name} fill space)")
-            need(metal.clearance >= rules[f"{prefix}_c"], f"{prefix}.c ({metal.name} clearance)")
-        else:
-            need(rules["MFil_a1"] <= metal.side <= rules["MFil_a2"], f"MFil.a1 ({metal.name} fill side)")
-            need(metal.pitch - metal.side >= rules["MFil_b"], f"MFil.b ({metal.name} fill space)")
-            need(metal.clearance >= rules["MFil_c"], f"MFil.c ({metal.name} clearance)")
+        for side, pitch, _ in metal.squares:
+            if metal.name.startswith("TopMetal"):
+                prefix = metal.name.replace("TopMetal", "TM") + "Fil"
+                need(rules[f"{prefix}_a"] <= side <= rules[f"{prefix}_a1"], f"{prefix}.a ({metal.name} fill side)")
+                need(round(pitch - side, 3) >= rules[f"{prefix}_b"], f"{prefix}.b ({metal.name} fill space)")
+                need(metal.clearance >= rules[f"{prefix}_c"], f"{prefix}.c ({metal.name} clearance)")
+            else:
+                need(rules["MFil_a1"] <= side <= rules["MFil_a2"], f"MFil.a1 ({metal.name} fill side)")
+                need(round(pitch - side, 3) >= rules["MFil_b"], f"MFil.b ({metal.name} fill space)")
+                need(metal.clearance >= rules["MFil_c"], f"MFil.c ({metal.name} clearance)")
     activ = sorted((ACTIV_BOX[2] - ACTIV_BOX[0], ACTIV_BOX[3] - ACTIV_BOX[1]))
     poly = sorted((GATPOLY_BOX[2] - GATPOLY_BOX[0], GATPOLY_BOX[3] - GATPOLY_BOX[1]))
     need(rules["AFil_a1"] <= activ[0] and activ[1] <= rules["AFil_a"], "AFil.a (Activ fill size)")
@@ -245,7 +253,7 @@ def main():
     say("seal ring added")
 
     # Sort the instances into blocks, memories and standard cells
-    blocks, memories, cells = db.Region(), db.Region(), db.Region()
+    blocks, memories, cells, logic = db.Region(), db.Region(), db.Region(), db.Region()
     for instance in top.each_inst():
         master = instance.cell.name
         if MEMORY_CELLS.match(master):
@@ -254,7 +262,10 @@ def main():
             blocks.insert(instance.bbox())
         elif not master.startswith("VIA_"):
             cells.insert(instance.bbox())
+            if not FILLER_CELLS.match(master):
+                logic.insert(instance.bbox())
     cells.merge()
+    logic.merge()
 
     # Read the layout again for the keep-outs. Outlines stand for the blocks,
     # and for the cells that draw nothing above Metal1, which spares flattening
@@ -278,12 +289,13 @@ def main():
             no_fill += drawn(plain_top, info.layer, info.datatype)
     no_fill.merge()
 
-    def report(layer_name, number, box):
-        count = top.shapes(layout.layer(number, FILL_DATATYPE)).size()
-        say(f"{layer_name}: {count} fill shapes of {box.to_dtype(dbu).width():.1f} x {box.to_dtype(dbu).height():.1f} um, "
-            f"{100 * count * box.area() / die.area():.1f}% of the die")
+    def report(layer_name, number, boxes):
+        shapes = top.shapes(layout.layer(number, FILL_DATATYPE))
+        area = db.Region(shapes).area()
+        sizes = " and ".join(dict.fromkeys(f"{box.to_dtype(dbu).width():.1f} x {box.to_dtype(dbu).height():.1f}" for box in boxes))
+        say(f"{layer_name}: {shapes.size()} fill shapes of {sizes} um, {100 * area / die.area():.1f}% of the die")
 
-    # Fill Metal1 to TopMetal2 on a grid tied to the die corner
+    # Fill Metal1 to TopMetal2 on grids tied to the die corner
     for metal in METALS:
         clearance = round(metal.clearance / dbu)
         keep_out = (drawn(plain_top, metal.number, 0) + drawn(plain_top, metal.number, 2)).sized(clearance)
@@ -294,14 +306,22 @@ def main():
             keep_out += drawn_in_memories(layout, top, metal.number).sized(clearance)
         keep_out += drawn(plain_top, *NO_METAL_FILL)
 
-        # Keep Metal1 fill out of the rows: the cells' own Metal1 leaves no room there
+        # Keep Metal1 fill out of the logic cells. Over the fillers it goes
+        # between the grid's Metal1 rails, which cover the fillers' own.
         if metal.name == "Metal1":
-            keep_out += cells.sized(clearance)
-        square = db.DBox(0, 0, metal.side, metal.side).to_itype(dbu)
-        pattern = layout.create_cell(f"{name}_fill_{metal.name}")
-        pattern.shapes(layout.layer(metal.number, FILL_DATATYPE)).insert(square)
-        fill(layout, top, inside - keep_out, pattern, square, (metal.pitch, metal.pitch), die.p1)
-        report(metal.name, metal.number, square)
+            keep_out += logic.sized(clearance)
+        room = inside - keep_out
+        squares = []
+        for side, pitch, offset in metal.squares:
+            square = db.DBox(0, 0, side, side).to_itype(dbu)
+            pattern = layout.create_cell(f"{name}_fill_{metal.name}_{len(squares)}")
+            pattern.shapes(layout.layer(metal.number, FILL_DATATYPE)).insert(square)
+            shift = db.Vector(round(offset[0] / dbu), round(offset[1] / dbu))
+            fill(layout, top, room, pattern, square, (pitch, pitch), die.p1 + shift)
+            placed = db.Region(top.shapes(layout.layer(metal.number, FILL_DATATYPE)))
+            room -= placed.sized(round((pitch - side) / dbu))
+            squares.append(square)
+        report(metal.name, metal.number, squares)
 
     # Fill Activ and GatPoly outside every cell, block and front-end shape
     front = db.Region()
@@ -315,7 +335,7 @@ def main():
     tile.shapes(layout.layer(FRONT_END["GatPoly"][0], FILL_DATATYPE)).insert(db.DBox(*GATPOLY_BOX).to_itype(dbu))
     fill(layout, top, allowed, tile, tile.bbox(), FRONT_PITCH, die.p1)
     for layer_name, box in (("Activ", ACTIV_BOX), ("GatPoly", GATPOLY_BOX)):
-        report(layer_name, FRONT_END[layer_name][0], db.DBox(*box).to_itype(dbu))
+        report(layer_name, FRONT_END[layer_name][0], [db.DBox(*box).to_itype(dbu)])
 
     # Check that no helper cell is left
     left = [cell.name for cell in layout.each_cell() if cell.name.startswith(f"{name}_fill")]
