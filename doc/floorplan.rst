@@ -237,7 +237,7 @@ To see the step reject a broken layout, run ``make gds-finish-bad``. It builds
 a small die with a Metal2 strap in the seal ring's band and a Metal1 fill
 square already present, and passes only if the step fails on both faults.
 
-The kit's density deck (density.drc, run by hand in deep mode) gives these
+The kit's density rule deck, run by hand in deep mode, gives these
 densities on the second full pass's routed layout, finished with this step's
 fill. That layout has only the 1 and 2 site filler cells, so the rows draw
 little GatPoly.
