@@ -69,11 +69,17 @@ OWN_CHECKS  = check-floorplan check-floorplan-bad scan-shift scan-shift-bad rese
 	utilization utilization-bad current-density current-density-bad pad-list pad-list-bad \
 	signal-layers signal-layers-bad
 
-.PHONY: signoff-run signoff-own
+.PHONY: signoff-run signoff-rtl signoff-own
 signoff:
-	$(MAKE) signoff-run; run=$$?; $(MAKE) -k signoff-own; own=$$?; exit $$((run || own))
+	$(MAKE) signoff-run; run=$$?; $(MAKE) signoff-rtl; rtl=$$?; $(MAKE) -k signoff-own; own=$$?; \
+	exit $$((run || rtl || own))
 
 signoff-run: $(FLOW_RESULTS)/6_final_sealed.gds
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# The RTL comparison on its own, which proves in minutes what the whole run
+# leaves unpaired (see signoff/pending)
+signoff-rtl: $(FLOW_RESULTS)/6_final.odb
+	$(SIGNOFF) run signoff/hitclust_rtl.toml --only lock,rtl -j 1 --out build/signoff/rtl
 
 signoff-own: $(OWN_CHECKS)
