@@ -92,11 +92,15 @@ global router's, and DRC counts the markers of the kit's deck.
      - second_pass.rst
    * - second full pass
      - RTL ae63409, flow e7b2fbf
-     - GDS with seal ring and fill, sign-off run of every group (not ended)
+     - GDS with seal ring and fill, complete sign-off run, SIGNOFF OPEN
      - -0.150 (sign-off, slow corner)
      - -2.377 (sign-off, slow corner)
      - met; shift removal -0.057
      - 0
-     - 1,305 markers with two extra decks not ended, LVS clean
+     - 125 markers counted (extra rules left out), LVS clean
      - die 3.205 mm square, 56.35% utilization
      - second_pass.rst
+
+The file signoff.csv is written by the ``signoff`` command itself, with
+``--record`` (``make signoff SIGNOFF_FLAGS=--record``). It holds the figures
+of the last complete sign-off run, now that of the second full pass.

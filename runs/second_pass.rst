@@ -3,13 +3,18 @@ Second full pass
 
 This run built the design from the RTL of commit ae63409 (the RTL freeze)
 with the flow of commit e7b2fbf, through the new repair stage after routing,
-to the sealed and filled GDS. ``make signoff SIGNOFF_FLAGS=--record
-THREADS=14`` then started a sign-off run of every group, in the func, bist and
-shift modes at the slow, typical and fast corners. Two of its six extra DRC
-decks, and the goals, faults, levels and record checks, had not ended when
-this record was committed, so the run is not complete and its own checks
-were run by hand with their make targets. The design is one flat level, so
-the flat timing below is the level's own timing.
+to the sealed and filled GDS. The first sign-off run on it, started by
+``make signoff SIGNOFF_FLAGS=--record THREADS=14``, had not ended after 3 h
+35 min: two of the kit's six extra DRC decks (the front-end remainder and the
+latch-up rules) were still running. Over 10,000 cells a release leaves those
+rules out, and from commit 3ed2b08 so does this project. A complete run was
+then made on a kept copy of the same results, with the configuration of
+3ed2b08: ``signoff run signoff/hitclust.toml -D
+results=<copy> -j 6 --record``. It took 2 h 48 min and ended ``SIGNOFF OPEN``:
+every miss is on the pending list. runs/signoff.csv holds its figures, which
+the command wrote. The own checks were run by hand with their make targets.
+The design is one flat level, so the flat timing below is the level's own
+timing.
 
 Changes since the first full pass
 ---------------------------------
@@ -92,8 +97,11 @@ Flow
 Sign-off
 --------
 
-The command ran every group in one run with ``--record``. The results by
-group, in the order they ended, as far as they had ended:
+The complete run ended with this verdict::
+
+    SIGNOFF OPEN hitclust (not signed off): 21 passed; open: rtl, grid,
+    routing, ir, drc, slack, clocks, electrical; not applicable: frozen,
+    rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -102,20 +110,22 @@ group, in the order they ended, as far as they had ended:
      - Result
    * - lock, design, size, structure, equiv, antenna, crossings, bench,
        placement, coverage, gatesim, parasitics, corners, power,
-       constrained, exceptions, sdc, macros
+       constrained, exceptions, sdc, macros, lvs, mutants, goals
      - pass; gate simulation 24 of 24 runs on the synthesized and the final
        netlist, equivalence with ``scan_en`` and ``test_mode`` at 0, 142.4 mW
-       on the workload (the sum of the instances' power)
-   * - frozen, rebuilt
-     - not applicable: nothing is frozen or rebuilt
-   * - mutants
-     - open: 25 of 30 over all modules (bar 26); control logic passes
+       on the workload (the sum of the instances' power), LVS 29 of 29 items
+       with the kit's SRAMs and pad cells as black boxes, mutants 2 of 2
+       items
+   * - frozen, rebuilt, levels, faults
+     - not applicable: nothing is frozen, rebuilt or hardened, and no fault
+       is listed
+   * - record
+     - 17 figures written to runs/signoff.csv
    * - slack
-     - fail: setup -0.150 ns at the slow corner in func and bist, 32 of
+     - open: setup -0.150 ns at the slow corner in func and bist, 32 of
        13,218 endpoints, 2.377 ns in all; removal of ``rst_n`` -0.057 ns at
        the two flops of the chip reset synchronizer in shift at the slow
-       corner. Shift-mode hold and ``spi_miso`` now pass, so their two
-       pending rows failed as stale; they are removed.
+       corner
    * - electrical
      - open: slew on 4 pins at the slow corner, worst the ``test_mode`` pad's
        output at 1.442 ns (at most 1.2) and bank 0's ``A_DIN[56]`` at
@@ -129,28 +139,21 @@ group, in the order they ended, as far as they had ended:
      - open: no drop computed, for the same cells
    * - routing
      - open: the 66 signal ports lie on TopMetal2, at the bond pads
-   * - lvs
-     - pass, 29 of 29 items, with the kit's SRAMs and pad cells as black boxes
    * - rtl
-     - fail: 528 of 5,848 registers and 30 of 2,358 SRAM inputs reported as
-       not matching the RTL, with their points listed as not proved. The
-       same check passed 6 of 6 on the clock tree database of the same RTL
-       and synthesis, and equiv proves the synthesized and final netlists
-       equal, so the repairs after the tree left cones that this proof did
-       not decide.
+     - open: 528 of 5,848 registers and 30 of 2,358 SRAM inputs reported as
+       differing from the RTL. The same group, run alone on the same final
+       netlist, proves all 5,952 registers and 2,358 SRAM inputs (6 of 6
+       items in 161 s); see below.
    * - drc
-     - 1,305 markers. The density rules ended after 57 minutes with 44:
-       Metal1 to Metal5 below 25% in 42 of the 800 um windows (M1Fil.h 4,
-       M2Fil.h 15, M3Fil.h 10, M4Fil.h 8, M5Fil.h 5), all over the
-       standard-cell logic in the centre and north-east, global GatPoly below
-       15% (GFil.g) and global Metal2 below 35% (M2.j). The main rules ended
-       after 20 minutes with 1,261: 1,160 Pad.fR (the recommended 7 um exit
-       length from the pads on Metal2 to TopMetal2), 45 TV2.a (TopVia2 width)
-       and 56 TV2.b (TopVia2 space) in the grid's TopVia2 arrays. The
-       front-end and well rules and four of the six extra decks ended clean;
-       two extra decks were still running when this record was committed.
-   * - goals, faults, levels, record
-     - not yet reported when this record was committed
+     - open: 125 markers counted. Density: Metal1 to Metal5 below 25% in 42
+       of the 800 um windows (M1Fil.h 4, M2Fil.h 15, M3Fil.h 10, M4Fil.h 8,
+       M5Fil.h 5), all over the standard-cell logic in the centre and
+       north-east, global GatPoly below 15% (GFil.g) and global Metal2 below
+       35% (M2.j). Main rules: 25 TV2.a (TopVia2 width) and 56 TV2.b (TopVia2
+       space) at three corners of the core ring. The 1,160 Pad.fR markers
+       where each bond pad meets its I/O cell lie inside the kit's cells and
+       are not counted. The front-end and well rules are clean. The density
+       rules took 70 minutes.
 
 Misses by class
 ---------------
@@ -182,7 +185,31 @@ and sign-off cannot count their current for the IR drop, which stops the
 project's current density check too. The flow connects them before marking
 them from commit fe5b76b.
 
-Clock slew. One port register at the die edge sits on a long leaf wire.
+Clock slew. The tree builder hung one port register at the die edge straight
+on a trunk net, 1,258 um from its buffer. The route repair stage gives each
+register clock pin over 800 um from its driver a buffer halfway along from
+commit 4ecf168.
+
+RTL comparison. In the whole run the group's pairing of RTL and netlist
+registers ran 75 minutes, where it takes 2 alone, and it then proved 550
+outputs instead of about 5,300, so the rest stayed unproved. Run alone on
+the same final netlist, and on the clock tree database, it proves every
+register, clock, reset, SRAM input and output. A comparison of the logic
+cones of every flop and SRAM input between the clock tree and final
+netlists, through buffers, delay cells and inverter pairs, found no
+difference. The row is a 'tool:' row, and ``make signoff-rtl`` runs the group
+on its own after the whole run.
+
+Density. Over the dense logic the 4 and 3 um fill squares, 1 um from the
+wires, found no room. ``scripts/gds_finish.py`` adds 2 um squares 0.5 um from
+the wires from commit 72d9845; on this layout that leaves 4 windows, and
+Metal2 reaches 36.5% (floorplan document). The rows' GatPoly comes from the
+4 and 8 site filler cells from commit abcbcd0.
+
+TopVia2. The pad straps' single cuts land on the core ring where some grid
+stripes also end in pdngen's TopVia2 arrays, so the two sets overlap or stand
+0.04 um apart. The route repair stage takes out the 40 strap cuts within
+1.06 um of a grid cut from commit b72e619.
 
 Ports. A chip's ports are its bond pads, which are TopMetal2, and the routing
 check counts them against the specification's top signal layer, Metal5. The
