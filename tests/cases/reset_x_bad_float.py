@@ -22,7 +22,7 @@ def main():
     design = netlist.read(arguments.netlist, "hitclust_top")
     drivers = design.drivers(OUTPUT_PINS)
 
-    # Find the pad of the port and walk back through buffers to the flop
+    # Find the pad of the port and walk back through buffers and delay cells to the flop
     pads = [instance for instance in design.instances
             if netlist.net_key(instance.pins.get("pad", "")) == arguments.port and "c2p" in instance.pins]
     if len(pads) != 1:
@@ -34,7 +34,7 @@ def main():
         instance, pin = drivers[net]
         if "D" in instance.pins and pin == "Q":
             break
-        if not re.match(r"sg13g2_buf_\d+$", instance.cell):
+        if not re.match(r"sg13g2_(buf_\d+|dlygate\w+)$", instance.cell):
             sys.exit(f"reset_x_bad_float: {arguments.port} is driven through {instance.cell} {instance.name}")
         net = netlist.net_key(instance.pins["A"])
     else:
