@@ -137,6 +137,13 @@ horizontally, 4 um wide at a 75.6 um pitch. Over the SRAMs, Metal5 straps
 Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``. Metal1 follow-pins feed the
 rows.
 
+At three corners of the core ring a TopMetal1 stripe ends on the ring just
+where a pad strap changes layer, and the strap's single TopVia2 cuts overlap
+the grid's TopVia2 array or stand 0.04 um from it. The route repair stage
+below takes out each strap cut within the kit's TopVia2 space of 1.06 um of a
+grid cut (40 cuts, by ``flow/strap_cuts.tcl``), since the grid's array joins
+the same two layers there.
+
 Routing layers
 --------------
 
@@ -154,6 +161,13 @@ route only the changed nets: reading its own wires back from the database, it
 stopped on those to the off-grid SRAM and pad pins (DRT-1010), and with those
 taken off as well it drew about 500,000 shorts and minimum area misses on the
 wires that it had read back. ``make detail-route`` stops before this stage.
+
+The same stage gives every register clock pin that lies more than 800 um from
+its clock buffer a buffer of its own halfway along (``flow/clock_sink_buffer.tcl``).
+The tree builder hung one port register at the die edge straight on a trunk
+net, 1,258 um from its buffer, which gave 270.6 ps of clock slew against the
+150 ps limit. Sinks 550 and 610 um out met the limit, so they are left as
+they are.
 
 Seal ring and fill
 ------------------
