@@ -251,10 +251,8 @@ To see the step reject a broken layout, run ``make gds-finish-bad``. It builds
 a small die with a Metal2 strap in the seal ring's band and a Metal1 fill
 square already present, and passes only if the step fails on both faults.
 
-The kit's density rule deck, run by hand in deep mode, gives these
-densities on the second full pass's routed layout, finished with this step's
-fill. That layout has only the 1 and 2 site filler cells, so the rows draw
-little GatPoly.
+The sign-off run of the third full pass gave these densities from the kit's
+density rules on the sealed GDS, with the 4 and 8 site fillers in the rows:
 
 .. list-table::
    :header-rows: 1
@@ -265,18 +263,18 @@ little GatPoly.
      - Kit's limits
    * - Activ
      - 7.0
-     - 35.9%
+     - 37.4%
      - 35 to 55%
    * - GatPoly
      - 1.9
-     - 13.7%
+     - 16.1%
      - at least 15%
    * - Metal1
      - 13.5
      - 40.9%
      - 35 to 60%
    * - Metal2
-     - 18.0
+     - 17.9
      - 36.5%
      - 35 to 60%
    * - Metal3
@@ -284,7 +282,7 @@ little GatPoly.
      - 47.6%
      - 35 to 60%
    * - Metal4
-     - 16.4
+     - 16.5
      - 50.7%
      - 35 to 60%
    * - Metal5
@@ -300,8 +298,8 @@ little GatPoly.
      - 36.6%
      - 25 to 70%
 
-Four 800 um windows stay under 25%, all over the dense logic north of the
-centre, between x = 1,200 and 2,400 um and y = 2,000 and 2,800 um: Metal2 at
-21.3 and 23.3%, and Metal3 at 22.5 and 23.3%. The wires there leave too few
-gaps even for the 2 um squares, so only a wider spread of that logic can
-close them.
+Two 800 um windows stay under 25%, both over the dense logic north of the
+centre, from x = 1,200 to 2,400 um and y = 2,000 to 2,800 um: Metal2 at 23.3
+and 21.4%, and Metal3 at 23.3 and 22.5%. The wires there leave too few gaps
+even for the 2 um squares, so only a wider spread of that logic can close
+them.

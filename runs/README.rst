@@ -100,7 +100,21 @@ global router's, and DRC counts the markers of the kit's deck.
      - 125 markers counted (extra rules left out), LVS clean
      - die 3.205 mm square, 56.35% utilization
      - second_pass.rst
+   * - third full pass
+     - RTL ae63409, flow 4ecf168, fill 72d9845
+     - GDS with seal ring and fill, complete sign-off run, SIGNOFF OPEN
+     - -0.289 (sign-off, slow corner)
+     - -1.509 (sign-off, slow corner)
+     - met in every mode and corner
+     - 0
+     - 4 markers counted (two density windows), LVS clean, IR drop 0.333%
+     - die 3.205 mm square, 56.35% utilization
+     - third_pass.rst
 
 The file signoff.csv is written by the ``signoff`` command itself, with
 ``--record`` (``make signoff SIGNOFF_FLAGS=--record``). It holds the figures
-of the last complete sign-off run, now that of the second full pass.
+of the last complete sign-off run, now that of the third full pass. The
+pictures in maps/ are the IR drop and current density maps of both rails
+that ``scripts/current_density.py`` drew for the third full pass
+(``make current-density``), and routed.png is that pass's layout
+(``make image-routed``).

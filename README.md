@@ -10,7 +10,7 @@ SystemVerilog RTL with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed layout of the second full pass: the four map
+The picture shows the routed layout of the third full pass: the four map
 banks in the west and centre with the lookup channel between them, the FIFO
 and table SRAMs on the north row, the hit store in the south-east, and the
 TopMetal1 and TopMetal2 grid over the whole core.
@@ -27,16 +27,16 @@ TopMetal1 and TopMetal2 grid over the whole core.
 
 ## Status
 
-Not signed off. The design has been built twice through every stage to a
-sealed and filled GDS. The second full pass (runs/second_pass.rst) was judged
-by a complete sign-off run of every group in every mode and corner, which
-ended `SIGNOFF OPEN`: every miss stands in signoff/pending, one row each.
-That run read a kept copy of the pass's results with the configuration of
-commit 3ed2b08, which leaves the kit's extra DRC rules out as a release does,
-and its figures are in runs/signoff.csv. The layout figures below come from
-that pass: the RTL of commit ae63409 and the flow of commit e7b2fbf. The
-bench, coverage and logic figures come from the same run, and the mutant
-count from the testbench of a0a75e3.
+Not signed off. The design has been built three times through every stage
+to a sealed and filled GDS. The third full pass (runs/third_pass.rst) was
+judged by `make signoff SIGNOFF_FLAGS=--record THREADS=14`, a complete
+sign-off run of every group in every mode and corner, which ended
+`SIGNOFF OPEN` with three groups open: setup slack, two DRC density windows
+and the routing check's 'tool:' row. Every miss stands in signoff/pending,
+one row each, and the run's figures are in runs/signoff.csv. The figures
+below come from that pass, the RTL of commit ae63409 and the flow of commit
+4ecf168 with the fill of 72d9845, unless the table names another source. The
+mutant count comes from the testbench of a0a75e3.
 
 RTL freeze: the RTL is frozen at commit ae63409. A later RTL change needs a
 reason from a report, a review finding or a failing test, named in its
@@ -45,23 +45,25 @@ commit message.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, workload | at most 2.0 cycles per hit | 2.000 (9,000 cycles for 4,500 hits) | bench, `+test=workload` |
-| Bench runs | all pass | 16 of 16 items, 12 runs | sign-off, second full pass |
-| Mutants, all modules | at least 26 of 30 | 26 of 30 on the testbench of a0a75e3 (25 of 30 in the second full pass) | `signoff run --only lock,design,bench,mutants` |
-| Mutants, control logic | at least 14 of 20 | passes | sign-off, second full pass |
-| Coverage, lines and branches | 90% each | passes, with eight listed exclusions | sign-off, second full pass |
-| Gate simulation, equivalence | all pass | 24 of 24 and 6 of 6 | sign-off, second full pass |
-| Final netlist against the RTL | every register and SRAM input proved | proved alone, 6 of 6 items; 528 registers and 30 SRAM inputs unproved in the whole run (open, tool row) | `make signoff-rtl`, sign-off, second full pass |
+| Bench runs | all pass | 16 of 16 items, 12 runs | sign-off, third full pass |
+| Mutants, all modules | at least 26 of 30 | 26 of 30 | sign-off, third full pass |
+| Mutants, control logic | at least 14 of 20 | passes | sign-off, third full pass |
+| Coverage, lines and branches | 90% each | passes, with eight listed exclusions | sign-off, third full pass |
+| Gate simulation, equivalence | all pass | 24 of 24 and 6 of 6 | sign-off, third full pass |
+| Final netlist against the RTL | every register and SRAM input proved | 6 of 6 items in the whole run and alone | sign-off and `make signoff-rtl`, third full pass |
 | Cells | about 31,000 | 41,526 at `N_CLUSTERS` = 48 (34% over) | runs/first_synthesis.rst |
-| Setup, func and bist, slow corner | no negative slack | -0.150 ns, 32 endpoints, 2.377 ns in all (open) | runs/second_pass.rst |
-| Hold, every mode and corner | no negative slack | met | runs/second_pass.rst |
-| Shift mode | no negative slack | outputs and hold met; `rst_n` removal -0.057 ns at 2 flops (open) | runs/second_pass.rst |
-| Slew and capacitance | Liberty's limits | capacitance met; slew over on 4 pins, worst the `test_mode` pad at 1.442 ns (open) | runs/second_pass.rst |
-| Clock pin slew | at most 150 ps | 270.6 ps on 1 of 5,846 pins at the typical corner (open) | runs/second_pass.rst |
-| IR drop | 1.6% at the workload's power | not computed (open) | runs/second_pass.rst |
+| Setup, func and bist, slow corner | no negative slack | -0.289 ns, 18 endpoints, 1.509 ns in all (open) | runs/third_pass.rst |
+| Hold, every mode and corner | no negative slack | met, worst +0.050 ns | runs/third_pass.rst |
+| Shift mode | no negative slack | met | runs/third_pass.rst |
+| Slew and capacitance | Liberty's limits | met | runs/third_pass.rst |
+| Clock pin slew | at most 150 ps | 109.7 ps at the typical corner | runs/third_pass.rst |
+| IR drop | 1.6% at the workload's power | 0.333% (4.0 mV on VSS) | runs/third_pass.rst |
+| Current density | 56% of the LEF limit | 16.5% worst | `make current-density`, runs/maps/ |
+| Power, workload | none set | 142.4 mW | sign-off, third full pass |
 | Utilization, routed | 52.5% to 56% | 56.35% (open) | `make utilization` |
-| Scan chains | eight, within one flop | 731 x 6 and 730 x 2 | `make check-floorplan` |
-| LVS | clean | clean, 29 of 29 items | runs/second_pass.rst |
-| DRC | clean | 125 markers: 44 density, 81 TopVia2 (open); extra rules left out | runs/second_pass.rst |
+| Scan chains | eight, within one flop | 731 x 6 and 730 x 2, all shift through the routed netlist | `make check-floorplan`, `make scan-shift` |
+| LVS | clean | clean, 29 of 29 items | runs/third_pass.rst |
+| DRC | clean | 4 markers: Metal2 and Metal3 density in two 800 um windows (open); extra rules left out | runs/third_pass.rst |
 
 ### Closed
 
@@ -78,35 +80,25 @@ commit message.
   into eight balanced chains, the clock tree with the forwarded clock outside
   it, routing without overflow or router violations, repair on the extracted
   wires after routing, seal ring and fill.
-- A complete sign-off run of every group on that GDS, ending `SIGNOFF OPEN`
-  with every miss in signoff/pending.
+- Complete sign-off runs on the second and third full passes, each ending
+  `SIGNOFF OPEN` with every miss in signoff/pending. On the third pass hold,
+  shift mode, slew, capacitance, clock slew, the supply grid, IR drop, LVS,
+  the RTL comparison and all but two density windows of DRC pass.
 - The project's own checks, each seen to fail on a bad input and each run by
   `make signoff`: floorplan and scan, scan shift simulation, four-state reset
   simulation, utilization, current density with maps, pad list and signal
-  layers. On the second full pass the scan shift through all eight chains of
-  the routed netlist, the reset simulation, the pad list and the signal
-  layers pass, utilization misses, and the current density check has no
-  currents to read, since sign-off computed no IR drop.
+  layers. On the third full pass all pass but utilization.
 
 ### Open
 
-- The misses of the second full pass, one row each in signoff/pending:
-  setup by 0.150 ns at 32 endpoints, shift-mode removal at the chip reset
-  synchronizer, slew on 4 pins, clock slew on 1 pin, the supply pins of the
-  98 delay cells (which also stop the IR drop and so the current density
-  check), utilization at 56.35%, and 125 DRC markers (metal density over the
-  logic, global GatPoly and Metal2, TopVia2 width and space at three corners
-  of the core ring).
+- The misses of the third full pass, one row each in signoff/pending: setup
+  by 0.289 ns at 18 endpoints on the union-find merge path, two 800 um
+  windows of Metal2 and Metal3 below 25% density over the densest logic, and
+  utilization at 56.35%.
 - Two 'tool:' rows. The routing check counts the TopMetal2 bond pads against
   the top signal layer; `make signal-layers` stands in. The RTL comparison
-  leaves registers unpaired in the whole run, while the same group alone
-  proves every register and SRAM input; `make signoff-rtl` runs it so.
-- Fixes already committed for the next build, which the second full pass
-  predates: the delay cells' supply connections (fe5b76b), delay cells for
-  `rst_n` at the chip reset synchronizer and slew repair of the `test_mode`
-  net (b3fb3cb), removal of the crowding TopVia2 cuts (b72e619), the 4 and 8
-  site fillers (abcbcd0), a buffer for far clock sinks (4ecf168) and the
-  small fill squares (72d9845).
+  left registers unpaired in the second pass's whole runs, while it passed in
+  the third's; `make signoff-rtl` runs it alone after every whole run.
 - The cell count is 34% above the planned 31,000.
 
 ## Using the repository
