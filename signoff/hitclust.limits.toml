@@ -117,3 +117,13 @@ against = "pin"
 figure = "cycles_per_hit"
 value = "bench_workload_cycles / bench_workload_hits"
 max = 2.0
+
+# Square die with the core at 53% utilization. The routed design holds
+# 3.47 mm2 of cells and macros, so the core is about 2,558 um on a side, and
+# 363 um of pad ring and seal ring on each side give a die of about 3,284 um.
+# The band takes a change of up to 7% in cell area during closure.
+
+[[goal]]
+figure = "die_area_um2"
+min = 10600000
+max = 10950000
