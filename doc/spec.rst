@@ -268,6 +268,24 @@ use them. A forwarded label goes through parent[] like any other, because hit
 k+1 may have merged hit k's root. The parent pointers written at the end of MG
 are read by the next hit's FD in the next cycle.
 
+The merge in MG goes from the registered candidate roots to the written
+parent pointers in one cycle, and with 48 labels it is the longest path of
+the core. Three choices keep it short:
+
+- The four candidates are compared pairwise at once, and the survivor R is
+  selected one-hot (``cand_select``), so the enables of the parent pointers,
+  the open bits and the time clock gates come from the candidate registers
+  without R being encoded and decoded between.
+- FD writes a copy of the candidates (``group_root``, ``group_valid``) for
+  each group of 12 labels (``MERGE_GROUPS`` = 4), and the parent comparators
+  of a group read only its own copy. A single copy drove 192 comparators with
+  0.2 pF and took 3.7 ns of buffering at the slow corner.
+- The lowest free label is found one-hot from the used bits, which are
+  registered, in parallel with the selection.
+
+R could also have been chosen in FD and registered, but FD then holds the
+whole selection after the parent lookup, and FD has only 0.3 ns to spare.
+
 Hazard rules
 ~~~~~~~~~~~~
 

@@ -102,12 +102,20 @@ module cluster_table
     logic [3:0][LB-1:0]          pair_root;
 
     // MG
+    localparam int G  = MERGE_GROUPS;
+    localparam int GL = N / G;
+
     logic [3:0]                  cand_valid;
     logic [3:0][LB-1:0]          cand_root;
+    logic [G-1:0][3:0]           group_valid;
+    logic [G-1:0][3:0][LB-1:0]   group_root;
+    logic [3:0]                  cand_select;
     logic                        any_cand;
     logic [LB-1:0]               join_root;
+    logic [N-1:0]                join_select;
     logic                        any_free;
     logic [LB-1:0]               free_label;
+    logic [N-1:0]                free_select;
     logic [N-1:0]                released;
     logic [N-1:0]                merged;
     logic [N-1:0]                root_select;
@@ -194,34 +202,64 @@ module cluster_table
         end
     end
 
-    // Merge: the lowest joinable root survives, else the lowest free label starts a cluster
-    function automatic logic [LB:0] lower(input logic [LB:0] a, input logic [LB:0] b);
-        if (!a[LB]) begin
-            lower = b;
-        end else if (!b[LB]) begin
-            lower = a;
-        end else begin
-            lower = (a[LB-1:0] <= b[LB-1:0]) ? a : b;
+    // One copy of the candidates for each group of labels; keep stops synthesis merging them
+    for (genvar g = 0; g < G; g++) begin : g_group
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                group_valid[g] <= '0;
+            end else if (fd_valid) begin
+                group_valid[g] <= pair_valid;
+            end
         end
-    endfunction
 
-    logic [LB:0] lowest_pair01;
-    logic [LB:0] lowest_pair23;
-    logic [LB:0] lowest_cand;
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (fd_valid) begin
+                group_root[g] <= pair_root;
+            end
+        end
+    end
 
-    assign lowest_pair01 = lower({cand_valid[0], cand_root[0]}, {cand_valid[1], cand_root[1]});
-    assign lowest_pair23 = lower({cand_valid[2], cand_root[2]}, {cand_valid[3], cand_root[3]});
-    assign lowest_cand   = lower(lowest_pair01, lowest_pair23);
-    assign any_cand      = lowest_cand[LB];
-    assign join_root     = lowest_cand[LB-1:0];
+    // Merge: the lowest joinable root survives, else the lowest free label starts a cluster.
+    // All pairs of candidates are compared at once and the survivor is selected one-hot, so the
+    // parent and time enables follow from the candidate registers without an encoded root between.
+    // Each group of GL labels reads its own copy of the candidates, which keeps every copy's load
+    // to its group's comparators.
+
+    // Lowest candidate, ties to the lower index
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            cand_select[k] = cand_valid[k];
+            for (int j = 0; j < 4; j++) begin
+                if (j < k) begin
+                    cand_select[k] = cand_select[k] & (~cand_valid[j] | (cand_root[k] < cand_root[j]));
+                end else if (j > k) begin
+                    cand_select[k] = cand_select[k] & (~cand_valid[j] | (cand_root[k] <= cand_root[j]));
+                end
+            end
+        end
+    end
 
     always_comb begin
-        any_free   = 1'b0;
-        free_label = '0;
-        for (int l = N - 1; l >= 0; l--) begin
-            if (!used[l]) begin
-                any_free   = 1'b1;
-                free_label = LB'(l);
+        join_root = '0;
+        for (int k = 0; k < 4; k++) begin
+            join_root = join_root | (cand_select[k] ? cand_root[k] : '0);
+        end
+    end
+
+    assign any_cand = cand_valid != '0;
+
+    // Lowest free label, as a number and one-hot
+    always_comb begin
+        any_free    = 1'b0;
+        free_label  = '0;
+        free_select = '0;
+        for (int l = 0; l < N; l++) begin
+            if (!used[l] && !any_free) begin
+                any_free       = 1'b1;
+                free_label     = LB'(l);
+                free_select[l] = 1'b1;
             end
         end
     end
@@ -232,15 +270,17 @@ module cluster_table
     assign squash      = mg_valid & replay;
     assign alloc_valid = commit & ~any_cand;
 
-    // Merged labels, and labels freed with a released root
+    // Merged labels, the survivor one-hot, and labels freed with a released root
     always_comb begin
         for (int l = 0; l < N; l++) begin
-            released[l] = release_valid & (parent[l] == release_label);
-            merged[l] = (cand_valid[0] & (parent[l] == cand_root[0]))
-                      | (cand_valid[1] & (parent[l] == cand_root[1]))
-                      | (cand_valid[2] & (parent[l] == cand_root[2]))
-                      | (cand_valid[3] & (parent[l] == cand_root[3]));
-            root_select[l] = mg_root == LB'(l);
+            merged[l]      = 1'b0;
+            join_select[l] = 1'b0;
+            for (int k = 0; k < 4; k++) begin
+                merged[l]      = merged[l] | (group_valid[l / GL][k] & (parent[l] == group_root[l / GL][k]));
+                join_select[l] = join_select[l] | (cand_select[k] & (group_root[l / GL][k] == LB'(l)));
+            end
+            root_select[l] = any_cand ? join_select[l] : free_select[l];
+            released[l]    = release_valid & (parent[l] == release_label);
         end
     end
 
@@ -250,7 +290,7 @@ module cluster_table
             parent <= '0;
         end else if (commit) begin
             for (int l = 0; l < N; l++) begin
-                if (merged[l] | (~any_cand & root_select[l])) begin
+                if (merged[l] | (~any_cand & free_select[l])) begin
                     parent[l] <= mg_root;
                 end
             end

@@ -4,6 +4,7 @@ package hitclust_pkg;
 
     // Sizes
     localparam int N_CLUSTERS = 48;
+    localparam int MERGE_GROUPS = 4;
     localparam int LABEL_BITS = $clog2(N_CLUSTERS);
     localparam int SLOT_BITS  = 10;
     localparam int TIME_BITS  = 22;
