@@ -61,6 +61,9 @@ include flow/physical.mk
 # Sign-off GDS with the kit's seal ring and fill
 include flow/gds.mk
 
+# Hand-off views and their read-back
+include flow/views.mk
+
 # Full sign-off: the flow to the sealed GDS, the sign-off run, then the own
 # checks, each of which also shows that it fails on its bad input.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
