@@ -15,7 +15,7 @@ PHYS_PYTHON  ?= /usr/bin/python3
 # Utilization, with the band that the Floorplan document gives in its Die and core section
 UTIL_DB   ?= $(PHYS_DB)
 UTIL_LOW  ?= 52.5
-UTIL_HIGH ?= 56.0
+UTIL_HIGH ?= 53.5
 
 utilization:
 	UTIL_DB=$(UTIL_DB) UTIL_LOW=$(UTIL_LOW) UTIL_HIGH=$(UTIL_HIGH) UTIL_STAGES=$(FLOW_RESULTS) \
@@ -99,4 +99,49 @@ signal-layers-bad:
 		echo "signal-layers-bad: the check rejected the TopMetal1 wire, as it must"; \
 	else \
 		echo "signal-layers-bad: the check failed for another reason"; cat $(PHYS_WORK)/signal_layer_bad.log; exit 1; \
+	fi
+
+# Pad table of the hand-off documents, written from the database once it passes the pad check
+PAD_DOC ?= doc/pad_list.rst
+PAD_RUN ?=
+
+.PHONY: pad-list-doc
+pad-list-doc:
+	@test -n "$(PAD_RUN)" || { echo "pad-list-doc: name the run, for example PAD_RUN='third full pass, commit a6ee3d5'"; exit 1; }
+	@mkdir -p $(dir $(PAD_LIST))
+	PAD_DB=$(PAD_DB) PAD_LIST=$(PAD_LIST) PAD_TABLE=$(PAD_DOC) PAD_RUN="$(PAD_RUN)" $(PHYS_OPENROAD) scripts/pad_list.tcl
+
+# Supply grid report from the sign-off run's IR results and the current density check, with the
+# limits of the Specification, Power grid: 2% static drop and 70% of the LEF limit at 1.25 times
+# the workload's power. The check runs again here so that its maps and log match the report.
+GRID_IR   ?= $(CURRENT_IR)
+GRID_RUN  ?=
+GRID_OUT  ?= $(PHYS_WORK)/grid.rst
+GRID_MAPS ?= $(dir $(GRID_OUT))maps
+GRID_LOG  ?= $(PHYS_WORK)/grid_current_density.log
+
+.PHONY: grid-report grid-report-bad
+grid-report:
+	@test -n "$(GRID_RUN)" || { echo "grid-report: name the run, for example GRID_RUN='third full pass, commit a6ee3d5'"; exit 1; }
+	@mkdir -p $(PHYS_WORK) $(GRID_MAPS)
+	-$(MAKE) -s --no-print-directory current-density CURRENT_IR=$(GRID_IR) CURRENT_MAPS=$(GRID_MAPS) > $(GRID_LOG) 2>&1
+	$(PHYS_PYTHON) scripts/grid_report.py --ir $(GRID_IR) --current-log $(GRID_LOG) \
+		--geometry $(PHYS_WORK)/current/supply_geometry.tsv --lef $(CURRENT_LEF) --maps $(GRID_MAPS) \
+		--supply $(CURRENT_SUPPLY) --run "$(GRID_RUN)" --out $(GRID_OUT)
+
+# Show the report failing on solver logs of the small grid where VSS.log gives its worst drop in mV
+grid-report-bad:
+	@mkdir -p $(PHYS_WORK)/grid_bad
+	-$(PHYS_PYTHON) scripts/current_density.py --ir tests/cases/grid_bad --geometry tests/cases/current_bad/geometry.tsv \
+		--lef $(CURRENT_LEF) --share $(CURRENT_SHARE) --supply $(CURRENT_SUPPLY) --maps $(PHYS_WORK)/grid_bad/maps \
+		--work $(PHYS_WORK)/grid_bad > $(PHYS_WORK)/grid_bad/current_density.log 2>&1
+	@set -o pipefail; if $(PHYS_PYTHON) scripts/grid_report.py --ir tests/cases/grid_bad \
+		--current-log $(PHYS_WORK)/grid_bad/current_density.log --geometry tests/cases/current_bad/geometry.tsv \
+		--lef $(CURRENT_LEF) --maps $(PHYS_WORK)/grid_bad/maps --supply $(CURRENT_SUPPLY) --run "small grid" \
+		--out $(PHYS_WORK)/grid_bad/grid.rst | tee $(PHYS_WORK)/grid_bad.log; then \
+		echo "grid-report-bad: the report accepted a log line that it cannot read"; exit 1; \
+	elif grep -q "^FAIL: tests/cases/grid_bad/VSS.log:[0-9]*: unparsed line: Worstcase IR drop" $(PHYS_WORK)/grid_bad.log; then \
+		echo "grid-report-bad: the report rejected the unreadable log line, as it must"; \
+	else \
+		echo "grid-report-bad: the report failed for another reason"; exit 1; \
 	fi

@@ -1,0 +1,433 @@
+Hit clusterer integration guide
+===============================
+
+The hit clusterer is a stand-alone chip in IHP SG13G2 that you place between
+a 256x256 event-mode hybrid pixel sensor and its readout. It takes
+time-ordered hits on an 85 MHz source-synchronous link (``hl_*``), groups the
+hits that touch in space and time into clusters, and sends each cluster on a
+second link (``cl_*``) with a forwarded clock. A slow SPI slave gives access to
+the configuration, the counters, the interrupt and the memory BIST. The
+function is described in the Hit clusterer specification and every pin and
+register in the Hit clusterer interface. This guide gives what you need to put
+the chip on a board and bring it up.
+
+The design is not signed off yet. Figures that still depend on the layout
+(die size, pad coordinates, scan chain lengths, IR drop) are those of the third
+full pass of the flow, commit a6ee3d5, and will change in the next pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die (third full pass)
+     - 3,206.88 um square (10.28 mm2); about 3,284.8 um square in the next pass
+   * - Pads
+     - 86: 29 inputs, 37 outputs, 12 core supply and 8 I/O supply pads
+   * - Bond pads
+     - 70 um square, on TopMetal2
+   * - Core clock
+     - ``hl_clk``, 85 MHz (11.764 ns)
+   * - Power on the workload, typical corner (third full pass)
+     - 142.4 mW, of which 60.5 mW in the core and SRAMs and 81.9 mW in the pad
+       cells
+
+Pads
+----
+
+Every signal passes through a pad cell of the kit's I/O library,
+``sg13g2_IOPadIn`` for inputs and ``sg13g2_IOPadOut30mA`` for outputs. The
+pads are grouped by interface:
+
+* West: the hit link (``hl_clk``, ``hl_valid``, ``hl_busy`` and
+  ``hl_data[14:0]``) with one core supply pair in the middle of the side.
+* North: ``hl_data[19:15]`` at the west end, then SPI, ``rst_n``, ``irq``,
+  ``test_mode`` and ``scan_en``, then two core supply pairs.
+* East: the cluster link (``cl_clk``, ``cl_valid``, ``cl_ready`` and
+  ``cl_data[20:0]``) with one core supply pair in the middle.
+* South: two core supply pairs on the west half and ``cl_data[31:21]`` on the
+  east half.
+
+Each side also has one IOVDD and one IOVSS pad. The exact order, the I/O cell
+and the bond pad centre of every pad are in the `Pad list`_, which
+``make pad-list-doc`` generates from the routed database. The current table
+comes from the third full pass. Regenerate it from the final database before
+you draw the bonding diagram.
+
+.. _Pad list: pad_list.rst
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Nominal
+     - Pads
+     - Feeds
+   * - VDD
+     - 1.20 V
+     - 6 (``u_pad_vdd_*``)
+     - core logic and SRAMs
+   * - VSS
+     - 0 V
+     - 6 (``u_pad_vss_*``)
+     - core logic and SRAMs
+   * - IOVDD
+     - 3.3 V
+     - 4, one per side
+     - pad ring
+   * - IOVSS
+     - 0 V
+     - 4, one per side
+     - pad ring
+
+Timing is checked at three corners, so keep the supplies within the range
+that they span:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - VDD
+     - IOVDD
+     - Temperature
+   * - slow
+     - 1.08 V
+     - 3.0 V
+     - 125 C
+   * - typical
+     - 1.20 V
+     - 3.3 V
+     - 25 C
+   * - fast
+     - 1.32 V
+     - 3.6 V
+     - -40 C
+
+On the workload the core and the SRAMs draw about 50 mA from VDD (60.5 mW at
+1.20 V). The pad figure of 81.9 mW assumes the 10 pF output load of the
+constraints. Connect all six VDD and all six VSS pads, because the core grid
+is fed from all of them. On the third full pass the static drop of the core
+grid is 0.333% (4.0 mV on VSS) at the workload's power, against the
+specification's 1.6%.
+
+The chip has no power-on reset. Hold ``rst_n`` low while the supplies ramp
+and until ``hl_clk`` runs.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Frequency
+     - Use
+   * - ``hl_clk``
+     - in
+     - 85 MHz, or at most 20 MHz in scan shift
+     - core clock, launched by the upstream with the hit link
+   * - ``cl_clk``
+     - out
+     - follows ``hl_clk``
+     - forwarded clock of the cluster link
+   * - ``spi_sclk``
+     - in
+     - at most 10 MHz
+     - SPI clock, unrelated to ``hl_clk``, runs only during a transfer
+
+``cl_clk`` is taken from the root of the core clock tree beside the
+``hl_clk`` pad and runs outside the tree to its own pad. It therefore lags
+``hl_clk`` by the input pad, four buffers and the output pad, and the cluster
+link is timed against ``cl_clk`` at its pin, not against ``hl_clk``.
+
+The constraints set aside 0.35 ns of clock uncertainty for setup and 0.05 ns
+for hold on every clock. The jitter of ``hl_clk`` must fit within them.
+
+Board timing
+------------
+
+All budgets below are measured at the chip's pins, from the rising edge of the
+named clock at its own pin. The constraints assume a 10 pF load on every
+output and a sharp input edge, modelled as the kit's ``sg13g2_buf_4`` driving
+each input pad. Keep your loads at or below 10 pF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Latest
+     - Earliest
+     - What the board must do
+   * - ``hl_data``, ``hl_valid``
+     - ``hl_clk``
+     - 7.6 ns
+     - 1.0 ns
+     - launch on the rising edge so that the pins settle within 7.6 ns and
+       change no sooner than 1.0 ns after it; the chip samples at the next edge
+   * - ``hl_busy``
+     - ``hl_clk``
+     - 15.6 ns, over two cycles
+     - 0 ns
+     - sample once per frame, at the frame's second edge, which leaves 7.6 ns
+       for the board and the upstream's setup
+   * - ``cl_data``, ``cl_valid``
+     - ``cl_clk``
+     - 5.3 ns before the next edge
+     - 0 ns
+     - sample on the rising edge of ``cl_clk``; route ``cl_clk`` no longer
+       than the data, since the chip keeps no hold margin for the downstream
+   * - ``cl_ready``
+     - ``cl_clk``
+     - 5.3 ns
+     - 0 ns
+     - launch on ``cl_clk`` so that the round trip reaches the pin within
+       5.3 ns of the ``cl_clk`` edge at the chip
+   * - ``spi_cs_n``, ``spi_mosi``
+     - ``spi_sclk``
+     - 40 ns
+     - 0 ns
+     - see the note below
+   * - ``spi_miso``
+     - ``spi_sclk``
+     - 40 ns before the next rising edge
+     - 0 ns
+     - sample on the rising edge; the chip changes the pin after the falling
+       edge
+   * - ``irq``
+     - ``hl_clk``
+     - 7.4 ns
+     - 0 ns
+     - treat as an asynchronous level
+   * - ``rst_n``
+     - none
+     -
+     -
+     - assert at any time; the release is synchronized to ``hl_clk``
+   * - ``test_mode``, ``scan_en``
+     - none
+     -
+     -
+     - tie low in normal operation
+
+``hl_busy`` is launched only at the edge that starts a two-cycle frame and is
+timed over two periods (23.528 ns less 7.6 ns and the uncertainty). Until the
+upstream has sent its first hit after a reset it cannot know the frame, so it
+must pass ``hl_busy`` through a synchronizer first (Hit clusterer interface,
+section Frame).
+
+The cluster link words are launched on ``hl_clk`` from the leaves of the clock
+tree and reach the pins after ``cl_clk``. Two delay cells in front of every
+``cl_data`` and ``cl_valid`` pad keep them behind the clock at the fast
+corner. After the edge at which the downstream drops ``cl_ready``, it must
+still take up to two words (Hit clusterer interface, section Cluster link).
+
+Note that the SPI input budget does not describe a mode 0 master exactly. The
+constraints let ``spi_cs_n`` and ``spi_mosi`` settle up to 40 ns after the
+rising edge of ``spi_sclk``, while a mode 0 master changes ``spi_mosi`` on the
+falling edge, 50 ns into the 10 MHz period. The input path inside the chip is
+short, but its margin under that arrival has not been timed (see
+`Open items`_).
+
+Reset and initialization
+------------------------
+
+``rst_n`` is asynchronous and active low. Asserting it resets both clock
+domains at once. The release passes through a two-stage synchronizer on
+``hl_clk``, so ``hl_clk`` must run for the chip to leave reset. Do not release
+``rst_n`` during an SPI transfer, since the SPI shift register is reset by
+``rst_n`` directly.
+
+After every core reset the chip clears its four map banks and fills its
+free-slot list, which takes 2,048 ``hl_clk`` cycles and a few more (about
+24.1 us at 85 MHz). ``hl_busy`` stays high and ``cl_valid`` low until this
+initialization ends, and beats sent meanwhile are discarded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+     - Then
+   * - ``rst_n`` low
+     - resets every register, configuration and SPI state included, and
+       raises ``hl_busy``
+     - initialization after the release
+   * - ``CORE_RESET`` over SPI
+     - resets the core for a few cycles and raises ``hl_busy`` at once;
+       configuration, ``IRQ_ENABLE``, ``IRQ_STATUS``, BIST results and the SPI
+       logic are kept
+     - initialization
+   * - ``BIST_START`` over SPI
+     - holds the core in the same reset while BIST runs (23,051 cycles,
+       271.2 us)
+     - initialization
+   * - ``spi_cs_n`` high
+     - resets only the SPI shift register and bit counter
+     - nothing
+
+``hl_busy`` has no defined value after power-up until ``rst_n`` has been low.
+While ``rst_n`` is low it is high. You may first rely on it once the upstream
+sees it fall after initialization, through its synchronizer, and from the first
+hit on you sample it once per frame as in the table above. A ``CORE_RESET``
+raises it out of frame, so the upstream must finish a hit in progress, wait
+for it to fall and start a new frame.
+
+SPI access
+----------
+
+The SPI slave uses mode 0 with 32-bit frames: a write bit, a 7-bit address,
+8 turnaround bits and 16 data bits, most significant bit first. The frame
+format, the timing of ``spi_cs_n`` and the register map are given in the Hit
+clusterer interface, sections SPI and Registers, and the interrupt sources in
+section Interrupt. Reading ``ID`` (address 0x00) gives 0x4843 and is a good
+first test of the board.
+
+``spi_miso`` is 0 outside the data phase of a read and whenever ``test_mode``
+is high. A write takes effect a few ``hl_clk`` cycles after the 32nd rising
+edge of ``spi_sclk``, so ``hl_clk`` must run for the registers to change.
+
+Memory BIST
+-----------
+
+BIST runs March C- on all eleven SRAMs at once and reports one fail bit per
+macro. You start it and read its result over SPI. The frames below are written
+as the 32 bits shifted in on ``spi_mosi``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Frame
+     - Action
+   * - 1
+     - 0x85000001
+     - optional: write ``IRQ_ENABLE`` with ``BIST_DONE`` enabled, so that
+       ``irq`` rises at the end
+   * - 2
+     - 0x81000004
+     - write ``CONTROL`` with ``BIST_START``
+   * - 3
+     - 0x07000000
+     - read ``STATUS`` until bit 3 (BIST done) is set, or wait for ``irq``;
+       bit 4 is set if every macro passed
+   * - 4
+     - 0x08000000
+     - read ``BIST_FAIL``, which has one bit per macro in the order of the
+       Registers section, 0 for a pass
+   * - 5
+     - 0x86000001
+     - clear ``BIST_DONE`` in ``IRQ_STATUS``
+
+BIST takes 23,051 ``hl_clk`` cycles (271.2 us at 85 MHz), and the usual
+initialization follows, so ``hl_busy`` falls about 295 us after the start.
+Traffic on the hit link is discarded for that time. While BIST runs,
+``CORE_RESET``, ``FLUSH`` and a second ``BIST_START`` are ignored, and writes
+of the configuration and interrupt registers still take effect.
+
+Scan test
+---------
+
+The chip has full scan in eight chains, shifted on ``hl_clk`` at up to 20 MHz.
+In test mode the SPI flops also run on ``hl_clk``, the reset synchronizers are
+bypassed so that ``rst_n`` drives every reset pin directly, and ``spi_miso``
+is held low. The SRAMs are not in the chains, since BIST covers them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Shift
+     - Capture
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``rst_n``
+     - 1
+     - 1
+   * - ``hl_clk``
+     - at most 20 MHz
+     - at most 20 MHz
+
+Chain ``i`` enters at ``hl_data[i]`` and leaves at ``cl_data[i]``. On the third
+full pass the chains hold 5,846 flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Scan in
+     - Scan out
+     - Length (third full pass)
+   * - 0 to 5
+     - ``hl_data[0]`` to ``hl_data[5]``
+     - ``cl_data[0]`` to ``cl_data[5]``
+     - 731 flops each
+   * - 6 and 7
+     - ``hl_data[6]``, ``hl_data[7]``
+     - ``cl_data[6]``, ``cl_data[7]``
+     - 730 flops each
+
+The flow writes the order of every chain to ``scan_chains.tsv`` beside its
+databases, position 0 being the flop next to the scan input. A full load
+takes 731 shifts (36.6 us at 20 MHz). In shift mode the tester's inputs may
+settle up to 20 ns after the rising edge of ``hl_clk`` and must not change
+before 1.0 ns after it. The scan outputs are timed against ``cl_clk`` and are
+stable for the last 20 ns before each rising edge, which is where you strobe
+them.
+
+Hand-off views
+--------------
+
+The views are built by ``make views`` into ``build/views`` and will be listed
+here once they have been built from the final design and read back.
+
+.. note::
+
+   Placeholder, not yet built from the final design:
+
+   * GDS with seal ring and fill
+   * Verilog netlists, with and without supply pins
+   * LEF abstract
+   * Liberty timing models
+   * SPEF for each corner
+   * SDC for the func, bist and shift modes
+   * DEF
+
+Open items
+----------
+
+Unless an item names another source, its figure comes from the third full
+pass, whose sign-off run ended ``SIGNOFF OPEN``.
+
+* Setup at the slow corner misses by 0.289 ns at 18 of 13,218 endpoints
+  (1.509 ns in all), on the merge path of the cluster table. At that corner
+  the failing paths would need a period of about 12.05 ns (83.0 MHz). The
+  typical and fast corners meet 85 MHz, and hold is met everywhere.
+* Two 800 um windows over the logic north of the centre stay below the kit's
+  25% density on Metal2 (23.3 and 21.4%) and Metal3 (23.3 and 22.5%), which
+  gives 4 DRC markers.
+* The routed utilization is 56.35%, above the band of the Floorplan document.
+* The die is 10.28 mm2, below the die area goal of 10.60 to 10.95 mm2. The
+  next pass grows it to about 3,284.8 um square, which moves every pad
+  coordinate of the `Pad list`_.
+* The routing check of the sign-off counts the 66 signal bond pads on
+  TopMetal2 against the top signal layer. A separate check confirms that every
+  signal wire lies on Metal1 to Metal5.
+* The sign-off's comparison of the final netlist with the RTL proved 6 of 6
+  items in the whole run, where the second pass left registers unpaired, so it
+  is also run on its own after every whole run.
+* The first synthesis at 48 labels has 41,526 cells, 34% above the planned
+  31,000.
+* The SPI input budget (40 ns after the rising edge of ``spi_sclk``) has not
+  been timed against a mode 0 master that changes ``spi_mosi`` on the falling
+  edge.
+* Scan capture and ATPG patterns are not part of the project. Only the shift
+  through the eight chains is simulated on the routed netlist.
