@@ -185,6 +185,7 @@ module cluster_table
         pair_root[3]  = joinable[6] ? root[6] : root[3];
     end
 
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cand_valid      <= '0;
@@ -195,6 +196,7 @@ module cluster_table
         end
     end
 
+    (* keep *)
     always_ff @(posedge clk) begin
         if (fd_valid) begin
             cand_root   <= pair_root;
@@ -250,19 +252,52 @@ module cluster_table
 
     assign any_cand = cand_valid != '0;
 
-    // Lowest free label, as a number and one-hot
-    always_comb begin
-        any_free    = 1'b0;
-        free_label  = '0;
-        free_select = '0;
-        for (int l = 0; l < N; l++) begin
-            if (!used[l] && !any_free) begin
-                any_free       = 1'b1;
-                free_label     = LB'(l);
-                free_select[l] = 1'b1;
+    // Lowest free label, as a number and one-hot: first the lowest label free in each group of
+    // eight, then the lowest group with one. Synthesis merged the searches of all 48 labels into
+    // one 48-gate ripple chain, since it sees no wire load; keep holds the group signals as cut
+    // points, so no chain is longer than a group.
+    localparam int FREE_GROUPS = N / 8;
+
+    logic [N-1:0]                        free;
+    (* keep *) logic [N-1:0]             local_select;
+    (* keep *) logic [FREE_GROUPS-1:0]   group_free;
+    (* keep *) logic [FREE_GROUPS-1:0]   first_group;
+
+    assign free = ~used;
+
+    for (genvar g = 0; g < FREE_GROUPS; g++) begin : g_free_group
+        assign group_free[g] = |free[g * 8 +: 8];
+
+        if (g == 0) begin : g_lowest
+            assign first_group[g] = group_free[g];
+        end else begin : g_higher
+            assign first_group[g] = group_free[g] & ~|group_free[g - 1:0];
+        end
+
+        for (genvar i = 0; i < 8; i++) begin : g_label
+            if (i == 0) begin : g_lowest
+                assign local_select[g * 8 + i] = free[g * 8 + i];
+            end else begin : g_higher
+                assign local_select[g * 8 + i] = free[g * 8 + i] & ~|free[g * 8 +: i];
             end
         end
     end
+
+    for (genvar l = 0; l < N; l++) begin : g_free
+        assign free_select[l] = first_group[l / 8] & local_select[l];
+    end
+
+    for (genvar b = 0; b < LB; b++) begin : g_free_label
+        logic [N-1:0] with_bit;
+
+        for (genvar l = 0; l < N; l++) begin : g_label
+            assign with_bit[l] = ((l >> b) & 1) != 0;
+        end
+
+        assign free_label[b] = |(free_select & with_bit);
+    end
+
+    assign any_free = group_free != '0;
 
     assign mg_root     = any_cand ? join_root : free_label;
     assign replay      = (~any_cand & ~any_free) | ~slot_ok | skip_block | (queue_count >= 5'(QUEUE_DEPTH - 1));
