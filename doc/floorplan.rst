@@ -9,27 +9,63 @@ the scripts in flow/, which find every pad and macro by name.
 Die and core
 ------------
 
-The core is sized from the measured area of the first synthesis at 53%
-utilization (standard cells and macros over the core area).
+The core is square and sized so that the routed design fills 53% of it
+(standard cells without fill, decap and tap cells, plus the macros, over the
+core area, as ``make utilization`` counts them). The floorplan step measures
+the synthesized cells, with each flop at the area of its scan twin and without
+the ABC buffers, and scales them by the growth from that measure to the routed
+design. Tie cells, repair buffers, the clock tree and the delay cells all come
+after the floorplan, and the third full pass measured them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (third full pass, core 2,481.12 x 2,479.68 um)
+     - Standard cells
+     - Utilization
+   * - Floorplan step's measure
+     - 712,589 um2
+     - 53.03%
+   * - Floorplan (tie cells in)
+     - 753,718 um2
+     - 53.70%
+   * - Placement
+     - 837,041 um2
+     - 55.05%
+   * - Clock tree
+     - 902,874 um2
+     - 56.12%
+   * - Routed
+     - 916,805 um2
+     - 56.35%
+
+The standard cells grew by a factor of 916,805 / 712,589 = 1.287 from the
+floorplan's measure to the routed design, and ``flow/floorplan.tcl`` takes
+that factor. For the merge rework (the candidate copies add 112 flops) the
+sizing reads:
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Standard cells after synthesis, scan flops at their scan area, no ABC buffers
-     - 709,396 um2
+   * - Standard cells measured at the floorplan, scan twins, no ABC buffers
+     - 718,196 um2
+   * - Expected routed standard cells (x 1.287)
+     - 924,318 um2
    * - Macros (eleven SRAMs)
      - 2,550,015 um2
-   * - Core at 53%, snapped to sites and rows
-     - 2,479.68 x 2,479.68 um
+   * - Core for 53% routed, snapped to sites and rows
+     - 2,560.32 x 2,559.06 um
    * - Core origin (seal ring 70, bond pad 70, pad 180, core ring and straps 35, on a 30.24 um grid)
      - 362.88 um
    * - Die
-     - 3,205.44 x 3,205.44 um
+     - 3,286.08 x 3,286.08 um (10.80 mm2)
 
-Tie cells and the repair buffers of placement come after the sizing, so the
-placed utilization is about 55%. The floorplan check accepts 52.5% to 56%.
+The die lies inside the specification's goal of 10.60 to 10.95 mm2. The
+placed design is expected near 51.7%, so the floorplan check accepts 50.5% to
+53.0% at placement, and ``make utilization`` accepts 52.5% to 53.5% on the
+routed design.
 
 Pads
 ----

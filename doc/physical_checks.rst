@@ -47,16 +47,15 @@ Utilization
 ``scripts/utilization.tcl`` adds up the area of the standard cells, leaves out
 fill and decap cells (and tap cells, which the kit does not have), adds the
 area of the eleven SRAMs and divides by the core area. It prints the figures
-in a table and fails when the utilization lies outside 52.5% to 56%, the band
-of the Floorplan document (Die and core). ``UTIL_LOW`` and ``UTIL_HIGH`` set
-the band. For information, it also prints the utilization of every stage
-database that exists (``2_floorplan`` to ``6_final``).
+in a table and fails when the utilization lies outside 52.5% to 53.5%, the
+band of the Floorplan document (Die and core) for the routed design.
+``UTIL_LOW`` and ``UTIL_HIGH`` set the band. For information, it also prints
+the utilization of every stage database that exists (``2_floorplan`` to
+``6_final``).
 
-On ``2_floorplan.odb`` the check gives 53.66% (748,894 um2 of cells and
-2,550,015 um2 of macros on 6,147,623 um2 of core). ``utilization-bad`` adds
-250,000 um2 of unconnected flops to a copy of the database
-(``tests/cases/util_bad.tcl``), which gives 57.73% on the same database, and
-the check must reject it.
+``utilization-bad`` adds 250,000 um2 of unconnected flops to a copy of the
+final database (``tests/cases/util_bad.tcl``), which lifts it by about 3.8
+points, and the check must reject it.
 
 Current density
 ---------------

@@ -4,6 +4,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set utilization 0.53
 
+# Routed standard-cell area over the area measured here (scan twins, no ABC
+# buffers): 916,805 / 712,589 um2 on the third full pass
+set cell_growth 1.287
+
 # Measure standard cells and macros; pads sit outside the core
 set cell_area 0.0
 set macro_area 0.0
@@ -34,8 +38,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size a square core to the target utilization, in whole sites across and whole rows up
-set core_side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
+# Size a square core so that the routed design lands at the target utilization,
+# in whole sites across and whole rows up
+set core_side [expr {sqrt(($cell_area * $cell_growth + $macro_area) / $utilization)}]
 set core_width [expr {round($core_side / 0.48) * 0.48}]
 set core_height [expr {round($core_side / 3.78) * 3.78}]
 
@@ -53,6 +58,7 @@ set ::env(DIE_AREA) [format "%.2f %.2f %.2f %.2f" 0 0 $die_side $die_side]
 # Report the sizing
 puts [format "Floorplan: cells %.0f um2 (ABC buffers %.0f um2 left out, scan %+.0f um2), macros %.0f um2" \
     $cell_area $buffer_area $scan_growth $macro_area]
-puts [format "Floorplan: core %.2f x %.2f um at %.2f um, die %.2f um square, utilization %.2f%%" \
+puts [format "Floorplan: core %.2f x %.2f um at %.2f um, die %.2f um square, utilization %.2f%% now, %.2f%% routed" \
     $core_width $core_height $core_origin $die_side \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    [expr {100.0 * ($cell_area * $cell_growth + $macro_area) / ($core_width * $core_height)}]]

@@ -4,11 +4,11 @@
 set db_file $::env(FLOORPLAN_DB)
 set config_file [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.mk"}]
 
-# Allow the tie cells and repair buffers that placement adds to the 53% that the
-# core is sized to from the synthesized cells and their scan flops
+# The core is sized so that the routed design lands at 53%; the clock tree and
+# the repairs after placement add about 1.5 points, so placement sits near 51.7%
 set utilization_target 53.0
-set utilization_low 52.5
-set utilization_high 56.0
+set utilization_low 50.5
+set utilization_high 53.0
 set halo 40.0
 set flush_tolerance 0.5
 
@@ -90,7 +90,7 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "  cells %.0f um2 (tie cells %.0f, buffers %.0f), macros %.0f um2, core %.2f x %.2f um" \
     $cell_area $tie_area $buffer_area $macro_area [um [$core dx]] [um [$core dy]]]
-puts [format "  utilization %.2f%% (sized to %.1f%%, allowed %.1f%% to %.1f%%)" \
+puts [format "  utilization %.2f%% (sized to %.1f%% routed, allowed %.1f%% to %.1f%% placed)" \
     $utilization $utilization_target $utilization_low $utilization_high]
 if {$utilization < $utilization_low || $utilization > $utilization_high} {
     fail [format "utilization %.2f%% lies outside %.1f%% to %.1f%%" $utilization $utilization_low $utilization_high]
