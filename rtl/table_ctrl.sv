@@ -74,7 +74,25 @@ module table_ctrl
         end
     end
 
-    assign op       = queue[head_ptr];
+    // Head of the queue, kept in its own register, so that the operation starts the cycle at a
+    // flop rather than behind the 16-way read of the queue
+    table_op_t head_op;
+    table_op_t next_op;
+
+    assign next_op = queue[head_ptr + 1'b1];
+
+    always_ff @(posedge clk) begin
+        if (pop) begin
+            head_op <= (push_valid & (count == 5'd1)) ? push_op : next_op;
+        end else if (push_valid & (count == 5'd0)) begin
+            head_op <= push_op;
+        end
+    end
+
+    // The head register holds the queue's head entry whenever the queue is not empty
+    a_head_op: assert property (@(posedge clk) disable iff (!rst_n) (count != 5'd0) |-> (head_op == queue[head_ptr]));
+
+    assign op       = head_op;
     assign op_valid = count != 5'd0;
     assign info     = op.info;
 
