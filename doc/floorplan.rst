@@ -159,6 +159,40 @@ face up, because facing down would put their pins against the core edge. They
 sit 120 um below the next-pointer and free-list macros, which leaves two
 keep-outs and rows for their read registers.
 
+Placement
+---------
+
+The placer packs the standard cells to a target density of 45%
+(``PLACE_DENSITY``), which leaves the logic in one block north of the centre
+and between the bank rows, and leaves the north-west corner and the east side
+empty. The cluster table (parent pointers, open and used bits, last-hit times
+and the merge logic) is the densest part of that block, and the one-cycle
+merge runs across it. A trial at 35% on the same floorplan spread the table
+from 870 um to 1,040 um across and cost the merge path half a nanosecond at
+placement (slow corner, placement parasitics, func mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target density
+     - Merge path (cand_root to parent)
+     - Find path (to cand_root)
+     - Parent pointers across
+   * - 45%
+     - +0.626 ns
+     - +0.002 ns
+     - 1,444 to 2,313 um
+   * - 35%
+     - +0.126 ns
+     - -0.021 ns
+     - 1,252 to 2,295 um
+
+The flow keeps 45%, because the merge needs the table compact. The table sits
+together without a region: each copy of the merge candidates lands next to
+its own group of labels, and the parent, open and used flops of all 48 labels
+lie within a band 900 um wide and 400 um high. The metal density that the
+dense logic leaves low is made up by fill strips (see `Seal ring and fill`_).
+
 Power grid
 ----------
 
@@ -211,7 +245,7 @@ Seal ring and fill
 The GDS that the flow streams has neither a seal ring nor fill. You add both
 with ``make gds-finish``, which reads ``6_final.gds`` from the flow's results
 and writes ``6_final_sealed.gds`` beside it, with its log in
-``build/gds/gds_finish.log``. The step takes about one minute and 0.8 GB. Seal
+``build/gds/gds_finish.log``. The step takes about nine minutes and 1.4 GB. Seal
 ring and fill are drawn as plain shapes in ``hitclust_top`` itself, so no cell
 is added and every cell of the routed database keeps its place. Sign-off must
 read the sealed file, with the kit's density rules turned on.
@@ -228,38 +262,44 @@ which it reads from the kit's rule files.
 Fill is placed on fixed grids from the die corner, on the kit's filler
 datatype (22) of each layer, wherever a whole shape fits. On Metal1 to Metal5
 the large squares go first, and the 2 um squares follow on two grids offset by
-half their pitch, in the room that the shapes before them left:
+half their pitch, in the room that the shapes before them left. Metal2 and
+Metal3 then take strips along their routing direction in the gaps that remain:
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Fill squares (um)
+     - Fill shapes (um)
      - Pitch (um)
      - Clearance to drawn shapes (um)
      - Where
    * - Metal1
-     - 4.0, then 2.0
+     - squares 4.0, then 2.0
      - 4.6, then 2.6
      - 0.5
      - over filler cells between the rails, outside logic cells, memories and pad ring
    * - Metal2
-     - 4.0, then 2.0
-     - 4.6, then 2.6
-     - 0.5
+     - squares 4.0, then 2.0, then vertical strips 1.0 wide and 1.0 to 5.0 long
+     - 4.6, then 2.6, then 1.42 across the strips
+     - 0.5, strips 0.42
      - over rows, outside memories and pad ring
-   * - Metal3, Metal4
-     - 3.0, then 2.0
+   * - Metal3
+     - squares 3.0, then 2.0, then horizontal strips 1.0 wide and 1.0 to 5.0 long
+     - 4.0, then 2.6, then 1.42 across the strips
+     - 0.5, strips 0.42
+     - over rows, outside memories and pad ring
+   * - Metal4
+     - squares 3.0, then 2.0
      - 4.0, then 2.6
      - 0.5
      - over rows, outside memories and pad ring
    * - Metal5
-     - 3.0, then 2.0
+     - squares 3.0, then 2.0
      - 5.0, then 2.6
      - 0.5
      - over rows and memories, outside the pad ring
    * - TopMetal1, TopMetal2
-     - 8.0
+     - squares 8.0
      - 11.5
      - 3.5
      - over rows, outside memories and pad ring
@@ -283,12 +323,30 @@ bar never crosses the Activ square, so fill forms no device. The rows' own
 GatPoly comes from the kit's 4 and 8 site filler cells, which draw a GatPoly
 bar and an Activ tie strip.
 
+Over the densest logic even the 2 um squares seldom fit, because a square
+needs 3.0 um between two wires. A strip of the kit's minimum fill width needs
+1.84 um (1.0 um and 0.42 um on each side), and a strip that runs along the
+wires can fit between two parallel wires five tracks apart. Metal2 therefore
+takes vertical strips and Metal3 horizontal ones, in bands 1.0 um wide that
+repeat every 1.42 um from the die corner. The bands are laid in four passes,
+the last two shifted by half a pitch, and a band takes a strip wherever its
+whole width is free, so every gap of 2.55 um or more between wires takes a
+strip. Each free run is cut into equal strips of at most 5.0 um with 0.42 um
+between them. The strips keep 0.42 um from drawn metal and from the squares,
+and their ends lie on the 5 nm manufacturing grid. These are the kit's rules
+M2Fil.a1, M2Fil.a2, M2Fil.b and M2Fil.c, and the same for Metal3. The kit's
+rule file lists a minimum fill width of 2.0 um and a space of 0.6 um, while
+its extra rule deck checks 1.0 and 0.42 um. The squares keep to the larger
+values and the strips to the deck's, and the step reads both sources and stops
+if a setting breaks them.
+
 To see the step reject a broken layout, run ``make gds-finish-bad``. It builds
 a small die with a Metal2 strap in the seal ring's band and a Metal1 fill
 square already present, and passes only if the step fails on both faults.
 
-The sign-off run of the third full pass gave these densities from the kit's
-density rules on the sealed GDS, with the 4 and 8 site fillers in the rows:
+The third full pass's layout, sealed and filled with the strips, gives these
+densities from the kit's density rules, with the 4 and 8 site fillers in the
+rows:
 
 .. list-table::
    :header-rows: 1
@@ -310,12 +368,12 @@ density rules on the sealed GDS, with the 4 and 8 site fillers in the rows:
      - 40.9%
      - 35 to 60%
    * - Metal2
-     - 17.9
-     - 36.5%
+     - 21.3
+     - 40.0%
      - 35 to 60%
    * - Metal3
-     - 13.7
-     - 47.6%
+     - 17.0
+     - 50.8%
      - 35 to 60%
    * - Metal4
      - 16.5
@@ -334,8 +392,27 @@ density rules on the sealed GDS, with the 4 and 8 site fillers in the rows:
      - 36.6%
      - 25 to 70%
 
-Two 800 um windows stay under 25%, both over the dense logic north of the
-centre, from x = 1,200 to 2,400 um and y = 2,000 to 2,800 um: Metal2 at 23.3
-and 21.4%, and Metal3 at 23.3 and 22.5%. The wires there leave too few gaps
-even for the 2 um squares, so only a wider spread of that logic can close
-them.
+Every 800 um window now lies between the kit's 25% and 75%, and the sign-off
+DRC group counts no marker in the density or the main rules. The kit's extra
+deck, which sign-off leaves out at this size, finds no marker inside a 400 um
+clip around (1800, 2400) um either. With squares alone, two windows over the
+dense logic north of the centre stayed under 25% on Metal2 and Metal3. The
+deck reports only the windows that break a limit, so the figures below come
+from a measurement of the same windows (800 um square, 400 um step, centres
+given in um), which gives the deck's figures for the squares alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Lowest window, squares only
+     - Lowest window, with strips
+     - Highest window, with strips
+   * - Metal2
+     - 21.4% at (2000, 2400), 23.3% at (1600, 2400)
+     - 32.0% at (2000, 2400)
+     - 52.5% at (800, 2400)
+   * - Metal3
+     - 22.5% at (2000, 2400), 23.3% at (1600, 2400)
+     - 30.3% at (2000, 2400)
+     - 62.0% at (2800, 2800)

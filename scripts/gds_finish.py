@@ -37,17 +37,29 @@ FILL_DATATYPE, NO_FILL_DATATYPE = 22, 23
 # (M2.j). Metal3 to Metal5 take sparser first squares because the memories and
 # pads already draw about 30% of the die on them, against a maximum of 60%, and
 # Metal5 is also filled over the memories.
-Metal = collections.namedtuple("Metal", "name number squares clearance")
+Metal = collections.namedtuple("Metal", "name number squares clearance strips")
 SMALL = ((2.0, 2.6, (0.0, 0.0)), (2.0, 2.6, (1.3, 1.3)))
 METALS = [
-    Metal("Metal1", 8, ((4.0, 4.6, (0.0, 0.0)),) + SMALL, 0.5),
-    Metal("Metal2", 10, ((4.0, 4.6, (0.0, 0.0)),) + SMALL, 0.5),
-    Metal("Metal3", 30, ((3.0, 4.0, (0.0, 0.0)),) + SMALL, 0.5),
-    Metal("Metal4", 50, ((3.0, 4.0, (0.0, 0.0)),) + SMALL, 0.5),
-    Metal("Metal5", 67, ((3.0, 5.0, (0.0, 0.0)),) + SMALL, 0.5),
-    Metal("TopMetal1", 126, ((8.0, 11.5, (0.0, 0.0)),), 3.5),
-    Metal("TopMetal2", 134, ((8.0, 11.5, (0.0, 0.0)),), 3.5),
+    Metal("Metal1", 8, ((4.0, 4.6, (0.0, 0.0)),) + SMALL, 0.5, None),
+    Metal("Metal2", 10, ((4.0, 4.6, (0.0, 0.0)),) + SMALL, 0.5, "vertical"),
+    Metal("Metal3", 30, ((3.0, 4.0, (0.0, 0.0)),) + SMALL, 0.5, "horizontal"),
+    Metal("Metal4", 50, ((3.0, 4.0, (0.0, 0.0)),) + SMALL, 0.5, None),
+    Metal("Metal5", 67, ((3.0, 5.0, (0.0, 0.0)),) + SMALL, 0.5, None),
+    Metal("TopMetal1", 126, ((8.0, 11.5, (0.0, 0.0)),), 3.5, None),
+    Metal("TopMetal2", 134, ((8.0, 11.5, (0.0, 0.0)),), 3.5, None),
 ]
+
+# Metal2 and Metal3 also take strips of the minimum fill width along their
+# routing direction, after the squares. Over the densest logic the gaps between
+# parallel wires are too narrow for a 2 um square, and without the strips two
+# 800 um windows there stayed under 25% on both layers (M2Fil.h, M3Fil.h). The
+# strips keep to the 1.0 um width and 0.42 um space that the kit's extra deck
+# checks (M2Fil.a1, M2Fil.b), not to the 2.0 and 0.6 um of MFil_a1 and MFil_b
+# in its rule file, which the squares follow.
+STRIP_WIDTH = 1.0
+STRIP_LENGTH = 5.0
+STRIP_SPACE = 0.42
+STRIP_CLEARANCE = 0.42
 
 # Standard cells that draw no device: Metal1 fill may go over them, between
 # their supply rails
@@ -105,9 +117,19 @@ def kit_rules():
     return rules
 
 
+def extra_deck_rules():
+    """Minimum fill width and space of Metal1 to Metal5 as the kit's extra deck checks them, {(layer, rule): um}."""
+    deck = KIT / "tech/drc/rule_decks/sg13g2_maximal.drc"
+    if not deck.exists():
+        fail([f"the kit's extra rule deck {deck} is missing"])
+    found = re.findall(r'output\("M(\d)Fil\.(a1|b)",\s*"[^"]*=\s*([0-9.]+)"\)', deck.read_text())
+    return {(f"Metal{number}", rule): float(value) for number, rule, value in found}
+
+
 def check_fill_rules(rules):
     """Hold the fill shapes above to the kit's fill rules."""
     problems = []
+    deck = extra_deck_rules()
 
     def need(ok, text):
         if not ok:
@@ -124,6 +146,14 @@ def check_fill_rules(rules):
                 need(rules["MFil_a1"] <= side <= rules["MFil_a2"], f"MFil.a1 ({metal.name} fill side)")
                 need(round(pitch - side, 3) >= rules["MFil_b"], f"MFil.b ({metal.name} fill space)")
                 need(metal.clearance >= rules["MFil_c"], f"MFil.c ({metal.name} clearance)")
+        if metal.strips:
+            for rule in ("a1", "b"):
+                if (metal.name, rule) not in deck:
+                    problems.append(f"the kit's extra deck has no rule M{metal.name[-1]}Fil.{rule}")
+            need(STRIP_WIDTH >= deck.get((metal.name, "a1"), float("inf")), f"M{metal.name[-1]}Fil.a1 ({metal.name} strip width)")
+            need(STRIP_SPACE >= deck.get((metal.name, "b"), float("inf")), f"M{metal.name[-1]}Fil.b ({metal.name} strip space)")
+            need(STRIP_LENGTH <= rules["MFil_a2"], f"MFil.a2 ({metal.name} strip length)")
+            need(STRIP_CLEARANCE >= rules["MFil_c"], f"MFil.c ({metal.name} strip clearance)")
     activ = sorted((ACTIV_BOX[2] - ACTIV_BOX[0], ACTIV_BOX[3] - ACTIV_BOX[1]))
     poly = sorted((GATPOLY_BOX[2] - GATPOLY_BOX[0], GATPOLY_BOX[3] - GATPOLY_BOX[1]))
     need(rules["AFil_a1"] <= activ[0] and activ[1] <= rules["AFil_a"], "AFil.a (Activ fill size)")
@@ -187,6 +217,52 @@ def fill(layout, top, allowed, pattern, footprint, pitch, origin):
     layout.delete_cell(scratch.cell_index())
     if layout.has_cell(pattern_name):
         layout.delete_cell(layout.cell(pattern_name).cell_index())
+
+
+def strips(room, direction, die, dbu, grid):
+    """Fill strips along the direction wherever room holds their whole width, cut to the kit's maximum fill length."""
+    width, space, longest, grid = (round(value / dbu) for value in (STRIP_WIDTH, STRIP_SPACE, STRIP_LENGTH, grid))
+    vertical = direction == "vertical"
+    start, end = (die.left, die.right) if vertical else (die.bottom, die.top)
+    pitch = width + space
+    placed = db.Region()
+
+    # Lay bands on a grid of twice the strip pitch in each pass, so that a
+    # blocked stretch grown across a band's width never reaches the next band.
+    # The later passes shift the grid to catch gaps that the earlier ones
+    # straddled. Each blocked stretch is the extent of a connected piece of a
+    # band outside the room, which spans the whole stretch along the band.
+    for offset in (0, pitch, pitch // 2, 3 * pitch // 2):
+        offset -= offset % grid
+        bands = db.Region()
+        for low in range(start + offset, end - width + 1, 2 * pitch):
+            bands.insert(db.Box(low, die.bottom, low + width, die.top) if vertical else db.Box(die.left, low, die.right, low + width))
+        blocked = (bands - room).extents()
+
+        # Give the corner mode, since sized(width, 0) would size by width in
+        # both directions with mode 0
+        free = bands - (blocked.sized(width, 0, 2) if vertical else blocked.sized(0, width, 2))
+
+        # Cut each free run into equal strips of at most the maximum length
+        found = db.Region()
+        for polygon in free.merged().each():
+            box = polygon.bbox()
+            if not polygon.is_box():
+                fail([f"a free strip run at {box.to_dtype(dbu).center()} um is not a rectangle"])
+            low, high = (box.bottom, box.top) if vertical else (box.left, box.right)
+            low, high = -(-low // grid) * grid, high // grid * grid
+            length = high - low
+            if length < width:
+                continue
+            count = -(-(length + space) // (longest + space))
+            piece = (length - (count - 1) * space) // count // grid * grid
+            for index in range(count):
+                first = low + index * (piece + space)
+                found.insert(db.Box(box.left, first, box.right, first + piece) if vertical
+                             else db.Box(first, box.bottom, first + piece, box.top))
+        placed += found
+        room -= found.sized(space)
+    return placed
 
 
 def main():
@@ -297,20 +373,24 @@ def main():
 
     # Fill Metal1 to TopMetal2 on grids tied to the die corner
     for metal in METALS:
-        clearance = round(metal.clearance / dbu)
-        keep_out = (drawn(plain_top, metal.number, 0) + drawn(plain_top, metal.number, 2)).sized(clearance)
-        keep_out += blocks.sized(clearance) + no_fill.sized(max(clearance, round(1.1 / dbu)))
-        if metal.name not in OVER_MEMORY:
-            keep_out += memories.sized(clearance)
-        else:
-            keep_out += drawn_in_memories(layout, top, metal.number).sized(clearance)
-        keep_out += drawn(plain_top, *NO_METAL_FILL)
+        metal_shapes = drawn(plain_top, metal.number, 0) + drawn(plain_top, metal.number, 2)
 
-        # Keep Metal1 fill out of the logic cells. Over the fillers it goes
-        # between the grid's Metal1 rails, which cover the fillers' own.
-        if metal.name == "Metal1":
-            keep_out += logic.sized(clearance)
-        room = inside - keep_out
+        def keep_out(distance):
+            clearance = round(distance / dbu)
+            shapes = metal_shapes.sized(clearance) + blocks.sized(clearance) + no_fill.sized(max(clearance, round(1.1 / dbu)))
+            if metal.name not in OVER_MEMORY:
+                shapes += memories.sized(clearance)
+            else:
+                shapes += drawn_in_memories(layout, top, metal.number).sized(clearance)
+            shapes += drawn(plain_top, *NO_METAL_FILL)
+
+            # Keep Metal1 fill out of the logic cells. Over the fillers it goes
+            # between the grid's Metal1 rails, which cover the fillers' own.
+            if metal.name == "Metal1":
+                shapes += logic.sized(clearance)
+            return shapes
+
+        room = inside - keep_out(metal.clearance)
         squares = []
         for side, pitch, offset in metal.squares:
             square = db.DBox(0, 0, side, side).to_itype(dbu)
@@ -322,6 +402,15 @@ def main():
             room -= placed.sized(round((pitch - side) / dbu))
             squares.append(square)
         report(metal.name, metal.number, squares)
+
+        # Add strips in the gaps that the squares left
+        if metal.strips:
+            placed = db.Region(top.shapes(layout.layer(metal.number, FILL_DATATYPE)))
+            room = inside - keep_out(STRIP_CLEARANCE) - placed.sized(round(STRIP_SPACE / dbu))
+            found = strips(room, metal.strips, die, dbu, rules["grid"])
+            top.shapes(layout.layer(metal.number, FILL_DATATYPE)).insert(found)
+            say(f"{metal.name}: {found.count()} {metal.strips} strips {STRIP_WIDTH:.1f} um wide, "
+                f"{100 * found.area() / die.area():.1f}% of the die")
 
     # Fill Activ and GatPoly outside every cell, block and front-end shape
     front = db.Region()
