@@ -382,6 +382,11 @@ from one in-order queue of at least eight entries, so the hit pipeline does
 not stall on merges and a close always sees every earlier join. It keeps the
 entries of the last four roots it touched in flops and writes them back when
 they are evicted, so a run of hits that join one cluster needs no SRAM read.
+The operation at the head of the queue is held in its own register, loaded
+from the queue's next entry on a pop and from the pushed operation when the
+queue runs empty, so the cache lookup starts at a flop rather than behind a
+16-way read of the queue. An assertion (``a_head_op``) holds the register to
+the queue's head whenever the queue is not empty.
 
 Hit store
 ~~~~~~~~~

@@ -154,6 +154,23 @@ cells and macros as black boxes, runs ``proc`` and writes plain Verilog, which
 is simulated with the same testbench and kit models. Icarus Verilog cannot read
 the SystemVerilog sources directly.
 
+RTL assertions
+--------------
+
+The RTL holds three concurrent assertions: ``a_map_write_latency`` and
+``a_label_in_flight`` in ``map_lookup``, and ``a_head_op`` in
+``table_ctrl``, which holds the queue's head register to the queue's head
+entry. The sign-off bench builds the testbench without Verilator's
+``--assert``, so it does not evaluate them. They were evaluated once, for the
+head register, by building the same testbench with ``--assert`` added to the
+sign-off bench's own Verilator command line and running five of its tests
+(``workload``, ``forwarding``, ``label_reuse``, ``resources`` and
+``overflow``): every run ended with exit code 0 and no assertion message. A
+copy of the RTL in which the head register always loads the queue's next
+entry, also when the queue holds one entry and a push arrives, stopped the
+``workload`` run at 24,887 ns with ``a_head_op`` failed. This run is not part
+of ``make ci`` or ``make signoff``.
+
 What the checks do not cover
 ----------------------------
 

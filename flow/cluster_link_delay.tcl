@@ -24,5 +24,22 @@ foreach port $ports {
         insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] \
             -buffer_name cluster_link_delay -net_name cluster_link_delayed
     }
+
+    # Move both delay cells next to the output register. They are dont_touch from
+    # here on, so the long wire to the pad must lie behind them, where repair can
+    # buffer it in front of the pad.
+    set delays {}
+    set iterm [$pad findITerm c2p]
+    while {[llength $delays] < 2} {
+        set driver [[$iterm getNet] getFirstOutput]
+        lappend delays [$driver getInst]
+        set iterm [[$driver getInst] findITerm A]
+    }
+    set source [[[$iterm getNet] getFirstOutput] getInst]
+    lassign [$source getLocation] x y
+    foreach delay $delays {
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+    }
 }
 puts "Cluster link: [llength $ports] outputs delayed"

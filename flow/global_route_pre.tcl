@@ -8,6 +8,12 @@ source flow/corner_rc.tcl
 source flow/cluster_link_delay.tcl
 source flow/shift_hold_delay.tcl
 
+# Buffer the nets into the delay cells while the cells are still free: once
+# they are dont_touch, the repair cannot buffer in front of them (RSZ-3006 on
+# cl_data_core[24], whose register sits 1,100 um from its pad)
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
 # Connect the delay cells' supply pins and place them. global_connect skips
 # dont_touch cells, so it comes first.
 global_connect
