@@ -4,20 +4,47 @@
 # third of their extracted capacitance, so that sign-off found weak cells
 # driving 400 fF. This stage times the routed wires from an extraction with the
 # kit's OpenRCX rules, repairs slew, capacitance, setup and hold on them, and
-# routes the design again.
+# routes again as an ECO: only the nets that the repair made or whose pins
+# changed or moved lose their wires, and every other wire is kept.
+#
+# An earlier version took the wires off every signal net and routed the whole
+# design again, because the router, reading its own wires back, stopped on nets
+# to off-grid SRAM and pad pins (DRT-1010, non-orthogonal wire). Those wires
+# were clean as the router wrote them. OpenRCX orders the wires of the database
+# that it extracts, and on about a thousand such nets the new order turns a
+# corner onto a point with an extension, which the router's reader takes for a
+# diagonal. Extraction therefore runs in a separate session on a database file,
+# the session that routes never extracts, and the nets that the repair left
+# alone keep the wires on which they were timed.
+set stage_start [clock seconds]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+source flow/eco_nets.tcl
 
 # Pad strap cuts that crowd the grid's TopVia2 arrays
 source flow/strap_cuts.tcl
 ::clear_strap_cuts
 
-define_process_corner -ext_model_index 0 X
-proc ::route_repair_extract {name} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extract a database file in its own session and read the result at both corners
+proc ::route_repair_extract {name database} {
     set spef $::env(RESULTS_DIR)/$name.spef
-    write_spef $spef
+    file mkdir $::env(OBJECTS_DIR)
+    set script $::env(OBJECTS_DIR)/$name.tcl
+    set channel [open $script w]
+    puts $channel "read_db $database"
+    puts $channel "define_process_corner -ext_model_index 0 X"
+    puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+    puts $channel "write_spef $spef"
+    close $channel
+    file delete $spef
+    puts "Route repair: extracting $database, log in $::env(LOG_DIR)/$name.log"
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit $script \
+        >& $::env(LOG_DIR)/$name.log
+    if {![file exists $spef]} {
+        error "Route repair: extraction of $database wrote no $spef"
+    }
+
     # Wire capacitance at +12% for the slow corner and -12% for the fast one,
     # as sign-off takes maximum and minimum RC
     foreach {corner scale} {slow 1.12 fast 0.88} {
@@ -28,16 +55,33 @@ proc ::route_repair_extract {name} {
     report_worst_slack -min -digits 3
     report_tns -digits 3
     report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+    set figures {}
+    foreach corner {slow fast} {
+        foreach limit {-max -min} {
+            lappend figures [sta::worst_slack $limit -corner $corner] \
+                [sta::total_negative_slack $limit -corner $corner]
+        }
+    }
+    return $figures
 }
 
-# Timing on the routed wires
-::route_repair_extract 5_4_route_repair_before
+# Timing on the routed wires. The nets that the repair makes or splits have no
+# extracted wires, and without an estimate the repair takes them for bare pins
+# (EST-0027). A new fanout buffer's net read 21 fF in the repair and 183 fF
+# once routed, so the placement estimate stands in for them.
+estimate_parasitics -placement
+set timing_before [::route_repair_extract 5_4_route_repair_before $::env(RESULTS_DIR)/5_3_fillcell.odb]
 
-# Repair in the sites of the fill cells. Routing again moves wires, so the
-# repair leaves 40% of slew and capacitance and 0.3 ns of setup in hand, and
-# takes no sg13g2_buf_1: on a trial run the weakest buffer drove 320 fF after
-# the second route.
+# Record pins and cells ahead of the repair
 remove_fillers
+set net_record [::eco_nets_record]
+set cell_record [::eco_cells_record]
+
+# Repair in the sites of the fill cells. The nets that the repair changes get
+# new wires, so it leaves 40% of slew and capacitance and 0.3 ns of setup in
+# hand, and takes no sg13g2_buf_1: on a trial run the weakest buffer drove
+# 320 fF after routing again.
 global_route -start_incremental
 set_dont_use sg13g2_buf_1
 
@@ -62,31 +106,46 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.3 -sequence "sizeup,swap,buffer,clone,split"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_dont_touch $delay_nets
+
+# Legalize new and resized cells only
+set locked [::eco_cells_lock $cell_record]
 detailed_placement
+::eco_cells_unlock $locked
 check_placement -verbose
 
-# Take the wires off every signal net and route the whole design again from
-# the global routes. The router, reading its own wires back from the database,
-# stopped on those to off-grid SRAM and pad pins as non-orthogonal (DRT-1010),
-# and with those taken off too it drew a short or a minimum area miss on half a
-# million of the wires that it had read back.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+# Take the wires off the changed nets
+lassign [::eco_nets_clear $net_record] rerouted kept
 
-# Route, repair antennas, then fill
+# Route the changed nets with the flow's own router arguments
 global_route -end_incremental
 global_connect
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt \
-    -or_seed $::env(OR_SEED) -verbose 1]
-detailed_route {*}$route_args
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+    lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
+} else {
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args OR_SEED -or_seed 1
+    append_env_var route_args OR_K -or_k 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    lappend route_args -verbose 1
+}
+set route_seconds 0
+proc ::route_repair_route {} {
+    set start [clock seconds]
+    log_cmd detailed_route {*}$::route_args
+    incr ::route_seconds [expr {[clock seconds] - $start}]
+}
+::route_repair_route
+
+# Repair antennas, with a new route of the changed nets after each round
 set round 0
 while {[check_antennas] && $round < 3} {
     repair_antennas
-    detailed_route {*}$route_args
+    ::route_repair_route
     incr round
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_repair_antennas.log
@@ -100,4 +159,15 @@ check_placement
 orfs_write_db $::env(RESULTS_DIR)/5_4_route_repair.odb
 
 # Timing on the new wires
-::route_repair_extract 5_4_route_repair_after
+set timing_after [::route_repair_extract 5_4_route_repair_after $::env(RESULTS_DIR)/5_4_route_repair.odb]
+
+# Summary
+puts "Route repair: $rerouted nets routed again, $kept wires kept, $round antenna rounds"
+puts [format "Route repair: detailed routing %.1f min, stage %.1f min" \
+    [expr {$route_seconds / 60.0}] [expr {([clock seconds] - $stage_start) / 60.0}]]
+puts [format "%-24s %10s %10s" "Slack (ns)" before after]
+set rows {"setup WNS, slow" "setup TNS, slow" "hold WNS, slow" "hold TNS, slow"
+    "setup WNS, fast" "setup TNS, fast" "hold WNS, fast" "hold TNS, fast"}
+foreach row $rows before $timing_before after $timing_after {
+    puts [format "%-24s %10.3f %10.3f" $row $before $after]
+}
