@@ -104,54 +104,54 @@ Metal2 pitch, because each macro is snapped so that its pins land on tracks).
 .. list-table::
    :header-rows: 1
 
-   * - Macro
+   * - Macro (fourth full pass)
      - Orientation
      - Lower left (um)
      - Upper right (um)
    * - u_map_bank0
      - MX
-     - 363.24, 362.88
-     - 1147.72, 989.58
+     - 363.30, 362.88
+     - 1147.78, 989.58
    * - u_map_bank1
      - MX
-     - 1188.54, 362.88
-     - 1973.02, 989.58
+     - 1188.42, 362.88
+     - 1972.90, 989.58
    * - u_map_bank2
      - R0
-     - 363.24, 1389.58
-     - 1147.72, 2016.28
+     - 363.30, 1389.58
+     - 1147.78, 2016.28
    * - u_map_bank3
      - R0
-     - 1188.54, 1389.58
-     - 1973.02, 2016.28
+     - 1188.42, 1389.58
+     - 1972.90, 2016.28
    * - u_fifo_lo
      - R0
-     - 363.08, 2705.59
-     - 1065.91, 2842.56
+     - 362.96, 2788.75
+     - 1065.79, 2925.72
    * - u_fifo_hi
      - R0
-     - 1106.48, 2705.59
-     - 1526.43, 2842.56
+     - 1106.48, 2788.75
+     - 1526.43, 2925.72
    * - u_ctab
      - R0
-     - 1566.96, 2778.20
-     - 2351.44, 2842.56
+     - 1567.14, 2861.36
+     - 2351.62, 2925.72
    * - u_rec_lo
      - MX
-     - 2148.66, 362.88
-     - 2565.30, 699.34
+     - 2232.42, 362.88
+     - 2649.06, 699.34
    * - u_rec_hi
      - MX
-     - 2605.62, 362.88
-     - 2842.42, 699.34
+     - 2689.38, 362.88
+     - 2926.18, 699.34
    * - u_next
      - MX
-     - 2328.42, 819.34
-     - 2565.22, 1155.80
+     - 2412.42, 819.34
+     - 2649.22, 1155.80
    * - u_free
      - MX
-     - 2605.62, 819.34
-     - 2842.42, 1155.80
+     - 2689.38, 819.34
+     - 2926.18, 1155.80
 
 The FIFO macros and the table SRAM form the north row next to the hit link
 pads, with the table controller in the band below them. The record macros

@@ -20,8 +20,8 @@ full pass of the flow, commit a6ee3d5, and will change in the next pass.
 
    * - Item
      - Value
-   * - Die (third full pass)
-     - 3,206.88 um square (10.28 mm2); about 3,284.8 um square in the next pass
+   * - Die (fourth full pass)
+     - 3,289.44 um square (10.82 mm2)
    * - Pads
      - 86: 29 inputs, 37 outputs, 12 core supply and 8 I/O supply pads
    * - Bond pads
@@ -51,7 +51,7 @@ pads are grouped by interface:
 Each side also has one IOVDD and one IOVSS pad. The exact order, the I/O cell
 and the bond pad centre of every pad are in the `Pad list`_, which
 ``make pad-list-doc`` generates from the routed database. The current table
-comes from the third full pass. Regenerate it from the final database before
+comes from the fourth full pass. Regenerate it from the final database before
 you draw the bonding diagram.
 
 .. _Pad list: pad_list.rst
@@ -356,8 +356,8 @@ is held low. The SRAMs are not in the chains, since BIST covers them.
      - at most 20 MHz
      - at most 20 MHz
 
-Chain ``i`` enters at ``hl_data[i]`` and leaves at ``cl_data[i]``. On the third
-full pass the chains hold 5,846 flops:
+Chain ``i`` enters at ``hl_data[i]`` and leaves at ``cl_data[i]``. On the fourth
+full pass the chains hold 5,958 flops:
 
 .. list-table::
    :header-rows: 1
@@ -365,19 +365,19 @@ full pass the chains hold 5,846 flops:
    * - Chains
      - Scan in
      - Scan out
-     - Length (third full pass)
+     - Length (fourth full pass)
    * - 0 to 5
      - ``hl_data[0]`` to ``hl_data[5]``
      - ``cl_data[0]`` to ``cl_data[5]``
-     - 731 flops each
+     - 745 flops each
    * - 6 and 7
      - ``hl_data[6]``, ``hl_data[7]``
      - ``cl_data[6]``, ``cl_data[7]``
-     - 730 flops each
+     - 744 flops each
 
 The flow writes the order of every chain to ``scan_chains.tsv`` beside its
 databases, position 0 being the flop next to the scan input. A full load
-takes 731 shifts (36.6 us at 20 MHz). In shift mode the tester's inputs may
+takes 745 shifts (37.3 us at 20 MHz). In shift mode the tester's inputs may
 settle up to 20 ns after the rising edge of ``hl_clk`` and must not change
 before 1.0 ns after it. The scan outputs are timed against ``cl_clk`` and are
 stable for the last 20 ns before each rising edge, which is where you strobe
@@ -404,20 +404,17 @@ here once they have been built from the final design and read back.
 Open items
 ----------
 
-Unless an item names another source, its figure comes from the third full
-pass, whose sign-off run ended ``SIGNOFF OPEN``.
+Each item names the pass its figure comes from.
 
-* Setup at the slow corner misses by 0.289 ns at 18 of 13,218 endpoints
-  (1.509 ns in all), on the merge path of the cluster table. At that corner
-  the failing paths would need a period of about 12.05 ns (83.0 MHz). The
-  typical and fast corners meet 85 MHz, and hold is met everywhere.
-* Two 800 um windows over the logic north of the centre stay below the kit's
-  25% density on Metal2 (23.3 and 21.4%) and Metal3 (23.3 and 22.5%), which
-  gives 4 DRC markers.
-* The routed utilization is 56.35%, above the band of the Floorplan document.
-* The die is 10.28 mm2, below the die area goal of 10.60 to 10.95 mm2. The
-  next pass grows it to about 3,284.8 um square, which moves every pad
-  coordinate of the `Pad list`_.
+* Setup at the slow corner misses by 0.0054 ns at the ``irq`` output in func
+  and bist (fourth full pass, sign-off of slack, clocks and electrical). The
+  ``irq`` register sits about 1 mm from its pad, and the output's 4 ns board
+  budget leaves no room for the wire. Every register-to-register path meets
+  85 MHz there, and hold is met everywhere (worst +0.059 ns). With 3.99 ns
+  left for the board instead of 4 ns, ``irq`` meets its timing too.
+* The fourth pass's GDS has not yet been judged for DRC and LVS. The fill
+  strips that close the two low-density windows of the third pass cleared
+  them on that pass's layout.
 * The routing check of the sign-off counts the 66 signal bond pads on
   TopMetal2 against the top signal layer. A separate check confirms that every
   signal wire lies on Metal1 to Metal5.

@@ -110,11 +110,23 @@ global router's, and DRC counts the markers of the kit's deck.
      - 4 markers counted (two density windows), LVS clean, IR drop 0.333%
      - die 3.205 mm square, 56.35% utilization
      - third_pass.rst
+   * - fourth full pass
+     - RTL a5b25b7, flow 6fc04db, fill 79c6b08
+     - GDS with seal ring and fill; sign-off slack, clocks and electrical
+       only
+     - -0.0054 (sign-off, slow corner, ``irq`` output only)
+     - -0.0054 (sign-off, slow corner)
+     - +0.059 (func, fast corner)
+     - 0
+     - not yet judged
+     - die 3.289 mm square, 52.95% utilization
+     - fourth_pass.rst
 
 The file signoff.csv is written by the ``signoff`` command itself, with
 ``--record`` (``make signoff SIGNOFF_FLAGS=--record``). It holds the figures
 of the last complete sign-off run, now that of the third full pass. The
 pictures in maps/ are the IR drop and current density maps of both rails
 that ``scripts/current_density.py`` drew for the third full pass
-(``make current-density``), and routed.png is that pass's layout
-(``make image-routed``).
+(``make current-density``). routed.png and placed.png are the fourth pass's
+layout after routing and after placement (``make image-routed``, ``make
+image``).

@@ -10,7 +10,7 @@ SystemVerilog RTL with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed layout of the third full pass: the four map
+The picture shows the routed layout of the fourth full pass: the four map
 banks in the west and centre with the lookup channel between them, the FIFO
 and table SRAMs on the north row, the hit store in the south-east, and the
 TopMetal1 and TopMetal2 grid over the whole core.
@@ -23,82 +23,87 @@ TopMetal1 and TopMetal2 grid over the whole core.
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and covering tests |
 | [doc/verification.rst](doc/verification.rst) | scan shift and four-state reset simulations of the netlist |
 | [doc/physical_checks.rst](doc/physical_checks.rst) | utilization, current density, pad list and signal layer checks |
+| [doc/integration.rst](doc/integration.rst) | board integration: pads, supplies, clocks, reset, SPI, BIST, scan, views |
+| [doc/pad_list.rst](doc/pad_list.rst) | generated pad table |
 | [runs/](runs/README.rst) | run table and run records |
 
 ## Status
 
-Not signed off. The design has been built three times through every stage
-to a sealed and filled GDS. The third full pass (runs/third_pass.rst) was
-judged by `make signoff SIGNOFF_FLAGS=--record THREADS=14`, a complete
-sign-off run of every group in every mode and corner, which ended
-`SIGNOFF OPEN` with three groups open: setup slack, two DRC density windows
-and the routing check's 'tool:' row. Every miss stands in signoff/pending,
-one row each, and the run's figures are in runs/signoff.csv. The figures
-below come from that pass, the RTL of commit ae63409 and the flow of commit
-4ecf168 with the fill of 72d9845, unless the table names another source. The
-mutant count comes from the testbench of a0a75e3.
+Not signed off. The fourth full pass rebuilt the design from synthesis with
+the merge and table queue reworks, a core sized for 53% routed utilization,
+the repair after routing as an ECO and fill strips, through to a sealed and
+filled GDS (runs/fourth_pass.rst). Sign-off ran on it only for slack, clocks
+and electrical so far; the complete run, `make signoff
+SIGNOFF_FLAGS=--record`, has not yet run on this pass. The figures below name
+their pass: the fourth pass's come from the flow at commit 6fc04db (RTL a5b25b7, fill 79c6b08) and
+from the partial sign-off run, the rest from the complete run of the third
+pass (RTL ae63409, flow 4ecf168) until the fourth pass's complete run
+replaces them.
 
-RTL freeze: the RTL is frozen at commit ae63409. A later RTL change needs a
-reason from a report, a review finding or a failing test, named in its
-commit message.
+RTL changes after the freeze at ae63409, each for a setup report: the
+one-cycle merge (df0a28f, fa28363) for the third pass's -0.289 ns, and the
+table queue's head register (a5b25b7) for -1.134 ns at global routing.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, workload | at most 2.0 cycles per hit | 2.000 (9,000 cycles for 4,500 hits) | bench, `+test=workload` |
-| Bench runs | all pass | 16 of 16 items, 12 runs | sign-off, third full pass |
-| Mutants, all modules | at least 26 of 30 | 26 of 30 | sign-off, third full pass |
-| Mutants, control logic | at least 14 of 20 | passes | sign-off, third full pass |
-| Coverage, lines and branches | 90% each | passes, with eight listed exclusions | sign-off, third full pass |
-| Gate simulation, equivalence | all pass | 24 of 24 and 6 of 6 | sign-off, third full pass |
-| Final netlist against the RTL | every register and SRAM input proved | 6 of 6 items in the whole run and alone | sign-off and `make signoff-rtl`, third full pass |
+| Throughput, workload | at most 2.0 cycles per hit | 2.000 (9,000 cycles for 4,500 hits) | bench, `+test=workload`, fourth pass RTL |
+| Bench runs | all pass | 16 of 16 items, 12 runs | `make bench`, fourth pass RTL (a5b25b7) |
+| Mutants, all modules and control logic | at least 26 of 30, 14 of 20 | 2 of 2 items pass | `make mutants`, RTL of fa28363 |
+| Coverage, lines and branches | 90% each | 11 of 11 items, eight listed exclusions | sign-off `--only coverage`, RTL of fa28363 |
+| Gate simulation, equivalence | all pass | 24 of 24 and 6 of 6 | sign-off, placed netlist of fa28363 |
+| Final netlist against the RTL | every register and SRAM input proved | 6 of 6 items | third full pass; not yet run on the fourth |
 | Cells | about 31,000 | 41,526 at `N_CLUSTERS` = 48 (34% over) | runs/first_synthesis.rst |
-| Setup, func and bist, slow corner | no negative slack | -0.289 ns, 18 endpoints, 1.509 ns in all (open) | runs/third_pass.rst |
-| Hold, every mode and corner | no negative slack | met, worst +0.050 ns | runs/third_pass.rst |
-| Shift mode | no negative slack | met | runs/third_pass.rst |
-| Slew and capacitance | Liberty's limits | met | runs/third_pass.rst |
-| Clock pin slew | at most 150 ps | 109.7 ps at the typical corner | runs/third_pass.rst |
-| IR drop | 1.6% at the workload's power | 0.333% (4.0 mV on VSS) | runs/third_pass.rst |
-| Current density | 56% of the LEF limit | 16.5% worst | `make current-density`, runs/maps/ |
-| Power, workload | none set | 142.4 mW | sign-off, third full pass |
-| Utilization, routed | 52.5% to 56% | 56.35% (open) | `make utilization` |
-| Scan chains | eight, within one flop | 731 x 6 and 730 x 2, all shift through the routed netlist | `make check-floorplan`, `make scan-shift` |
-| LVS | clean | clean, 29 of 29 items | runs/third_pass.rst |
-| DRC | clean | 4 markers: Metal2 and Metal3 density in two 800 um windows (open); extra rules left out | runs/third_pass.rst |
+| Setup, func and bist, slow corner | no negative slack | -0.0054 ns, at the `irq` output only; every register path met, the merge path at +0.658 ns (open) | sign-off `--only slack,clocks,electrical`, fourth pass |
+| Hold, every mode and corner | no negative slack | met, worst +0.059 ns | sign-off `--only slack,clocks,electrical`, fourth pass |
+| Slew, capacitance, fanout | Liberty's limits | met, 28 of 28 | sign-off electrical, fourth pass |
+| Clock pin slew, port skew | at most 150 ps, 0.5 ns | met, 21 of 21 | sign-off clocks, fourth pass |
+| IR drop | 1.6% at the workload's power | 0.333% (4.0 mV on VSS) | third full pass |
+| Current density | 56% of the LEF limit | 16.5% worst | `make current-density`, third full pass |
+| Utilization, routed | 52.5% to 53.5% | 52.95% | `make utilization`, fourth pass |
+| Die area | 10.60 to 10.95 mm2 | 10.82 mm2 (3,289.44 um square) | floorplan, fourth pass |
+| Scan chains | eight, within one flop | 745 x 6 and 744 x 2 | `make check-floorplan`, fourth pass |
+| LVS | clean | clean, 29 of 29 items | third full pass |
+| DRC | clean | third pass: 4 density markers; with the fill strips, 0 on the third pass's layout | drc group alone on the third pass's layout, fill of 79c6b08 |
 
 ### Closed
 
 - Specification, interface, review table, reference model and its cases.
-- Complete RTL at full size, the testbench with twelve runs, coverage; RTL
-  freeze.
-- Mutants: 26 of 30 over all modules with the forced-close phase of
-  a0a75e3, and the control draw above its bar. The four survivors change
-  nothing at the pins in zero-delay simulation (runs/bench.rst).
+- Complete RTL at full size, the testbench with twelve runs, coverage.
+- Mutants: 26 of 30 over all modules and the control draw above its bar.
 - `N_CLUSTERS` set to 48 from the measured count and the workload's
   throughput.
 - Constraints for the func, bist and shift modes.
-- The flow from RTL to a sealed and filled GDS: scan replacement and stitching
-  into eight balanced chains, the clock tree with the forwarded clock outside
-  it, routing without overflow or router violations, repair on the extracted
-  wires after routing, seal ring and fill.
-- Complete sign-off runs on the second and third full passes, each ending
-  `SIGNOFF OPEN` with every miss in signoff/pending. On the third pass hold,
-  shift mode, slew, capacitance, clock slew, the supply grid, IR drop, LVS,
-  the RTL comparison and all but two density windows of DRC pass.
+- The flow from RTL to a sealed and filled GDS, with scan stitching into
+  eight balanced chains, the clock tree with the forwarded clock outside it,
+  routing without overflow or router violations, the repair after routing as
+  an ECO that keeps every wire it does not change, seal ring and fill.
+- The merge path: +0.658 ns at sign-off on the fourth pass, against -0.289
+  ns on the third.
+- The core sized for 53% routed utilization, inside the die area goal.
+- Metal2 and Metal3 fill strips for the dense logic.
+- Hand-off views with read-back (`make views`), the integration guide
+  (doc/integration.rst), the generated pad table (doc/pad_list.rst) and the
+  grid report (`make grid-report`).
 - The project's own checks, each seen to fail on a bad input and each run by
-  `make signoff`: floorplan and scan, scan shift simulation, four-state reset
-  simulation, utilization, current density with maps, pad list and signal
-  layers. On the third full pass all pass but utilization.
+  `make signoff`.
 
 ### Open
 
-- The misses of the third full pass, one row each in signoff/pending: setup
-  by 0.289 ns at 18 endpoints on the union-find merge path, two 800 um
-  windows of Metal2 and Metal3 below 25% density over the densest logic, and
-  utilization at 56.35%.
-- Two 'tool:' rows. The routing check counts the TopMetal2 bond pads against
-  the top signal layer; `make signal-layers` stands in. The RTL comparison
-  left registers unpaired in the second pass's whole runs, while it passed in
-  the third's; `make signoff-rtl` runs it alone after every whole run.
+- The complete sign-off run on the fourth pass, and the release from a fresh
+  clone.
+- Setup at the `irq` output by 0.0054 ns (signoff/pending). Its register
+  sits 1,031 um from the pad, and the 4 ns board budget leaves no room for
+  the wire.
+- The Metal2 and Metal3 density of the fourth pass's GDS, and LVS, IR drop
+  and the RTL comparison on it, wait for the complete sign-off run.
+- The RTL comparison's 'tool:' row stays until a whole run passes it on the
+  fourth pass. The routing check counts the TopMetal2 bond pads against the
+  top signal layer ('tool:' row); `make signal-layers` stands in.
+- The sign-off bench builds without Verilator's `--assert`, so the RTL
+  assertions are evaluated only by a separate run (doc/verification.rst).
+- The fill strips are not in the extracted parasitics, and the kit's rule
+  file gives 2.0 um as the minimum fill width where its extra deck and fill
+  macro use 1.0 um (doc/floorplan.rst).
 - The cell count is 34% above the planned 31,000.
 
 ## Using the repository
@@ -122,6 +127,8 @@ top signal layer, so `make signal-layers` checks the signal wires themselves
 | `make timing`, `make count`, `make image`, `make image-routed` | placed timing report, cells per unit, layout pictures |
 | `make signoff` | the whole flow, the sign-off run, the RTL comparison on its own and the own checks |
 | `make signoff-rtl` | the RTL comparison alone on the final netlist (`signoff/hitclust_rtl.toml`) |
+| `make views`, `make views-bad` | hand-off views in `build/views`, read back; the read-back rejecting broken views |
+| `make pad-list-doc`, `make grid-report` | the pad table and the grid report from the final database |
 
 Build results go to `build/`, which you can make a link to a larger disk. A
 stage reruns when the content of its inputs changes.
