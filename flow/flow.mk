@@ -18,7 +18,7 @@ ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 FLOW_SYNTH_INPUTS     = $(FLOW_CONFIG) $(HITCLUST_RTL) $(HITCLUST_SDC)
 FLOW_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pads.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl \
 	flow/pdn.tcl flow/pad_straps.tcl flow/make_tracks.tcl
-FLOW_GLOBAL_INPUTS    = flow/global_place_post.tcl flow/scan_stitch.tcl flow/place_check.tcl flow/sdc_check.tcl
+FLOW_GLOBAL_INPUTS    = flow/global_place_post.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/place_check.tcl flow/sdc_check.tcl
 FLOW_PLACE_INPUTS     = flow/place_repair.tcl
 FLOW_CTS_INPUTS       = flow/config_cts.mk flow/cts_pre.tcl flow/cts_repair.tcl $(HITCLUST_SDC)
 FLOW_ROUTE_INPUTS     = flow/config_route.mk flow/global_route_pre.tcl flow/cluster_link_delay.tcl \
