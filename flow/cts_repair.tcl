@@ -45,6 +45,18 @@ report_worst_slack -min
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
 detailed_placement
+
+# Buffer the wires that hold delay cells drive at their slew limit, then repair
+# hold again: once the repair before global routing buffers such a wire, the
+# cell loses most of its delay (fifth pass: +0.583 ns at pad_data[0] after the
+# tree, -0.833 ns in global routing, where each hold cell took minutes)
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -placement
+    repair_design_helper
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    detailed_placement
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
