@@ -16,9 +16,19 @@
 # diagonal. Extraction therefore runs in a separate session on a database file,
 # the session that routes never extracts, and the nets that the repair left
 # alone keep the wires on which they were timed.
+# A round reads ROUTE_REPAIR_INPUT and writes ROUTE_REPAIR_STEM.odb: the first
+# round the detailed route, the second the first round's result, whose nets are
+# then all timed on extracted wires
 set stage_start [clock seconds]
+set repair_input [expr {[info exists ::env(ROUTE_REPAIR_INPUT)] ? $::env(ROUTE_REPAIR_INPUT) : "5_3_fillcell.odb"}]
+set repair_stem [expr {[info exists ::env(ROUTE_REPAIR_STEM)] ? $::env(ROUTE_REPAIR_STEM) : "5_4_route_repair"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $repair_input 5_1_grt.sdc
+
+# Take the fill cells out before any estimate: removed after it, the fillers
+# that a first round placed leave the estimate inconsistent (EST-0104 in the
+# second round's repair)
+remove_fillers
 set_propagated_clock [all_clocks]
 source flow/eco_nets.tcl
 
@@ -71,10 +81,9 @@ proc ::route_repair_extract {name database} {
 # (EST-0027). A new fanout buffer's net read 21 fF in the repair and 183 fF
 # once routed, so the placement estimate stands in for them.
 estimate_parasitics -placement
-set timing_before [::route_repair_extract 5_4_route_repair_before $::env(RESULTS_DIR)/5_3_fillcell.odb]
+set timing_before [::route_repair_extract ${repair_stem}_before $::env(RESULTS_DIR)/$repair_input]
 
 # Record pins and cells ahead of the repair
-remove_fillers
 set net_record [::eco_nets_record]
 set cell_record [::eco_cells_record]
 
@@ -119,7 +128,7 @@ lassign [::eco_nets_clear $net_record] rerouted kept
 # Route the changed nets with the flow's own router arguments
 global_route -end_incremental
 global_connect
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${repair_stem}_drc.rpt]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
     lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
 } else {
@@ -148,7 +157,7 @@ while {[check_antennas] && $round < 3} {
     ::route_repair_route
     incr round
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_repair_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${repair_stem}_antennas.log
 if {![design_is_routed]} {
     error "Route repair: nets left unrouted"
 }
@@ -156,10 +165,10 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-orfs_write_db $::env(RESULTS_DIR)/5_4_route_repair.odb
+orfs_write_db $::env(RESULTS_DIR)/$repair_stem.odb
 
 # Timing on the new wires
-set timing_after [::route_repair_extract 5_4_route_repair_after $::env(RESULTS_DIR)/5_4_route_repair.odb]
+set timing_after [::route_repair_extract ${repair_stem}_after $::env(RESULTS_DIR)/$repair_stem.odb]
 
 # Summary
 puts "Route repair: $rerouted nets routed again, $kept wires kept, $round antenna rounds"
