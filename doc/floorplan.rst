@@ -193,6 +193,12 @@ its own group of labels, and the parent, open and used flops of all 48 labels
 lie within a band 900 um wide and 400 um high. The metal density that the
 dense logic leaves low is made up by fill strips (see `Seal ring and fill`_).
 
+After global placement the ``irq`` register moves to the core point nearest
+its pad, out of any macro's halo (``flow/port_registers.tcl``), before the
+scan chains are stitched by location. On the north edge the table SRAM stands
+in front of the pad, so the register lands at (1784.0, 2816.4) um, 158 um
+from the pad (fifth full pass).
+
 Power grid
 ----------
 
@@ -223,14 +229,15 @@ and TopMetal2 carry only power.
 Sign-off times the slow corner with 12% more wire capacitance than the kit's
 OpenRCX rules give, and the fast corner with 12% less. Before global routing
 the flow scales the platform's wire estimate the same way
-(``flow/corner_rc.tcl``). After detailed routing, ``make route`` runs one more
-stage (``flow/route_repair.tcl``): it extracts the routed wires with the kit's
-rules, scales them to each corner, repairs slew, capacitance, setup and hold on
-them, and routes the design again from its global routes. The router could not
-route only the changed nets: reading its own wires back from the database, it
-stopped on those to the off-grid SRAM and pad pins (DRT-1010), and with those
-taken off as well it drew about 500,000 shorts and minimum area misses on the
-wires that it had read back. ``make detail-route`` stops before this stage.
+(``flow/corner_rc.tcl``). After detailed routing, ``make route`` runs the
+repair stage (``flow/route_repair.tcl``) twice. Each round extracts the routed
+wires with the kit's rules in a session of its own, scales them to each
+corner, repairs slew, capacitance, setup and hold on them, and routes again
+only the nets that the repair made or whose pins changed or moved; every other
+wire is kept. The repair times the nets that it changes with the placement
+estimate, which can read a long rerouted net at half its routed capacitance,
+so the second round times those nets again on their own wires. ``make
+detail-route`` stops before this stage.
 
 The same stage gives every register clock pin that lies more than 800 um from
 its clock buffer a buffer of its own halfway along (``flow/clock_sink_buffer.tcl``).

@@ -356,8 +356,8 @@ is held low. The SRAMs are not in the chains, since BIST covers them.
      - at most 20 MHz
      - at most 20 MHz
 
-Chain ``i`` enters at ``hl_data[i]`` and leaves at ``cl_data[i]``. On the fourth
-full pass the chains hold 5,958 flops:
+Chain ``i`` enters at ``hl_data[i]`` and leaves at ``cl_data[i]``. On the fifth
+full pass the chains hold 5,997 flops:
 
 .. list-table::
    :header-rows: 1
@@ -365,19 +365,19 @@ full pass the chains hold 5,958 flops:
    * - Chains
      - Scan in
      - Scan out
-     - Length (fourth full pass)
-   * - 0 to 5
-     - ``hl_data[0]`` to ``hl_data[5]``
-     - ``cl_data[0]`` to ``cl_data[5]``
-     - 745 flops each
-   * - 6 and 7
-     - ``hl_data[6]``, ``hl_data[7]``
-     - ``cl_data[6]``, ``cl_data[7]``
-     - 744 flops each
+     - Length (fifth full pass)
+   * - 0 to 4
+     - ``hl_data[0]`` to ``hl_data[4]``
+     - ``cl_data[0]`` to ``cl_data[4]``
+     - 750 flops each
+   * - 5 to 7
+     - ``hl_data[5]`` to ``hl_data[7]``
+     - ``cl_data[5]`` to ``cl_data[7]``
+     - 749 flops each
 
 The flow writes the order of every chain to ``scan_chains.tsv`` beside its
 databases, position 0 being the flop next to the scan input. A full load
-takes 745 shifts (37.3 us at 20 MHz). In shift mode the tester's inputs may
+takes 750 shifts (37.5 us at 20 MHz). In shift mode the tester's inputs may
 settle up to 20 ns after the rising edge of ``hl_clk`` and must not change
 before 1.0 ns after it. The scan outputs are timed against ``cl_clk`` and are
 stable for the last 20 ns before each rising edge, which is where you strobe
@@ -386,41 +386,71 @@ them.
 Hand-off views
 --------------
 
-The views are built by ``make views`` into ``build/views`` and will be listed
-here once they have been built from the final design and read back.
+You build the views with ``make views`` into ``build/views``, after ``make
+signoff``: the step first checks that the final database and the sealed GDS
+are the ones that the sign-off run judged, then writes each view and reads it
+back in a fresh tool session. None of them is committed, since each is
+rebuilt from the final database; the pad table (doc/pad_list.rst) and the
+grid report (runs/grid.rst) are committed with the commands that made them.
+On the fifth full pass (commit b668949) every view was built and read back:
 
-.. note::
+.. list-table::
+   :header-rows: 1
 
-   Placeholder, not yet built from the final design:
+   * - View
+     - File in ``build/views``
+     - Read-back on the fifth full pass
+   * - GDS with seal ring and fill
+     - ``hitclust_top.gds``
+     - KLayout: 580 cells, die 3,289.44 um square as in the DEF, 24 seal
+       ring shapes, fill on Metal1 to Metal5
+   * - Verilog netlist, without and with supply pins
+     - ``hitclust_top.v``, ``hitclust_top_pg.v``
+     - OpenSTA: 58,816 instances, 64,775 nets, 66 ports
+   * - LEF abstract
+     - ``hitclust_top.lef``
+     - OpenROAD: class BLOCK, 70 pins on 86 TopMetal2 bond pad shapes,
+       14,692 obstruction shapes
+   * - DEF
+     - ``hitclust_top.def``
+     - OpenROAD: 274,022 components, 64,709 nets, 70 special nets
+   * - Liberty timing models, func mode
+     - ``hitclust_top_slow_1p08V_125C.lib``, ``..._typ_1p20V_25C.lib``,
+       ``..._fast_1p32V_m40C.lib``
+     - OpenSTA: one cell, 70 pins, 97 arc sets each
+   * - SPEF at each corner
+     - ``hitclust_top_CORNER.spef``
+     - timed with the netlist and SDC by OpenSTA: worst func setup slack
+       -0.0639 ns slow, 2.0546 ns typical, 2.6825 ns fast, equal to the
+       sign-off figures
+   * - SDC of each mode
+     - ``hitclust_top_func.sdc``, ``_bist.sdc``, ``_shift.sdc``
+     - OpenSTA: every one of the 66 ports constrained in each mode
+   * - Pad list
+     - ``hitclust_top_pads.csv``
+     - checked against the pad plan as it is written
 
-   * GDS with seal ring and fill
-   * Verilog netlists, with and without supply pins
-   * LEF abstract
-   * Liberty timing models
-   * SPEF for each corner
-   * SDC for the func, bist and shift modes
-   * DEF
+``make views-bad`` shows the read-back rejecting broken views.
 
 Open items
 ----------
 
 Each item names the pass its figure comes from.
 
-* Setup at the slow corner misses by 0.0054 ns at the ``irq`` output in func
-  and bist (fourth full pass, sign-off of slack, clocks and electrical). The
-  ``irq`` register sits about 1 mm from its pad, and the output's 4 ns board
-  budget leaves no room for the wire. Every register-to-register path meets
-  85 MHz there, and hold is met everywhere (worst +0.059 ns). With 3.99 ns
-  left for the board instead of 4 ns, ``irq`` meets its timing too.
-* The fourth pass's GDS has not yet been judged for DRC and LVS. The fill
-  strips that close the two low-density windows of the third pass cleared
-  them on that pass's layout.
+* Setup at the slow corner misses by 0.064 ns at the ``irq`` output in func
+  and bist (fifth full pass, sign-off). The ``irq`` register sits beside its
+  pad, but drives the pad's input and a scan buffer itself, so the pad sees a
+  slow edge into the 10 pF load. Every register-to-register path meets
+  85 MHz (worst +0.012 ns). With 3.93 ns left for the board instead of 4 ns,
+  ``irq`` meets its timing too.
+* In shift mode at the slow corner, ``rst_n`` may rise 0.139 ns too early
+  for the removal check at the core reset synchronizer (fifth full pass,
+  sign-off). Keep ``rst_n`` steady for 1.2 ns after a rising ``hl_clk`` edge
+  in shift mode, instead of the 1.0 ns that the constraints assume.
+* Two DRC markers (signoff/pending): Metal4 below 25% in the 800 um window at (2000, 2400) um, which the fill strips, laid on Metal2 and Metal3 only, do not reach; and a TopMetal2 notch of 0.48 um where the west VDD pad strap stops short of a grid stripe of the same net.
 * The routing check of the sign-off counts the 66 signal bond pads on
   TopMetal2 against the top signal layer. A separate check confirms that every
   signal wire lies on Metal1 to Metal5.
-* The sign-off's comparison of the final netlist with the RTL proved 6 of 6
-  items in the whole run, where the second pass left registers unpaired, so it
-  is also run on its own after every whole run.
 * The first synthesis at 48 labels has 41,526 cells, 34% above the planned
   31,000.
 * The SPI input budget (40 ns after the rising edge of ``spi_sclk``) has not

@@ -612,13 +612,15 @@ both (``flow/shift_hold_delay.tcl``); each path has 50 ns of setup in shift
 mode.
 
 ``irq`` has 4.0 ns of output delay and drives 10 pF, which takes its pad
-4.7 ns at the slow corner. Of the 11.414 ns that remain after uncertainty,
-0.6 ns go to the flop and its buffer, so the clock may reach the ``irq`` flop
-at most about 2.1 ns after the ``hl_clk`` pin. With placement parasitics the
-flow put it at 3.2 ns and saw ``irq`` miss by 0.8 ns. Sign-off's extraction
-finds ``irq`` within its budget at the slow corner, with the clock at most
-flops about 2.4 ns after the pin: by 0.034 ns on the second full pass. The
-margin is small, and ``irq`` is the port to watch when the tree changes.
+4.36 ns at the slow corner behind a sharp edge and 4.56 ns behind a 0.4 ns
+edge. Of the 11.414 ns that remain after uncertainty, about 0.5 to 0.7 ns go
+to the flop, so the clock may reach the ``irq`` flop at most 2.2 to 2.5 ns
+after the ``hl_clk`` pin, as the pad sees a slow or a sharp edge. The flow places the flop beside its pad after
+global placement (``flow/port_registers.tcl``), before the scan chains are
+stitched, so that no long wire lies between flop and pad. The margin stays
+within a tenth of a nanosecond either way (-0.0054 ns on the fourth full
+pass, -0.064 ns with the flop at the pad on the fifth, flow extraction), and
+``irq`` is the port to watch when the tree changes.
 
 Sizes and margins
 -----------------
