@@ -121,12 +121,22 @@ global router's, and DRC counts the markers of the kit's deck.
      - not yet judged
      - die 3.289 mm square, 52.95% utilization
      - fourth_pass.rst
+   * - fifth full pass
+     - RTL a5b25b7, flow b668949, fill 79c6b08
+     - GDS with seal ring and fill, complete sign-off run, SIGNOFF OPEN
+     - -0.064 (sign-off, slow corner, ``irq`` output only)
+     - -0.064 (sign-off, slow corner)
+     - removal -0.139 (shift, slow corner); hold +0.070
+     - 0
+     - 2 markers (Metal4 density, one TopMetal2 notch), LVS clean, IR drop 0.33%
+     - die 3.289 mm square, 52.95% utilization
+     - fifth_pass.rst
 
 The file signoff.csv is written by the ``signoff`` command itself, with
 ``--record`` (``make signoff SIGNOFF_FLAGS=--record``). It holds the figures
-of the last complete sign-off run, now that of the third full pass. The
+of the last complete sign-off run, now that of the fifth full pass. The
 pictures in maps/ are the IR drop and current density maps of both rails
-that ``scripts/current_density.py`` drew for the third full pass
-(``make current-density``). routed.png and placed.png are the fourth pass's
+that ``scripts/current_density.py`` drew for the fifth full pass
+(``make current-density``). routed.png and placed.png are the fifth pass's
 layout after routing and after placement (``make image-routed``, ``make
 image``).

@@ -10,7 +10,7 @@ SystemVerilog RTL with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed layout of the fourth full pass: the four map
+The picture shows the routed layout of the fifth full pass: the four map
 banks in the west and centre with the lookup channel between them, the FIFO
 and table SRAMs on the north row, the hit store in the south-east, and the
 TopMetal1 and TopMetal2 grid over the whole core.
@@ -29,76 +29,81 @@ TopMetal1 and TopMetal2 grid over the whole core.
 
 ## Status
 
-Not signed off. The fourth full pass rebuilt the design from synthesis with
-the merge and table queue reworks, a core sized for 53% routed utilization,
-the repair after routing as an ECO and fill strips, through to a sealed and
-filled GDS (runs/fourth_pass.rst). Sign-off ran on it only for slack, clocks
-and electrical so far; the complete run, `make signoff
-SIGNOFF_FLAGS=--record`, has not yet run on this pass. The figures below name
-their pass: the fourth pass's come from the flow at commit 6fc04db (RTL a5b25b7, fill 79c6b08) and
-from the partial sign-off run, the rest from the complete run of the third
-pass (RTL ae63409, flow 4ecf168) until the fourth pass's complete run
-replaces them.
+Not signed off: the complete sign-off run of the fifth full pass ends
+SIGNOFF OPEN (26 checks passed; open: routing, drc and slack, each with its pending rows). The fifth pass rebuilt the design from synthesis on a new machine,
+from committed files, with the `irq` register placed beside its pad, a second
+slew and hold repair after the clock tree and a second round of the repair
+after routing (runs/fifth_pass.rst). Every figure below comes from that pass:
+RTL a5b25b7, flow b668949 (whose repair stage this pass ran in two slightly
+different ways, see the record), sign-off by `make signoff
+SIGNOFF_FLAGS=--record`, which renewed runs/signoff.csv.
 
 RTL changes after the freeze at ae63409, each for a setup report: the
 one-cycle merge (df0a28f, fa28363) for the third pass's -0.289 ns, and the
 table queue's head register (a5b25b7) for -1.134 ns at global routing.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured (fifth pass) | Source |
 |---|---|---|---|
-| Throughput, workload | at most 2.0 cycles per hit | 2.000 (9,000 cycles for 4,500 hits) | bench, `+test=workload`, fourth pass RTL |
-| Bench runs | all pass | 16 of 16 items, 12 runs | `make bench`, fourth pass RTL (a5b25b7) |
-| Mutants, all modules and control logic | at least 26 of 30, 14 of 20 | 2 of 2 items pass | `make mutants`, RTL of fa28363 |
-| Coverage, lines and branches | 90% each | 11 of 11 items, eight listed exclusions | sign-off `--only coverage`, RTL of fa28363 |
-| Gate simulation, equivalence | all pass | 24 of 24 and 6 of 6 | sign-off, placed netlist of fa28363 |
-| Final netlist against the RTL | every register and SRAM input proved | 6 of 6 items | third full pass; not yet run on the fourth |
+| Throughput, workload | at most 2.0 cycles per hit | 2.000 (9,000 cycles for 4,500 hits) | sign-off bench, `+test=workload` |
+| Bench runs | all pass | 16 of 16 items, 12 runs | sign-off bench |
+| Mutants, all modules and control logic | at least 85% and 70% | 26 of 30 (86.7%), 16 of 20 (80%) | sign-off mutants |
+| Coverage, lines and branches | 90% each | 100% and 100%, eight listed exclusions | sign-off coverage |
+| Gate simulation of the final netlist, BIST run included | all pass | 24 of 24 items | sign-off gatesim |
+| Equivalence, final netlist against the RTL | every register and SRAM input proved | equiv 6 of 6, rtl 6 of 6 items in the whole run | sign-off equiv and rtl |
 | Cells | about 31,000 | 41,526 at `N_CLUSTERS` = 48 (34% over) | runs/first_synthesis.rst |
-| Setup, func and bist, slow corner | no negative slack | -0.0054 ns, at the `irq` output only; every register path met, the merge path at +0.658 ns (open) | sign-off `--only slack,clocks,electrical`, fourth pass |
-| Hold, every mode and corner | no negative slack | met, worst +0.059 ns | sign-off `--only slack,clocks,electrical`, fourth pass |
-| Slew, capacitance, fanout | Liberty's limits | met, 28 of 28 | sign-off electrical, fourth pass |
-| Clock pin slew, port skew | at most 150 ps, 0.5 ns | met, 21 of 21 | sign-off clocks, fourth pass |
-| IR drop | 1.6% at the workload's power | 0.333% (4.0 mV on VSS) | third full pass |
-| Current density | 56% of the LEF limit | 16.5% worst | `make current-density`, third full pass |
-| Utilization, routed | 52.5% to 53.5% | 52.95% | `make utilization`, fourth pass |
-| Die area | 10.60 to 10.95 mm2 | 10.82 mm2 (3,289.44 um square) | floorplan, fourth pass |
-| Scan chains | eight, within one flop | 745 x 6 and 744 x 2 | `make check-floorplan`, fourth pass |
-| LVS | clean | clean, 29 of 29 items | third full pass |
-| DRC | clean | third pass: 4 density markers; with the fill strips, 0 on the third pass's layout | drc group alone on the third pass's layout, fill of 79c6b08 |
+| Setup, func and bist, slow corner | no negative slack | -0.064 ns at the `irq` output (open); every register path met, worst +0.012 ns (find path to `group_valid[13]`) | sign-off slack |
+| Hold and removal, every mode and corner | no negative slack | removal -0.139 ns at the core reset synchronizer in shift mode (open); hold met, worst +0.070 ns | sign-off slack |
+| Slew, capacitance, fanout | Liberty's limits | met, 28 of 28 | sign-off electrical |
+| Clock pin slew, port skew | at most 150 ps, 0.5 ns | met, 21 of 21 | sign-off clocks |
+| IR drop | 1.6% at the workload's power | 0.33% (3.93 mV on VSS), 0.31% on VDD | sign-off ir |
+| Current density | 56% of the LEF limit | 17.75% worst (VSS, Metal5), 22.18% at 1.25 times the power | `make current-density` |
+| Utilization, routed | 52.5% to 53.5% | 52.95% | `make utilization` |
+| Die area | 10.60 to 10.95 mm2 | 10.82 mm2 (3,289.44 um square) | sign-off goals |
+| Scan chains | eight, within one flop | 750 x 5 and 749 x 3 (5,997 flops) | `make check-floorplan` |
+| LVS | clean | clean, 29 of 29 items | sign-off lvs |
+| DRC | clean | 2 markers (open): Metal4 density in one 800 um window, one TopMetal2 notch of 0.48 um; Metal2 and Metal3 density now pass | sign-off drc |
 
 ### Closed
 
 - Specification, interface, review table, reference model and its cases.
 - Complete RTL at full size, the testbench with twelve runs, coverage.
-- Mutants: 26 of 30 over all modules and the control draw above its bar.
+- Mutants: 26 of 30 over all modules and 16 of 20 in the control logic.
 - `N_CLUSTERS` set to 48 from the measured count and the workload's
   throughput.
 - Constraints for the func, bist and shift modes.
 - The flow from RTL to a sealed and filled GDS, with scan stitching into
   eight balanced chains, the clock tree with the forwarded clock outside it,
-  routing without overflow or router violations, the repair after routing as
-  an ECO that keeps every wire it does not change, seal ring and fill.
-- The merge path: +0.658 ns at sign-off on the fourth pass, against -0.289
-  ns on the third.
+  routing without overflow or router violations, two rounds of repair after
+  routing as ECOs that keep every wire they do not change, seal ring and fill.
+- Setup on every register path, the one-cycle merge included, at sign-off.
 - The core sized for 53% routed utilization, inside the die area goal.
 - Metal2 and Metal3 fill strips for the dense logic.
-- Hand-off views with read-back (`make views`), the integration guide
-  (doc/integration.rst), the generated pad table (doc/pad_list.rst) and the
-  grid report (`make grid-report`).
+- The comparison of the final netlist with the RTL in the whole sign-off run.
+- Hand-off views with read-back (`make views`), built and read back from
+  the fifth pass (timed netlist equal to sign-off at every corner), the
+  integration guide (doc/integration.rst), the generated pad table
+  (doc/pad_list.rst) and the grid report (runs/grid.rst, `make
+  grid-report`).
 - The project's own checks, each seen to fail on a bad input and each run by
   `make signoff`.
 
 ### Open
 
-- The complete sign-off run on the fourth pass, and the release from a fresh
-  clone.
-- Setup at the `irq` output by 0.0054 ns (signoff/pending). Its register
-  sits 1,031 um from the pad, and the 4 ns board budget leaves no room for
-  the wire.
-- The Metal2 and Metal3 density of the fourth pass's GDS, and LVS, IR drop
-  and the RTL comparison on it, wait for the complete sign-off run.
-- The RTL comparison's 'tool:' row stays until a whole run passes it on the
-  fourth pass. The routing check counts the TopMetal2 bond pads against the
-  top signal layer ('tool:' row); `make signal-layers` stands in.
+- Setup at the `irq` output by 0.064 ns (signoff/pending). The register sits
+  beside its pad but drives the pad, a scan buffer and the wire itself, so
+  the pad sees a slow edge; a buffer in front of the pad is the next step.
+- Removal at the core reset synchronizer in shift mode by 0.139 ns
+  (signoff/pending). The flow's constraints hold `test_mode` low, so its
+  hold repair never sees this path.
+- The routing check counts the TopMetal2 bond pads against the top signal
+  layer ('tool:' row); `make signal-layers` stands in.
+- Two DRC markers (signoff/pending): Metal4 below 25% in the 800 um window at (2000, 2400) um, which the fill strips, laid on Metal2 and Metal3 only, do not reach; and a TopMetal2 notch of 0.48 um where the west VDD pad strap stops short of a grid stripe of the same net.
+- The release from a fresh clone (`make signoff SIGNOFF_FLAGS=--release`)
+  has not run.
+- A rebuild from b668949 runs both rounds of the repair after routing at 8
+  threads with the fill cells removed first; this pass ran the first round in
+  the order of 6fc04db and the second at 4 threads, so a rebuild may differ
+  within the record's tolerance.
 - The sign-off bench builds without Verilator's `--assert`, so the RTL
   assertions are evaluated only by a separate run (doc/verification.rst).
 - The fill strips are not in the extracted parasitics, and the kit's rule
@@ -108,14 +113,25 @@ table queue's head register (a5b25b7) for -1.134 ns at global routing.
 
 ## Using the repository
 
-You need the tools of the `chip` machine: OpenROAD, OpenROAD-flow-scripts in
-`$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout,
-Python 3 with the Debian package `python3-matplotlib` (for the current density
-maps), the IHP SG13G2 PDK in `$PDK_ROOT`, and the installed `signoff` command,
-which is the project's sign-off. Only `SIGNOFF PASS` from it counts as signed
-off. The routing check of `signoff` counts the chip's bond pads against the
-top signal layer, so `make signal-layers` checks the signal wires themselves
-(listed in signoff/pending).
+You need these tools; the versions are the ones the figures below were made with.
+
+| Tool | Version | Used for |
+|---|---|---|
+| OpenROAD | 26Q2 | floorplan to final database, own physical checks, views |
+| OpenROAD-flow-scripts, in `$FLOW_HOME` | as installed with OpenROAD 26Q2 | the flow stages and their hooks |
+| Yosys, with `read_slang` built in | 0.69 | synthesis |
+| Verilator | 5.046 | the testbench, coverage and mutants |
+| Icarus Verilog | 13.0 | scan shift and four-state reset simulation of the netlist |
+| KLayout, with its Python module | 0.30.8 | seal ring, fill, GDS read-back |
+| Python 3 | 3.11 (`python3`) and 3.13 (`/usr/bin/python3`) | reference model, cases, own checks |
+| Debian package `python3-matplotlib` | 3.10.1 | current density maps (`/usr/bin/python3`) |
+| IHP SG13G2 PDK, in `$PDK_ROOT` | 0.3.0 | cells, SRAMs, pads, seal ring and fill rules, decks |
+| `signoff` | 1.6d | the project's sign-off |
+
+Only `SIGNOFF PASS` from `signoff` counts as signed off. Its routing check
+counts the chip's bond pads against the top signal layer, so `make
+signal-layers` checks the signal wires themselves (listed in
+signoff/pending).
 
 | Command | What it does |
 |---|---|
