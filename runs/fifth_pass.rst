@@ -342,7 +342,7 @@ power (VSS, Metal5), all inside their limits; runs/maps holds the maps.
 Hand-off views
 --------------
 
-``make views`` built every view from the signed-off database and GDS and read
+``make views`` built every view from the database and GDS that sign-off judged, and read
 each back; the netlist with the sign-off SPEF and SDC gave the sign-off's
 worst setup slack in the func mode at all three corners (-0.0639 ns slow,
 2.0546 ns typical, 2.6825 ns fast; doc/integration.rst lists every view).
