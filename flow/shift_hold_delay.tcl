@@ -5,9 +5,10 @@
 # constraints hold test_mode low, so repair sees neither path that this skew
 # breaks, and each gets delay cells here:
 # - rst_n into the flops that it resets without a gate between, the SPI flops
-#   and the chip reset synchronizer: removal at the slow corner, 0.54 ns short
-#   at the SPI flops in the first full pass and 0.06 ns at the synchronizer in
-#   the second;
+#   and the chip reset synchronizer, and through the test mode bypass gate
+#   into the core reset synchronizer: removal at the slow corner, 0.54 ns short
+#   at the SPI flops in the first full pass, 0.06 ns at the chip synchronizer
+#   in the second and 0.14 ns at the core synchronizer in the fifth;
 # - a scan chain entering the SPI flops from a core flop: hold at the fast
 #   corner, 0.10 ns short.
 # Both paths have 50 ns of setup in shift mode, and in the functional modes
@@ -44,7 +45,8 @@ foreach inst [$block getInsts] {
     if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
     set reset [$inst findITerm RESET_B]
     set source [::shift_source [$reset getNet]]
-    if {$source ne "" && [$source getName] eq "u_pad_rst_n"} {
+    if {($source ne "" && [$source getName] eq "u_pad_rst_n")
+        || [string match u_core.u_core_reset.stage* [$inst getName]]} {
         dict lappend reset_loads [[$reset getNet] getName] $reset
     }
     if {![string match u_core.u_spi.* [$inst getName]]} continue
