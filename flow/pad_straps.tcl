@@ -72,16 +72,21 @@ proc ring_band {net side edge} {
     utl::error FLW 301 "No $net ring segment found on the $side side."
 }
 
-# Narrow a span along the side so that it keeps clear of other nets' shapes on a layer
+# Narrow a span along the side so that it keeps clear of other nets' shapes on
+# a layer, and of its own net's shapes that it does not overlap: a strap that
+# ended 0.48 um short of a VDD grid stripe left a TopMetal2 notch (TM2.b, fifth
+# full pass)
 proc clear_span {net layer side rect_of_span along_lo along_hi} {
     set clearance [expr {3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
     set spans [list [list $along_lo $along_hi]]
     foreach other [[ord::get_db_block] getNets] {
-        if {![$other isSpecial] || [$other getName] eq $net} continue
+        if {![$other isSpecial]} continue
+        set own [expr {[$other getName] eq $net}]
         foreach swire [$other getSWires] {
             foreach box [$swire getWires] {
                 if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
                 lassign [{*}$rect_of_span $along_lo $along_hi] x0 y0 x1 y1
+                if {$own && [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} continue
                 if {[$box xMax] + $clearance <= $x0 || [$box xMin] - $clearance >= $x1} continue
                 if {[$box yMax] + $clearance <= $y0 || [$box yMin] - $clearance >= $y1} continue
                 set across_x [expr {$side in {south north}}]
