@@ -43,19 +43,20 @@ METALS = [
     Metal("Metal1", 8, ((4.0, 4.6, (0.0, 0.0)),) + SMALL, 0.5, None),
     Metal("Metal2", 10, ((4.0, 4.6, (0.0, 0.0)),) + SMALL, 0.5, "vertical"),
     Metal("Metal3", 30, ((3.0, 4.0, (0.0, 0.0)),) + SMALL, 0.5, "horizontal"),
-    Metal("Metal4", 50, ((3.0, 4.0, (0.0, 0.0)),) + SMALL, 0.5, None),
+    Metal("Metal4", 50, ((3.0, 4.0, (0.0, 0.0)),) + SMALL, 0.5, "vertical"),
     Metal("Metal5", 67, ((3.0, 5.0, (0.0, 0.0)),) + SMALL, 0.5, None),
     Metal("TopMetal1", 126, ((8.0, 11.5, (0.0, 0.0)),), 3.5, None),
     Metal("TopMetal2", 134, ((8.0, 11.5, (0.0, 0.0)),), 3.5, None),
 ]
 
-# Metal2 and Metal3 also take strips of the minimum fill width along their
+# Metal2 to Metal4 also take strips of the minimum fill width along their
 # routing direction, after the squares. Over the densest logic the gaps between
 # parallel wires are too narrow for a 2 um square, and without the strips two
-# 800 um windows there stayed under 25% on both layers (M2Fil.h, M3Fil.h). The
-# strips keep to the 1.0 um width and 0.42 um space that the kit's extra deck
-# checks (M2Fil.a1, M2Fil.b), not to the 2.0 and 0.6 um of MFil_a1 and MFil_b
-# in its rule file, which the squares follow.
+# 800 um windows there stayed under 25% on Metal2 and Metal3 (M2Fil.h, M3Fil.h,
+# third full pass) and one on Metal4 (M4Fil.h, fifth full pass). The strips
+# keep to the 1.0 um width and 0.42 um space that the kit's extra deck checks
+# (M2Fil.a1, M2Fil.b), not to the 2.0 and 0.6 um of MFil_a1 and MFil_b in its
+# rule file, which the squares follow.
 STRIP_WIDTH = 1.0
 STRIP_LENGTH = 5.0
 STRIP_SPACE = 0.42
