@@ -197,7 +197,12 @@ After global placement the ``irq`` register moves to the core point nearest
 its pad, out of any macro's halo (``flow/port_registers.tcl``), before the
 scan chains are stitched by location. On the north edge the table SRAM stands
 in front of the pad, so the register lands at (1784.0, 2816.4) um, 158 um
-from the pad (fifth full pass).
+from the pad (fifth full pass). A ``buf_16`` beside the register drives the
+wire to the pad, so that the pad sees a sharp edge, and after the chains are
+stitched a ``buf_1`` beside it takes the scan load: the register ends chain 7,
+whose output mux stands by the east pads. The register then drives two cells
+and a few microns of wire, and the ``irq`` path gained 0.199 ns at placement
+(slow corner, placement parasitics, 5.081 to 4.882 ns from clock to pad).
 
 Power grid
 ----------
@@ -211,7 +216,10 @@ joined none of these pads. TopMetal1 straps run vertically and TopMetal2 straps
 horizontally, 4 um wide at a 75.6 um pitch. Over the SRAMs, Metal5 straps
 (pairs of 2 um every 40 um, about one Metal5 track in six) cross the macros'
 Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``. Metal1 follow-pins feed the
-rows.
+rows. A pad strap keeps 3 um from any shape of another net on its layer, and
+from any shape of its own net that it does not overlap: on the fifth full pass
+the west VDD strap ended 0.48 um short of a VDD grid stripe on TopMetal2, a
+notch under the 2 um that TM2.b allows, and the strap is now 25.5 um wide.
 
 At three corners of the core ring a TopMetal1 stripe ends on the ring just
 where a pad strap changes layer, and the strap's single TopVia2 cuts overlap
@@ -269,8 +277,10 @@ which it reads from the kit's rule files.
 Fill is placed on fixed grids from the die corner, on the kit's filler
 datatype (22) of each layer, wherever a whole shape fits. On Metal1 to Metal5
 the large squares go first, and the 2 um squares follow on two grids offset by
-half their pitch, in the room that the shapes before them left. Metal2 and
-Metal3 then take strips along their routing direction in the gaps that remain:
+half their pitch, in the room that the shapes before them left. Metal2 to
+Metal4 then take strips along their routing direction in the gaps that remain.
+Metal4 took squares alone until the fifth full pass, where one 800 um window
+over the densest logic stayed under 25% (M4Fil.h):
 
 .. list-table::
    :header-rows: 1
@@ -296,9 +306,9 @@ Metal3 then take strips along their routing direction in the gaps that remain:
      - 0.5, strips 0.42
      - over rows, outside memories and pad ring
    * - Metal4
-     - squares 3.0, then 2.0
-     - 4.0, then 2.6
-     - 0.5
+     - squares 3.0, then 2.0, then vertical strips 1.0 wide and 1.0 to 5.0 long
+     - 4.0, then 2.6, then 1.42 across the strips
+     - 0.5, strips 0.42
      - over rows, outside memories and pad ring
    * - Metal5
      - squares 3.0, then 2.0

@@ -606,18 +606,23 @@ In shift mode the SPI flops take ``hl_clk`` through the test clock mux, 0.3 ns
 (fast corner) to 0.9 ns (slow corner) after the core flops. The flow's
 constraints hold ``test_mode`` low, so its repair sees neither the removal
 check of ``rst_n`` at the SPI flops that it resets directly nor the hold check
-where a scan chain enters an SPI flop from a core flop. Two delay cells in
-front of each such reset net and one in front of each such scan input cover
-both (``flow/shift_hold_delay.tcl``); each path has 50 ns of setup in shift
-mode.
+where a scan chain enters an SPI flop from a core flop. The same holds for the
+core reset synchronizer, which ``rst_n`` reaches through the test mode bypass
+gate (0.14 ns short on the fifth full pass). Two delay cells in front of each
+such reset net and one in front of each such scan input cover them
+(``flow/shift_hold_delay.tcl``); each path has 50 ns of setup in shift mode,
+and in func mode the delayed reset keeps 4.2 ns of recovery slack at
+placement.
 
 ``irq`` has 4.0 ns of output delay and drives 10 pF, which takes its pad
 4.36 ns at the slow corner behind a sharp edge and 4.56 ns behind a 0.4 ns
 edge. Of the 11.414 ns that remain after uncertainty, about 0.5 to 0.7 ns go
 to the flop, so the clock may reach the ``irq`` flop at most 2.2 to 2.5 ns
-after the ``hl_clk`` pin, as the pad sees a slow or a sharp edge. The flow places the flop beside its pad after
-global placement (``flow/port_registers.tcl``), before the scan chains are
-stitched, so that no long wire lies between flop and pad. The margin stays
+after the ``hl_clk`` pin, as the pad sees a slow or a sharp edge. The flow
+places the flop beside its pad after global placement, with a ``buf_16``
+beside it that drives the wire to the pad and a ``buf_1`` that takes its scan
+load (``flow/port_registers.tcl``), so that the flop sees a light load and
+the pad a sharp edge. The margin stays
 within a tenth of a nanosecond either way (-0.0054 ns on the fourth full
 pass, -0.064 ns with the flop at the pad on the fifth, flow extraction), and
 ``irq`` is the port to watch when the tree changes.
