@@ -131,12 +131,23 @@ global router's, and DRC counts the markers of the kit's deck.
      - 2 markers (Metal4 density, one TopMetal2 notch), LVS clean, IR drop 0.33%
      - die 3.289 mm square, 52.95% utilization
      - fifth_pass.rst
+   * - sixth full pass, release 1.0
+     - RTL a5b25b7, flow 46a0b12 from a fresh clone, sign-off on a8d027c
+     - GDS with seal ring and fill, complete sign-off run, SIGNOFF OPEN
+       (routing tool row only); release run
+     - +0.149 (sign-off, slow corner)
+     - 0.000 (sign-off, slow corner)
+     - +0.083 (fast corner)
+     - 0
+     - 0 markers, LVS clean, IR drop 0.349%
+     - die 3.289 mm square, 52.94% utilization
+     - sixth_pass.rst, release.rst
 
 The file signoff.csv is written by the ``signoff`` command itself, with
 ``--record`` (``make signoff SIGNOFF_FLAGS=--record``). It holds the figures
-of the last complete sign-off run, now that of the fifth full pass. The
+of the last complete sign-off run, now that of the sixth full pass. The
 pictures in maps/ are the IR drop and current density maps of both rails
-that ``scripts/current_density.py`` drew for the fifth full pass
-(``make current-density``). routed.png and placed.png are the fifth pass's
+that ``scripts/current_density.py`` drew for the sixth full pass
+(``make grid-report``). routed.png and placed.png are the sixth pass's
 layout after routing and after placement (``make image-routed``, ``make
 image``).
