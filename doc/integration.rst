@@ -356,8 +356,9 @@ is held low. The SRAMs are not in the chains, since BIST covers them.
      - at most 20 MHz
      - at most 20 MHz
 
-Chain ``i`` enters at ``hl_data[i]`` and leaves at ``cl_data[i]``. On the fifth
-full pass the chains hold 5,997 flops:
+Chain ``i`` enters at ``hl_data[i]`` and leaves at ``cl_data[i]``. On the sixth
+full pass (commit a8d027c) the chains hold 5,997 flops, and ``make
+scan-shift`` shifted a pattern through each of them on the final netlist:
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +366,7 @@ full pass the chains hold 5,997 flops:
    * - Chains
      - Scan in
      - Scan out
-     - Length (fifth full pass)
+     - Length (sixth full pass)
    * - 0 to 4
      - ``hl_data[0]`` to ``hl_data[4]``
      - ``cl_data[0]`` to ``cl_data[4]``
@@ -392,28 +393,28 @@ are the ones that the sign-off run judged, then writes each view and reads it
 back in a fresh tool session. None of them is committed, since each is
 rebuilt from the final database; the pad table (doc/pad_list.rst) and the
 grid report (runs/grid.rst) are committed with the commands that made them.
-On the fifth full pass (commit b668949) every view was built and read back:
+On the sixth full pass (commit a8d027c) every view was built and read back:
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File in ``build/views``
-     - Read-back on the fifth full pass
+     - Read-back on the sixth full pass
    * - GDS with seal ring and fill
      - ``hitclust_top.gds``
-     - KLayout: 580 cells, die 3,289.44 um square as in the DEF, 24 seal
+     - KLayout: 581 cells, die 3,289.44 um square as in the DEF, 24 seal
        ring shapes, fill on Metal1 to Metal5
    * - Verilog netlist, without and with supply pins
      - ``hitclust_top.v``, ``hitclust_top_pg.v``
-     - OpenSTA: 58,816 instances, 64,775 nets, 66 ports
+     - OpenSTA: 58,784 instances, 64,741 nets, 66 ports
    * - LEF abstract
      - ``hitclust_top.lef``
      - OpenROAD: class BLOCK, 70 pins on 86 TopMetal2 bond pad shapes,
-       14,692 obstruction shapes
+       14,702 obstruction shapes
    * - DEF
      - ``hitclust_top.def``
-     - OpenROAD: 274,022 components, 64,709 nets, 70 special nets
+     - OpenROAD: 273,740 components, 64,675 nets, 70 special nets
    * - Liberty timing models, func mode
      - ``hitclust_top_slow_1p08V_125C.lib``, ``..._typ_1p20V_25C.lib``,
        ``..._fast_1p32V_m40C.lib``
@@ -421,7 +422,7 @@ On the fifth full pass (commit b668949) every view was built and read back:
    * - SPEF at each corner
      - ``hitclust_top_CORNER.spef``
      - timed with the netlist and SDC by OpenSTA: worst func setup slack
-       -0.0639 ns slow, 2.0546 ns typical, 2.6825 ns fast, equal to the
+       0.1490 ns slow, 2.0293 ns typical, 2.6610 ns fast, equal to the
        sign-off figures
    * - SDC of each mode
      - ``hitclust_top_func.sdc``, ``_bist.sdc``, ``_shift.sdc``
@@ -437,20 +438,12 @@ Open items
 
 Each item names the pass its figure comes from.
 
-* Setup at the slow corner misses by 0.064 ns at the ``irq`` output in func
-  and bist (fifth full pass, sign-off). The ``irq`` register sits beside its
-  pad, but drives the pad's input and a scan buffer itself, so the pad sees a
-  slow edge into the 10 pF load. Every register-to-register path meets
-  85 MHz (worst +0.012 ns). With 3.93 ns left for the board instead of 4 ns,
-  ``irq`` meets its timing too.
-* In shift mode at the slow corner, ``rst_n`` may rise 0.139 ns too early
-  for the removal check at the core reset synchronizer (fifth full pass,
-  sign-off). Keep ``rst_n`` steady for 1.2 ns after a rising ``hl_clk`` edge
-  in shift mode, instead of the 1.0 ns that the constraints assume.
-* Two DRC markers (signoff/pending): Metal4 below 25% in the 800 um window at (2000, 2400) um, which the fill strips, laid on Metal2 and Metal3 only, do not reach; and a TopMetal2 notch of 0.48 um where the west VDD pad strap stops short of a grid stripe of the same net.
-* The routing check of the sign-off counts the 66 signal bond pads on
-  TopMetal2 against the top signal layer. A separate check confirms that every
-  signal wire lies on Metal1 to Metal5.
+* The sign-off run of the sixth full pass ends SIGNOFF OPEN, not SIGNOFF
+  PASS, for one reason: its routing check counts the 66 signal bond pads on
+  TopMetal2 against the top signal layer. A separate check confirms that
+  every signal wire lies on Metal1 to Metal5. Setup, hold and removal are met
+  in every mode and corner (worst setup +0.149 ns, ``irq`` output +0.245 ns,
+  worst hold +0.083 ns), and DRC and LVS are clean.
 * The first synthesis at 48 labels has 41,526 cells, 34% above the planned
   31,000.
 * The SPI input budget (40 ns after the rising edge of ``spi_sclk``) has not
