@@ -10,10 +10,10 @@ SystemVerilog RTL with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed layout of the fifth full pass: the four map
-banks in the west and centre with the lookup channel between them, the FIFO
-and table SRAMs on the north row, the hit store in the south-east, and the
-TopMetal1 and TopMetal2 grid over the whole core.
+The picture shows the routed layout of the sixth full pass, release 1.0: the
+four map banks in the west and centre with the lookup channel between them,
+the FIFO and table SRAMs on the north row, the hit store in the south-east,
+and the TopMetal1 and TopMetal2 grid over the whole core.
 
 | Document | Content |
 |---|---|
@@ -29,39 +29,46 @@ TopMetal1 and TopMetal2 grid over the whole core.
 
 ## Status
 
-Not signed off: the complete sign-off run of the fifth full pass ends
-SIGNOFF OPEN (26 checks passed; open: routing, drc and slack, each with its pending rows). The fifth pass rebuilt the design from synthesis on a new machine,
-from committed files, with the `irq` register placed beside its pad, a second
-slew and hold repair after the clock tree and a second round of the repair
-after routing (runs/fifth_pass.rst). Every figure below comes from that pass:
-RTL a5b25b7, flow b668949 (whose repair stage this pass ran in two slightly
-different ways, see the record), sign-off by `make signoff
-SIGNOFF_FLAGS=--record`, which renewed runs/signoff.csv.
+Release 1.0 is commit a8d027c (tag `v1.0`). It is not signed off: the
+complete sign-off run of the sixth full pass ends SIGNOFF OPEN with 28 checks
+passed and one open, the routing check, whose only miss is the 66 bond pads
+on TopMetal2 ('tool:' row in signoff/pending). Setup, hold and removal are
+met in every mode and corner, and DRC and LVS are clean. The sixth pass
+rebuilt the design from synthesis in a fresh clone of 46a0b12 with an empty
+`build/`; commit a8d027c differs from it only in signoff/pending, so no stage
+reran, and the sign-off ran on a8d027c (runs/sixth_pass.rst,
+runs/release.rst). Every figure below comes from that pass: RTL a5b25b7,
+flow 46a0b12, sign-off by `make signoff SIGNOFF_FLAGS=--record`, which
+renewed runs/signoff.csv.
 
 RTL changes after the freeze at ae63409, each for a setup report: the
 one-cycle merge (df0a28f, fa28363) for the third pass's -0.289 ns, and the
 table queue's head register (a5b25b7) for -1.134 ns at global routing.
 
-| Target | Limit | Measured (fifth pass) | Source |
+| Target | Limit | Measured (sixth pass) | Source |
 |---|---|---|---|
 | Throughput, workload | at most 2.0 cycles per hit | 2.000 (9,000 cycles for 4,500 hits) | sign-off bench, `+test=workload` |
 | Bench runs | all pass | 16 of 16 items, 12 runs | sign-off bench |
 | Mutants, all modules and control logic | at least 85% and 70% | 26 of 30 (86.7%), 16 of 20 (80%) | sign-off mutants |
 | Coverage, lines and branches | 90% each | 100% and 100%, eight listed exclusions | sign-off coverage |
-| Gate simulation of the final netlist, BIST run included | all pass | 24 of 24 items | sign-off gatesim |
-| Equivalence, final netlist against the RTL | every register and SRAM input proved | equiv 6 of 6, rtl 6 of 6 items in the whole run | sign-off equiv and rtl |
+| Gate simulation, synthesized and final netlists | all pass | 24 of 24 items: 12 tests on each netlist, four seeds each | sign-off gatesim |
+| BIST on the final netlist | every macro passes | `BIST_DONE` 23,056 cycles after `BIST_START`, `BIST_FAIL` 0 on all eleven macros | sign-off gatesim, `+test=bist` |
+| Scan shift through every chain, final netlist | all eight chains | 750 x 5 and 749 x 3 flops (5,997), every bit correct | `make scan-shift` |
+| Equivalence, final netlist against the RTL | every register and SRAM input proved | equiv 6 of 6; rtl 6 of 6 in the whole run (6,040 registers, 2,358 macro inputs) | sign-off equiv and rtl |
 | Cells | about 31,000 | 41,526 at `N_CLUSTERS` = 48 (34% over) | runs/first_synthesis.rst |
-| Setup, func and bist, slow corner | no negative slack | -0.064 ns at the `irq` output (open); every register path met, worst +0.012 ns (find path to `group_valid[13]`) | sign-off slack |
-| Hold and removal, every mode and corner | no negative slack | removal -0.139 ns at the core reset synchronizer in shift mode (open); hold met, worst +0.070 ns | sign-off slack |
+| Setup, func and bist, slow corner | no negative slack | +0.149 ns (find path to `group_valid[7]`); `irq` output +0.245 ns | sign-off slack |
+| Hold and removal, every mode and corner | no negative slack | hold +0.083 ns (fast corner); removal in shift mode +0.412 ns | sign-off slack |
 | Slew, capacitance, fanout | Liberty's limits | met, 28 of 28 | sign-off electrical |
-| Clock pin slew, port skew | at most 150 ps, 0.5 ns | met, 21 of 21 | sign-off clocks |
-| IR drop | 1.6% at the workload's power | 0.33% (3.93 mV on VSS), 0.31% on VDD | sign-off ir |
-| Current density | 56% of the LEF limit | 17.75% worst (VSS, Metal5), 22.18% at 1.25 times the power | `make current-density` |
-| Utilization, routed | 52.5% to 53.5% | 52.95% | `make utilization` |
+| Clock pin slew, port skew | at most 150 ps, 0.5 ns | 101.65 ps, 0.438 ns; 21 of 21 | sign-off clocks |
+| IR drop | 1.6% at the workload's power | 0.349% (4.19 mV on VSS), 0.332% on VDD | sign-off ir |
+| Current density | 56% of the LEF limit | 17.75% worst (VSS, Metal5), 22.19% at 1.25 times the power | `make current-density`, runs/grid.rst |
+| Power, workload, typical corner | no limit set | 143.4 mW (81.95 mW in the pads) | sign-off power |
+| Utilization, routed | 52.5% to 53.5% | 52.94% | `make utilization` |
 | Die area | 10.60 to 10.95 mm2 | 10.82 mm2 (3,289.44 um square) | sign-off goals |
-| Scan chains | eight, within one flop | 750 x 5 and 749 x 3 (5,997 flops) | `make check-floorplan` |
 | LVS | clean | clean, 29 of 29 items | sign-off lvs |
-| DRC | clean | 2 markers (open): Metal4 density in one 800 um window, one TopMetal2 notch of 0.48 um; Metal2 and Metal3 density now pass | sign-off drc |
+| DRC | clean | clean, 591 rules and density, no marker | sign-off drc |
+| Signal routing | clean, signal wires on Metal1 to Metal5 | 0 opens, shorts and router violations; the 66 signal bond pads on TopMetal2 (tool row) | sign-off routing, `make signal-layers` |
+| Hand-off views | every view read back | all read back; timed netlist equal to sign-off at all three corners (0.1490, 2.0293, 2.6610 ns); 8 of 8 broken views rejected | `make views`, `make views-bad` |
 
 ### Closed
 
@@ -75,40 +82,33 @@ table queue's head register (a5b25b7) for -1.134 ns at global routing.
   eight balanced chains, the clock tree with the forwarded clock outside it,
   routing without overflow or router violations, two rounds of repair after
   routing as ECOs that keep every wire they do not change, seal ring and fill.
-- Setup on every register path, the one-cycle merge included, at sign-off.
+- Setup, hold and removal in every mode and corner at sign-off, the `irq`
+  output and the core reset synchronizer in shift mode included.
 - The core sized for 53% routed utilization, inside the die area goal.
-- Metal2 and Metal3 fill strips for the dense logic.
+- DRC clean, with fill strips on Metal2 to Metal4 for the dense logic; LVS
+  clean.
 - The comparison of the final netlist with the RTL in the whole sign-off run.
-- Hand-off views with read-back (`make views`), built and read back from
-  the fifth pass (timed netlist equal to sign-off at every corner), the
-  integration guide (doc/integration.rst), the generated pad table
-  (doc/pad_list.rst) and the grid report (runs/grid.rst, `make
-  grid-report`).
+- Hand-off views with read-back (`make views`), the integration guide
+  (doc/integration.rst), the generated pad table (doc/pad_list.rst) and the
+  grid report (runs/grid.rst, `make grid-report`), all from the sixth pass.
+- A rebuild from a fresh clone with an empty `build/` and the release run
+  (runs/release.rst).
 - The project's own checks, each seen to fail on a bad input and each run by
   `make signoff`.
 
 ### Open
 
-- Setup at the `irq` output by 0.064 ns (signoff/pending). The register sits
-  beside its pad but drives the pad, a scan buffer and the wire itself, so
-  the pad sees a slow edge; a buffer in front of the pad is the next step.
-- Removal at the core reset synchronizer in shift mode by 0.139 ns
-  (signoff/pending). The flow's constraints hold `test_mode` low, so its
-  hold repair never sees this path.
 - The routing check counts the TopMetal2 bond pads against the top signal
-  layer ('tool:' row); `make signal-layers` stands in.
-- Two DRC markers (signoff/pending): Metal4 below 25% in the 800 um window at (2000, 2400) um, which the fill strips, laid on Metal2 and Metal3 only, do not reach; and a TopMetal2 notch of 0.48 um where the west VDD pad strap stops short of a grid stripe of the same net.
-- The release from a fresh clone (`make signoff SIGNOFF_FLAGS=--release`)
-  has not run.
-- A rebuild from b668949 runs both rounds of the repair after routing at 8
-  threads with the fill cells removed first; this pass ran the first round in
-  the order of 6fc04db and the second at 4 threads, so a rebuild may differ
-  within the record's tolerance.
+  layer ('tool:' row); `make signal-layers` stands in. Because of this row
+  the release bars (`--release`) end SIGNOFF FAIL (runs/release.rst).
 - The sign-off bench builds without Verilator's `--assert`, so the RTL
   assertions are evaluated only by a separate run (doc/verification.rst).
 - The fill strips are not in the extracted parasitics, and the kit's rule
   file gives 2.0 um as the minimum fill width where its extra deck and fill
   macro use 1.0 um (doc/floorplan.rst).
+- Metal5 keeps 1.14 points over the kit's 25% in its worst 800 um window
+  (26.14%); strips on Metal5 would take its global density near the kit's
+  60%, so it takes squares alone.
 - The cell count is 34% above the planned 31,000.
 
 ## Using the repository
