@@ -50,9 +50,14 @@ set_input_delay -clock cl_clk -min 0.0 [get_ports cl_ready]
 set_output_delay -clock clk -max 5.3 [get_ports cl_clk]
 set_output_delay -clock clk -min 0.0 [get_ports cl_clk]
 
-# SPI, at 40% of the sclk period
-set_input_delay -clock sclk -max 40.0 [get_ports {spi_cs_n spi_mosi}]
-set_input_delay -clock sclk -min 0.0 [get_ports {spi_cs_n spi_mosi}]
+# SPI in mode 0, 40% of the sclk period on each side (Hit clusterer interface,
+# section "SPI"). The master changes spi_cs_n and spi_mosi on the falling edge
+# and the chip samples them on the rising edge, which leaves the chip 10 ns.
+set_input_delay -clock sclk -clock_fall -max 40.0 [get_ports {spi_cs_n spi_mosi}]
+set_input_delay -clock sclk -clock_fall -min 0.0 [get_ports {spi_cs_n spi_mosi}]
+
+# The chip launches spi_miso on the falling edge and the master samples it on
+# the rising edge, so the delay counts from the rising edge of capture.
 set_output_delay -clock sclk -max 40.0 [get_ports spi_miso]
 set_output_delay -clock sclk -min 0.0 [get_ports spi_miso]
 

@@ -22,7 +22,7 @@ FLOW_GLOBAL_INPUTS    = flow/global_place_post.tcl flow/port_registers.tcl flow/
 FLOW_PLACE_INPUTS     = flow/place_repair.tcl
 FLOW_CTS_INPUTS       = flow/config_cts.mk flow/cts_pre.tcl flow/cts_repair.tcl $(HITCLUST_SDC)
 FLOW_ROUTE_INPUTS     = flow/config_route.mk flow/global_route_pre.tcl flow/cluster_link_delay.tcl \
-	flow/shift_hold_delay.tcl flow/corner_rc.tcl
+	flow/shift_hold_delay.tcl flow/spi_reset_delay.tcl flow/corner_rc.tcl
 FLOW_REPAIR_INPUTS    = flow/route_repair.tcl flow/strap_cuts.tcl flow/clock_sink_buffer.tcl flow/eco_nets.tcl
 
 # Rewrite a stamp only when the hash of its inputs changes, so that make reruns

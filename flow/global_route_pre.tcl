@@ -7,6 +7,7 @@ source flow/corner_rc.tcl
 
 source flow/cluster_link_delay.tcl
 source flow/shift_hold_delay.tcl
+source flow/spi_reset_delay.tcl
 
 # Buffer the nets into the delay cells while the cells are still free: once
 # they are dont_touch, the repair cannot buffer in front of them (RSZ-3006 on
@@ -20,7 +21,7 @@ global_connect
 detailed_placement
 
 # Keep repair from taking the delay cells out as buffers
-set_dont_touch [get_cells {cluster_link_delay* shift_reset_delay* shift_scan_delay*}]
+set_dont_touch [get_cells {cluster_link_delay* shift_reset_delay* shift_scan_delay* spi_reset_delay*}]
 
 # Keep more of Metal2 and Metal3 free for pin access, which shortens detailed
 # routing. The placer reads the stock adjustment, so this is set here alone.
