@@ -64,16 +64,19 @@ include flow/gds.mk
 # Hand-off views and their read-back
 include flow/views.mk
 
+# Tools, Python modules and kit files, checked before the long runs
+include flow/tools.mk
+
 # Full sign-off: the flow to the sealed GDS, the sign-off run, then the own
 # checks, each of which also shows that it fails on its bad input.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_OUT = build/signoff/hitclust
 OWN_CHECKS  = check-floorplan check-floorplan-bad scan-shift scan-shift-bad reset-x reset-x-bad \
 	utilization utilization-bad current-density current-density-bad pad-list pad-list-bad \
-	signal-layers signal-layers-bad
+	signal-layers signal-layers-bad tools-bad
 
 .PHONY: signoff-run signoff-rtl signoff-own
-signoff:
+signoff: tools-signoff
 	$(MAKE) signoff-run; run=$$?; $(MAKE) signoff-rtl; rtl=$$?; $(MAKE) -k signoff-own; own=$$?; \
 	exit $$((run || rtl || own))
 

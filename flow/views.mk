@@ -82,7 +82,7 @@ views-build: $(VIEWS_FILES)
 
 # The database and GDS must be the ones that sign-off judged. The views depend on
 # this stamp of their content rather than on the files, whose own rules would
-# start the flow again.
+# start the flow again. The tool check runs ahead of the stamp, so of every view.
 VIEWS_STAMP = $(VIEWS_DIR)/inputs.sha256
 
 .PHONY: views-always
@@ -90,7 +90,7 @@ views-always:
 
 views-inputs: $(VIEWS_STAMP)
 
-$(VIEWS_STAMP): views-always
+$(VIEWS_STAMP): views-always | tools-views
 	@mkdir -p $(VIEWS_DIR)
 	$(VIEWS_PYTHON) scripts/views_inputs.py --report $(VIEWS_REPORT) --db $(VIEWS_DB) --gds $(VIEWS_GDS) --stamp $@
 

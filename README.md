@@ -120,11 +120,12 @@ You need these tools; the versions are the ones the figures below were made with
 | OpenROAD | 26Q2 | floorplan to final database, own physical checks, views |
 | OpenROAD-flow-scripts, in `$FLOW_HOME` | as installed with OpenROAD 26Q2 | the flow stages and their hooks |
 | Yosys, with `read_slang` built in | 0.69 | synthesis |
-| Verilator | 5.046 | the testbench, coverage and mutants |
-| Icarus Verilog | 13.0 | scan shift and four-state reset simulation of the netlist |
+| Verilator | 5.046 | the testbench, coverage, mutants and the scan shift simulation of the netlist |
+| Icarus Verilog | 13.0 | four-state reset simulation of the netlist |
 | KLayout, with its Python module | 0.30.8 | seal ring, fill, GDS read-back |
 | Python 3 | 3.11 (`python3`) and 3.13 (`/usr/bin/python3`) | reference model, cases, own checks |
 | Debian package `python3-matplotlib` | 3.10.1 | current density maps (`/usr/bin/python3`) |
+| PyYAML, in `$PYTHON_EXE` | 6.0.4 | the flow's default settings (where `PYTHON_EXE` is unset, `/usr/bin/python3` with the Debian package `python3-yaml`) |
 | IHP SG13G2 PDK, in `$PDK_ROOT` | 0.3.0 | cells, SRAMs, pads, seal ring and fill rules, decks |
 | `signoff` | 1.6d | the project's sign-off |
 
