@@ -46,6 +46,7 @@ class Case:
         self.peak_open = 0
         self.peak_members = 0
         self.regions = []
+        self.held = False
 
         self.write(model.REG_WINDOW, window)
         self.write(model.REG_LATE_BAND, late_band)
@@ -66,8 +67,8 @@ class Case:
         self.cycles += SPI_CYCLES
         self.add(model.spi_write_command(address, data))
 
-    def hit(self, column, row, step=1, gap=0, kind='step'):
-        self.send(column, row, (self.model.reference + step) % model.STAMP_MOD, gap, kind)
+    def hit(self, column, row, step=1, gap=0, kind='step', against_busy=False):
+        self.send(column, row, (self.model.reference + step) % model.STAMP_MOD, gap, kind, against_busy)
 
     def late(self, column, row, lag, gap=0):
         self.send(column, row, (self.model.reference - lag) % model.STAMP_MOD, gap, 'late')
@@ -78,7 +79,7 @@ class Case:
         step = (stamp - self.model.reference) % model.STAMP_MOD
         self.send(column, row, stamp, gap, 'jump' if step >= model.JUMP_STEP else 'step')
 
-    def send(self, column, row, stamp, gap, kind):
+    def send(self, column, row, stamp, gap, kind, against_busy=False):
         if not (0 <= column < model.SENSOR_SIZE and 0 <= row < model.SENSOR_SIZE):
             self.fail(f'pixel ({column}, {row}) outside the sensor')
         self.check_quiet(gap)
@@ -90,7 +91,7 @@ class Case:
         self.used.add((column, row, tot))
 
         self.cycles += gap + 2
-        self.add(model.hit_command(column, row, stamp, tot, gap), kind)
+        self.add(model.hit_command(column, row, stamp, tot, gap, against_busy), kind)
         self.hits += 1
         self.check_resources()
 
@@ -100,8 +101,14 @@ class Case:
         self.add(model.wait_command(cycles))
 
     def flush_drain(self):
+        if self.held:
+            self.fail('flush and drain while cl_ready is held low')
         self.cycles += SPI_CYCLES + DRAIN_CYCLES
         self.add(model.flush_drain_command())
+
+    def ready(self, level):
+        self.held = not level
+        self.add(model.ready_command(level))
 
     def check_quiet(self, cycles):
         # A quiet period close to IDLE_LIMIT may or may not flush, depending on
@@ -360,6 +367,47 @@ def skip_twins(case, column, row):
         case.hit(x, row - 1, step=1, gap=80 if index == 0 else 0)
 
 
+def skip_refill(case):
+    # Hold cl_ready low, so that a blocker of 13 words fills the output FIFO and the clusters
+    # X and Y, which age after it, keep every erase pending
+    window = case.model.window
+    case.ready(False)
+    x, y = case.region()
+    for index, column in enumerate(range(x + 2, x + 14)):
+        case.hit(column, y + 8, step=1 if index == 0 else 0)
+    x, y = case.region()
+    head = (x + 3, y + 8)
+    for index, column in enumerate(range(x + 3, x + 13)):
+        case.hit(column, y + 8, step=2 if index == 0 else 0)
+
+    # Put a row of twelve members of Y ahead of the row that holds its skip pixels
+    x, y = case.region()
+    twins = [(column, y + 8) for column in range(x, x + 16, 2)]
+    for index, column in enumerate(range(x + 1, x + 13)):
+        case.hit(column, y + 7, step=2 if index == 0 else 0)
+    for column in range(x, x + 15):
+        case.hit(column, y + 8, step=0)
+
+    # Age the blocker, X and Y in turn from afar
+    for step in (window - 3, 2, 2):
+        far = case.region()
+        case.hit(far[0] + 8, far[1] + 8, step=step)
+
+    # Hit the head of X, then every other pixel of Y, against hl_busy. Nine skip entries are one
+    # more than the list holds, so the last hit waits until the erase of the head of X is
+    # dropped, and it must find its entry also once X has been released.
+    for pixel in [head] + twins:
+        case.hit(*pixel, step=0, against_busy=True)
+    case.wait(30)
+    case.ready(True)
+    case.wait(200)
+
+    # Each new cluster must still hold its pixel
+    case.hit(head[0] - 1, head[1], step=1)
+    for column, row in twins:
+        case.hit(column, row + 1, step=0)
+
+
 def erase_race(case, lead, length):
     # End a short row on P, age it from afar, and hit P a few hits later
     x, y = case.region()
@@ -379,6 +427,29 @@ def erase_race(case, lead, length):
     far = case.region()
     case.hit(far[0] + 8, far[1] + 8, step=case.model.window + 1, gap=60)
     case.hit(pixels[-1][0] + 1, row + 1, step=1, gap=60)
+
+
+def erase_at_read(case, lead, length):
+    # On a drained chip, end a short row X on P, age it from afar and hit P a few hits later
+    # (hit B). One of the leads puts the erase of P, the last one of X, in the cycle in which
+    # B's read data leave the banks, and B must then make no skip entry for X.
+    x, y = case.region()
+    pixels = [(x + 4 + i, y + 8) for i in range(length)]
+    send_pixels(case, pixels, steps=1)
+    for index in range(lead + 1):
+        far = case.region()
+        case.hit(far[0] + 8, far[1] + 8, step=case.model.window + 1 if index == 0 else 0)
+    case.hit(*pixels[-1], step=0)
+
+    # Close B with a new cluster on P, which takes the label of X again, then close that one.
+    # A new cluster far away then takes the label a third time, and a hit next to P must not
+    # join it.
+    case.hit(*pixels[-1], step=case.model.window + 1, gap=60)
+    far = case.region()
+    case.hit(far[0] + 8, far[1] + 8, step=case.model.window + 1, gap=60)
+    far = case.region()
+    case.hit(far[0] + 8, far[1] + 8, step=1, gap=60)
+    case.hit(pixels[-1][0] + 1, y + 9, step=0)
 
 
 def clustered_traffic(case, count):
@@ -448,6 +519,11 @@ def clustered():
         send_pixels(case, region_blob(case, size))
 
     clustered_traffic(case, 700 + directed)
+
+    # Erase a pixel in the cycle in which a hit on it reads the map
+    for length, lead in [(2, 4), (2, 5), (2, 6), (3, 5), (3, 6), (3, 7)]:
+        case.flush_drain()
+        erase_at_read(case, lead, length)
     return case
 
 
@@ -554,6 +630,10 @@ def label_reuse():
         # Grow the new cluster on the old pixels
         for dx, dy in cluster[1:1 + repeat % 3]:
             case.hit(center[0] + dx, center[1] + dy, step=case.random.randint(0, 1))
+
+    # Refill the skip list while the cluster of its first entry is released
+    case.flush_drain()
+    skip_refill(case)
     return case
 
 

@@ -22,6 +22,7 @@ OP_HIT = 1
 OP_SPI_WRITE = 2
 OP_WAIT = 3
 OP_FLUSH_DRAIN = 4
+OP_READY = 5
 OP_END = 15
 END_MARK = 0xFFFFFFFF
 
@@ -158,7 +159,7 @@ class Clusterer:
         elif op == OP_FLUSH_DRAIN:
             self.flush('flush')
             self.quiet = 0
-        elif op != OP_END:
+        elif op not in (OP_READY, OP_END):
             raise ValueError(f'unknown command {command:016x}')
         return None
 
@@ -167,10 +168,10 @@ class Clusterer:
 
 
 # Stimulus encoding
-def hit_command(column, row, stamp, tot, gap=0):
+def hit_command(column, row, stamp, tot, gap=0, against_busy=False):
     beat0 = column << 12 | row << 4 | stamp >> 10
     beat1 = (stamp & 0x3FF) << 10 | tot
-    return OP_HIT << 60 | gap << 44 | beat0 << 20 | beat1
+    return OP_HIT << 60 | gap << 44 | int(against_busy) << 40 | beat0 << 20 | beat1
 
 
 def wait_command(cycles):
@@ -183,6 +184,10 @@ def spi_write_command(address, data):
 
 def flush_drain_command():
     return OP_FLUSH_DRAIN << 60
+
+
+def ready_command(level):
+    return OP_READY << 60 | int(level)
 
 
 def end_command():

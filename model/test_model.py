@@ -183,6 +183,28 @@ def test_stimulus_round_trip():
     assert clusterer.words() == list(cluster(0x3FFA, (255, 0, 0x3FF, 0), (254, 1, 5, 10)))
 
 
+def test_ready_and_busy_flag_change_nothing():
+    commands = [model.ready_command(False),
+                model.hit_command(30, 40, 100, 1, against_busy=True),
+                model.hit_command(31, 40, 101, 2),
+                model.ready_command(True),
+                model.flush_drain_command(), model.end_command()]
+    assert commands[1] >> 40 & 1 == 1 and commands[2] >> 40 & 1 == 0
+    clusterer = model.run(commands)
+    assert clusterer.words() == list(cluster(100, (30, 40, 1, 0), (31, 40, 2, 1)))
+
+
+def test_generator_refuses_flush_while_held():
+    case = gen_cases.Case('held', 0)
+    case.ready(False)
+    case.hit(10, 10)
+    try:
+        case.flush_drain()
+    except gen_cases.CaseError:
+        return
+    raise AssertionError('a flush with cl_ready held low was accepted')
+
+
 def test_generator_refuses_long_ladder():
     case = gen_cases.Case('ladder', 0)
     try:

@@ -219,6 +219,7 @@ module hitclust_tb;
   longint      got_member_count = 0;
   logic [31:0] last_header = '0;
   logic [31:0] last_members [$];
+  logic [31:0] arrival_first [$];
 
   // Case data
 
@@ -462,6 +463,7 @@ module hitclust_tb;
     got_member_count += 64'(cluster_members.size());
     last_header = cluster_header;
     last_members = cluster_members;
+    arrival_first.push_back(cluster_members[0]);
     cluster_open = 1'b0;
   endtask
 
@@ -835,6 +837,7 @@ module hitclust_tb;
     got_cluster_count = 0;
     got_member_count = 0;
     last_members.delete();
+    arrival_first.delete();
   endtask
 
   task automatic begin_recording();
@@ -1031,7 +1034,7 @@ module hitclust_tb;
     for (int index = 0; index < STIM_DEPTH; index++) begin
       word = stim[index];
       case (word[63:60])
-        4'h1: queue_hit(word[39:20], word[19:0], int'(word[59:44]), ignore_busy);
+        4'h1: queue_hit(word[39:20], word[19:0], int'(word[59:44]), ignore_busy || word[40]);
         4'h2: begin
           wait_upstream_idle();
           spi_write(word[22:16], word[15:0]);
@@ -1045,6 +1048,10 @@ module hitclust_tb;
             idle_flush_check();
           end
           flush_and_drain();
+        end
+        4'h5: begin
+          wait_upstream_idle();
+          ready_hold = !word[0];
         end
         4'hF: return;
         default: fail($sformatf("unknown stimulus operation %0h at line %0d", word[63:60], index + 1));
@@ -1379,6 +1386,24 @@ module hitclust_tb;
     check_read(REG_WINDOW, DEFAULT_WINDOW, "WINDOW restored");
   endtask
 
+  // Clusters opened one by one on a drained chip take the labels 0 to count - 1 in hit order. Hit i
+  // sits on column 8 * i + 3. When they all close at once, each one must leave right after the one
+  // with the next lower label, with one wrap.
+  task automatic check_label_order(input int count, input string after);
+    int index [$];
+
+    foreach (arrival_first[i]) index.push_back((int'(arrival_first[i][30:23]) - 3) / 8);
+    if (index.size() != count)
+      fail($sformatf("%0d clusters after %s, expected %0d", index.size(), after, count));
+    for (int i = 1; i < count; i++) begin
+      if (index[i] != (index[i - 1] + 1) % count)
+        fail($sformatf("cluster of hit %0d left after that of hit %0d, not in round-robin label order after %s",
+                       index[i], index[i - 1], after));
+    end
+    $display("[%0d] %s: %0d clusters left in round-robin label order from hit %0d", cycle, test_name, count,
+             index[0]);
+  endtask
+
   // Interrupt sources, W1C, counter clears and OPEN_LABELS
   task automatic spi_events();
     logic [15:0] value;
@@ -1433,6 +1458,7 @@ module hitclust_tb;
     if (cycle < start + DEFAULT_IDLE_LIMIT) fail("clusters closed before IDLE_LIMIT idle cycles");
     drain();
     check_read(REG_OPEN_LABELS, 16'd0, "OPEN_LABELS after the idle flush");
+    check_label_order(20, "the idle flush");
 
     // Forced closes: more isolated clusters than labels, at one time stamp
     enter_phase("forced closes");
