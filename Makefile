@@ -33,9 +33,10 @@ coverage:
 # Physical flow: synth, floorplan, place, check-floorplan, early
 include flow/flow.mk
 
-# Continuous integration: the bench with mutants and the flow run side by side
+# Continuous integration: the bench with mutants, the flow and the bench with
+# assertions run side by side
 ci: model-test cases-check
-	$(MAKE) -j 2 ci-bench ci-flow
+	$(MAKE) -j 3 ci-bench ci-flow ci-assert
 
 ci-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-bench
@@ -58,6 +59,9 @@ image-routed: $(FLOW_RESULTS)/6_final.odb
 include flow/checks.mk
 include flow/physical.mk
 
+# Testbench with the RTL assertions
+include flow/assertions.mk
+
 # Sign-off GDS with the kit's seal ring and fill
 include flow/gds.mk
 
@@ -73,7 +77,7 @@ include flow/tools.mk
 SIGNOFF_OUT = build/signoff/hitclust
 OWN_CHECKS  = check-floorplan check-floorplan-bad scan-shift scan-shift-bad reset-x reset-x-bad \
 	utilization utilization-bad current-density current-density-bad pad-list pad-list-bad \
-	signal-layers signal-layers-bad tools-bad
+	signal-layers signal-layers-bad tools-bad bench-assert bench-assert-bad
 
 .PHONY: signoff-run signoff-rtl signoff-own
 signoff: tools-signoff

@@ -158,18 +158,163 @@ RTL assertions
 --------------
 
 The RTL holds three concurrent assertions: ``a_map_write_latency`` and
-``a_label_in_flight`` in ``map_lookup``, and ``a_head_op`` in
-``table_ctrl``, which holds the queue's head register to the queue's head
-entry. The sign-off bench builds the testbench without Verilator's
-``--assert``, so it does not evaluate them. They were evaluated once, for the
-head register, by building the same testbench with ``--assert`` added to the
-sign-off bench's own Verilator command line and running five of its tests
-(``workload``, ``forwarding``, ``label_reuse``, ``resources`` and
-``overflow``): every run ended with exit code 0 and no assertion message. A
-copy of the RTL in which the head register always loads the queue's next
-entry, also when the queue holds one entry and a push arrives, stopped the
-``workload`` run at 24,887 ns with ``a_head_op`` failed. This run is not part
-of ``make ci`` or ``make signoff``.
+``a_label_in_flight`` in ``map_lookup``, and ``a_head_op`` in ``table_ctrl``,
+which holds the queue's head register to the queue's head entry. The sign-off
+bench's Verilator command line names neither ``--assert`` nor ``--no-assert``.
+Verilator 5.046 compiles concurrent assertions unless ``--no-assert`` is
+given, and the sign-off bench's generated model does hold the assertion
+messages, but that bench reads no assertion message itself. ``make
+bench-assert`` builds the same testbench with ``--assert`` named and runs
+every test that ``design.json`` lists for the bench. Both ``make ci`` and ``make signoff`` run it together with its bad
+inputs.
+
+The build takes the sign-off bench's top, sources, defines and Verilator
+options, and goes to ``build/bench_assert/run/``. The SRAM macros are simulated
+with the kit's Verilog models, as in the reset check. The pads and the clock
+mux are modelled from the kit's Liberty files and the clock gate by
+``tests/scan/sg13g2_slgcp_1.v``, as in the scan shift check. Every test runs
+with ``+verilator+seed+1`` and the ``hl_clk`` period of ``design.json``, within
+the bench's limit of 40 s. A test fails on any assertion message or
+``%Error``, a non-zero exit, a time-out or a missing ``BENCH PASS`` line. The
+script ``scripts/bench_assert.py`` prints one line per test and exits with 1
+when a test fails and with 2 when it could not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+     - Time
+   * - ``make bench-assert``
+     - build with ``--assert`` and run the twelve tests
+     - about 95 s (Verilator build, 4 threads), each test under 1 s
+   * - ``make bench-assert-bad``
+     - the same on each of two broken RTL copies, patched at build time;
+       succeeds only when the planted assertion stops at least one test of
+       each copy
+     - about 200 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch in ``tests/cases/``
+     - Planted bug
+     - Result
+   * - ``assert_bad_head_op.patch``
+     - ``table_ctrl`` keeps the popped entry in the head register instead of
+       loading the next one
+     - ``a_head_op`` stops all twelve tests
+   * - ``assert_bad_map_write.patch``
+     - ``map_lookup`` has an extra register in front of the WR stage and
+       writes the map in the read phase, one cycle late
+     - ``a_map_write_latency`` stops eleven tests, the scoreboard stops
+       ``spi``
+
+A patch that no longer applies, a failed build or a run that only fails in
+other ways is never counted as a rejection. Note that a bypassed hit that is
+read without waiting reaches WR at cycle 7, while the assertion allows
+cycle 8. A write that is one cycle late is therefore flagged only for a hit
+that also waited a cycle in RD, which does not happen in ``spi`` before its
+scoreboard fails.
+
+Mutants that survive
+--------------------
+
+The sign-off mutation check runs the testbench on mutants of the RTL. To run
+it into a folder of your own, use:
+
+.. code-block:: sh
+
+   signoff run signoff/hitclust.toml --only lock,design,bench,mutants -j 4 --out FOLDER
+
+The folder's ``mutants/mutants.csv`` lists every mutant with its verdict. In
+the release 1.0 draw, three survivors are caught by testbench runs that were
+extended for them, and five more cannot be seen at the ports.
+
+.. list-table:: Survivors of release 1.0 that the testbench now catches
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Run and stimulus that catch it
+   * - 98
+     - ``last_taken`` in ``cluster_out`` loads in every cycle without a
+       header request instead of with one, so the close scanner skips a
+       label
+     - ``spi``: the 20 clusters that the idle timer closes at once were
+       opened on a drained chip, so they hold the labels 0 to 19 in hit
+       order and must leave in round-robin label order
+   * - 99
+     - ``ex_erased`` in ``map_lookup`` stuck at 0, so an erase written over
+       a hit's own pixel in its MO cycle is missed and the hit makes a skip
+       entry for a cluster whose erase is already done
+     - ``clustered``: on a drained chip, the last erase of a row lands in the
+       MO cycle of a hit on its pixel. The stale entry then drops the erase
+       of the next cluster on that pixel, which has the same label, and a
+       hit next to the pixel joins a far cluster that takes the label once
+       more.
+   * - 108
+     - skip-list entry 4 is filled only when a lower entry is filled in the
+       same cycle, so it duplicates entries, and an insertion that finds
+       entries 0 to 3 and 5 to 7 in use is lost
+     - ``label_reuse``: with ``cl_ready`` held low, nine hits against
+       ``hl_busy`` land on pixels of two closing clusters. The last one
+       waits until the first cluster is released, loses its entry, and its
+       pixel is erased under it.
+
+The table below gives the reason for each mutant that no port shows in a
+simulation with the kit's SRAM models, which have no faults and no delays.
+
+.. list-table:: Mutants that no port shows
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 7
+     - in ``u_fifo_hi``, one byte compare of the BIST read data stuck at 0
+     - The compare is true only when the macro returns other data than the
+       March C- background written before, which a fault-free model never
+       does. The testbench cannot inject a fault, because ``BIST_EN`` gives
+       every macro port to the BIST controller while the test runs, and the
+       hit link and SPI cannot reach the array.
+   * - 11
+     - ``A_CLK`` of ``u_map_bank1`` inverted
+     - Every input of the bank's functional port comes from flops on the
+       rising edge of ``clk``, and the bank is read only in read cycles,
+       never in two cycles in a row, with ``REN`` low in write cycles. On the
+       falling edge it makes the same accesses in the same order half a
+       cycle earlier, and the read word stays in the macro's output register
+       until the capture flops take it at the end of MO. Only an ``rst_n``
+       that falls in the second half of a write cycle differs, by one write
+       that the initialization after the reset clears. The change is one of
+       timing, which the timing sign-off judges.
+   * - 13
+     - ``CLK`` of the clock gate ``u_spi.u_read_gate`` inverted
+     - ``read_hold`` loads at the falling edge in the middle of the cycle of
+       the read strobe, instead of at its end. Its source is ``held_address``,
+       stable for at least 750 ns around the strobe, and ``clk`` registers
+       that change only on rising edges, so the value is the same. The
+       ``sclk`` side takes ``read_hold`` 800 ns after the address byte, so
+       ``spi_miso`` is unchanged.
+   * - 29
+     - in ``cluster_out``, the age limit of the release FIFO entries that are
+       not popped is 3 instead of 2
+     - An entry's erase wait count is never below that of the entry ahead of
+       it, because both count one erase queue in order, so no entry ages
+       ahead of the one before it. The head pops in the cycle in which it
+       reaches age 2, so no entry in use holds age 2 in a cycle without a
+       pop, and the changed limit never applies. Free entries above
+       ``release_count`` can reach age 3, but a push writes their label, wait
+       counts and age.
+   * - 93
+     - in ``u_fifo_lo``, the select of port B for BIST stuck at 1, so port B
+       takes part in every BIST operation
+     - In the first pass port B also writes, with the address and data of
+       port A in the same cycle, which leaves the array as it would be. In
+       the second pass port B also reads, while the wrapper checks port A.
+       The FIFO takes port B's data only in the cycle after a pop, and no pop
+       happens during BIST, so the extra reads reach no flop.
 
 What the checks do not cover
 ----------------------------
