@@ -80,14 +80,25 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
 # Repair on the extracted wires, then route the changed nets again; a second
-# round times the nets that the first routed again on their own wires
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/repair $(FLOW_RESULTS)/5_3_fillcell.odb
-	rm -f $(FLOW_RESULTS)/5_4_route_repair.odb $(FLOW_RESULTS)/5_5_route_repair.odb
-	$(ORFS) run RUN_SCRIPT=flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair \
-		ROUTE_REPAIR_INPUT=5_3_fillcell.odb ROUTE_REPAIR_STEM=5_4_route_repair
-	$(ORFS) run RUN_SCRIPT=flow/route_repair.tcl RUN_LOG_NAME_STEM=5_5_route_repair \
-		ROUTE_REPAIR_INPUT=5_4_route_repair.odb ROUTE_REPAIR_STEM=5_5_route_repair
-	cp $(FLOW_RESULTS)/5_5_route_repair.odb $@
+# round times the nets that the first routed again on their own wires. A third
+# round only resizes and swaps cells, so that no net is new and the repair
+# times every net on its extracted wires. The second round of the seventh full
+# pass ended 0.093 ns short, after its new buffers' nets routed longer than
+# their estimate.
+ROUTE_REPAIR = $(ORFS) run RUN_SCRIPT=flow/route_repair.tcl
+
+$(FLOW_RESULTS)/5_4_route_repair.odb: $(FLOW_STAMPS)/repair $(FLOW_RESULTS)/5_3_fillcell.odb
+	$(ROUTE_REPAIR) RUN_LOG_NAME_STEM=5_4_route_repair ROUTE_REPAIR_INPUT=5_3_fillcell.odb ROUTE_REPAIR_STEM=5_4_route_repair
+
+$(FLOW_RESULTS)/5_5_route_repair.odb: $(FLOW_RESULTS)/5_4_route_repair.odb
+	$(ROUTE_REPAIR) RUN_LOG_NAME_STEM=5_5_route_repair ROUTE_REPAIR_INPUT=5_4_route_repair.odb ROUTE_REPAIR_STEM=5_5_route_repair
+
+$(FLOW_RESULTS)/5_6_route_repair.odb: $(FLOW_RESULTS)/5_5_route_repair.odb
+	$(ROUTE_REPAIR) RUN_LOG_NAME_STEM=5_6_route_repair ROUTE_REPAIR_INPUT=5_5_route_repair.odb ROUTE_REPAIR_STEM=5_6_route_repair \
+		ROUTE_REPAIR_SEQUENCE=sizeup,swap
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_6_route_repair.odb
+	cp $< $@
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb

@@ -18,10 +18,12 @@
 # alone keep the wires on which they were timed.
 # A round reads ROUTE_REPAIR_INPUT and writes ROUTE_REPAIR_STEM.odb: the first
 # round the detailed route, the second the first round's result, whose nets are
-# then all timed on extracted wires
+# then all timed on extracted wires. ROUTE_REPAIR_SEQUENCE limits the setup
+# moves of a round.
 set stage_start [clock seconds]
 set repair_input [expr {[info exists ::env(ROUTE_REPAIR_INPUT)] ? $::env(ROUTE_REPAIR_INPUT) : "5_3_fillcell.odb"}]
 set repair_stem [expr {[info exists ::env(ROUTE_REPAIR_STEM)] ? $::env(ROUTE_REPAIR_STEM) : "5_4_route_repair"}]
+set repair_sequence [expr {[info exists ::env(ROUTE_REPAIR_SEQUENCE)] ? $::env(ROUTE_REPAIR_SEQUENCE) : "sizeup,swap,buffer,clone,split"}]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $repair_input 5_1_grt.sdc
 
@@ -112,7 +114,7 @@ set_dont_touch $delay_nets
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 40 -cap_margin 40
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0.3 -sequence "sizeup,swap,buffer,clone,split"
+repair_timing -setup -setup_margin 0.3 -sequence $repair_sequence
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_dont_touch $delay_nets
 
