@@ -68,6 +68,9 @@ include flow/gds.mk
 # Hand-off views and their read-back
 include flow/views.mk
 
+# Timing with the sealed GDS's metal fill
+include flow/timing_fill.mk
+
 # Tools, Python modules and kit files, checked before the long runs
 include flow/tools.mk
 
@@ -77,7 +80,7 @@ include flow/tools.mk
 SIGNOFF_OUT = build/signoff/hitclust
 OWN_CHECKS  = check-floorplan check-floorplan-bad scan-shift scan-shift-bad reset-x reset-x-bad \
 	utilization utilization-bad current-density current-density-bad pad-list pad-list-bad \
-	signal-layers signal-layers-bad tools-bad bench-assert bench-assert-bad
+	signal-layers signal-layers-bad tools-bad bench-assert bench-assert-bad timing-fill timing-fill-bad
 
 .PHONY: signoff-run signoff-rtl signoff-own
 signoff: tools-signoff
