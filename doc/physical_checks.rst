@@ -25,6 +25,9 @@ runs on the system Python 3, which needs the Debian package
    * - ``make pad-list``
      - writes the pad list and holds it to the pad plan
      - ``make pad-list-bad``
+   * - ``make timing-fill``
+     - setup and hold slack of every mode at the slow and fast corners, with the sealed GDS's metal fill
+     - ``make timing-fill-bad``
 
 Each check prints what it read and ends with one line that starts with the
 script's name. A failure is printed as a line that starts with ``FAIL:``, and
@@ -187,6 +190,219 @@ is printed, such as ``north pad 8 is spi_miso, planned spi_mosi``.
 ``pad-list-bad`` swaps the ``spi_mosi`` and ``spi_miso`` pads in a copy of the
 database (``tests/cases/pad_bad.tcl``), and the check must reject it.
 
+Timing with fill
+----------------
+
+The sign-off run extracts the final database, which holds no fill, so its
+timing leaves out the metal fill that ``scripts/gds_finish.py`` adds to the
+sealed GDS. ``make timing-fill`` times the design again with that fill. It
+writes to ``build/timing_fill/`` and takes about three minutes with four
+processes of one thread each. The extraction with fill needs 1.8 GB, each
+timing session 0.7 GB.
+
+The check runs in four steps:
+
+#. ``scripts/fill_shapes.py`` lists every fill box of the sealed GDS on Metal1
+   to TopMetal2, whose layer and datatype it takes from the kit's layer map
+   (``FILL`` rows, datatype 22). It counts the boxes per layer and notes the
+   GDS's die outline.
+#. ``scripts/timing_fill_extract.tcl`` adds the boxes to a copy of the final
+   database as wires of the VSS net, counts them back per layer and fails
+   unless each count equals the GDS's. It then extracts the copy, and the
+   final database as it is, with sign-off's rule file and cut resistances.
+   The copy is kept as ``build/timing_fill/filled/6_final.odb``.
+#. ``scripts/timing_fill_report.py scale`` writes each corner's SPEF with the
+   capacitance unit of sign-off's SPEF at that corner (1.12 pF at the slow
+   corner, 0.88 pF at the fast one).
+#. ``scripts/timing_fill_sta.tcl`` times the func, bist and shift modes at the
+   slow and fast corners, with and without fill, one corner per OpenROAD
+   session. With two corners loaded, the generated clock's latency would mix
+   them. It reads ``constraints/hitclust_MODE.sdc`` with
+   ``::clock_tree_built`` set, propagates every clock and enables the
+   recovery, removal and clock gating checks, as sign-off does.
+
+OpenRCX counts a supply net's wire beside a signal wire as grounded
+capacitance, but it leaves out obstructions and the database's own fill
+objects. On a 50 um Metal2 wire, a 1 um box at 0.5 um added 1.77 fF on VSS
+and none as an obstruction or fill object. The fill is therefore modelled
+as grounded. Real fill floats, so the figures are an upper bound on its
+effect.
+
+The report, ``build/timing_fill/report.txt``, holds:
+
+* the worst slack and total negative slack of setup and hold for every mode
+  and corner, without and with fill
+* the fill count per layer in the GDS and in the copy
+* the signal-net capacitance per routing layer, without and with fill. Each
+  extracted segment's ground and coupling capacitance is counted on its
+  shape's layer.
+* the ten nets whose capacitance grows most, in fF and in percent
+* an excerpt of the worst setup path with fill (func mode, slow corner)
+* for a failing path, the capacitance of its nets without and with fill, and
+  the fill boxes within 1 um of its wires, ranked by a parallel-plate estimate
+
+The report also checks the extraction against sign-off. The unfilled SPEF
+must equal sign-off's line for line, apart from the date and the capacitance
+unit, and the func mode timed with the constraints that sign-off wrote out
+(``effective.sdc``) must give sign-off's worst setup and hold slack within
+5 ps at both corners. It therefore needs the sign-off run's results in
+``build/signoff/hitclust``.
+
+The check fails on any negative setup or hold slack with fill, on a count
+that differs from the GDS's, on a missing file or report line that cannot be
+parsed, and when the sign-off figures are not reproduced. To time a kept
+build against the constraints that it was signed off with, pass the root of
+that tree, for example:
+
+.. code-block:: sh
+
+   make timing-fill TIMING_FILL_ROOT=/path/to/release TIMING_FILL_DIR=/tmp/timing_fill
+
+``timing-fill-bad`` writes a copy of the fill list without the Metal3 strips
+(``tests/cases/timing_fill_bad_strips.py``), as a reader that took only the
+squares would, and the check must reject it for the Metal3 count alone.
+
+Fill near critical wires
+------------------------
+
+Metal fill adds capacitance to the wires beside, above and below it. On the
+release 1.0 layout it cost the func and bist modes 0.27 ns of setup slack at
+the slow corner, which left them 0.119 ns short, mostly through the 1 um Metal3 strips 0.48 to 0.61 um beside the worst path's
+wires. ``make gds-finish`` therefore keeps fill away from the wires of the
+timing-critical nets. Before the fill, it writes ``build/gds/critical_wires.txt``
+from the final database in three steps, which take about a minute together:
+
+#. ``scripts/timing_fill_extract.tcl`` extracts ``6_final.odb`` with sign-off's
+   rule file and cut resistances, as ``make timing-fill`` does. The SPEF's
+   capacitance unit is then set to 1.12 pF, sign-off's scaling at the slow
+   corner. The rule file holds a single model, so the factor is set in
+   ``flow/gds.mk`` and must follow sign-off's.
+#. ``scripts/critical_nets.tcl`` times the func, bist and shift modes at the
+   slow corner, one OpenROAD session each, and lists every net whose driver
+   has less setup slack than ``GDS_CRITICAL_SLACK``. The slack of a driver is
+   that of the worst path through it, so no path below the threshold is
+   missed. Clock nets are listed too, because fill loads the launch and
+   capture branches of a path unequally.
+#. ``scripts/critical_wires.tcl`` writes the wire and via boxes of these nets
+   on Metal1 to Metal5 and prints the count of nets and boxes and the wire
+   length per layer.
+
+``scripts/gds_finish.py`` reads the list with ``-rd critical=FILE`` and prints
+the fill room that it withholds on each layer. Without the setting it fills as
+before, which ``gds-finish-bad`` relies on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``GDS_CRITICAL_SLACK``
+     - 0.4 ns
+     - fill cost up to 0.27 ns on func and bist paths and 0.31 ns on shift paths of release 1.0
+   * - Clearance to a critical wire
+     - 1.5 um
+     - on the wire's layer and the layers directly above and below, TopMetal1
+       counting as the layer above Metal5
+
+The clearance is three times the squares' 0.5 um. In the extraction rules'
+tables, a neighbour 1.5 um from a wire adds about an eighth of the
+capacitance that it adds at 0.48 um. Fill on the layers above and below
+counts wherever it covers the gap beside a wire, because the extraction takes
+it as a ground plane for the wire's fringe field. A first run that kept only
+the wire grown by 0.5 um clear there left Metal3 and Metal5 fill 0.5 to
+1.3 um to the side of a 717 um Metal4 wire on the worst path, and that wire
+still gained 18 fF.
+
+On the release 1.0 layout, checked with ``make timing-fill`` and the
+constraints that the release was signed off with, the keep-out gives these
+slacks with fill (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, full fill
+     - Setup, keep-out
+     - Hold, full fill
+     - Hold, keep-out
+   * - func, bist
+     - slow
+     - -0.119
+     - 0.031
+     - 0.217
+     - 0.217
+   * - func, bist
+     - fast
+     - 2.690
+     - 2.655
+     - 0.069
+     - 0.069
+   * - shift
+     - slow
+     - 0.957
+     - 0.866
+     - 0.128
+     - 0.217
+   * - shift
+     - fast
+     - 3.489
+     - 3.451
+     - 0.069
+     - 0.069
+
+Without fill the slacks are 0.149 ns (func and bist) and 1.179 ns (shift) at
+the slow corner. The worst path with the keep-out is the worst path without
+fill (``u_core.u_map.forward_new_label[1]`` to ``u_core.u_table.group_valid[7]``).
+Shift paths lose up to 0.31 ns to fill, more than any func path did, but
+they start from 1.18 ns.
+
+The keep-out costs fill room only near the critical wires, between 0.013 mm2
+on Metal1 and 0.060 mm2 on Metal4. The kit's density deck (``density.drc``)
+passes on the release 1.0 layout sealed with the keep-out. The worst 800 um
+windows, stepped by 400 um as the deck steps them, and the global densities
+are (%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Worst window, full fill
+     - Worst window, keep-out
+     - Global, full fill
+     - Global, keep-out
+   * - Metal1
+     - 26.78
+     - 26.53
+     - 40.49
+     - 40.36
+   * - Metal2
+     - 31.55
+     - 29.92
+     - 40.55
+     - 40.33
+   * - Metal3
+     - 29.60
+     - 28.72
+     - 50.92
+     - 50.74
+   * - Metal4
+     - 34.37
+     - 32.20
+     - 53.89
+     - 53.63
+   * - Metal5
+     - 26.14
+     - 25.12
+     - 44.09
+     - 43.93
+
+Every worst window except Metal1's lies at (1600, 2000) um, over the densest
+logic, where the critical nets run. Metal5 keeps only 0.12 points above the
+kit's 25% minimum (M5Fil.h) there, so a rebuild whose critical wires crowd
+that window more can fail it. Run the density rules on every sealed GDS.
+
 Limits
 ------
 
@@ -206,5 +422,8 @@ These checks do not cover the following:
   seen.
 * Only the average DC limit is checked, not RMS or peak current, and no
   temperature derating is applied beyond the LEF value.
+* Timing with fill models every fill box as grounded and ignores the
+  front-end fill (Activ and GatPoly), which the extraction rules do not
+  cover. The typical corner is not timed.
 * The pad list does not check bond pads, I/O filler, corner cells or the pad
   cells' ESD and drive options beyond the cell name.

@@ -7,11 +7,50 @@ GDS_WORK     ?= build/gds
 
 gds-finish: $(FLOW_RESULTS)/6_final_sealed.gds
 
+# Timing-critical wires, which the fill keeps away from. The final database is
+# extracted as sign-off extracts it, and every net on a setup path of the slow
+# corner with less than GDS_CRITICAL_SLACK is listed. Fill cost up to 0.31 ns
+# of setup slack on the release 1.0 layout, so 0.4 ns leaves a margin.
+GDS_CRITICAL        = $(GDS_WORK)/critical
+GDS_CRITICAL_SLACK ?= 0.4
+GDS_CRITICAL_MODES  = func bist shift
+GDS_CRITICAL_ROOT  ?= $(CURDIR)
+GDS_CRITICAL_SDC   ?= $(GDS_CRITICAL_ROOT)/constraints
+GDS_OPENROAD        = openroad -no_init -no_splash -threads 1 -exit
+
+# Scale the capacitance to the slow corner as sign-off does, by 1.12 in the
+# SPEF header. The extraction rules hold one model only, so the factor is set
+# here and must follow sign-off's.
+$(GDS_CRITICAL)/slow.spef: $(FLOW_RESULTS)/6_final.odb scripts/timing_fill_extract.tcl
+	@mkdir -p $(@D)
+	@echo "gds-finish: extracting $<, log in $(@D)/extract.log"
+	@FILL_DB=$< FILL_RULES=$(TIMING_FILL_RULES) FILL_CUTS="$(TIMING_FILL_CUTS)" FILL_SPEF=$(@D)/nominal.spef \
+		FILL_SEGMENTS=$(@D)/segments.tsv /usr/bin/time -f "gds-finish: extraction: %e s, %M kB" \
+		$(GDS_OPENROAD) scripts/timing_fill_extract.tcl > $(@D)/extract.log 2>&1; status=$$?; \
+		grep -E '^(gds-finish|FAIL|Error)' $(@D)/extract.log; exit $$status
+	@grep -q '^\*C_UNIT 1 PF$$' $(@D)/nominal.spef || { echo "FAIL: $(@D)/nominal.spef has no *C_UNIT 1 PF line"; exit 1; }
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 1.12 PF/' $(@D)/nominal.spef > $@.partial
+	mv $@.partial $@
+
+$(GDS_CRITICAL)/%.tsv: $(GDS_CRITICAL)/slow.spef scripts/critical_nets.tcl $(GDS_CRITICAL_SDC)/hitclust_%.sdc
+	@CRITICAL_MODE=$* CRITICAL_SLACK=$(GDS_CRITICAL_SLACK) CRITICAL_OUT=$@ CRITICAL_LIBERTY="$(VIEWS_SLOW_LIBERTY)" \
+		CRITICAL_DB=$(FLOW_RESULTS)/6_final.odb CRITICAL_SPEF=$< CRITICAL_SDC=$(GDS_CRITICAL_SDC)/hitclust_$*.sdc \
+		CRITICAL_ROOT=$(GDS_CRITICAL_ROOT) /usr/bin/time -f "gds-finish: $* mode timing: %e s, %M kB" \
+		$(GDS_OPENROAD) scripts/critical_nets.tcl > $(@D)/$*.log 2>&1; status=$$?; \
+		grep -E '^(gds-finish|critical-nets|FAIL|Error)' $(@D)/$*.log; exit $$status
+
+$(GDS_WORK)/critical_wires.txt: $(foreach mode,$(GDS_CRITICAL_MODES),$(GDS_CRITICAL)/$(mode).tsv) scripts/critical_wires.tcl
+	@CRITICAL_DB=$(FLOW_RESULTS)/6_final.odb CRITICAL_RULES=$(TIMING_FILL_RULES) CRITICAL_NETS="$(filter %.tsv,$^)" \
+		CRITICAL_OUT=$@ /usr/bin/time -f "gds-finish: critical wires: %e s, %M kB" \
+		$(GDS_OPENROAD) scripts/critical_wires.tcl > $(GDS_CRITICAL)/wires.log 2>&1; status=$$?; \
+		grep -E '^(gds-finish|critical-wires|FAIL|Error)' $(GDS_CRITICAL)/wires.log; exit $$status
+
 # Write to a partial file first, so that a failed run leaves no sealed GDS behind
-$(FLOW_RESULTS)/6_final_sealed.gds: $(FLOW_RESULTS)/6_final.gds scripts/gds_finish.py
+$(FLOW_RESULTS)/6_final_sealed.gds: $(FLOW_RESULTS)/6_final.gds $(GDS_WORK)/critical_wires.txt scripts/gds_finish.py
 	@mkdir -p $(GDS_WORK)
 	klayout -b -r scripts/gds_finish.py -rd in_gds=$< -rd out_gds=$@.partial -rd work=$(GDS_WORK) \
-		> $(GDS_WORK)/gds_finish.log 2>&1; status=$$?; cat $(GDS_WORK)/gds_finish.log; exit $$status
+		-rd critical=$(GDS_WORK)/critical_wires.txt > $(GDS_WORK)/gds_finish.log 2>&1; status=$$?; \
+		cat $(GDS_WORK)/gds_finish.log; exit $$status
 	mv $@.partial $@
 
 # Show the step rejecting a layout with a strap in the seal ring's band and old fill

@@ -73,6 +73,19 @@ GATPOLY_BOX = (0.0, 4.2, 4.0, 5.2)
 FRONT_PITCH = (5.0, 5.8)
 FRONT_CLEARANCE = 1.5
 
+# Keep-out around the wires of the timing-critical nets, when a list of them
+# is given. Fill keeps 1.5 um from such a wire, three times the squares'
+# clearance, on the wire's own layer and on the layers directly above and
+# below. The extraction rules' tables put the capacitance that a neighbour
+# adds to a wire at 1.5 um at about an eighth of that at the strips' 0.48 um.
+# Fill above or below the gap beside a wire counts too, as a ground plane for
+# its fringe field. With only the wire grown by 0.5 um kept clear there,
+# Metal3 and Metal5 fill 0.5 to 1.3 um to the side of a 717 um Metal4 wire
+# still added 18 fF to it. TopMetal1 counts as the layer above Metal5.
+CRITICAL_CLEARANCE = 1.5
+CRITICAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+CRITICAL_STACK = CRITICAL_LAYERS + ("TopMetal1",)
+
 # Fill stays this far inside the seal ring, and so must the design
 SEAL_CLEARANCE = 6.0
 
@@ -91,7 +104,7 @@ def fail(problems):
 
 def settings():
     """Paths and options, from klayout -rd variables or from the command line."""
-    given = {key: globals()[key] for key in ("in_gds", "out_gds", "top", "work") if key in globals()}
+    given = {key: globals()[key] for key in ("in_gds", "out_gds", "top", "work", "critical") if key in globals()}
     if not given:
         import argparse
         parser = argparse.ArgumentParser(description="Add the kit's seal ring and metal and front-end fill to a GDS.")
@@ -99,13 +112,42 @@ def settings():
         parser.add_argument("out_gds")
         parser.add_argument("--top", default="hitclust_top")
         parser.add_argument("--work", default="build/gds")
+        parser.add_argument("--critical", default="")
         given = vars(parser.parse_args())
     missing = [key for key in ("in_gds", "out_gds") if not given.get(key)]
     if missing:
         fail([f"missing setting {key} (-rd {key}=PATH)" for key in missing])
     given.setdefault("top", "hitclust_top")
     given.setdefault("work", "build/gds")
+    given.setdefault("critical", "")
     return given
+
+
+def critical_wires(path, dbu):
+    """Wire boxes of the timing-critical nets, {layer: Region}, from the list that scripts/critical_wires.tcl writes."""
+    wires = {name: db.Region() for name in CRITICAL_LAYERS}
+    if not Path(path).is_file():
+        fail([f"the list of critical wires {path} is missing"])
+    scale = None
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            if line.startswith("#"):
+                found = re.search(r"in units of 1/(\d+) um", line)
+                if found:
+                    scale = 1.0 / (int(found.group(1)) * dbu)
+                continue
+            fields = line.split()
+            if scale is None:
+                fail([f"{path}:{number}: a box comes before the line that gives the units"])
+            if len(fields) != 5 or fields[0] not in wires or not all(re.fullmatch(r"-?\d+", field) for field in fields[1:]):
+                fail([f"{path}:{number}: unparsed line: {line.strip()}"])
+            x1, y1, x2, y2 = (round(int(field) * scale) for field in fields[1:])
+            wires[fields[0]].insert(db.Box(x1, y1, x2, y2))
+    if scale is None:
+        fail([f"{path} does not give its units"])
+    for region in wires.values():
+        region.merge()
+    return wires
 
 
 def kit_rules():
@@ -164,6 +206,8 @@ def check_fill_rules(rules):
     need(FRONT_CLEARANCE >= max(rules[key] for key in ("AFil_c", "AFil_c1", "AFil_d", "AFil_e", "AFil_i", "GFil_d", "GFil_e", "GFil_f")),
          "AFil.c to GFil.f (front-end clearance)")
     need(SEAL_CLEARANCE >= rules["Seal_b"], "Seal.b (seal ring clearance)")
+    need(CRITICAL_CLEARANCE >= max(metal.clearance for metal in METALS if metal.name in CRITICAL_LAYERS),
+         "MFil.c (clearance to critical wires)")
     if problems:
         fail(problems)
 
@@ -372,6 +416,18 @@ def main():
         sizes = " and ".join(dict.fromkeys(f"{box.to_dtype(dbu).width():.1f} x {box.to_dtype(dbu).height():.1f}" for box in boxes))
         say(f"{layer_name}: {shapes.size()} fill shapes of {sizes} um, {100 * area / die.area():.1f}% of the die")
 
+    # Read the critical wires and grow them into each layer's keep-out
+    critical = {}
+    if options["critical"]:
+        wires = critical_wires(options["critical"], dbu)
+        for position, layer_name in enumerate(CRITICAL_STACK):
+            zone = db.Region()
+            for neighbour in CRITICAL_STACK[max(position - 1, 0):position + 2]:
+                zone += wires.get(neighbour, db.Region())
+            critical[layer_name] = zone.sized(round(CRITICAL_CLEARANCE / dbu))
+            say(f"{layer_name}: {wires.get(layer_name, db.Region()).count()} critical wire boxes, keep-out of "
+                f"{critical[layer_name].area() * dbu * dbu / 1e6:.3f} mm2 with the layers above and below")
+
     # Fill Metal1 to TopMetal2 on grids tied to the die corner
     for metal in METALS:
         metal_shapes = drawn(plain_top, metal.number, 0) + drawn(plain_top, metal.number, 2)
@@ -392,6 +448,11 @@ def main():
             return shapes
 
         room = inside - keep_out(metal.clearance)
+        zone = critical.get(metal.name, db.Region())
+        if metal.name in critical:
+            withheld = room & zone
+            room -= zone
+            say(f"{metal.name}: {withheld.area() * dbu * dbu / 1e6:.3f} mm2 of fill room withheld from the critical wires")
         squares = []
         for side, pitch, offset in metal.squares:
             square = db.DBox(0, 0, side, side).to_itype(dbu)
@@ -407,7 +468,7 @@ def main():
         # Add strips in the gaps that the squares left
         if metal.strips:
             placed = db.Region(top.shapes(layout.layer(metal.number, FILL_DATATYPE)))
-            room = inside - keep_out(STRIP_CLEARANCE) - placed.sized(round(STRIP_SPACE / dbu))
+            room = inside - keep_out(STRIP_CLEARANCE) - zone - placed.sized(round(STRIP_SPACE / dbu))
             found = strips(room, metal.strips, die, dbu, rules["grid"])
             top.shapes(layout.layer(metal.number, FILL_DATATYPE)).insert(found)
             say(f"{metal.name}: {found.count()} {metal.strips} strips {STRIP_WIDTH:.1f} um wide, "
