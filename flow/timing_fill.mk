@@ -113,7 +113,10 @@ $(foreach corner,$(TIMING_FILL_CORNERS),\
 # reader that took the squares alone would
 TIMING_FILL_BAD = $(TIMING_FILL_DIR)/bad
 
-timing-fill-bad: $(TIMING_FILL_DIR)/fill_shapes.txt $(TIMING_FILL_DIR)/fill_gds.tsv
+timing-fill-bad: timing-fill-bad-strips timing-fill-bad-slack
+
+.PHONY: timing-fill-bad-strips timing-fill-bad-slack
+timing-fill-bad-strips: $(TIMING_FILL_DIR)/fill_shapes.txt $(TIMING_FILL_DIR)/fill_gds.tsv
 	@mkdir -p $(TIMING_FILL_BAD)
 	$(TIMING_FILL_PYTHON) tests/cases/timing_fill_bad_strips.py --shapes $(TIMING_FILL_DIR)/fill_shapes.txt \
 		--layer Metal3 --out $(TIMING_FILL_BAD)/fill_shapes.txt
@@ -127,4 +130,36 @@ timing-fill-bad: $(TIMING_FILL_DIR)/fill_shapes.txt $(TIMING_FILL_DIR)/fill_gds.
 		echo "timing-fill-bad: the check rejected the fill list without the Metal3 strips, as it must"; \
 	else \
 		echo "timing-fill-bad: the check did not reject the missing Metal3 strips (exit $$status), see $(TIMING_FILL_BAD)/check.log"; exit 1; \
+	fi
+
+# Show the report failing on a negative slack: the filled func session at the
+# slow corner once more with the clk period cut from 11.764 to 11.0 ns, in a
+# copy of the work folder whose other sessions are those of the real run
+TIMING_FILL_BAD_SLACK = $(TIMING_FILL_BAD)/slack
+TIMING_FILL_BAD_SESSION = $(TIMING_FILL_BAD_SLACK)/sta/filled/func/slow_1p08V_125C
+
+timing-fill-bad-slack: $(TIMING_FILL_SLACK)
+	@rm -rf $(TIMING_FILL_BAD_SLACK)
+	@mkdir -p $(TIMING_FILL_BAD_SLACK)
+	@cp -rs $(abspath $(TIMING_FILL_DIR))/sta $(TIMING_FILL_BAD_SLACK)/sta
+	@for file in unfilled.raw filled.raw unfilled_segments.tsv filled_segments.tsv fill_gds.tsv fill_copy.tsv fill_shapes.txt; do \
+		ln -s $(abspath $(TIMING_FILL_DIR))/$$file $(TIMING_FILL_BAD_SLACK)/$$file; done
+	@rm -rf $(TIMING_FILL_BAD_SESSION)
+	@mkdir -p $(TIMING_FILL_BAD_SESSION)
+	sed 's/^set clk_period 11.764$$/set clk_period 11.0/' $(TIMING_FILL_SDC)/hitclust_func.sdc > $(TIMING_FILL_BAD_SLACK)/hitclust_func.sdc
+	@grep -q '^set clk_period 11.0$$' $(TIMING_FILL_BAD_SLACK)/hitclust_func.sdc
+	@FILL_CASE=filled FILL_MODE=func FILL_CORNER=slow_1p08V_125C FILL_OUT=$(TIMING_FILL_BAD_SESSION) \
+		FILL_LIBERTY="$(call views_liberty,slow_1p08V_125C)" FILL_DB=$(TIMING_FILL_DB) \
+		FILL_SPEF=$(TIMING_FILL_DIR)/spef/filled_slow_1p08V_125C.spef FILL_SDC=$(abspath $(TIMING_FILL_BAD_SLACK))/hitclust_func.sdc \
+		FILL_ROOT=$(TIMING_FILL_ROOT) $(TIMING_FILL_OPENROAD) scripts/timing_fill_sta.tcl > $(TIMING_FILL_BAD_SESSION)/sta.log 2>&1
+	@{ $(TIMING_FILL_PYTHON) scripts/timing_fill_report.py report --work $(TIMING_FILL_BAD_SLACK) --signoff $(TIMING_FILL_SIGNOFF) \
+		--gds-counts $(TIMING_FILL_DIR)/fill_gds.tsv --copy-counts $(TIMING_FILL_DIR)/fill_copy.tsv \
+		--modes $(TIMING_FILL_MODES) --corners $(TIMING_FILL_CORNERS) --out $(TIMING_FILL_BAD_SLACK)/report.txt; \
+		echo $$? > $(TIMING_FILL_BAD_SLACK)/status; } > $(TIMING_FILL_BAD_SLACK)/check.log 2>&1; \
+	status=$$(cat $(TIMING_FILL_BAD_SLACK)/status); grep '^FAIL' $(TIMING_FILL_BAD_SLACK)/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL: func slow_1p08V_125C: setup slack -' $(TIMING_FILL_BAD_SLACK)/check.log \
+		&& [ $$(grep -c '^FAIL' $(TIMING_FILL_BAD_SLACK)/check.log) -eq 1 ]; then \
+		echo "timing-fill-bad: the check rejected the negative setup slack of the shortened period, as it must"; \
+	else \
+		echo "timing-fill-bad: the check did not reject the shortened period alone (exit $$status), see $(TIMING_FILL_BAD_SLACK)/check.log"; exit 1; \
 	fi
