@@ -239,14 +239,21 @@ Sign-off times the slow corner with 12% more wire capacitance than the kit's
 OpenRCX rules give, and the fast corner with 12% less. Before global routing
 the flow scales the platform's wire estimate the same way
 (``flow/corner_rc.tcl``). After detailed routing, ``make route`` runs the
-repair stage (``flow/route_repair.tcl``) twice. Each round extracts the routed
+repair stage (``flow/route_repair.tcl``) three times. Each round extracts the routed
 wires with the kit's rules in a session of its own, scales them to each
 corner, repairs slew, capacitance, setup and hold on them, and routes again
 only the nets that the repair made or whose pins changed or moved; every other
 wire is kept. The repair times the nets that it changes with the placement
 estimate, which can read a long rerouted net at half its routed capacitance,
-so the second round times those nets again on their own wires. ``make
-detail-route`` stops before this stage.
+so the second round times those nets again on their own wires. The third
+round only resizes cells and swaps pins, so that it makes no new net and
+reads every net on its extracted wires. On the seventh full pass the second
+round ended 0.093 ns short, after the nets of its new buffers routed longer
+than their estimate, and the third ended at +0.057 ns (flow extraction, slow
+corner). A fourth sizing round, tried on the same design, ended at
+-0.078 ns: the few nets that it routes again can move a path by a tenth of a
+nanosecond either way, so the flow stops after three. ``make detail-route``
+stops before this stage.
 
 The same stage gives every register clock pin that lies more than 800 um from
 its clock buffer a buffer of its own halfway along (``flow/clock_sink_buffer.tcl``).
@@ -261,7 +268,7 @@ Seal ring and fill
 The GDS that the flow streams has neither a seal ring nor fill. You add both
 with ``make gds-finish``, which reads ``6_final.gds`` from the flow's results
 and writes ``6_final_sealed.gds`` beside it, with its log in
-``build/gds/gds_finish.log``. The step takes about nine minutes and 1.4 GB. Seal
+``build/gds/gds_finish.log``. The step takes about six minutes and 1.4 GB. Seal
 ring and fill are drawn as plain shapes in ``hitclust_top`` itself, so no cell
 is added and every cell of the routed database keeps its place. Sign-off must
 read the sealed file, with the kit's density rules turned on.
@@ -357,6 +364,20 @@ rule file lists a minimum fill width of 2.0 um and a space of 0.6 um, while
 its extra rule deck checks 1.0 and 0.42 um. The squares keep to the larger
 values and the strips to the deck's, and the step reads both sources and stops
 if a setting breaks them.
+
+Fill keeps 1.5 um from the wires of timing-critical nets, on their own layer
+and on the layers directly above and below, instead of 0.5 um (squares) or
+0.42 um (strips). Before the fill, ``make gds-finish`` extracts the final
+database as sign-off does, times the func, bist and shift modes at the slow
+corner, and writes the Metal1 to Metal5 wires of every net on a setup path
+with less than 0.4 ns of slack, clock nets included, to
+``build/gds/critical_wires.txt``. Grounded fill everywhere cost up to 0.31 ns
+of setup slack on the release 1.0 layout. At 1.5 um a neighbour adds about an
+eighth of the capacitance that it adds at 0.48 um, and fill beside a wire on
+the layers above and below counts as well, because the extractor takes it as
+a ground plane for the wire's fringe field. ``make timing-fill`` then times
+the design with the fill of the sealed GDS (see the physical checks guide,
+section Timing with fill).
 
 To see the step reject a broken layout, run ``make gds-finish-bad``. It builds
 a small die with a Metal2 strap in the seal ring's band and a Metal1 fill

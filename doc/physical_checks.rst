@@ -1,9 +1,10 @@
 Physical checks
 ===============
 
-The hit clusterer has three physical checks of its own beside the sign-off
-run: the utilization of the core, the current density of the supply grid, and
-the pad list that goes with the hand-off. They read the routed database
+The hit clusterer has four physical checks of its own beside the sign-off
+run: the utilization of the core, the current density of the supply grid, the
+pad list that goes with the hand-off, and the timing with the sealed GDS's
+metal fill. They read the routed database
 (``6_final.odb`` of the flow) and, for the current density, the supply
 currents that the sign-off run writes. Everything they write goes to
 ``build/phys/``. OpenROAD reads the databases, and the current density check
@@ -258,9 +259,12 @@ that tree, for example:
 
    make timing-fill TIMING_FILL_ROOT=/path/to/release TIMING_FILL_DIR=/tmp/timing_fill
 
-``timing-fill-bad`` writes a copy of the fill list without the Metal3 strips
-(``tests/cases/timing_fill_bad_strips.py``), as a reader that took only the
-squares would, and the check must reject it for the Metal3 count alone.
+``timing-fill-bad`` has two bad inputs. It writes a copy of the fill list
+without the Metal3 strips (``tests/cases/timing_fill_bad_strips.py``), as a
+reader that took only the squares would, and the check must reject it for the
+Metal3 count alone. It then times the filled func mode at the slow corner
+once more with the ``clk`` period cut from 11.764 to 11.0 ns, and the report
+must fail on that setup slack alone.
 
 Fill near critical wires
 ------------------------
