@@ -24,6 +24,7 @@ FLOW_CTS_INPUTS       = flow/config_cts.mk flow/cts_pre.tcl flow/cts_repair.tcl 
 FLOW_ROUTE_INPUTS     = flow/config_route.mk flow/global_route_pre.tcl flow/cluster_link_delay.tcl \
 	flow/shift_hold_delay.tcl flow/spi_reset_delay.tcl flow/corner_rc.tcl
 FLOW_REPAIR_INPUTS    = flow/route_repair.tcl flow/strap_cuts.tcl flow/clock_sink_buffer.tcl flow/eco_nets.tcl
+FLOW_ECO_INPUTS       = flow/spi_hold_eco.tcl
 
 # Rewrite a stamp only when the hash of its inputs changes, so that make reruns
 # a stage when the content of an input changes, not its date
@@ -52,6 +53,9 @@ $(FLOW_STAMPS)/route: $(FLOW_STAMPS)/cts $(FLOW_ROUTE_INPUTS) flow-always
 	$(flow_stamp)
 
 $(FLOW_STAMPS)/repair: $(FLOW_STAMPS)/route $(FLOW_REPAIR_INPUTS) flow-always
+	$(flow_stamp)
+
+$(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/repair $(FLOW_ECO_INPUTS) flow-always
 	$(flow_stamp)
 
 .PHONY: flow-always
@@ -97,7 +101,12 @@ $(FLOW_RESULTS)/5_6_route_repair.odb: $(FLOW_RESULTS)/5_5_route_repair.odb
 	$(ROUTE_REPAIR) RUN_LOG_NAME_STEM=5_6_route_repair ROUTE_REPAIR_INPUT=5_5_route_repair.odb ROUTE_REPAIR_STEM=5_6_route_repair \
 		ROUTE_REPAIR_SEQUENCE=sizeup,swap
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_6_route_repair.odb
+# Delay cells behind the spi_mosi pad for shift mode hold, as an ECO on the
+# routed design
+$(FLOW_RESULTS)/5_7_spi_hold.odb: $(FLOW_STAMPS)/eco $(FLOW_RESULTS)/5_6_route_repair.odb
+	$(ORFS) run RUN_SCRIPT=flow/spi_hold_eco.tcl RUN_LOG_NAME_STEM=5_7_spi_hold
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_7_spi_hold.odb
 	cp $< $@
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 
