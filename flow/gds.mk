@@ -13,6 +13,7 @@ gds-finish: $(FLOW_RESULTS)/6_final_sealed.gds
 # of setup slack on the release 1.0 layout, so 0.4 ns leaves a margin.
 GDS_CRITICAL        = $(GDS_WORK)/critical
 GDS_CRITICAL_SLACK ?= 0.4
+GDS_CRITICAL_TIGHT ?= 0.2
 GDS_CRITICAL_MODES  = func bist shift
 GDS_CRITICAL_ROOT  ?= $(CURDIR)
 GDS_CRITICAL_SDC   ?= $(GDS_CRITICAL_ROOT)/constraints
@@ -45,11 +46,25 @@ $(GDS_WORK)/critical_wires.txt: $(foreach mode,$(GDS_CRITICAL_MODES),$(GDS_CRITI
 		$(GDS_OPENROAD) scripts/critical_wires.tcl > $(GDS_CRITICAL)/wires.log 2>&1; status=$$?; \
 		grep -E '^(gds-finish|critical-wires|FAIL|Error)' $(GDS_CRITICAL)/wires.log; exit $$status
 
+# The nets below GDS_CRITICAL_TIGHT get the wider keep-out as well. The 1.5 um
+# keep-out left the seventh pass's worst path 0.072 ns of fill, on 0.058 ns
+# of slack.
+$(GDS_CRITICAL)/tight_%.tsv: $(GDS_CRITICAL)/%.tsv
+	awk -F '\t' '/^#/ || $$2 < $(GDS_CRITICAL_TIGHT)' $< > $@
+
+$(GDS_WORK)/critical_wires_tight.txt: $(foreach mode,$(GDS_CRITICAL_MODES),$(GDS_CRITICAL)/tight_$(mode).tsv) scripts/critical_wires.tcl
+	@CRITICAL_DB=$(FLOW_RESULTS)/6_final.odb CRITICAL_RULES=$(TIMING_FILL_RULES) CRITICAL_NETS="$(filter %.tsv,$^)" \
+		CRITICAL_OUT=$@ /usr/bin/time -f "gds-finish: most critical wires: %e s, %M kB" \
+		$(GDS_OPENROAD) scripts/critical_wires.tcl > $(GDS_CRITICAL)/wires_tight.log 2>&1; status=$$?; \
+		grep -E '^(gds-finish|critical-wires|FAIL|Error)' $(GDS_CRITICAL)/wires_tight.log; exit $$status
+
 # Write to a partial file first, so that a failed run leaves no sealed GDS behind
-$(FLOW_RESULTS)/6_final_sealed.gds: $(FLOW_RESULTS)/6_final.gds $(GDS_WORK)/critical_wires.txt scripts/gds_finish.py
+$(FLOW_RESULTS)/6_final_sealed.gds: $(FLOW_RESULTS)/6_final.gds $(GDS_WORK)/critical_wires.txt $(GDS_WORK)/critical_wires_tight.txt \
+		scripts/gds_finish.py
 	@mkdir -p $(GDS_WORK)
 	klayout -b -r scripts/gds_finish.py -rd in_gds=$< -rd out_gds=$@.partial -rd work=$(GDS_WORK) \
-		-rd critical=$(GDS_WORK)/critical_wires.txt > $(GDS_WORK)/gds_finish.log 2>&1; status=$$?; \
+		-rd critical=$(GDS_WORK)/critical_wires.txt -rd critical_tight=$(GDS_WORK)/critical_wires_tight.txt \
+		> $(GDS_WORK)/gds_finish.log 2>&1; status=$$?; \
 		cat $(GDS_WORK)/gds_finish.log; exit $$status
 	mv $@.partial $@
 

@@ -83,6 +83,11 @@ FRONT_CLEARANCE = 1.5
 # Metal3 and Metal5 fill 0.5 to 1.3 um to the side of a 717 um Metal4 wire
 # still added 18 fF to it. TopMetal1 counts as the layer above Metal5.
 CRITICAL_CLEARANCE = 1.5
+
+# Nets with the least slack get a second, wider keep-out from a list of their
+# own. On the seventh full pass the 1.5 um keep-out still cost the worst path
+# 0.072 ns, from fill just beyond it and two layers away.
+CRITICAL_TIGHT_CLEARANCE = 3.0
 CRITICAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 CRITICAL_STACK = CRITICAL_LAYERS + ("TopMetal1",)
 
@@ -104,7 +109,7 @@ def fail(problems):
 
 def settings():
     """Paths and options, from klayout -rd variables or from the command line."""
-    given = {key: globals()[key] for key in ("in_gds", "out_gds", "top", "work", "critical") if key in globals()}
+    given = {key: globals()[key] for key in ("in_gds", "out_gds", "top", "work", "critical", "critical_tight") if key in globals()}
     if not given:
         import argparse
         parser = argparse.ArgumentParser(description="Add the kit's seal ring and metal and front-end fill to a GDS.")
@@ -113,6 +118,7 @@ def settings():
         parser.add_argument("--top", default="hitclust_top")
         parser.add_argument("--work", default="build/gds")
         parser.add_argument("--critical", default="")
+        parser.add_argument("--critical-tight", dest="critical_tight", default="")
         given = vars(parser.parse_args())
     missing = [key for key in ("in_gds", "out_gds") if not given.get(key)]
     if missing:
@@ -120,6 +126,7 @@ def settings():
     given.setdefault("top", "hitclust_top")
     given.setdefault("work", "build/gds")
     given.setdefault("critical", "")
+    given.setdefault("critical_tight", "")
     return given
 
 
@@ -208,6 +215,7 @@ def check_fill_rules(rules):
     need(SEAL_CLEARANCE >= rules["Seal_b"], "Seal.b (seal ring clearance)")
     need(CRITICAL_CLEARANCE >= max(metal.clearance for metal in METALS if metal.name in CRITICAL_LAYERS),
          "MFil.c (clearance to critical wires)")
+    need(CRITICAL_TIGHT_CLEARANCE >= CRITICAL_CLEARANCE, "MFil.c (clearance to the most critical wires)")
     if problems:
         fail(problems)
 
@@ -418,15 +426,18 @@ def main():
 
     # Read the critical wires and grow them into each layer's keep-out
     critical = {}
-    if options["critical"]:
-        wires = critical_wires(options["critical"], dbu)
+    for key, clearance in (("critical", CRITICAL_CLEARANCE), ("critical_tight", CRITICAL_TIGHT_CLEARANCE)):
+        if not options[key]:
+            continue
+        wires = critical_wires(options[key], dbu)
         for position, layer_name in enumerate(CRITICAL_STACK):
             zone = db.Region()
             for neighbour in CRITICAL_STACK[max(position - 1, 0):position + 2]:
                 zone += wires.get(neighbour, db.Region())
-            critical[layer_name] = zone.sized(round(CRITICAL_CLEARANCE / dbu))
-            say(f"{layer_name}: {wires.get(layer_name, db.Region()).count()} critical wire boxes, keep-out of "
-                f"{critical[layer_name].area() * dbu * dbu / 1e6:.3f} mm2 with the layers above and below")
+            critical[layer_name] = critical.get(layer_name, db.Region()) + zone.sized(round(clearance / dbu))
+            critical[layer_name].merge()
+            say(f"{layer_name}: {wires.get(layer_name, db.Region()).count()} critical wire boxes at {clearance:.1f} um, "
+                f"keep-out now {critical[layer_name].area() * dbu * dbu / 1e6:.3f} mm2 with the layers above and below")
 
     # Fill Metal1 to TopMetal2 on grids tied to the die corner
     for metal in METALS:
