@@ -252,8 +252,13 @@ round ended 0.093 ns short, after the nets of its new buffers routed longer
 than their estimate, and the third ended at +0.057 ns (flow extraction, slow
 corner). A fourth sizing round, tried on the same design, ended at
 -0.078 ns: the few nets that it routes again can move a path by a tenth of a
-nanosecond either way, so the flow stops after three. ``make detail-route``
-stops before this stage.
+nanosecond either way, so the flow stops after three. A last ECO stage
+(``flow/spi_hold_eco.tcl``) puts two delay cells behind the ``spi_mosi`` pad
+and routes only their three nets. In shift mode the SPI flops take ``hl_clk``
+through the test clock mux, and ``spi_mosi``, which the flow times from the
+falling edge of ``spi_sclk``, reached three of them 0.54 ns inside their
+hold window at the slow corner. ``make detail-route`` stops before these
+stages.
 
 The same stage gives every register clock pin that lies more than 800 um from
 its clock buffer a buffer of its own halfway along (``flow/clock_sink_buffer.tcl``).
@@ -375,7 +380,9 @@ with less than 0.4 ns of slack, clock nets included, to
 of setup slack on the release 1.0 layout. At 1.5 um a neighbour adds about an
 eighth of the capacitance that it adds at 0.48 um, and fill beside a wire on
 the layers above and below counts as well, because the extractor takes it as
-a ground plane for the wire's fringe field. ``make timing-fill`` then times
+a ground plane for the wire's fringe field. The nets with less than 0.2 ns
+of slack keep fill 3.0 um away, from a second list
+(``build/gds/critical_wires_tight.txt``). ``make timing-fill`` then times
 the design with the fill of the sealed GDS (see the physical checks guide,
 section Timing with fill).
 

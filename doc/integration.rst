@@ -189,9 +189,10 @@ each input pad. Keep your loads at or below 10 pF.
        5.3 ns of the ``cl_clk`` edge at the chip
    * - ``spi_cs_n``, ``spi_mosi``
      - ``spi_sclk``
-     - 40 ns
-     - 0 ns
-     - see the note below
+     - 40 ns after the falling edge
+     - 0 ns after the falling edge
+     - launch on the falling edge (mode 0); the chip samples on the next
+       rising edge
    * - ``spi_miso``
      - ``spi_sclk``
      - 40 ns before the next rising edge
@@ -226,12 +227,12 @@ tree and reach the pins after ``cl_clk``. Two delay cells in front of every
 corner. After the edge at which the downstream drops ``cl_ready``, it must
 still take up to two words (Hit clusterer interface, section Cluster link).
 
-Note that the SPI input budget does not describe a mode 0 master exactly. The
-constraints let ``spi_cs_n`` and ``spi_mosi`` settle up to 40 ns after the
-rising edge of ``spi_sclk``, while a mode 0 master changes ``spi_mosi`` on the
-falling edge, 50 ns into the 10 MHz period. The input path inside the chip is
-short, but its margin under that arrival has not been timed (see
-`Open items`_).
+The SPI inputs are timed as a mode 0 master drives them. ``spi_cs_n`` and
+``spi_mosi`` may change up to 40 ns after a falling edge of ``spi_sclk``,
+which leaves the chip the remaining 10 ns of the half period before it samples
+them on the rising edge. In the BIST mode the same budget applies. In test
+mode the SPI flops run on ``hl_clk`` and the SPI pins are timed as tester pins
+against it instead.
 
 Reset and initialization
 ------------------------
@@ -446,8 +447,5 @@ Each item names the pass its figure comes from.
   worst hold +0.083 ns), and DRC and LVS are clean.
 * The first synthesis at 48 labels has 41,526 cells, 34% above the planned
   31,000.
-* The SPI input budget (40 ns after the rising edge of ``spi_sclk``) has not
-  been timed against a mode 0 master that changes ``spi_mosi`` on the falling
-  edge.
 * Scan capture and ATPG patterns are not part of the project. Only the shift
   through the eight chains is simulated on the routed netlist.

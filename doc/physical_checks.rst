@@ -308,6 +308,13 @@ before, which ``gds-finish-bad`` relies on.
      - 1.5 um
      - on the wire's layer and the layers directly above and below, TopMetal1
        counting as the layer above Metal5
+   * - ``GDS_CRITICAL_TIGHT``
+     - 0.2 ns
+     - nets below it also get the wider clearance
+   * - Clearance to a wire of a net below ``GDS_CRITICAL_TIGHT``
+     - 3.0 um
+     - on the same layers; the 1.5 um keep-out still cost the worst path of
+       the seventh full pass 0.072 ns, more than its 0.058 ns of slack
 
 The clearance is three times the squares' 0.5 um. In the extraction rules'
 tables, a neighbour 1.5 um from a wire adds about an eighth of the
