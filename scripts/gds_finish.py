@@ -91,6 +91,17 @@ CRITICAL_TIGHT_CLEARANCE = 3.0
 CRITICAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 CRITICAL_STACK = CRITICAL_LAYERS + ("TopMetal1",)
 
+# Metal5 takes horizontal strips only in the 800 um windows, stepped by 400 um
+# as the kit's density deck steps them, that its squares leave under 26%, and
+# only in the first of the four passes, on every other band.
+# With the keep-out around critical wires, one window over the densest logic
+# read 24.58% on the seventh full pass (M5Fil.h), while strips everywhere take
+# the global density near the kit's 60% (M5Fil.k).
+WINDOW = 800.0
+WINDOW_STEP = 400.0
+WINDOW_TARGET = 26.0
+WINDOW_STRIPS = {"Metal5": "horizontal"}
+
 # Fill stays this far inside the seal ring, and so must the design
 SEAL_CLEARANCE = 6.0
 
@@ -212,6 +223,9 @@ def check_fill_rules(rules):
     need(FRONT_PITCH[0] - (GATPOLY_BOX[2] - GATPOLY_BOX[0]) >= rules["GFil_c"], "GFil.c (GatPoly fill space)")
     need(FRONT_CLEARANCE >= max(rules[key] for key in ("AFil_c", "AFil_c1", "AFil_d", "AFil_e", "AFil_i", "GFil_d", "GFil_e", "GFil_f")),
          "AFil.c to GFil.f (front-end clearance)")
+    for layer_name in WINDOW_STRIPS:
+        need(STRIP_WIDTH >= deck.get((layer_name, "a1"), float("inf")), f"M{layer_name[-1]}Fil.a1 ({layer_name} strip width)")
+        need(STRIP_SPACE >= deck.get((layer_name, "b"), float("inf")), f"M{layer_name[-1]}Fil.b ({layer_name} strip space)")
     need(SEAL_CLEARANCE >= rules["Seal_b"], "Seal.b (seal ring clearance)")
     need(CRITICAL_CLEARANCE >= max(metal.clearance for metal in METALS if metal.name in CRITICAL_LAYERS),
          "MFil.c (clearance to critical wires)")
@@ -272,7 +286,7 @@ def fill(layout, top, allowed, pattern, footprint, pitch, origin):
         layout.delete_cell(layout.cell(pattern_name).cell_index())
 
 
-def strips(room, direction, die, dbu, grid):
+def strips(room, direction, die, dbu, grid, passes=4):
     """Fill strips along the direction wherever room holds their whole width, cut to the kit's maximum fill length."""
     width, space, longest, grid = (round(value / dbu) for value in (STRIP_WIDTH, STRIP_SPACE, STRIP_LENGTH, grid))
     vertical = direction == "vertical"
@@ -285,7 +299,7 @@ def strips(room, direction, die, dbu, grid):
     # The later passes shift the grid to catch gaps that the earlier ones
     # straddled. Each blocked stretch is the extent of a connected piece of a
     # band outside the room, which spans the whole stretch along the band.
-    for offset in (0, pitch, pitch // 2, 3 * pitch // 2):
+    for offset in (0, pitch, pitch // 2, 3 * pitch // 2)[:passes]:
         offset -= offset % grid
         bands = db.Region()
         for low in range(start + offset, end - width + 1, 2 * pitch):
@@ -484,6 +498,32 @@ def main():
             top.shapes(layout.layer(metal.number, FILL_DATATYPE)).insert(found)
             say(f"{metal.name}: {found.count()} {metal.strips} strips {STRIP_WIDTH:.1f} um wide, "
                 f"{100 * found.area() / die.area():.1f}% of the die")
+
+        # Add strips in the windows that stay under the target
+        if metal.name in WINDOW_STRIPS:
+            covered = (drawn(top, metal.number, 0) + db.Region(top.shapes(layout.layer(metal.number, FILL_DATATYPE)))).merged()
+            size, step = round(WINDOW / dbu), round(WINDOW_STEP / dbu)
+            low = []
+            for x in range(die.left, max(die.right - size, die.left) + 1, step):
+                for y in range(die.bottom, max(die.top - size, die.bottom) + 1, step):
+                    window = db.Box(x, y, x + size, y + size) & die
+                    density = 100 * covered.area(window) / window.area()
+                    if density < WINDOW_TARGET:
+                        low.append(window)
+                        say(f"{metal.name}: window at ({x * dbu:.0f}, {y * dbu:.0f}) um at {density:.2f}%, "
+                            f"under {WINDOW_TARGET:.0f}%")
+            if low:
+                placed = db.Region(top.shapes(layout.layer(metal.number, FILL_DATATYPE)))
+                windows = db.Region()
+                for window in low:
+                    windows.insert(window)
+                room = (inside & windows.merged()) - keep_out(STRIP_CLEARANCE) - zone - placed.sized(round(STRIP_SPACE / dbu))
+                found = strips(room, WINDOW_STRIPS[metal.name], die, dbu, rules["grid"], passes=1)
+                top.shapes(layout.layer(metal.number, FILL_DATATYPE)).insert(found)
+                covered = (covered + found).merged()
+                lowest = min(100 * covered.area(window) / window.area() for window in low)
+                say(f"{metal.name}: {found.count()} {WINDOW_STRIPS[metal.name]} strips in {len(low)} windows, "
+                    f"the lowest of them now at {lowest:.2f}%")
 
     # Fill Activ and GatPoly outside every cell, block and front-end shape
     front = db.Region()
