@@ -382,7 +382,12 @@ eighth of the capacitance that it adds at 0.48 um, and fill beside a wire on
 the layers above and below counts as well, because the extractor takes it as
 a ground plane for the wire's fringe field. The nets with less than 0.2 ns
 of slack keep fill 3.0 um away, from a second list
-(``build/gds/critical_wires_tight.txt``). ``make timing-fill`` then times
+(``build/gds/critical_wires_tight.txt``). The wider keep-out left one 800 um
+Metal5 window over the densest logic at 24.58% on the seventh full pass, under
+the kit's 25% (M5Fil.h). Metal5 therefore takes horizontal strips, on every
+other band, in each window that its squares leave under 26%, which took that
+window to 31.49%. Strips everywhere would take Metal5's global density near
+the kit's 60%. ``make timing-fill`` then times
 the design with the fill of the sealed GDS (see the physical checks guide,
 section Timing with fill).
 
