@@ -203,7 +203,7 @@ stitched a ``buf_1`` beside it takes the scan load: the register ends chain 7,
 whose output mux stands by the east pads. The register then drives two cells
 and a few microns of wire, and the ``irq`` path gained 0.199 ns at placement
 (slow corner, placement parasitics, 5.081 to 4.882 ns from clock to pad).
-At sign-off of the sixth full pass the ``irq`` output keeps +0.245 ns.
+At sign-off of the seventh full pass the ``irq`` output keeps +0.225 ns.
 
 Power grid
 ----------

@@ -232,7 +232,9 @@ The SPI inputs are timed as a mode 0 master drives them. ``spi_cs_n`` and
 which leaves the chip the remaining 10 ns of the half period before it samples
 them on the rising edge. In the BIST mode the same budget applies. In test
 mode the SPI flops run on ``hl_clk`` and the SPI pins are timed as tester pins
-against it instead.
+against it instead. On the seventh full pass (release 1.0.1) the SPI inputs
+keep 7.13 ns of setup at the slow corner and 8.64 ns at the fast corner, and
+``spi_miso`` keeps 1.29 ns and 6.17 ns.
 
 Reset and initialization
 ------------------------
@@ -357,8 +359,8 @@ is held low. The SRAMs are not in the chains, since BIST covers them.
      - at most 20 MHz
      - at most 20 MHz
 
-Chain ``i`` enters at ``hl_data[i]`` and leaves at ``cl_data[i]``. On the sixth
-full pass (commit a8d027c) the chains hold 5,997 flops, and ``make
+Chain ``i`` enters at ``hl_data[i]`` and leaves at ``cl_data[i]``. On the seventh
+full pass (commit 91d325a) the chains hold 5,997 flops, and ``make
 scan-shift`` shifted a pattern through each of them on the final netlist:
 
 .. list-table::
@@ -367,7 +369,7 @@ scan-shift`` shifted a pattern through each of them on the final netlist:
    * - Chains
      - Scan in
      - Scan out
-     - Length (sixth full pass)
+     - Length (seventh full pass)
    * - 0 to 4
      - ``hl_data[0]`` to ``hl_data[4]``
      - ``cl_data[0]`` to ``cl_data[4]``
@@ -394,28 +396,28 @@ are the ones that the sign-off run judged, then writes each view and reads it
 back in a fresh tool session. None of them is committed, since each is
 rebuilt from the final database; the pad table (doc/pad_list.rst) and the
 grid report (runs/grid.rst) are committed with the commands that made them.
-On the sixth full pass (commit a8d027c) every view was built and read back:
+On the seventh full pass (commit 91d325a) every view was built and read back:
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File in ``build/views``
-     - Read-back on the sixth full pass
+     - Read-back on the seventh full pass
    * - GDS with seal ring and fill
      - ``hitclust_top.gds``
-     - KLayout: 581 cells, die 3,289.44 um square as in the DEF, 24 seal
+     - KLayout: 579 cells, die 3,289.44 um square as in the DEF, 24 seal
        ring shapes, fill on Metal1 to Metal5
    * - Verilog netlist, without and with supply pins
      - ``hitclust_top.v``, ``hitclust_top_pg.v``
-     - OpenSTA: 58,784 instances, 64,741 nets, 66 ports
+     - OpenSTA: 58,756 instances, 64,746 nets, 66 ports
    * - LEF abstract
      - ``hitclust_top.lef``
      - OpenROAD: class BLOCK, 70 pins on 86 TopMetal2 bond pad shapes,
-       14,702 obstruction shapes
+       14,793 obstruction shapes
    * - DEF
      - ``hitclust_top.def``
-     - OpenROAD: 273,740 components, 64,675 nets, 70 special nets
+     - OpenROAD: 273,747 components, 64,680 nets, 70 special nets
    * - Liberty timing models, func mode
      - ``hitclust_top_slow_1p08V_125C.lib``, ``..._typ_1p20V_25C.lib``,
        ``..._fast_1p32V_m40C.lib``
@@ -423,7 +425,7 @@ On the sixth full pass (commit a8d027c) every view was built and read back:
    * - SPEF at each corner
      - ``hitclust_top_CORNER.spef``
      - timed with the netlist and SDC by OpenSTA: worst func setup slack
-       0.1490 ns slow, 2.0293 ns typical, 2.6610 ns fast, equal to the
+       0.0575 ns slow, 2.0519 ns typical, 2.6767 ns fast, equal to the
        sign-off figures
    * - SDC of each mode
      - ``hitclust_top_func.sdc``, ``_bist.sdc``, ``_shift.sdc``
@@ -439,12 +441,15 @@ Open items
 
 Each item names the pass its figure comes from.
 
-* The sign-off run of the sixth full pass ends SIGNOFF OPEN, not SIGNOFF
+* The sign-off run of the seventh full pass ends SIGNOFF OPEN, not SIGNOFF
   PASS, for one reason: its routing check counts the 66 signal bond pads on
   TopMetal2 against the top signal layer. A separate check confirms that
   every signal wire lies on Metal1 to Metal5. Setup, hold and removal are met
-  in every mode and corner (worst setup +0.149 ns, ``irq`` output +0.245 ns,
-  worst hold +0.083 ns), and DRC and LVS are clean.
+  in every mode and corner (worst setup +0.0575 ns, ``irq`` output
+  +0.225 ns, worst hold +0.079 ns), and DRC and LVS are clean.
+* With the sealed GDS's fill, timed as grounded metal, setup keeps only
+  +0.0023 ns at the slow corner (func and bist). Sign-off's own extraction
+  does not see the fill.
 * The first synthesis at 48 labels has 41,526 cells, 34% above the planned
   31,000.
 * Scan capture and ATPG patterns are not part of the project. Only the shift

@@ -624,8 +624,8 @@ beside it that drives the wire to the pad and a ``buf_1`` that takes its scan
 load (``flow/port_registers.tcl``), so that the flop sees a light load and
 the pad a sharp edge. The margin was -0.0054 ns on the fourth full pass,
 with the flop 1,031 um away, -0.064 ns on the fifth, with the flop beside
-the pad but driving it itself, and +0.245 ns on the sixth with both buffers
-(sign-off, slow corner). ``irq`` is the port to watch when the tree changes.
+the pad but driving it itself, +0.245 ns on the sixth with both buffers,
+and +0.225 ns on the seventh (sign-off, slow corner). ``irq`` is the port to watch when the tree changes.
 
 Sizes and margins
 -----------------
