@@ -142,12 +142,23 @@ global router's, and DRC counts the markers of the kit's deck.
      - 0 markers, LVS clean, IR drop 0.349%
      - die 3.289 mm square, 52.94% utilization
      - sixth_pass.rst, release.rst
+   * - seventh full pass, release 1.0.1
+     - RTL a5b25b7, flow from a fresh clone of 614ca6b brought to 91d325a
+     - GDS with seal ring and fill, complete sign-off run, SIGNOFF OPEN
+       (routing tool row only); timing with fill; release run
+     - +0.0575 (sign-off, slow corner); +0.0023 with fill
+     - 0.000 (sign-off, slow corner)
+     - +0.079 (fast corner)
+     - 0
+     - 0 markers, LVS clean, IR drop 0.347%
+     - die 3.289 mm square, 52.93% utilization
+     - release_1_0_1.rst
 
 The file signoff.csv is written by the ``signoff`` command itself, with
 ``--record`` (``make signoff SIGNOFF_FLAGS=--record``). It holds the figures
-of the last complete sign-off run, now that of the sixth full pass. The
+of the last complete sign-off run, now that of the seventh full pass. The
 pictures in maps/ are the IR drop and current density maps of both rails
-that ``scripts/current_density.py`` drew for the sixth full pass
-(``make grid-report``). routed.png and placed.png are the sixth pass's
+that ``scripts/current_density.py`` drew for the seventh full pass
+(``make grid-report``). routed.png and placed.png are the seventh pass's
 layout after routing and after placement (``make image-routed``, ``make
 image``).

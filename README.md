@@ -10,7 +10,7 @@ SystemVerilog RTL with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed layout of the sixth full pass, release 1.0: the
+The picture shows the routed layout of the seventh full pass, release 1.0.1: the
 four map banks in the west and centre with the lookup channel between them,
 the FIFO and table SRAMs on the north row, the hit store in the south-east,
 and the TopMetal1 and TopMetal2 grid over the whole core.
@@ -29,87 +29,102 @@ and the TopMetal1 and TopMetal2 grid over the whole core.
 
 ## Status
 
-Release 1.0 is commit a8d027c (tag `v1.0`). It is not signed off: the
-complete sign-off run of the sixth full pass ends SIGNOFF OPEN with 28 checks
-passed and one open, the routing check, whose only miss is the 66 bond pads
-on TopMetal2 ('tool:' row in signoff/pending). Setup, hold and removal are
-met in every mode and corner, and DRC and LVS are clean. The sixth pass
-rebuilt the design from synthesis in a fresh clone of 46a0b12 with an empty
-`build/`; commit a8d027c differs from it only in signoff/pending, so no stage
-reran, and the sign-off ran on a8d027c (runs/sixth_pass.rst,
-runs/release.rst). Every figure below comes from that pass: RTL a5b25b7,
-flow 46a0b12, sign-off by `make signoff SIGNOFF_FLAGS=--record`, which
-renewed runs/signoff.csv.
+Release 1.0.1 is commit 91d325a (tag `v1.0.1`); release 1.0 was a8d027c
+(tag `v1.0`). Release 1.0.1 is not signed off: the complete sign-off run of
+the seventh full pass ends SIGNOFF OPEN with 28 checks passed and one open,
+the routing check, whose only miss is the 66 bond pads on TopMetal2 ('tool:'
+row in signoff/pending). Setup, hold and removal are met in every mode and
+corner, with and without the sealed GDS's metal fill, and DRC and LVS are
+clean. The seventh pass rebuilt the design in a fresh clone with an empty
+`build/`, started at 614ca6b and brought stage by stage to 91d325a as its
+fixes landed; make's content stamps reran only the stages whose inputs
+changed (runs/release_1_0_1.rst). Every figure below comes from that pass:
+RTL a5b25b7, flow and sign-off 91d325a, sign-off by `make signoff
+SIGNOFF_FLAGS=--record`, which renewed runs/signoff.csv. Commits after
+91d325a change only documents and records.
 
 RTL changes after the freeze at ae63409, each for a setup report: the
 one-cycle merge (df0a28f, fa28363) for the third pass's -0.289 ns, and the
 table queue's head register (a5b25b7) for -1.134 ns at global routing.
 
-| Target | Limit | Measured (sixth pass) | Source |
+| Target | Limit | Measured (seventh pass) | Source |
 |---|---|---|---|
 | Throughput, workload | at most 2.0 cycles per hit | 2.000 (9,000 cycles for 4,500 hits) | sign-off bench, `+test=workload` |
 | Bench runs | all pass | 16 of 16 items, 12 runs | sign-off bench |
-| Mutants, all modules and control logic | at least 85% and 70% | 26 of 30 (86.7%), 16 of 20 (80%) | sign-off mutants |
-| Coverage, lines and branches | 90% each | 100% and 100%, eight listed exclusions | sign-off coverage |
+| RTL assertions | none fires, bad copies rejected | 12 of 12 runs with `--assert`, no assertion fired; `a_head_op` and `a_map_write_latency` each stopped their broken copy | `make bench-assert`, `make bench-assert-bad` |
+| Mutants, all modules and control logic | at least 85% and 70% | 26 of 30 (86.7%), 19 of 20 (95%) | sign-off mutants |
+| Coverage, lines and branches | 90% each | 100% and 100% (1,223 and 500), eight listed exclusions | sign-off coverage |
 | Gate simulation, synthesized and final netlists | all pass | 24 of 24 items: 12 tests on each netlist, four seeds each | sign-off gatesim |
-| BIST on the final netlist | every macro passes | `BIST_DONE` 23,056 cycles after `BIST_START`, `BIST_FAIL` 0 on all eleven macros | sign-off gatesim, `+test=bist` |
+| BIST on the final netlist | every macro passes | `BIST_DONE` 23,056 cycles after `BIST_START`, the bench's BIST checks pass | sign-off gatesim, `+test=bist` |
 | Scan shift through every chain, final netlist | all eight chains | 750 x 5 and 749 x 3 flops (5,997), every bit correct | `make scan-shift` |
-| Equivalence, final netlist against the RTL | every register and SRAM input proved | equiv 6 of 6; rtl 6 of 6 in the whole run (6,040 registers, 2,358 macro inputs) | sign-off equiv and rtl |
+| Equivalence, final netlist against the RTL | every register and SRAM input proved | equiv 6 of 6; rtl 6 of 6 in the whole run | sign-off equiv and rtl |
 | Cells | about 31,000 | 41,526 at `N_CLUSTERS` = 48 (34% over) | runs/first_synthesis.rst |
-| Setup, func and bist, slow corner | no negative slack | +0.149 ns (find path to `group_valid[7]`); `irq` output +0.245 ns | sign-off slack |
-| Hold and removal, every mode and corner | no negative slack | hold +0.083 ns (fast corner); removal in shift mode +0.412 ns | sign-off slack |
+| Setup, func and bist, slow corner | no negative slack | +0.0575 ns (`fd_source[3]` to `cand_valid[0]`); `irq` output +0.225 ns | sign-off slack |
+| Setup with the GDS's fill, every mode and corner | no negative slack | +0.0023 ns (func and bist, slow corner; fill grounded) | `make timing-fill` |
+| SPI inputs from the falling edge of `spi_sclk` | no negative slack | setup +7.13 ns (slow), +8.64 ns (fast) | runs/release_1_0_1.rst |
+| Hold and removal, every mode and corner | no negative slack | hold +0.079 ns (fast corner), +0.086 ns with fill; removal in shift mode +0.401 ns | sign-off slack, `make timing-fill` |
 | Slew, capacitance, fanout | Liberty's limits | met, 28 of 28 | sign-off electrical |
-| Clock pin slew, port skew | at most 150 ps, 0.5 ns | 101.65 ps, 0.438 ns; 21 of 21 | sign-off clocks |
-| IR drop | 1.6% at the workload's power | 0.349% (4.19 mV on VSS), 0.332% on VDD | sign-off ir |
-| Current density | 56% of the LEF limit | 17.75% worst (VSS, Metal5), 22.19% at 1.25 times the power | `make current-density`, runs/grid.rst |
-| Power, workload, typical corner | no limit set | 143.4 mW (81.95 mW in the pads) | sign-off power |
-| Utilization, routed | 52.5% to 53.5% | 52.94% | `make utilization` |
+| Clock pin slew, port skew | at most 150 ps, 0.5 ns | 102.23 ps, 0.380 ns; 21 of 21 | sign-off clocks |
+| IR drop | 1.6% at the workload's power | 0.347% (4.16 mV on VSS), 0.330% on VDD | sign-off ir |
+| Current density | 56% of the LEF limit | 17.74% worst (VSS, Metal5) | `make current-density`, runs/grid.rst |
+| Power, workload, typical corner | no limit set | 143.4 mW (81.96 mW in the pads) | sign-off power |
+| Utilization, routed | 52.5% to 53.5% | 52.93% | `make utilization` |
 | Die area | 10.60 to 10.95 mm2 | 10.82 mm2 (3,289.44 um square) | sign-off goals |
 | LVS | clean | clean, 29 of 29 items | sign-off lvs |
 | DRC | clean | clean, 591 rules and density, no marker | sign-off drc |
 | Signal routing | clean, signal wires on Metal1 to Metal5 | 0 opens, shorts and router violations; the 66 signal bond pads on TopMetal2 (tool row) | sign-off routing, `make signal-layers` |
-| Hand-off views | every view read back | all read back; timed netlist equal to sign-off at all three corners (0.1490, 2.0293, 2.6610 ns); 8 of 8 broken views rejected | `make views`, `make views-bad` |
+| Hand-off views | every view read back | all read back; timed netlist equal to sign-off at all three corners (0.0575, 2.0519, 2.6767 ns); 8 of 8 broken views rejected | `make views`, `make views-bad` |
 
 ### Closed
 
 - Specification, interface, review table, reference model and its cases.
 - Complete RTL at full size, the testbench with twelve runs, coverage.
-- Mutants: 26 of 30 over all modules and 16 of 20 in the control logic.
+- Mutants: 26 of 30 over all modules and 19 of 20 in the control logic; the
+  four survivors over all modules and the one in control logic that no port
+  shows are listed with their reasons (doc/verification.rst).
+- The RTL assertions in every CI and sign-off run (`make bench-assert`).
 - `N_CLUSTERS` set to 48 from the measured count and the workload's
   throughput.
-- Constraints for the func, bist and shift modes.
+- Constraints for the func, bist and shift modes, with the SPI inputs timed
+  from the falling edge of `spi_sclk` as a mode 0 master drives them.
 - The flow from RTL to a sealed and filled GDS, with scan stitching into
   eight balanced chains, the clock tree with the forwarded clock outside it,
-  routing without overflow or router violations, two rounds of repair after
-  routing as ECOs that keep every wire they do not change, seal ring and fill.
-- Setup, hold and removal in every mode and corner at sign-off, the `irq`
-  output and the core reset synchronizer in shift mode included.
+  routing without overflow or router violations, three rounds of repair after
+  routing and an ECO for the SPI input's shift-mode hold, each keeping every
+  wire it does not change, seal ring and fill.
+- Setup, hold and removal in every mode and corner at sign-off, and again
+  with the sealed GDS's metal fill (`make timing-fill`), which keeps away from
+  the wires of timing-critical nets.
 - The core sized for 53% routed utilization, inside the die area goal.
-- DRC clean, with fill strips on Metal2 to Metal4 for the dense logic; LVS
-  clean.
+- DRC clean, with fill strips on Metal2 to Metal4 for the dense logic and on
+  Metal5 in its thin windows; LVS clean.
 - The comparison of the final netlist with the RTL in the whole sign-off run.
 - Hand-off views with read-back (`make views`), the integration guide
   (doc/integration.rst), the generated pad table (doc/pad_list.rst) and the
-  grid report (runs/grid.rst, `make grid-report`), all from the sixth pass.
+  grid report (runs/grid.rst, `make grid-report`), all from the seventh pass.
 - A rebuild from a fresh clone with an empty `build/` and the release run
-  (runs/release.rst).
+  (runs/release_1_0_1.rst).
+- A check of every listed tool before `make signoff`, `make views` and `make
+  ci` start (`make tools`).
 - The project's own checks, each seen to fail on a bad input and each run by
   `make signoff`.
 
 ### Open
 
 - The routing check counts the TopMetal2 bond pads against the top signal
-  layer ('tool:' row); `make signal-layers` stands in. Because of this row
-  the release bars (`--release`) end SIGNOFF FAIL (runs/release.rst).
-- The sign-off bench builds without Verilator's `--assert`, so the RTL
-  assertions are evaluated only by a separate run (doc/verification.rst).
-- The fill strips are not in the extracted parasitics, and the kit's rule
-  file gives 2.0 um as the minimum fill width where its extra deck and fill
-  macro use 1.0 um (doc/floorplan.rst).
-- Metal5 keeps 1.14 points over the kit's 25% in its worst 800 um window
-  (26.14%); strips on Metal5 would take its global density near the kit's
-  60%, so it takes squares alone.
+  layer ('tool:' row, tried again on this pass); `make signal-layers` stands
+  in. Because of this row the release bars (`--release`) end SIGNOFF FAIL
+  (runs/release_1_0_1.rst).
+- Setup with fill is met by 2.3 ps, and without fill by 57.5 ps, where
+  release 1.0 had 149 ps: the repair rounds after routing land differently
+  from one build to the next. Fill is timed as grounded, the pessimistic
+  bound, and at the slow and fast corners only. Sign-off's own extraction
+  does not see the fill.
+- The kit's rule file gives 2.0 um as the minimum fill width where its extra
+  deck and fill macro use 1.0 um (doc/floorplan.rst).
 - The cell count is 34% above the planned 31,000.
+- Two sign-off runs side by side run out of memory on a 47 GB machine (28.3
+  GB for one run).
 
 ## Using the repository
 
@@ -136,13 +151,16 @@ signoff/pending).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test and case check, then the bench with coverage and mutants beside the flow through placement, the floorplan check on the placed design and on a broken one, and the early sign-off |
+| `make ci` | the test command: tool check, model self-test and case check, then the bench with coverage and mutants, the flow through placement with the floorplan check on the placed design and on a broken one and the early sign-off, and the assertion run with its bad inputs, side by side |
+| `make tools`, `make tools-bad` | check every tool, Python module and kit file that this table lists; the check rejecting broken set-ups |
+| `make bench-assert`, `make bench-assert-bad` | the testbench with Verilator's `--assert`, every run; two broken RTL copies that an assertion must stop |
 | `make cases` | regenerate the bench cases from the reference model |
 | `make bench` | run the testbench on the RTL |
 | `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make detail-route`, `make route`, `make final`, `make gds` | flow stages, each saving its database under `build/flow`; `make route` adds the repair on extracted wires after `detail-route` |
-| `make gds-finish` | the sign-off GDS with the kit's seal ring and fill |
+| `make gds-finish` | the sign-off GDS with the kit's seal ring and fill, kept away from the wires of timing-critical nets |
+| `make timing-fill`, `make timing-fill-bad` | timing of every mode at the slow and fast corners with the sealed GDS's fill; the check rejecting a short fill list and a negative slack |
 | `make timing`, `make count`, `make image`, `make image-routed` | placed timing report, cells per unit, layout pictures |
-| `make signoff` | the whole flow, the sign-off run, the RTL comparison on its own and the own checks |
+| `make signoff` | the tool check, the whole flow, the sign-off run, the RTL comparison on its own and the own checks, timing with fill and the assertion run among them |
 | `make signoff-rtl` | the RTL comparison alone on the final netlist (`signoff/hitclust_rtl.toml`) |
 | `make views`, `make views-bad` | hand-off views in `build/views`, read back; the read-back rejecting broken views |
 | `make pad-list-doc`, `make grid-report` | the pad table and the grid report from the final database |
