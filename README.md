@@ -34,8 +34,8 @@ Release 1.0.1 is commit 91d325a (tag `v1.0.1`); release 1.0 was a8d027c
 the seventh full pass ends SIGNOFF OPEN with 28 checks passed and one open,
 the routing check, whose only miss is the 66 bond pads on TopMetal2 ('tool:'
 row in signoff/pending). Setup, hold and removal are met in every mode and
-corner, with and without the sealed GDS's metal fill, and DRC and LVS are
-clean. The seventh pass rebuilt the design in a fresh clone with an empty
+corner, and again at the slow and fast corners with the sealed GDS's metal
+fill, and DRC and LVS are clean. The seventh pass rebuilt the design in a fresh clone with an empty
 `build/`, started at 614ca6b and brought stage by stage to 91d325a as its
 fixes landed; make's content stamps reran only the stages whose inputs
 changed (runs/release_1_0_1.rst). Every figure below comes from that pass:
@@ -66,7 +66,7 @@ table queue's head register (a5b25b7) for -1.134 ns at global routing.
 | Slew, capacitance, fanout | Liberty's limits | met, 28 of 28 | sign-off electrical |
 | Clock pin slew, port skew | at most 150 ps, 0.5 ns | 102.23 ps, 0.380 ns; 21 of 21 | sign-off clocks |
 | IR drop | 1.6% at the workload's power | 0.347% (4.16 mV on VSS), 0.330% on VDD | sign-off ir |
-| Current density | 56% of the LEF limit | 17.74% worst (VSS, Metal5) | `make current-density`, runs/grid.rst |
+| Current density | 56% of the LEF limit | 17.74% worst (VSS, Metal5), 22.18% at 1.25 times the power | `make current-density`, runs/grid.rst |
 | Power, workload, typical corner | no limit set | 143.4 mW (81.96 mW in the pads) | sign-off power |
 | Utilization, routed | 52.5% to 53.5% | 52.93% | `make utilization` |
 | Die area | 10.60 to 10.95 mm2 | 10.82 mm2 (3,289.44 um square) | sign-off goals |
