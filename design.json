@@ -15,6 +15,7 @@
     "rtl/cluster_table.sv",
     "rtl/hit_store.sv",
     "rtl/cluster_out.sv",
+    "rtl/revision_tie.sv",
     "rtl/spi_regs.sv",
     "rtl/mbist.sv",
     "rtl/hitclust_core.sv",

@@ -268,6 +268,18 @@ that are not listed read 0 and ignore writes.
      - R
      - 0
      - labels in use (open, closing or waiting to be freed)
+   * - 0x0F
+     - ``REVISION``
+     - R
+     - 0x0101
+     - 15:8 major and 7:0 minor revision of the chip's layout (release 1.1
+       reads 1.1); a metal-only change steps the minor field
+
+Each ``REVISION`` bit is driven by one of a pair of tie cells, a tie-high and
+a tie-low that sit side by side. A metal-only change moves a bit's wire from
+one cell of its pair to the other, so the register tells you which metal
+revision a part carries. ``REVISION`` reads the same through every reset and
+BIST.
 
 SPI-facing registers are ``WINDOW``, ``LATE_BAND``, ``IDLE_LIMIT``,
 ``IRQ_ENABLE``, ``IRQ_STATUS`` and ``BIST_FAIL`` with the BIST bits of

@@ -48,8 +48,12 @@ module spi_regs (
     localparam logic [6:0] ADDR_CLUSTER_COUNT = 7'h0C;
     localparam logic [6:0] ADDR_FORCED_COUNT  = 7'h0D;
     localparam logic [6:0] ADDR_OPEN_LABELS   = 7'h0E;
+    localparam logic [6:0] ADDR_REVISION      = 7'h0F;
 
     localparam logic [15:0] CHIP_ID = 16'h4843;
+
+    // Major and minor revision of the metal layers
+    localparam logic [15:0] REVISION = 16'h0101;
 
     // Counters in address order: drop, late, link error, cluster, forced
     localparam int COUNTERS = 5;
@@ -303,6 +307,13 @@ module spi_regs (
         end
     end
 
+    // Revision from tie cells
+    logic [15:0] revision;
+
+    revision_tie #(.VALUE (REVISION)) u_revision (
+        .value (revision)
+    );
+
     // Hold read data for the sclk side until the next read
     always_comb begin
         case (held_address)
@@ -320,6 +331,7 @@ module spi_regs (
             ADDR_CLUSTER_COUNT: read_value = count_value[3];
             ADDR_FORCED_COUNT:  read_value = count_value[4];
             ADDR_OPEN_LABELS:   read_value = {9'd0, open_labels};
+            ADDR_REVISION:      read_value = revision;
             default:            read_value = 16'd0;
         endcase
     end
