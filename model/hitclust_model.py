@@ -14,6 +14,10 @@ REG_WINDOW = 0x02
 REG_LATE_BAND = 0x03
 REG_IDLE_LIMIT = 0x04
 REG_LATE_COUNT = 0x0A
+REG_ID = 0x00
+REG_REVISION = 0x0F
+CHIP_ID = 0x4843
+REVISION = 0x0101
 CORE_RESET = 0x0001
 FLUSH = 0x0002
 BIST_START = 0x0004
@@ -143,6 +147,13 @@ class Clusterer:
                 self.reset_core()
             elif data & FLUSH:
                 self.flush('flush')
+
+    def read_register(self, address):
+        if address == REG_ID:
+            return CHIP_ID
+        if address == REG_REVISION:
+            return REVISION
+        raise ValueError(f'register {address:02x} is not modelled')
 
     def apply(self, command):
         op = command >> 60

@@ -214,6 +214,14 @@ def test_generator_refuses_long_ladder():
     raise AssertionError('a ladder of 44 labels was accepted')
 
 
+def test_read_only_registers():
+    clusterer = make()
+    clusterer.write_register(model.REG_REVISION, 0xFFFF)
+    clusterer.write_register(model.REG_CONTROL, model.CORE_RESET)
+    assert clusterer.read_register(model.REG_ID) == 0x4843
+    assert clusterer.read_register(model.REG_REVISION) == 0x0101
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith('test_')]
     passed = failed = 0
