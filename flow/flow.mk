@@ -23,8 +23,9 @@ FLOW_PLACE_INPUTS     = flow/place_repair.tcl
 FLOW_CTS_INPUTS       = flow/config_cts.mk flow/cts_pre.tcl flow/cts_repair.tcl $(HITCLUST_SDC)
 FLOW_ROUTE_INPUTS     = flow/config_route.mk flow/global_route_pre.tcl flow/cluster_link_delay.tcl \
 	flow/shift_hold_delay.tcl flow/spi_reset_delay.tcl flow/corner_rc.tcl
-FLOW_REPAIR_INPUTS    = flow/route_repair.tcl flow/strap_cuts.tcl flow/clock_sink_buffer.tcl flow/eco_nets.tcl
-FLOW_ECO_INPUTS       = flow/spi_hold_eco.tcl
+FLOW_REPAIR_INPUTS    = flow/route_repair.tcl flow/strap_cuts.tcl flow/clock_sink_buffer.tcl flow/eco_nets.tcl \
+	flow/route_incremental.tcl
+FLOW_ECO_INPUTS       = flow/spi_hold_eco.tcl flow/route_incremental.tcl
 
 # Rewrite a stamp only when the hash of its inputs changes, so that make reruns
 # a stage when the content of an input changes, not its date

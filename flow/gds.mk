@@ -33,7 +33,8 @@ $(GDS_CRITICAL)/slow.spef: $(FLOW_RESULTS)/6_final.odb scripts/timing_fill_extra
 	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 1.12 PF/' $(@D)/nominal.spef > $@.partial
 	mv $@.partial $@
 
-$(GDS_CRITICAL)/%.tsv: $(GDS_CRITICAL)/slow.spef scripts/critical_nets.tcl $(GDS_CRITICAL_SDC)/hitclust_%.sdc
+$(GDS_CRITICAL)/%.tsv: $(GDS_CRITICAL)/slow.spef scripts/critical_nets.tcl scripts/sta_setup.tcl \
+		$(GDS_CRITICAL_SDC)/hitclust_%.sdc
 	@CRITICAL_MODE=$* CRITICAL_SLACK=$(GDS_CRITICAL_SLACK) CRITICAL_OUT=$@ CRITICAL_LIBERTY="$(VIEWS_SLOW_LIBERTY)" \
 		CRITICAL_DB=$(FLOW_RESULTS)/6_final.odb CRITICAL_SPEF=$< CRITICAL_SDC=$(GDS_CRITICAL_SDC)/hitclust_$*.sdc \
 		CRITICAL_ROOT=$(GDS_CRITICAL_ROOT) /usr/bin/time -f "gds-finish: $* mode timing: %e s, %M kB" \

@@ -33,6 +33,7 @@ load_design $repair_input 5_1_grt.sdc
 remove_fillers
 set_propagated_clock [all_clocks]
 source flow/eco_nets.tcl
+source flow/route_incremental.tcl
 
 # Pad strap cuts that crowd the grid's TopVia2 arrays
 source flow/strap_cuts.tcl
@@ -118,31 +119,14 @@ repair_timing -setup -setup_margin 0.3 -sequence $repair_sequence
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_dont_touch $delay_nets
 
-# Legalize new and resized cells only
-set locked [::eco_cells_lock $cell_record]
-detailed_placement
-::eco_cells_unlock $locked
-check_placement -verbose
-
-# Take the wires off the changed nets
-lassign [::eco_nets_clear $net_record] rerouted kept
+# Legalize new and resized cells only and take the wires off the changed nets
+lassign [::route_incremental_prepare $cell_record $net_record] rerouted kept
 
 # Route the changed nets with the flow's own router arguments
-global_route -end_incremental
-global_connect
-set route_args [list -output_drc $::env(REPORTS_DIR)/${repair_stem}_drc.rpt]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
-    lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
+    set route_args [list -output_drc $::env(REPORTS_DIR)/${repair_stem}_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)]
 } else {
-    append_env_var route_args dbProcessNode -db_process_node 1
-    append_env_var route_args OR_SEED -or_seed 1
-    append_env_var route_args OR_K -or_k 1
-    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-    append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-    append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-    lappend route_args -verbose 1
+    set route_args [::route_incremental_args $::env(REPORTS_DIR)/${repair_stem}_drc.rpt]
 }
 set route_seconds 0
 proc ::route_repair_route {} {

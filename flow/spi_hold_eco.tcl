@@ -12,6 +12,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_6_route_repair.odb 5_1_grt.sdc
 remove_fillers
 source flow/eco_nets.tcl
+source flow/route_incremental.tcl
 
 # Record pins and cells ahead of the change
 set net_record [::eco_nets_record]
@@ -30,26 +31,9 @@ foreach stage {0 1} {
 }
 puts "SPI hold ECO: [llength $loads] loads of [get_full_name $pad_net] behind two delay cells"
 
-# Place the new cells only
-set locked [::eco_cells_lock $cell_record]
-detailed_placement
-::eco_cells_unlock $locked
-check_placement -verbose
-
-# Route the changed nets with the flow's own router arguments
-lassign [::eco_nets_clear $net_record] rerouted kept
-global_route -end_incremental
-global_connect
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_7_spi_hold_drc.rpt]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -verbose 1
+# Place the new cells only, then route the changed nets with the flow's own router arguments
+lassign [::route_incremental_prepare $cell_record $net_record] rerouted kept
+set route_args [::route_incremental_args $::env(REPORTS_DIR)/5_7_spi_hold_drc.rpt]
 log_cmd detailed_route {*}$route_args
 
 # Check antennas on the new wires

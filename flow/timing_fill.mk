@@ -17,8 +17,9 @@ TIMING_FILL_RULES   ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rc
 TIMING_FILL_CUTS    ?= Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
 TIMING_FILL_MAP     ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-# The slow corner comes first: the report reads its worst path
-TIMING_FILL_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+# The slow corner comes first, since the report reads its worst path. The
+# typical corner takes the nominal capacitance, as sign-off's SPEF does.
+TIMING_FILL_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TIMING_FILL_MODES   = func bist shift
 
 TIMING_FILL_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
@@ -91,7 +92,7 @@ $(foreach case,unfilled filled,$(foreach corner,$(TIMING_FILL_CORNERS),$(eval $(
 # every time, since it takes seconds and the constraints source other files.
 define timing_fill_sta
 $(TIMING_FILL_DIR)/sta/$(1)/$(2)/$(3)/slack.tsv: $(TIMING_FILL_DIR)/spef/$(subst reference,unfilled,$(1))_$(3).spef \
-		timing-fill-always
+		scripts/timing_fill_sta.tcl scripts/sta_setup.tcl timing-fill-always
 	@mkdir -p $$(@D)
 	@FILL_CASE=$(1) FILL_MODE=$(2) FILL_CORNER=$(3) FILL_OUT=$$(@D) FILL_LIBERTY="$$(call views_liberty,$(3))" \
 		FILL_DB=$(TIMING_FILL_DB) FILL_SPEF=$$< FILL_SDC=$(4) FILL_ROOT=$(TIMING_FILL_ROOT) \

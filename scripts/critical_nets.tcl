@@ -6,61 +6,19 @@ set out $::env(CRITICAL_OUT)
 set label "critical-nets $mode"
 set start [clock seconds]
 
-proc fail {message} {
-    puts "FAIL: $message"
-    exit 1
-}
-
-foreach file [concat $::env(CRITICAL_LIBERTY) $::env(CRITICAL_DB) $::env(CRITICAL_SPEF) $::env(CRITICAL_SDC)] {
-    if {![file exists $file]} {
-        fail "$label: $file is missing"
-    }
-}
+source [file join [file dirname [info script]] sta_setup.tcl]
 
 # Load the slow corner's views and the final database
-suppress_message STA 1212
-foreach lib_file $::env(CRITICAL_LIBERTY) {
-    read_liberty $lib_file
-}
-read_db $::env(CRITICAL_DB)
+sta_check_files $label [concat $::env(CRITICAL_LIBERTY) $::env(CRITICAL_DB) $::env(CRITICAL_SPEF) $::env(CRITICAL_SDC)]
+sta_load_views $::env(CRITICAL_LIBERTY) $::env(CRITICAL_DB)
 
-# Skip a load on a supply port. The constraints put one on every output, which
-# takes in the supply ports of the database, and the timer crashes on it.
-foreach command {port_ext_pin_cap port_ext_wire_cap} {
-    rename ::sta::set_$command ::sta::real_$command
-    proc ::sta::set_$command {port args} [format {
-        if {[port_direction $port] ni {power ground}} { real_%s $port {*}$args }
-    } $command]
-}
-
-# Read the constraints as sign-off does, from the project root
-set ::clock_tree_built 1
-set sdc_file [file normalize $::env(CRITICAL_SDC)]
+# Read the constraints and the parasitics
 set spef_file [file normalize $::env(CRITICAL_SPEF)]
 set out [file normalize $out]
-set here [pwd]
-cd $::env(CRITICAL_ROOT)
-source $sdc_file
-cd $here
-foreach clock [all_clocks] {
-    if {![$clock is_virtual]} {
-        set_propagated_clock $clock
-    }
-}
-sta::set_analysis_type_cmd on_chip_variation
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
+sta_read_constraints [file normalize $::env(CRITICAL_SDC)] $::env(CRITICAL_ROOT)
+set unannotated [sta_read_parasitics $label $spef_file]
 
-# Read the parasitics
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef_file] 1]
-read_spef $spef_file
-sta::set_path_divider /
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    fail "$label: cannot read the parasitic annotation report: $annotation"
-}
+# Report the worst setup slack
 set_cmd_units -time ns -capacitance fF -resistance kohm
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts [format "%s: worst setup slack %.4f ns, %d drivers without parasitics" $label $worst $unannotated]

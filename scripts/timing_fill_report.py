@@ -281,8 +281,9 @@ def report(options):
         failures.add(f"the unfilled extraction is not sign-off's {slow}.spef: {difference}")
     say("Extraction: the unfilled nominal SPEF " + ("differs from" if difference else "equals") +
         f" sign-off's {slow}.spef apart from its date and capacitance unit")
+    scaling = {corner: spef_units(signoff / "parasitics" / f"{corner}.spef")["*C_UNIT"] for corner in options.corners}
     for corner in options.corners:
-        say(f"  {corner}: *C_UNIT {spef_units(signoff / 'parasitics' / f'{corner}.spef')['*C_UNIT']} (sign-off's scaling)")
+        say(f"  {corner}: *C_UNIT {scaling[corner]} (sign-off's scaling)")
     say()
 
     # Sign-off's func slack again, from the unfilled parasitics and sign-off's effective constraints
@@ -335,7 +336,9 @@ def report(options):
     bare_totals, filled_totals = net_totals(work / "unfilled.raw"), net_totals(work / "filled.raw")
     if set(bare_totals) != set(filled_totals) or not bare_totals:
         failures.add("the SPEFs with and without fill hold different nets")
-    say("Signal-net capacitance per routing layer, nominal extraction (fF; x1.12 at slow, x0.88 at fast)")
+    factors = ", ".join((f"x{scaling[corner][:-3]}" if scaling[corner].endswith(" PF") else scaling[corner]) +
+                        f" at {corner.split('_')[0]}" for corner in options.corners)
+    say(f"Signal-net capacitance per routing layer, nominal extraction (fF; {factors})")
     say(f"  {'layer':<10} {'unfilled':>12} {'filled':>12} {'change':>11} {'%':>7}")
     for layer in sorted(set(bare_layers) | set(filled_layers), key=lambda name: (name == "via", name)):
         before, after = bare_layers[layer], filled_layers[layer]

@@ -1,76 +1,26 @@
 # Timing of one mode at one corner, with or without fill
 
-set mode $::env(FILL_MODE)
-set corner $::env(FILL_CORNER)
-set out $::env(FILL_OUT)
-set label "timing-fill $::env(FILL_CASE) $mode $corner"
+set label "timing-fill $::env(FILL_CASE) $::env(FILL_MODE) $::env(FILL_CORNER)"
 set start [clock seconds]
-
-proc fail {message} {
-    puts "FAIL: $message"
-    exit 1
-}
-
-foreach file [concat $::env(FILL_LIBERTY) $::env(FILL_DB) $::env(FILL_SPEF) $::env(FILL_SDC) $::env(FILL_ROOT)] {
-    if {![file exists $file]} {
-        fail "$label: $file is missing"
-    }
-}
-file mkdir $out
+source [file join [file dirname [info script]] sta_setup.tcl]
 
 # Load the corner's views and the final database
-suppress_message STA 1212
-foreach lib_file $::env(FILL_LIBERTY) {
-    read_liberty $lib_file
-}
-read_db $::env(FILL_DB)
+sta_check_files $label [concat $::env(FILL_LIBERTY) $::env(FILL_DB) $::env(FILL_SPEF) $::env(FILL_SDC) $::env(FILL_ROOT)]
+file mkdir $::env(FILL_OUT)
+sta_load_views $::env(FILL_LIBERTY) $::env(FILL_DB)
 
-# Skip a load on a supply port. The constraints put one on every output, which
-# takes in the supply ports of the database, and the timer crashes on it.
-foreach command {port_ext_pin_cap port_ext_wire_cap} {
-    rename ::sta::set_$command ::sta::real_$command
-    proc ::sta::set_$command {port args} [format {
-        if {[port_direction $port] ni {power ground}} { real_%s $port {*}$args }
-    } $command]
-}
-
-# Read the constraints as sign-off does, with the clock tree built
-set ::clock_tree_built 1
+# Read the constraints, in sign-off's units where given
 puts "$label: reading $::env(FILL_SDC)"
 if {[info exists ::env(FILL_SDC_UNITS)]} {
     set_cmd_units {*}$::env(FILL_SDC_UNITS)
 }
-
-# Source from the project root, which the constraints' own source lines start from
-set here [pwd]
-set sdc_file [file normalize $::env(FILL_SDC)]
 set spef_file [file normalize $::env(FILL_SPEF)]
-set out [file normalize $out]
-cd $::env(FILL_ROOT)
-source $sdc_file
-cd $here
-foreach clock [all_clocks] {
-    if {![$clock is_virtual]} {
-        set_propagated_clock $clock
-    }
-}
-sta::set_analysis_type_cmd on_chip_variation
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
+set out [file normalize $::env(FILL_OUT)]
+sta_read_constraints [file normalize $::env(FILL_SDC)] $::env(FILL_ROOT)
 
-# Read the parasitics
+# Read the parasitics and check that every routed net has them
 puts "$label: reading $spef_file"
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef_file] 1]
-read_spef $spef_file
-sta::set_path_divider /
-
-# Check that every routed net has its parasitics
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    fail "$label: cannot read the parasitic annotation report: $annotation"
-}
+set unannotated [sta_read_parasitics $label $spef_file]
 
 # Write the worst slack and total negative slack of each side
 set_cmd_units -time ns -capacitance fF -resistance kohm
