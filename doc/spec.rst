@@ -249,10 +249,9 @@ Cycles count from the cycle in which the second beat is at the pads.
        that have not yet written the map, extended time and late band
    * - 5
      - FD
-     - find: root = parent[label] and whether that root can be joined, for
-       each neighbour's map label and for both forwarded labels (the forest
-       is kept flat), then each neighbour's source selects among them; window
-       check and aging of every label in parallel; roots registered
+     - find: root = parent[label] for each neighbour label (the forest is kept
+       flat), forwarded labels included; window check and aging of every
+       label in parallel; roots registered
    * - 6
      - MG
      - merge: R is the lowest-numbered joinable root, or the lowest-numbered
@@ -268,15 +267,6 @@ registers keep the pixel and R of the last two hits through MG, and EX and FD
 use them. A forwarded label goes through parent[] like any other, because hit
 k+1 may have merged hit k's root. The parent pointers written at the end of MG
 are read by the next hit's FD in the next cycle.
-
-The source of each neighbour's label (map, newer or older forwarding
-register) is known at the end of EX, in the lookup, while the parent table
-sits in the cluster table across the channel from the banks. FD therefore
-looks up all eleven labels (nine map labels and the two forwarded ones) and
-lets the registered source select among the results last. With the select
-ahead of the lookups, the source register drove both lookups of every
-neighbour and was the start of the worst path at sign-off (0.057 ns of
-setup slack at the slow corner in release 1.0.1).
 
 The merge in MG goes from the registered candidate roots to the written
 parent pointers in one cycle, and with 48 labels it is the longest path of

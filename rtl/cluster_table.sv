@@ -15,10 +15,7 @@ module cluster_table
 
     input  logic                       fd_valid,
     input  logic [8:0]                 fd_occupied,
-    input  logic [8:0][1:0]            fd_source,
-    input  logic [8:0][LABEL_BITS-1:0] fd_map_label,
-    input  logic [LABEL_BITS-1:0]      forward_new_label,
-    input  logic [LABEL_BITS-1:0]      forward_old_label,
+    input  logic [8:0][LABEL_BITS-1:0] fd_label,
 
     input  logic                       mg_valid,
     input  logic [TIME_BITS-1:0]       mg_time,
@@ -99,12 +96,6 @@ module cluster_table
     logic [9:0]                  flush_wait;
 
     // FD, find
-    logic [8:0][LB-1:0]          map_root;
-    logic [8:0]                  map_joinable;
-    logic [LB-1:0]               new_root;
-    logic                        new_joinable;
-    logic [LB-1:0]               old_root;
-    logic                        old_joinable;
     logic [8:0][LB-1:0]          root;
     logic [8:0]                  joinable;
     logic [3:0]                  pair_valid;
@@ -176,35 +167,10 @@ module cluster_table
     // Find: one parent lookup per neighbour, then one candidate per group of pixels that touch
     // each other (own, NW and N; NE and E; SE and S; SW and W). Open clusters never touch, so a
     // group holds at most one joinable root and four candidates cover every merge.
-    // Look up the map's label of each neighbour and both forwarded labels, and select by source
-    // last: the source register sits in the lookup, far from the parent table
     always_comb begin
         for (int n = 0; n < 9; n++) begin
-            map_root[n]     = parent[fd_map_label[n]];
-            map_joinable[n] = joinable_root[map_root[n]];
-        end
-        new_root     = parent[forward_new_label];
-        new_joinable = joinable_root[new_root];
-        old_root     = parent[forward_old_label];
-        old_joinable = joinable_root[old_root];
-    end
-
-    always_comb begin
-        for (int n = 0; n < 9; n++) begin
-            case (fd_source[n])
-                FROM_NEW: begin
-                    root[n]     = new_root;
-                    joinable[n] = fd_occupied[n] & new_joinable;
-                end
-                FROM_OLD: begin
-                    root[n]     = old_root;
-                    joinable[n] = fd_occupied[n] & old_joinable;
-                end
-                default: begin
-                    root[n]     = map_root[n];
-                    joinable[n] = fd_occupied[n] & map_joinable[n];
-                end
-            endcase
+            root[n]     = parent[fd_label[n]];
+            joinable[n] = fd_occupied[n] & joinable_root[root[n]];
         end
     end
 

@@ -147,10 +147,7 @@ module hitclust_core
     logic [TIME_BITS-1:0]       reference_time;
     logic                       fd_valid;
     logic [8:0]                 fd_occupied;
-    logic [8:0][1:0]            fd_source;
-    logic [8:0][LABEL_BITS-1:0] fd_map_label;
-    logic [LABEL_BITS-1:0]      forward_new_label;
-    logic [LABEL_BITS-1:0]      forward_old_label;
+    logic [8:0][LABEL_BITS-1:0] fd_label;
     logic                       mg_valid;
     logic [TIME_BITS-1:0]       mg_time;
     logic [LABEL_BITS-1:0]      mg_root;
@@ -278,10 +275,7 @@ module hitclust_core
         .reference_time  (reference_time),
         .fd_valid        (fd_valid),
         .fd_occupied     (fd_occupied),
-        .fd_source         (fd_source),
-        .fd_map_label      (fd_map_label),
-        .forward_new_label (forward_new_label),
-        .forward_old_label (forward_old_label),
+        .fd_label        (fd_label),
         .mg_valid        (mg_valid),
         .mg_time         (mg_time),
         .mg_root         (mg_root),
@@ -331,10 +325,7 @@ module hitclust_core
         .reference_time  (reference_time),
         .fd_valid        (fd_valid),
         .fd_occupied     (fd_occupied),
-        .fd_source         (fd_source),
-        .fd_map_label      (fd_map_label),
-        .forward_new_label (forward_new_label),
-        .forward_old_label (forward_old_label),
+        .fd_label        (fd_label),
         .mg_valid        (mg_valid),
         .mg_time         (mg_time),
         .skip_block      (skip_block),

@@ -21,11 +21,6 @@ package hitclust_pkg;
     localparam int QUEUE_BUSY = QUEUE_DEPTH - 3;
     localparam int QUEUE_HEADER = QUEUE_DEPTH - 5;
 
-    // Source of a neighbour's label at FD: the map word, or the hit in MG or the one before it
-    localparam logic [1:0] FROM_MAP = 2'd0;
-    localparam logic [1:0] FROM_NEW = 2'd1;
-    localparam logic [1:0] FROM_OLD = 2'd2;
-
     // Skip list entries
     localparam int SKIP_DEPTH = 8;
 

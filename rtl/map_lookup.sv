@@ -28,10 +28,7 @@ module map_lookup
 
     output logic                       fd_valid,
     output logic [8:0]                 fd_occupied,
-    output logic [8:0][1:0]            fd_source,
-    output logic [8:0][LABEL_BITS-1:0] fd_map_label,
-    output logic [LABEL_BITS-1:0]      forward_new_label,
-    output logic [LABEL_BITS-1:0]      forward_old_label,
+    output logic [8:0][LABEL_BITS-1:0] fd_label,
 
     output logic                       mg_valid,
     output logic [TIME_BITS-1:0]       mg_time,
@@ -78,6 +75,9 @@ module map_lookup
     output logic [3:0]                 bist_fail
 );
 
+    localparam logic [1:0] FROM_MAP  = 2'd0;
+    localparam logic [1:0] FROM_NEW  = 2'd1;
+    localparam logic [1:0] FROM_OLD  = 2'd2;
 
     // Place of a pixel in the map: bank, word address and byte
     function automatic logic [15:0] pixel_place(input logic [15:0] pixel);
@@ -144,6 +144,8 @@ module map_lookup
     // Forwarding
     logic                  forward_new_valid;
     logic [15:0]           forward_new_pixel;
+    logic [LABEL_BITS-1:0] forward_new_label;
+    logic [LABEL_BITS-1:0] forward_old_label;
 
     // Time extension
     logic [TIME_BITS-1:0]  time_prev;
@@ -163,6 +165,8 @@ module map_lookup
     logic [3:0]                 fd_age;
     logic                       fd_late;
     logic [TIME_BITS-1:0]       fd_time;
+    logic [8:0][1:0]            fd_source;
+    logic [8:0][LABEL_BITS-1:0] fd_map_label;
     logic                       fd_erased;
     logic                       fd_erased_now;
 
@@ -430,6 +434,15 @@ module map_lookup
         end
     end
 
+    always_comb begin
+        for (int n = 0; n < 9; n++) begin
+            case (fd_source[n])
+                FROM_NEW: fd_label[n] = forward_new_label;
+                FROM_OLD: fd_label[n] = forward_old_label;
+                default:  fd_label[n] = fd_map_label[n];
+            endcase
+        end
+    end
 
     // MG stage
     always_ff @(posedge clk or negedge rst_n) begin
