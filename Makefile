@@ -59,6 +59,9 @@ image-routed: $(FLOW_RESULTS)/6_final.odb
 include flow/checks.mk
 include flow/physical.mk
 
+# Spare cells and revision tie pairs on the layout
+include flow/spares.mk
+
 # Testbench with the RTL assertions
 include flow/assertions.mk
 
@@ -80,7 +83,8 @@ include flow/tools.mk
 SIGNOFF_OUT = build/signoff/hitclust
 OWN_CHECKS  = check-floorplan check-floorplan-bad scan-shift scan-shift-bad reset-x reset-x-bad \
 	utilization utilization-bad current-density current-density-bad pad-list pad-list-bad \
-	signal-layers signal-layers-bad tools-bad bench-assert bench-assert-bad timing-fill timing-fill-bad
+	signal-layers signal-layers-bad tools-bad bench-assert bench-assert-bad timing-fill timing-fill-bad \
+	spare-cells spare-cells-bad spare-stages spare-stages-bad revision-pairs revision-pairs-bad
 
 .PHONY: signoff-run signoff-rtl signoff-own
 signoff: tools-signoff

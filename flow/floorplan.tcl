@@ -62,3 +62,7 @@ puts [format "Floorplan: core %.2f x %.2f um at %.2f um, die %.2f um square, uti
     $core_width $core_height $core_origin $die_side \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
     [expr {100.0 * ($cell_area * $cell_growth + $macro_area) / ($core_width * $core_height)}]]
+
+# Keep the revision tie pairs whole through this step
+source flow/revision_ties.tcl
+::revision_ties_hold

@@ -17,8 +17,9 @@ ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 # Inputs of each stage, by content
 FLOW_SYNTH_INPUTS     = $(FLOW_CONFIG) $(HITCLUST_RTL) $(HITCLUST_SDC)
 FLOW_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pads.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl \
-	flow/pdn.tcl flow/pad_straps.tcl flow/make_tracks.tcl
-FLOW_GLOBAL_INPUTS    = flow/global_place_post.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/place_check.tcl flow/sdc_check.tcl
+	flow/pdn.tcl flow/pad_straps.tcl flow/make_tracks.tcl flow/revision_ties.tcl
+FLOW_GLOBAL_INPUTS    = flow/global_place_post.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/place_check.tcl flow/sdc_check.tcl \
+	flow/free_sites.tcl flow/revision_ties.tcl flow/spare_cells.tcl
 FLOW_PLACE_INPUTS     = flow/place_repair.tcl
 FLOW_CTS_INPUTS       = flow/config_cts.mk flow/cts_pre.tcl flow/cts_repair.tcl $(HITCLUST_SDC)
 FLOW_ROUTE_INPUTS     = flow/config_route.mk flow/global_route_pre.tcl flow/cluster_link_delay.tcl \
