@@ -59,7 +59,10 @@ export MAX_ROUTING_LAYER   = Metal5
 
 # Placement
 export PLACE_DENSITY         = 0.45
-export GPL_TIMING_DRIVEN     = 0
+# Timing-driven global placement pulls the find path's high-fanout label and
+# source registers towards their loads: on release 1.0.1's RTL it began route
+# repair at -0.23 ns instead of -0.99 ns
+export GPL_TIMING_DRIVEN     = 1
 export DONT_BUFFER_PORTS     = 1
 
 # Repair slew and capacitance with 20% in hand at every stage, since the wire
