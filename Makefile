@@ -74,6 +74,9 @@ include flow/views.mk
 # Timing with the sealed GDS's metal fill
 include flow/timing_fill.mk
 
+# Metal-only fixes on a released layout, and their rehearsal
+include flow/metal_eco.mk
+
 # Tools, Python modules and kit files, checked before the long runs
 include flow/tools.mk
 
