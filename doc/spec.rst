@@ -186,7 +186,8 @@ Units
      - close scanner, forced closes, streamer, erase queue, cluster link
      -
    * - ``spi_regs``
-     - SPI slave, registers, interrupt, crossings to ``clk``
+     - SPI slave, registers, interrupt, crossings to ``clk``, ``REVISION``
+       tie pairs
      -
    * - ``mbist``
      - March C- on all eleven macros at once through their BIST ports
@@ -556,6 +557,28 @@ writes the order of each chain to ``scan_chains.tsv`` beside its databases.
 
 In shift mode ``scan_en`` is timed both ways, so the capture cycle between the
 SPI flops and the core flops is checked for setup and hold on the common clock.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A fix after tapeout is made in the metal and via layers alone, on the base
+layers of the first tapeout. Two parts of the design serve it.
+
+``REVISION`` (SPI address 0x0F) reads 0x0101, major 1 and minor 1. Each of its
+16 bits comes from its own pair of kit tie cells (``u_revision``, module
+``revision_tie``), a tie-high and a tie-low placed side by side, of which only
+one drives the bit. A metal change steps the value by moving a bit's wire to
+the other cell of its pair. The cells are kept through synthesis and every
+flow stage, so the open cell of each pair stays in the layout.
+
+Spare cells, named ``spare_*``, stand in groups over the standard-cell area.
+Each group holds a scan flop with reset (``sg13g2_sdfrbp_1``), two NAND2, two
+NOR2, two inverters, a MUX2, an XOR2, an AOI21, an OAI21, a buffer of drive 4
+and their tie cells. Every input is tied, every output is open, and the flops
+are on no clock tree and no scan chain. The groups stand at most 200 um from
+any point of the standard-cell area, with more of them over the cluster table
+and the lookup's registers. They are added after global placement and no later
+stage moves, resizes or removes them.
 
 Clock gating
 ~~~~~~~~~~~~
