@@ -217,6 +217,132 @@ cycle 8. A write that is one cycle late is therefore flagged only for a hit
 that also waited a cycle in RD, which does not happen in ``spi`` before its
 scoreboard fails.
 
+BIST fault runs
+---------------
+
+The ``bist`` run of the sign-off bench checks that BIST finds a faulty macro
+and that the chip works normally afterwards. Every macro is simulated with the
+fault-capable model ``tests/cases/sram_fault_model.sv``, which the
+``[[macro]]`` entries of ``signoff/hitclust.toml`` name, so the bench, coverage,
+mutation and gate-level runs all use it. With no fault planted the model
+behaves as the kit's functional models, with the same read latency, the output
+register held between reads, the pin mux of ``A_BIST_EN`` and ``B_BIST_EN`` and
+the bit masks.
+
+The testbench plants a fault through the package ``sram_fault``
+(``tests/cases/sram_fault.svh``), which names a macro instance, a port, a bit of
+the read data and the stuck value. Each model takes the setting when its BIST
+enable rises and looks for the instance name in its own hierarchical name,
+which reads the same on the RTL and on a flat netlist. While the BIST enable is
+high, the named bit of that port's ``DOUT`` carries the stuck value. The array
+itself is not changed, so the fault is gone once BIST ends. The model counts
+the BIST reads whose stored bit differs from the stuck value, and a fault run
+in which no read meets the fault fails.
+
+The run first does the BIST in mid-traffic with the register checks during
+BIST. Ten fault runs follow, then a BIST without a fault, which must pass
+again and read ``BIST_FAIL`` as 0 while it runs, and then the case. Each fault
+run waits for the end of initialization, plants its fault, writes
+``BIST_START`` and checks the following:
+
+* the ``BIST_DONE`` interrupt comes 23,051 to 23,059 cycles after the write,
+  as for a BIST without a fault,
+* ``STATUS`` shows BIST done and not passed,
+* ``BIST_FAIL`` holds the bit of the faulty macro and no other,
+* ``IRQ_STATUS`` holds ``BIST_DONE`` alone.
+
+It then clears ``BIST_DONE``, runs the ``bist`` case and compares the clusters
+with the reference model, with ``STATUS`` read as running and BIST done. The run
+prints one line per fault with ``BIST_FAIL`` and the number of reads that met
+the fault.
+
+BIST writes port A of a two-port macro and reads port B in its first pass, and
+does the reverse in its second pass, so a fault on port B is found in the
+first pass and one on port A in the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Macro
+     - Port
+     - Lane
+     - Expected ``BIST_FAIL``
+   * - bit 5 stuck at 1
+     - ``u_fifo_lo`` (2P 256x32)
+     - B
+     - 0
+     - 0x0001
+   * - bit 14 stuck at 0
+     - ``u_fifo_lo``
+     - A
+     - 1
+     - 0x0001
+   * - bit 21 stuck at 0
+     - ``u_fifo_lo``
+     - B
+     - 2
+     - 0x0001
+   * - bit 30 stuck at 1
+     - ``u_fifo_lo``
+     - A
+     - 3
+     - 0x0001
+   * - bit 3 stuck at 0
+     - ``u_fifo_hi`` (2P 256x16)
+     - B
+     - 0
+     - 0x0002
+   * - bit 12 stuck at 1
+     - ``u_fifo_hi``
+     - A
+     - 1
+     - 0x0002
+   * - bit 45 stuck at 1
+     - ``u_map_bank2`` (1P 2048x64)
+     - A
+     - 5
+     - 0x0010
+   * - bit 60 stuck at 0
+     - ``u_ctab`` (1P 64x64)
+     - A
+     - 7
+     - 0x0040
+   * - bit 17 stuck at 1
+     - ``u_rec_lo`` (1P 1024x32)
+     - A
+     - 2
+     - 0x0080
+   * - bit 9 stuck at 0
+     - ``u_free`` (1P 1024x16)
+     - A
+     - 1
+     - 0x0400
+
+The model also stops the run with ``$error`` when both ports of a two-port
+macro write one address in the same cycle. The kit's datasheet for the
+two-port macros (Introduction) states that the ports have no conflict
+handling, so the word written is undefined.
+
+Before the fault runs, the bench checks that each of the eleven macros has
+exactly one fault-capable model, so a build with the kit's SRAM models fails
+the ``bist`` run at this check. ``make bench-assert`` takes the models that
+the ``[[macro]]`` entries name, as sign-off does.
+
+The ``REVISION`` register is read in three runs. The ``spi`` run reads it at
+reset, after writes of its inverse and of zeros, after the writes to the
+unused addresses (which now start at 0x10) and after each ``rst_n``. The
+``resets`` run reads it after ``rst_n`` and after each ``CORE_RESET``, and the
+``bist`` run during and after BIST. The expected value is the localparam
+``REVISION`` of the testbench, so a metal-only change of the minor field
+changes one line there.
+
+The fault checking was seen to fail once on a bad input. With the fault
+planted on the next macro in ``BIST_FAIL`` order instead of the one that the
+run expects, the first fault run ends with
+``BENCH FAIL BIST_FAIL reads 0002 after BIST with u_fifo_lo port B bit 5
+(lane 0) stuck at 1, expected 0001``.
+
 Mutants that survive
 --------------------
 
@@ -228,8 +354,8 @@ it into a folder of your own, use:
    signoff run signoff/hitclust.toml --only lock,design,bench,mutants -j 4 --out FOLDER
 
 The folder's ``mutants/mutants.csv`` lists every mutant with its verdict. In
-the release 1.0 draw, three survivors are caught by testbench runs that were
-extended for them, and five more cannot be seen at the ports.
+the release 1.0 draw, five survivors are caught by testbench runs that were
+extended for them, and three more cannot be seen at the ports.
 
 .. list-table:: Survivors of release 1.0 that the testbench now catches
    :header-rows: 1
@@ -262,8 +388,14 @@ extended for them, and five more cannot be seen at the ports.
        waits until the first cluster is released, loses its entry, and its
        pixel is erased under it.
 
-The table below gives the reason for each mutant that no port shows in a
-simulation with the kit's SRAM models, which have no faults and no delays.
+The BIST fault runs catch two more survivors of the release 1.0 draw. Mutant
+7 (in ``u_fifo_hi``, one byte compare of the BIST read data stuck at 0) leaves
+``BIST_FAIL`` at 0 in a fault run on ``u_fifo_hi``. Mutant 93 (in
+``u_fifo_lo``, the select of port B for BIST stuck at 1) lets port B write
+with port A's address and data in the first pass, and the model stops the
+first BIST on that collision.
+
+The table below gives the reason for each mutant that no port shows.
 
 .. list-table:: Mutants that no port shows
    :header-rows: 1
@@ -271,13 +403,6 @@ simulation with the kit's SRAM models, which have no faults and no delays.
    * - Mutant
      - Change
      - Reason
-   * - 7
-     - in ``u_fifo_hi``, one byte compare of the BIST read data stuck at 0
-     - The compare is true only when the macro returns other data than the
-       March C- background written before, which a fault-free model never
-       does. The testbench cannot inject a fault, because ``BIST_EN`` gives
-       every macro port to the BIST controller while the test runs, and the
-       hit link and SPI cannot reach the array.
    * - 11
      - ``A_CLK`` of ``u_map_bank1`` inverted
      - Every input of the bank's functional port comes from flops on the
@@ -307,14 +432,6 @@ simulation with the kit's SRAM models, which have no faults and no delays.
        pop, and the changed limit never applies. Free entries above
        ``release_count`` can reach age 3, but a push writes their label, wait
        counts and age.
-   * - 93
-     - in ``u_fifo_lo``, the select of port B for BIST stuck at 1, so port B
-       takes part in every BIST operation
-     - In the first pass port B also writes, with the address and data of
-       port A in the same cycle, which leaves the array as it would be. In
-       the second pass port B also reads, while the wrapper checks port A.
-       The FIFO takes port B's data only in the cycle after a pop, and no pop
-       happens during BIST, so the extra reads reach no flop.
 
 What the checks do not cover
 ----------------------------

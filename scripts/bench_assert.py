@@ -9,11 +9,13 @@ import shutil
 import subprocess
 import sys
 import time
+import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from reset_x import CannotRun, run_logged, sram_models  # noqa: E402
 
 CLOCK_GATE_MODEL = "tests/scan/sg13g2_slgcp_1.v"
+SIGNOFF_CONFIG = "signoff/hitclust.toml"
 LIBERTY = ("ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
            "ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib")
 
@@ -34,8 +36,25 @@ def say(message):
     print(f"bench-assert: {message}", flush=True)
 
 
+def macro_models(pdk_root, macros):
+    """Return the SRAM models: the model that a [[macro]] entry of the sign-off configuration names, else the kit's."""
+    with open(SIGNOFF_CONFIG, "rb") as handle:
+        entries = {entry["name"]: entry.get("model") for entry in tomllib.load(handle).get("macro", [])}
+    own = []
+    kit = []
+    for macro in macros:
+        model = entries.get(macro)
+        if model is None:
+            kit.append(macro)
+        elif not os.path.isfile(model):
+            raise CannotRun(f"no model {model} for macro {macro}")
+        elif model not in own:
+            own.append(model)
+    return [*own, *sram_models(pdk_root, kit)]
+
+
 def build_models(work, pdk_root, macros):
-    """Return the model files: kit SRAM Verilog, cells from Liberty and the own clock gate."""
+    """Return the model files: SRAM models as sign-off takes them, cells from Liberty and the own clock gate."""
     libraries = [os.path.join(pdk_root, path) for path in LIBERTY]
     for path in [*libraries, CLOCK_GATE_MODEL]:
         if not os.path.isfile(path):
@@ -46,7 +65,7 @@ def build_models(work, pdk_root, macros):
     reads = "; ".join(f"read_liberty -ignore_miss_func {path}" for path in libraries)
     run_logged(["yosys", "-q", "-p", f"{reads}; write_verilog -noattr {cells_v}"],
                os.path.join(work, "cells.log"), 300)
-    return [*sram_models(pdk_root, macros), cells_v, CLOCK_GATE_MODEL]
+    return [*macro_models(pdk_root, macros), cells_v, CLOCK_GATE_MODEL]
 
 
 def build(arguments, design, replace):

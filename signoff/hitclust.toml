@@ -50,21 +50,27 @@ sdc = ["constraints/hitclust_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = "tests/cases/sram_fault_model.sv"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = "tests/cases/sram_fault_model.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+model = "tests/cases/sram_fault_model.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = "tests/cases/sram_fault_model.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+model = "tests/cases/sram_fault_model.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+model = "tests/cases/sram_fault_model.sv"
 
 # Pad cells come with the kit's I/O library at each corner
 [[corner]]

@@ -1,5 +1,7 @@
 // Hit clusterer testbench
 
+`include "tests/cases/sram_fault.svh"
+
 module hitclust_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -20,10 +22,12 @@ module hitclust_tb;
   localparam logic [6:0] REG_CLUSTER_COUNT    = 7'h0C;
   localparam logic [6:0] REG_FORCED_COUNT     = 7'h0D;
   localparam logic [6:0] REG_OPEN_LABELS      = 7'h0E;
-  localparam logic [6:0] REG_LAST             = 7'h0E;
+  localparam logic [6:0] REG_REVISION         = 7'h0F;
+  localparam logic [6:0] REG_LAST             = 7'h0F;
 
   // Register values and fields
   localparam logic [15:0] CHIP_ID       = 16'h4843;
+  localparam logic [15:0] REVISION      = 16'h0101;
   localparam logic [15:0] CORE_RESET    = 16'h0001;
   localparam logic [15:0] FLUSH         = 16'h0002;
   localparam logic [15:0] BIST_START    = 16'h0004;
@@ -60,6 +64,37 @@ module hitclust_tb;
   localparam longint PAUSE_CYCLES    = 200;
   localparam longint BUSY_RECOVERY   = 2000;
   localparam longint WATCHDOG_CYCLES = 300000;
+  localparam longint FAULT_RUN_CYCLES = 40000;
+
+  // Macros in the bit order of BIST_FAIL
+  localparam int MACRO_COUNT = 11;
+  localparam string MACROS [MACRO_COUNT] = '{
+    "u_fifo_lo", "u_fifo_hi", "u_map_bank0", "u_map_bank1", "u_map_bank2", "u_map_bank3",
+    "u_ctab", "u_rec_lo", "u_rec_hi", "u_next", "u_free"
+  };
+
+  // BIST faults: every macro kind, both ports of both FIFO macros and every byte lane of u_fifo_lo.
+  // BIST reads port B in its first pass and port A in its second.
+  typedef struct packed {
+    int unsigned macro;
+    bit          port_b;
+    int unsigned bit_index;
+    bit          stuck;
+  } bist_fault_t;
+
+  localparam int BIST_FAULT_COUNT = 10;
+  localparam bist_fault_t BIST_FAULTS [BIST_FAULT_COUNT] = '{
+    '{macro: 0,  port_b: 1'b1, bit_index: 5,  stuck: 1'b1},
+    '{macro: 0,  port_b: 1'b0, bit_index: 14, stuck: 1'b0},
+    '{macro: 0,  port_b: 1'b1, bit_index: 21, stuck: 1'b0},
+    '{macro: 0,  port_b: 1'b0, bit_index: 30, stuck: 1'b1},
+    '{macro: 1,  port_b: 1'b1, bit_index: 3,  stuck: 1'b0},
+    '{macro: 1,  port_b: 1'b0, bit_index: 12, stuck: 1'b1},
+    '{macro: 4,  port_b: 1'b0, bit_index: 45, stuck: 1'b1},
+    '{macro: 6,  port_b: 1'b0, bit_index: 60, stuck: 1'b0},
+    '{macro: 7,  port_b: 1'b0, bit_index: 17, stuck: 1'b1},
+    '{macro: 10, port_b: 1'b0, bit_index: 9,  stuck: 1'b0}
+  };
 
   // SPI timing in ns
   localparam real SPI_HALF_PERIOD = 50.0;
@@ -541,13 +576,15 @@ module hitclust_tb;
     drive_ready();
   end
 
-  // Watchdog
+  // Watchdog, which each BIST fault run extends
+
+  longint watchdog_cycles = WATCHDOG_CYCLES;
 
   initial begin
     #1;
-    #(period_ns * WATCHDOG_CYCLES);
+    while ($realtime < period_ns * real'(watchdog_cycles)) #(period_ns * 1000.0);
     fail($sformatf("watchdog after %0d cycles: %0d link operations queued, hl_busy %0b, cl_ready %0b",
-                   WATCHDOG_CYCLES, link_queue.size(), busy_now, cl_ready));
+                   watchdog_cycles, link_queue.size(), busy_now, cl_ready));
   end
 
   // Main-thread timing
@@ -1143,6 +1180,7 @@ module hitclust_tb;
     queue_discarded_beats();
     queue_probe(17, 33, 14'h1ABC, 10'h155);
     check_read(REG_ID, CHIP_ID, "ID in the first frame after rst_n");
+    check_read(REG_REVISION, REVISION, "REVISION after rst_n");
     check_read(REG_STATUS, STATUS_INITIALIZING | STATUS_BUSY, "STATUS during initialization");
     spi_write(REG_WINDOW, 16'h0123);
     check_read(REG_WINDOW, 16'h0123, "WINDOW after rst_n");
@@ -1162,6 +1200,7 @@ module hitclust_tb;
           spi_write(REG_CONTROL, CORE_RESET);
           check_read(REG_ID, CHIP_ID, "ID in the first frame after CORE_RESET");
           check_read(REG_WINDOW, 16'h0123, "WINDOW after CORE_RESET");
+          check_read(REG_REVISION, REVISION, "REVISION after CORE_RESET");
         end
         begin
           wait_reset_window();
@@ -1200,10 +1239,91 @@ module hitclust_tb;
     check_read(REG_FORCED_COUNT, 16'h0000, "FORCED_COUNT after cl_ready pauses");
   endtask
 
+  // Wait for the BIST_DONE interrupt that follows the last BIST_START
+  task automatic wait_bist_done();
+    longint start;
+    longint done;
+
+    start = reset_request_cycle;
+    while (!irq) begin
+      tick();
+      if (cycle > start + BIST_LIMIT) fail($sformatf("BIST not done %0d cycles after its start", BIST_LIMIT));
+    end
+    done = cycle - start;
+    $display("[%0d] %s: BIST_DONE interrupt %0d cycles after BIST_START", cycle, test_name, done);
+    // Allow the SPI write and the interrupt a few cycles to cross; a restart or a wrong sweep misses by far more
+    if (done < BIST_DURATION || done > BIST_DURATION + BIST_CROSSING)
+      fail($sformatf("BIST done after %0d cycles, expected %0d plus at most %0d for the crossing", done,
+                     BIST_DURATION, BIST_CROSSING));
+  endtask
+
+  task automatic clear_bist_done();
+    spi_write(REG_IRQ_STATUS, 16'h0001 << IRQ_BIST_DONE);
+    check_read(REG_IRQ_STATUS, 16'h0000, "IRQ_STATUS after clearing BIST_DONE");
+    if (irq) fail("irq high after BIST_DONE was cleared");
+  endtask
+
+  // Check that each macro sits behind exactly one SRAM model that can take a fault
+  task automatic check_fault_models();
+    int found;
+
+    foreach (MACROS[macro]) begin
+      found = 0;
+      foreach (sram_fault::models[path])
+        if (sram_fault::names(path, MACROS[macro])) found++;
+      if (found != 1)
+        fail($sformatf("%0d fault-capable SRAM models for %s, expected 1 (the macros need the models of %s)",
+                       found, MACROS[macro], "tests/cases/sram_fault_model.sv"));
+    end
+    if (sram_fault::models.size() != MACRO_COUNT)
+      fail($sformatf("%0d fault-capable SRAM models, expected %0d", sram_fault::models.size(), MACRO_COUNT));
+  endtask
+
+  // BIST with one stuck-at bit in the read data of one macro port, then the case on the chip it leaves
+  task automatic run_fault_bist(input bist_fault_t planted);
+    string       fault;
+    logic [15:0] value;
+    int          macro;
+
+    macro = planted.macro;
+    fault = $sformatf("%s port %s bit %0d (lane %0d) stuck at %0b", MACROS[macro], planted.port_b ? "B" : "A",
+                      planted.bit_index, planted.bit_index / 8, planted.stuck);
+    watchdog_cycles += FAULT_RUN_CYCLES;
+    while (core_down) tick();
+    enter_phase({"BIST with ", fault});
+
+    // Plant the fault for this BIST only
+    sram_fault::target = MACROS[macro];
+    sram_fault::on_port_b = planted.port_b;
+    sram_fault::bit_index = planted.bit_index;
+    sram_fault::stuck_value = planted.stuck;
+    sram_fault::corrupted_reads = 0;
+    spi_write(REG_CONTROL, BIST_START);
+    wait_bist_done();
+    sram_fault::target = "";
+
+    // Check that only the faulty macro fails and that BIST does not pass
+    spi_read(REG_STATUS, value);
+    if ((value & (STATUS_BIST_RUNNING | STATUS_BIST_DONE | STATUS_BIST_PASSED)) !== STATUS_BIST_DONE)
+      fail($sformatf("STATUS reads %04h after BIST with %s", value, fault));
+    spi_read(REG_BIST_FAIL, value);
+    if (value !== 16'h0001 << macro)
+      fail($sformatf("BIST_FAIL reads %04h after BIST with %s, expected %04h", value, fault, 16'h0001 << macro));
+    if (sram_fault::corrupted_reads == 0) fail({"no BIST read went through the fault, ", fault});
+    check_read(REG_IRQ_STATUS, 16'h0001 << IRQ_BIST_DONE, "IRQ_STATUS after BIST with a fault");
+    $display("[%0d] %s: %s: BIST_FAIL %04h, %0d BIST reads met the fault", cycle, test_name, fault, value,
+             sram_fault::corrupted_reads);
+    clear_bist_done();
+
+    // The core initializes and clusters the case as the model does
+    run_case(STATUS_BIST_DONE);
+  endtask
+
   task automatic run_bist();
     logic [15:0] value;
     longint      start;
-    longint      done;
+
+    check_fault_models();
 
     enter_phase("traffic before BIST");
     spi_write(REG_IRQ_ENABLE, 16'h0001 << IRQ_BIST_DONE);
@@ -1225,6 +1345,7 @@ module hitclust_tb;
       fail($sformatf("STATUS reads %04h during BIST", value));
     for (int address = REG_DROP_COUNT; address <= REG_OPEN_LABELS; address++)
       check_read(7'(address), 16'h0000, $sformatf("core register %02h during BIST", address));
+    check_read(REG_REVISION, REVISION, "REVISION during BIST");
     spi_write(REG_WINDOW, 16'h00AB);
     check_read(REG_WINDOW, 16'h00AB, "WINDOW written during BIST");
     spi_write(REG_IRQ_ENABLE, 16'h0003);
@@ -1239,17 +1360,7 @@ module hitclust_tb;
     spi_read(REG_STATUS, value);
     if ((value & STATUS_BIST_RUNNING) == 0) fail($sformatf("STATUS reads %04h after a second BIST_START", value));
 
-    // Wait for the BIST_DONE interrupt
-    while (!irq) begin
-      tick();
-      if (cycle > start + BIST_LIMIT) fail($sformatf("BIST not done %0d cycles after its start", BIST_LIMIT));
-    end
-    done = cycle - start;
-    $display("[%0d] %s: BIST_DONE interrupt %0d cycles after BIST_START", cycle, test_name, done);
-    // Allow the SPI write and the interrupt a few cycles to cross; a restart or a wrong sweep misses by far more
-    if (done < BIST_DURATION || done > BIST_DURATION + BIST_CROSSING)
-      fail($sformatf("BIST done after %0d cycles, expected %0d plus at most %0d for the crossing", done,
-                     BIST_DURATION, BIST_CROSSING));
+    wait_bist_done();
     spi_read(REG_STATUS, value);
     if ((value & (STATUS_BIST_RUNNING | STATUS_BIST_DONE | STATUS_BIST_PASSED))
         !== (STATUS_BIST_DONE | STATUS_BIST_PASSED))
@@ -1260,11 +1371,23 @@ module hitclust_tb;
     // Send beats into the initialization that follows BIST
     if (!busy_now) fail("hl_busy low at the end of BIST");
     queue_discarded_beats();
+    clear_bist_done();
 
-    // Clear BIST_DONE
-    spi_write(REG_IRQ_STATUS, 16'h0001 << IRQ_BIST_DONE);
-    check_read(REG_IRQ_STATUS, 16'h0000, "IRQ_STATUS after clearing BIST_DONE");
-    if (irq) fail("irq high after BIST_DONE was cleared");
+    foreach (BIST_FAULTS[i]) run_fault_bist(BIST_FAULTS[i]);
+
+    // A BIST without a fault passes again and clears the fail bits
+    enter_phase("BIST without a fault");
+    while (core_down) tick();
+    spi_write(REG_CONTROL, BIST_START);
+    check_read(REG_BIST_FAIL, 16'h0000, "BIST_FAIL during BIST after a failed one");
+    wait_bist_done();
+    spi_read(REG_STATUS, value);
+    if ((value & (STATUS_BIST_RUNNING | STATUS_BIST_DONE | STATUS_BIST_PASSED))
+        !== (STATUS_BIST_DONE | STATUS_BIST_PASSED))
+      fail($sformatf("STATUS reads %04h after BIST without a fault", value));
+    check_read(REG_BIST_FAIL, 16'h0000, "BIST_FAIL after BIST without a fault");
+    check_read(REG_REVISION, REVISION, "REVISION after BIST");
+    clear_bist_done();
 
     // Back to the reset configuration for the case
     enter_phase("restore configuration");
@@ -1304,6 +1427,7 @@ module hitclust_tb;
     enter_phase("reset values");
     check_read(REG_STATUS, STATUS_INITIALIZING | STATUS_BUSY, "STATUS at reset");
     check_read(REG_ID, CHIP_ID, "ID");
+    check_read(REG_REVISION, REVISION, "REVISION");
     check_read(REG_CONTROL, 16'h0000, "CONTROL");
     check_read(REG_WINDOW, DEFAULT_WINDOW, "WINDOW");
     check_read(REG_LATE_BAND, DEFAULT_LATE_BAND, "LATE_BAND");
@@ -1344,6 +1468,10 @@ module hitclust_tb;
     check_read(REG_BIST_FAIL, 16'h0000, "BIST_FAIL after a write");
     spi_write(REG_OPEN_LABELS, 16'hFFFF);
     check_read(REG_OPEN_LABELS, 16'h0000, "OPEN_LABELS after a write");
+    spi_write(REG_REVISION, ~REVISION);
+    check_read(REG_REVISION, REVISION, "REVISION after writing its inverse");
+    spi_write(REG_REVISION, 16'h0000);
+    check_read(REG_REVISION, REVISION, "REVISION after writing zeros");
     spi_write(REG_IRQ_STATUS, 16'hFFFF);
     check_read(REG_IRQ_STATUS, 16'h0000, "IRQ_STATUS after writing ones");
     spi_write(REG_CONTROL, FLUSH);
@@ -1355,6 +1483,7 @@ module hitclust_tb;
     for (int address = REG_LAST + 1; address < 128; address++)
       check_read(7'(address), 16'h0000, $sformatf("unused address %02h", address));
     check_read(REG_ID, CHIP_ID, "ID after unused writes");
+    check_read(REG_REVISION, REVISION, "REVISION after unused writes");
     check_read(REG_WINDOW, 16'h0A5A, "WINDOW after unused writes");
     check_read(REG_LATE_BAND, 16'h1234, "LATE_BAND after unused writes");
     check_read(REG_IDLE_LIMIT, 16'h5AA5, "IDLE_LIMIT after unused writes");
@@ -1601,6 +1730,7 @@ module hitclust_tb;
     check_read(REG_IRQ_ENABLE, 16'h0000, {"IRQ_ENABLE after ", after});
     check_read(REG_IRQ_STATUS, 16'h0000, {"IRQ_STATUS after ", after});
     check_read(REG_LINK_ERROR_COUNT, 16'h0000, {"LINK_ERROR_COUNT after ", after});
+    check_read(REG_REVISION, REVISION, {"REVISION after ", after});
     if (irq) fail({"irq high after ", after});
   endtask
 
