@@ -288,7 +288,10 @@ The SPI slave uses mode 0 with 32-bit frames: a write bit, a 7-bit address,
 format, the timing of ``spi_cs_n`` and the register map are given in the Hit
 clusterer interface, sections SPI and Registers, and the interrupt sources in
 section Interrupt. Reading ``ID`` (address 0x00) gives 0x4843 and is a good
-first test of the board.
+first test of the board. ``REVISION`` (address 0x0F) gives the layout's
+revision, 0x0101 for release 1.1, with the major revision in bits 15:8 and the
+minor revision in bits 7:0. Read it to tell which metal revision a part
+carries.
 
 ``spi_miso`` is 0 outside the data phase of a read and whenever ``test_mode``
 is high. A write takes effect a few ``hl_clk`` cycles after the 32nd rising
@@ -386,6 +389,51 @@ settle up to 20 ns after the rising edge of ``hl_clk`` and must not change
 before 1.0 ns after it. The scan outputs are timed against ``cl_clk`` and are
 stable for the last 20 ns before each rising edge, which is where you strobe
 them.
+
+Metal-only fixes
+----------------
+
+A fix after tapeout keeps the base layers of release 1.1, that is every mask
+up to and including the cells' own Metal1, and changes only the routing layers
+Metal1 to Metal5 and their vias. Two provisions in the base layers make such
+a fix possible.
+
+* Spare cells stand in groups over the whole standard-cell area, named
+  ``spare_GROUP_TYPE_INDEX``. Each group holds a scan flop with reset
+  (``sg13g2_sdfrbp_1``), two ``nand2``, two ``nor2``, two ``inv_2``, a
+  ``mux2``, an ``xor2``, an ``a21oi``, an ``o21ai``, a ``buf_4``, a tie-high
+  and four tie-lows that hold every input. No point of the standard-cell area
+  lies more than 200 um from a group, and more groups stand over the cluster
+  table and the lookup. The spare flops are on no clock tree and no scan
+  chain, so a fix that uses one must also route a clock to it.
+* Each ``REVISION`` bit comes from a tie-high and a tie-low that abut,
+  ``u_core.u_spi.u_revision.g_bit[i].u_high`` and ``.u_low``. Only one of
+  them drives the bit. A fix steps the minor field by moving bits' wires to
+  the other cell of their pair, so that the new layout reads a new value.
+
+You make a fix as follows:
+
+#. Rebuild the release's final database and sealed GDS from its tag with
+   ``make eco-base``, which clones the tag into ``build/eco_base`` and runs
+   the flow there. The flow repeats exactly at its fixed thread count.
+#. Change the RTL and the testbench in a branch of the release, and write
+   the change as a Tcl script of the commands in ``flow/metal_eco_procs.tcl``
+   (``eco_connect``, ``eco_disconnect``, ``eco_move_net``,
+   ``eco_take_spare``, ``eco_flip_revision``, ``eco_expect_revision``).
+   ``tests/cases/revision_minor_step_eco.tcl`` is an example.
+#. Run ``make metal-eco ECO_CHANGE=SCRIPT ECO_NAME=VARIANT``. The stage
+   stops on any cell that the change adds, removes, resizes or moves,
+   reroutes only the nets whose pins changed, stops on an antenna violation
+   (a metal-only fix can't add a diode), and ends with the final report, the
+   sealed GDS with fill and a comparison of its layers with the release's.
+#. Judge the fix with ``signoff run signoff/hitclust_eco.toml -D
+   results=build/flow/results/ihp-sg13g2/hitclust/VARIANT``. Its
+   ``[frozen]`` check holds every cell's master and place, the ports, pins,
+   outline and clock tree, and the layers above Metal5, against the release.
+
+``make eco-rehearsal`` runs these steps for a minor revision step, 0x0101 to
+0x0102, on a clone of the release, and ``make eco-rehearsal-bad`` shows the
+stage and ``[frozen]`` rejecting a fix that adds a cell.
 
 Hand-off views
 --------------
