@@ -1,10 +1,10 @@
 Physical checks
 ===============
 
-The hit clusterer has four physical checks of its own beside the sign-off
-run: the utilization of the core, the current density of the supply grid, the
-pad list that goes with the hand-off, and the timing with the sealed GDS's
-metal fill. They read the routed database
+The hit clusterer has physical checks of its own beside the sign-off run:
+the utilization of the core, the current density of the supply grid, the pad
+list that goes with the hand-off, the timing with the sealed GDS's metal fill,
+and the spare cells and ``REVISION`` tie pairs that a metal-only fix needs. They read the routed database
 (``6_final.odb`` of the flow) and, for the current density, the supply
 currents that the sign-off run writes. Everything they write goes to
 ``build/phys/``. OpenROAD reads the databases, and the current density check
@@ -27,8 +27,17 @@ runs on the system Python 3, which needs the Debian package
      - writes the pad list and holds it to the pad plan
      - ``make pad-list-bad``
    * - ``make timing-fill``
-     - setup and hold slack of every mode at the slow and fast corners, with the sealed GDS's metal fill
+     - setup and hold slack of every mode at the slow, typical and fast corners, with the sealed GDS's metal fill
      - ``make timing-fill-bad``
+   * - ``make spare-cells``
+     - spare cells per type against a minimum, their share of the design's cells, their ties, and the largest distance from the standard-cell area to a group
+     - ``make spare-cells-bad``
+   * - ``make spare-stages``
+     - spare cells and tie pairs keep name, master, place, status and dont_touch from global placement to the final database
+     - ``make spare-stages-bad``
+   * - ``make revision-pairs``
+     - every ``REVISION`` bit's tie pair found by name, abutting, one cell connected, and the value wired equal to the RTL's
+     - ``make revision-pairs-bad``
 
 Each check prints what it read and ends with one line that starts with the
 script's name. A failure is printed as a line that starts with ``FAIL:``, and
@@ -213,10 +222,9 @@ The check runs in four steps:
    final database as it is, with sign-off's rule file and cut resistances.
    The copy is kept as ``build/timing_fill/filled/6_final.odb``.
 #. ``scripts/timing_fill_report.py scale`` writes each corner's SPEF with the
-   capacitance unit of sign-off's SPEF at that corner (1.12 pF at the slow
-   corner, 0.88 pF at the fast one).
+   capacitance unit of sign-off's SPEF at that corner.
 #. ``scripts/timing_fill_sta.tcl`` times the func, bist and shift modes at the
-   slow and fast corners, with and without fill, one corner per OpenROAD
+   slow, typical and fast corners, with and without fill, one corner per OpenROAD
    session. With two corners loaded, the generated clock's latency would mix
    them. It reads ``constraints/hitclust_MODE.sdc`` with
    ``::clock_tree_built`` set, propagates every clock and enables the
@@ -414,6 +422,43 @@ logic, where the critical nets run. Metal5 keeps only 0.12 points above the
 kit's 25% minimum (M5Fil.h) there, so a rebuild whose critical wires crowd
 that window more can fail it. Run the density rules on every sealed GDS.
 
+Spare cells and revision pairs
+------------------------------
+
+``scripts/spare_cells.tcl`` reads the routed database and counts the cells
+named ``spare*`` by master. It fails when a type falls below its minimum (40
+flops, MUX2, XOR2, AOI21, OAI21, buffers and tie-highs, 80 NAND2, NOR2 and
+inverters, 160 tie-lows), or when the logic spares are fewer than 1% of the
+design's other cells (``SPARE_SHARE``). Every spare must be fixed,
+dont_touch and powered. Every input must hang on a spare tie cell's net,
+every output other than a tie cell's must be open, and a tie cell may drive
+at most eight spare inputs and nothing else. The check then samples every
+other row every 10 um, outside the macros and their 40 um halo, and fails
+when a sample lies more than 200 um from the centre of the nearest group
+(``SPARE_RADIUS``), or when a spare lies more than 40 um from its own group's
+centre (``SPARE_SPAN``). It also fails unless the registers of the cluster
+table and the lookup lie closer to a group, on average, than the other
+registers.
+
+``spare-cells-bad`` runs the check on two broken copies: one without the
+group whose neighbours stand farthest away, and one with a NAND2 moved 300 um
+along its row. Each must fail for its own reason.
+
+``scripts/spare_stages.tcl`` compares the spare cells and tie pairs of every
+stage database from global placement to the final one with the first. A cell
+that is missing, or that differs in master, origin, orientation, placement
+status or dont_touch, is a failure. ``spare-stages-bad`` moves one spare in a
+copy and requires the comparison to fail on it.
+
+``scripts/revision_pairs.tcl`` finds ``u_high`` and ``u_low`` of every bit of
+``u_core.u_spi.u_revision`` by name, each of its kit master, fixed and
+dont_touch. It requires the two cells to abut in one row, exactly one of
+them to drive a net, that net to reach the bit's register, and the pair to
+lie within 50 um of that load (``REVISION_NEAR``). It reads the wired value
+from the connected cells and fails unless it equals ``REVISION`` in
+``rtl/spi_regs.sv``. ``revision-pairs-bad`` pulls the pair of bit 5 apart
+and removes the tie-high of bit 9, and the check must fail on both.
+
 Limits
 ------
 
@@ -435,6 +480,6 @@ These checks do not cover the following:
   temperature derating is applied beyond the LEF value.
 * Timing with fill models every fill box as grounded and ignores the
   front-end fill (Activ and GatPoly), which the extraction rules do not
-  cover. The typical corner is not timed.
+  cover.
 * The pad list does not check bond pads, I/O filler, corner cells or the pad
   cells' ESD and drive options beyond the cell name.
