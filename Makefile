@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/hitclust.toml
 THREADS ?= 8
 
-.PHONY: all cases cases-check model-test bench mutants coverage ci ci-bench ci-flow image image-routed signoff
+.PHONY: all cases cases-check model-test bench mutants coverage ci ci-bench ci-flow image image-routed image-spares signoff
 
 all: ci
 
@@ -52,6 +52,12 @@ image: $(FLOW_RESULTS)/3_place.odb
 image-routed: $(FLOW_RESULTS)/6_final.odb
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen FLOW_DB=$< IMAGE=runs/routed.png IMAGE_WIRES=1 \
+		openroad -no_init -no_splash -exit scripts/layout_image.tcl
+
+# Spare cell groups, highlighted over the routed design's cells
+image-spares: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen FLOW_DB=$< IMAGE=runs/spares.png IMAGE_SPARES=1 \
 		openroad -no_init -no_splash -exit scripts/layout_image.tcl
 
 # Own checks: scan shift and reset with unknowns on the netlist, then

@@ -15,6 +15,12 @@ puts $script "gui::set_display_controls \"Shape Types/Routing/*\" visible [expr 
 puts $script "gui::set_display_controls \"Nets/*\" visible [expr {$wires ? true : false}]"
 puts $script "gui::set_display_controls \"Instances/Physical/*\" visible false"
 puts $script "gui::set_display_controls \"Misc/Scale bar\" visible true"
+
+# Show the spare cell groups over the placed cells alone, if asked
+if {[info exists ::env(IMAGE_SPARES)] && $::env(IMAGE_SPARES)} {
+    puts $script "gui::set_display_controls \"Layers/*\" visible false"
+    puts $script "select -type Inst -name spare_* -highlight 1"
+}
 puts $script "save_image -resolution 3 $image"
 close $script
 
