@@ -1,4 +1,4 @@
-# Shift mode hold at spi_mosi
+# Shift mode hold and removal at the SPI flops
 
 # In shift mode the SPI flops take hl_clk through the test clock mux, and
 # spi_mosi reached three of them 0.54 ns inside their hold window at the slow
@@ -30,6 +30,32 @@ foreach stage {0 1} {
         -buffer_name spi_hold_delay -net_name spi_hold_delayed
 }
 puts "SPI hold ECO: [llength $loads] loads of [get_full_name $pad_net] behind two delay cells"
+
+# Delay cells in front of the frame reset of the SPI shift register. In shift
+# mode the frame reset is rst_n itself, and the flops take hl_clk through the
+# test clock mux, about 2.3 ns late at the slow corner, so an rst_n rise that
+# reaches them early breaks removal: shift[6] was 0.106 ns short on the eighth
+# pass. The flow holds test_mode low, so no repair sees the path. The spi_miso
+# register already has its own delay cells.
+set frame_nets [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^u_core\.u_spi\.(shift|bit_count|frame_write)} [$inst getName]]} continue
+    if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
+    set reset [get_pins "[$inst getName]/RESET_B"]
+    dict lappend frame_nets [get_full_name [get_nets -of_objects $reset]] $reset
+}
+if {[dict size $frame_nets] == 0} {
+    error "SPI hold ECO: no frame reset pins in u_core.u_spi"
+}
+set frame_pins 0
+dict for {net pins} $frame_nets {
+    foreach stage {0 1} {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pins \
+            -buffer_name spi_frame_delay -net_name spi_frame_delayed
+    }
+    incr frame_pins [llength $pins]
+}
+puts "SPI hold ECO: $frame_pins frame reset pins on [dict size $frame_nets] nets behind two delay cells each"
 
 # Place the new cells only, then route the changed nets with the flow's own router arguments
 lassign [::route_incremental_prepare $cell_record $net_record] rerouted kept
