@@ -164,3 +164,21 @@ timing-fill-bad-slack: $(TIMING_FILL_SLACK)
 	else \
 		echo "timing-fill-bad: the check did not reject the shortened period alone (exit $$status), see $(TIMING_FILL_BAD_SLACK)/check.log"; exit 1; \
 	fi
+
+# Setup slack from the find path's source registers, with sign-off's
+# parasitics and with the fill's, func mode at the slow corner. A report only:
+# it fails on a missing input or register family, not on a figure.
+FIND_PATH_FAMILIES ?= fd_source forward_new_label forward_old_label fd_map_label
+
+.PHONY: find-path
+find-path:
+	@for case in unfilled filled; do \
+		if [ $$case = unfilled ]; then spef=$(TIMING_FILL_SIGNOFF)/parasitics/slow_1p08V_125C.spef; \
+		else spef=$(TIMING_FILL_DIR)/spef/filled_slow_1p08V_125C.spef; fi; \
+		echo "find-path: $$case, $$spef"; \
+		FIND_LIBERTY="$(VIEWS_SLOW_LIBERTY)" FIND_DB=$(TIMING_FILL_DB) FIND_SPEF=$$spef \
+			FIND_SDC=$(TIMING_FILL_SDC)/hitclust_func.sdc FIND_ROOT=$(TIMING_FILL_ROOT) FIND_FAMILIES="$(FIND_PATH_FAMILIES)" \
+			$(TIMING_FILL_OPENROAD) scripts/find_path_slack.tcl > $(TIMING_FILL_DIR)/find_path_$$case.log 2>&1 || \
+			{ cat $(TIMING_FILL_DIR)/find_path_$$case.log; exit 1; }; \
+		grep -v '^\[' $(TIMING_FILL_DIR)/find_path_$$case.log | tail -n +2 | tee $(TIMING_FILL_DIR)/find_path_$$case.txt; \
+	done
