@@ -1,5 +1,13 @@
 # Repair after the clock tree
 
+# Buffer clock wires over 500 um. On the eighth pass one leaf-level net ran
+# 1.3 mm along the lookup channel, and its two flops saw 216 ps of clock slew
+# at sign-off's typical corner, over the 150 ps limit, while the tree
+# builder's own repair left it. This runs before the forwarded clock's chain
+# is built, whose buffers stand 1000 um apart by design.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 500
+
 # Feed the forwarded clock's pad from the clock root, outside the tree, by a
 # chain of buffers from beside the hl_clk pad across the die, one every 1000 um,
 # which keeps its latency below the tree's by more than the pads' rise and fall differ
