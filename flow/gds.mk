@@ -10,10 +10,12 @@ gds-finish: $(FLOW_RESULTS)/6_final_sealed.gds
 # Timing-critical wires, which the fill keeps away from. The final database is
 # extracted as sign-off extracts it, and every net on a setup path of the slow
 # corner with less than GDS_CRITICAL_SLACK is listed. Fill cost up to 0.31 ns
-# of setup slack on the release 1.0 layout, so 0.4 ns leaves a margin.
+# of setup slack on the release 1.0 layout, and on the eighth pass it took
+# 0.343 ns from the find path, whose nets at 0.401 ns lay just outside the
+# former 0.4 ns bound and got no keep-out.
 GDS_CRITICAL        = $(GDS_WORK)/critical
-GDS_CRITICAL_SLACK ?= 0.4
-GDS_CRITICAL_TIGHT ?= 0.2
+GDS_CRITICAL_SLACK ?= 0.6
+GDS_CRITICAL_TIGHT ?= 0.45
 GDS_CRITICAL_MODES  = func bist shift
 GDS_CRITICAL_ROOT  ?= $(CURDIR)
 GDS_CRITICAL_SDC   ?= $(GDS_CRITICAL_ROOT)/constraints
@@ -48,8 +50,8 @@ $(GDS_WORK)/critical_wires.txt: $(foreach mode,$(GDS_CRITICAL_MODES),$(GDS_CRITI
 		grep -E '^(gds-finish|critical-wires|FAIL|Error)' $(GDS_CRITICAL)/wires.log; exit $$status
 
 # The nets below GDS_CRITICAL_TIGHT get the wider keep-out as well. The 1.5 um
-# keep-out left the seventh pass's worst path 0.072 ns of fill, on 0.058 ns
-# of slack.
+# keep-out cost the seventh pass's worst path 0.072 ns. On the eighth pass the
+# two bounds of 0.6 and 0.45 ns left the find path +0.167 ns with fill.
 $(GDS_CRITICAL)/tight_%.tsv: $(GDS_CRITICAL)/%.tsv
 	awk -F '\t' '/^#/ || $$2 < $(GDS_CRITICAL_TIGHT)' $< > $@
 
