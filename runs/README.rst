@@ -153,6 +153,20 @@ global router's, and DRC counts the markers of the kit's deck.
      - 0 markers, LVS clean, IR drop 0.347%
      - die 3.289 mm square, 52.93% utilization
      - release_1_0_1.rst
+   * - eighth full pass, development build for release 1.1
+     - ea9b994 from a fresh clone, twice side by side
+     - GDS with seal ring and fill, complete sign-off run, SIGNOFF FAIL
+       (routing tool row, one removal path, two clock slew pins); timing
+       with fill
+     - +0.2038 (sign-off, slow corner); +0.0584 with fill, +0.1665 with the
+       wider keep-out on a copy
+     - 0.000 (sign-off, slow corner)
+     - -0.106 (removal, shift, slow corner); +0.0091 with the ECO fix on a
+       copy
+     - 0
+     - 0 markers, LVS clean, IR drop 0.312%
+     - die 3.292 mm square, 53.09% utilization
+     - release_1_1.rst
 
 The file signoff.csv is written by the ``signoff`` command itself, with
 ``--record`` (``make signoff SIGNOFF_FLAGS=--record``). It holds the figures
@@ -161,4 +175,5 @@ pictures in maps/ are the IR drop and current density maps of both rails
 that ``scripts/current_density.py`` drew for the seventh full pass
 (``make grid-report``). routed.png and placed.png are the seventh pass's
 layout after routing and after placement (``make image-routed``, ``make
-image``).
+image``). spares.png shows the eighth pass's final cells with the spare
+groups highlighted (``make image-spares``).

@@ -1,0 +1,436 @@
+Release 1.1
+===========
+
+Release 1.1 readies the base layers for fixes in metal alone. It adds spare
+cell groups and a ``REVISION`` register built from tie cell pairs, shows the
+BIST flagging a faulty macro, and widens the margin on the find path. This
+record covers the eighth pass, a development build of these changes from a
+fresh clone, and the release build that follows it.
+
+Release 1.1 is not built yet. The eighth pass's complete sign-off found a
+shift-mode removal miss and two clock pins over the slew limit, and timing
+with fill showed the find path 0.058 ns from failing. Their fixes came too
+late in the session for a straight rebuild and the release run to land in
+time. The figures below are the eighth pass's, with each fix's own check.
+
+What changed and why
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 4049cb6
+     - ``REVISION`` register at 0x0F, 0x0101, one tie-high and tie-low pair a
+       bit (``rtl/revision_tie.sv``)
+     - a metal-only fix must be able to step the revision that a part reads
+   * - b87a964
+     - timing with fill at the typical corner; shared timing setup and
+       incremental routing steps
+     - the typical corner was not timed with fill, and the duplicates tool
+       listed the shared lines
+   * - 0c4fc69
+     - 113 spare cell groups after global placement, the tie pairs fixed
+       beside their loads; ``make spare-cells``, ``spare-stages`` and
+       ``revision-pairs`` with their bad inputs
+     - a fix in metal needs gates and flops in the base layers
+   * - 719abbd
+     - timing-driven global placement
+     - the find path family (``fd_source``, ``forward_new_label`` to the
+       candidate logic), third attempt below
+   * - 395e6aa
+     - ``make metal-eco``, ``signoff/hitclust_eco.toml`` with ``[frozen]``,
+       ``make eco-rehearsal`` and ``eco-rehearsal-bad``
+     - the stage that a metal-only fix will use
+   * - efb8b3c
+     - ten BIST fault runs in the ``bist`` run, from a fault-capable SRAM
+       model under ``tests/cases``
+     - no run had taken the BIST compare's mismatch path
+   * - 7bb655e
+     - two delay cells in front of each frame reset net of the SPI shift
+       register, in the ECO stage after routing
+     - shift-mode removal at ``shift[6]`` was 0.106 ns short on the eighth
+       pass
+   * - ffff499
+     - clock wires over 500 um buffered after the tree
+     - two flops' clock pins had 216 ps of slew at the typical corner
+   * - (after ffff499)
+     - fill kept 1.5 um from nets below 0.6 ns and 3.0 um from nets below
+       0.45 ns, instead of 0.4 and 0.2 ns; ``make find-path``
+     - the fill took 0.343 ns from the find path
+
+Build
+-----
+
+The eighth pass cloned ea9b994 into an empty folder and ran the flow one make
+target a stage at 8 threads (``build/dev1``), beside a second clone of the
+same commit that ran the same flow and then ``make signoff
+SIGNOFF_FLAGS=--record`` and the release run. The two builds had the same
+inputs and thread count. The sign-off run stopped at its tool check, since
+the replaced machine lacked ``python3-matplotlib``; the release run then ran
+alone on the second clone as the complete sign-off of this layout.
+
+On the first build, ``signoff run --only parasitics,slack`` and ``make
+timing-fill`` found the removal miss. The fix went into the ECO stage, which
+was run again from the routed design in a copy of the build, with the seal
+ring and fill, sign-off's slack check and ``make timing-fill``. The fill
+bounds were tried on a copy of that layout, and the clock wire repair from
+the tree to global routing on another copy. A full build with all three
+fixes was started but did not finish within the session.
+
+Spare cells
+-----------
+
+``make spare-cells`` on the eighth pass's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Count
+     - Minimum
+   * - ``sg13g2_sdfrbp_1``
+     - 113
+     - 40
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``
+     - 226 each
+     - 80 each
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``, ``sg13g2_buf_4``
+     - 113 each
+     - 40 each
+   * - ``sg13g2_tiehi``
+     - 113
+     - 40
+   * - ``sg13g2_tielo``
+     - 452
+     - 160
+
+There are 1,921 spare cells in 113 groups: 64 on a 240 um grid, 25 over the
+busiest bins of table and lookup registers, and 24 added where a point lay
+more than 170 um from every group. The 1,356 logic spares are 2.31% of the
+58,650 other cells. They take 24,193 um2, 0.37% of the core. Every point of
+the standard-cell area lies within 168.1 um of a group (46,918 points,
+limit 200 um), and the table and lookup registers lie 62.8 um from a group
+on average, against 85.7 um for the others. ``make spare-stages`` found all
+1,953 spare and tie-pair cells unchanged in the ten databases from global
+placement to the final one.
+
+Utilization is 53.09% (52.93% in release 1.0.1, band 52.5% to 53.5%), so the
+core did not grow. The spares add 0.37%, and the other cells take 0.21% less
+than in release 1.0.1.
+
+.. image:: spares.png
+
+The picture shows the final database's cells in grey and the spare groups
+highlighted (``make image-spares``).
+
+Revision pairs
+--------------
+
+``make revision-pairs`` found all 16 pairs by name, abutting, each within
+9 um of the ``read_hold`` flop that it drives, and read the wiring as 0x0101,
+equal to the RTL. Bits 0 and 8 take their tie-high, the others their
+tie-low. The pairs stand between (1277, 2128) and (1357, 2204) um, beside
+the ``read_hold`` register.
+
+BIST fault runs
+---------------
+
+The ``bist`` run of the sign-off bench plants one stuck-at bit in the read
+data of one macro port for each BIST (doc/verification.rst, BIST fault runs).
+Every fault was flagged in the sign-off bench on the RTL and in the gate
+simulation of the synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - ``BIST_FAIL``
+     - Reads that met the fault
+   * - ``u_fifo_lo`` port B bit 5 (lane 0) stuck at 1
+     - 0x0001
+     - 768
+   * - ``u_fifo_lo`` port A bit 14 (lane 1) stuck at 0
+     - 0x0001
+     - 512
+   * - ``u_fifo_lo`` port B bit 21 (lane 2) stuck at 0
+     - 0x0001
+     - 512
+   * - ``u_fifo_lo`` port A bit 30 (lane 3) stuck at 1
+     - 0x0001
+     - 768
+   * - ``u_fifo_hi`` port B bit 3 (lane 0) stuck at 0
+     - 0x0002
+     - 512
+   * - ``u_fifo_hi`` port A bit 12 (lane 1) stuck at 1
+     - 0x0002
+     - 768
+   * - ``u_map_bank2`` bit 45 (lane 5) stuck at 1
+     - 0x0010
+     - 6,912
+   * - ``u_ctab`` bit 60 (lane 7) stuck at 0
+     - 0x0040
+     - 256
+   * - ``u_rec_lo`` bit 17 (lane 2) stuck at 1
+     - 0x0080
+     - 3,840
+   * - ``u_free`` bit 9 (lane 1) stuck at 0
+     - 0x0400
+     - 2,560
+
+Each BIST ended 23,056 cycles after its start with ``STATUS`` showing done
+and not passed, and the case that followed clustered as the model does. With
+the fault planted on the next macro, the run failed on ``BIST_FAIL reads 0002
+... expected 0001``. The mutants check now catches mutants 7 and 93 (27 of
+30 over all modules, 20 of 20 in control logic).
+
+Find path
+---------
+
+Release 1.0.1's worst path ran from ``fd_source[3]``, in the lookup across
+the channel, to ``cand_valid[0]`` in the table's candidate logic: 8.6 ns from
+the register to the last of nine fanout buffers, with two gates of logic.
+Timed with sign-off's parasitics, the worst setup slack from each source
+register family was 0.057 ns (``fd_source``), 0.104 ns
+(``forward_new_label``), 0.484 ns (``forward_old_label``) and 0.541 ns
+(``fd_map_label``), while the same registers' own inputs had 5.74, 1.22 and
+5.51 ns to spare. The registers sat where their inputs are and drove long
+wires into buffer trees across the channel.
+
+.. list-table:: Attempts, func mode, slow corner
+   :header-rows: 1
+
+   * - Attempt
+     - Worst at global routing
+     - Route repair start
+     - Sign-off setup
+   * - release 1.0.1, for reference
+     - -1.843 ns (``cand_root[5]``), 5.348 m of wire
+     - -0.992 ns
+     - +0.0575 ns, +0.0023 with fill
+   * - 1: select the label source after the parent and joinable lookups
+       (4049cb6)
+     - -1.540 ns, 5.707 m
+     - -1.782 ns
+     - -0.548 ns (``fd_map_label[27]`` to ``group_root[26]``), reverted in
+       b0e81ed
+   * - 2: attempt 1 with the 84 FD registers moved to the centre of their
+       loads after global placement
+     - -2.020 ns
+     - not run
+     - not run, dropped
+   * - 3: timing-driven global placement on release 1.0.1's RTL, without
+       spares
+     - -1.461 ns, 5.109 m
+     - -0.226 ns
+     - not run
+   * - eighth pass: attempt 3 with spares and ``REVISION``
+     - -1.323 ns, 5.089 m
+     - +0.054 ns
+     - +0.2038 ns, +0.0584 with fill (1.5 um keep-out)
+
+The late select of attempt 1 took ``fd_source`` off the lookups, but the
+label registers then drove all eleven lookups ahead of the select, and the
+design routed 6.7% more wire. Attempt 2 moved the FD registers to the centre
+of their loads by a script after global placement, which gave no gain at
+global routing. Attempt 3 leaves the RTL as in release 1.0.1 and lets the
+placer weigh the critical nets, and the repair after routing then starts from
+positive slack.
+
+Sign-off's worst setup path on the eighth pass is the ``irq`` output
+(+0.2038 ns). ``make find-path`` times each source family on its own:
+
+.. list-table:: Worst setup slack from each family, func mode, slow corner (ns)
+   :header-rows: 1
+
+   * - Family
+     - Release 1.0.1
+     - Eighth pass
+     - With fill, former bounds
+     - With fill, new bounds
+   * - ``fd_source`` (36 flops)
+     - 0.057
+     - 0.401
+     - 0.058
+     - 0.270
+   * - ``forward_new_label`` (12)
+     - 0.104
+     - 0.785
+     - 0.440
+     - 0.485
+   * - ``forward_old_label`` (12)
+     - 0.484
+     - 0.834
+     - 0.498
+     - 0.539
+   * - ``fd_map_label`` (108)
+     - 0.541
+     - 0.984
+     - 0.602
+     - 0.823
+
+The release 1.0.1 column comes from report_checks on that release's sign-off
+parasitics, before ``make find-path`` existed. On the eighth pass the
+``fd_source`` flops stand 12 um from the centre of the gates that they drive
+through buffers.
+
+With fill, the worst path was of the same family again (``fd_source[1]`` to
+``cand_root[3]``, +0.0584 ns). At 0.401 ns its nets lay just outside the
+0.4 ns bound of the fill keep-out, so the fill came up to their wires and
+took 0.343 ns. Widening the 3.0 um keep-out to the nets below 0.35 ns
+changed nothing (+0.0583 ns), since these nets were not listed at all. With
+the bounds at 0.6 and 0.45 ns, the wires of 159 nets (20 of them clock
+nets) are kept 1.5 um clear and those of 70 of them 3.0 um, and setup with fill is +0.1665 ns in func and bist at the
+slow corner, above the +0.10 ns target:
+
+.. list-table:: Worst slack without and with fill, new bounds (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func, bist
+     - slow
+     - +0.2038, +0.1665
+     - +0.1892, +0.2292
+   * - func, bist
+     - typical
+     - +2.2838, +2.2452
+     - +0.1076, +0.1278
+   * - func, bist
+     - fast
+     - +2.8309, +2.8012
+     - +0.0601, +0.0676
+   * - shift
+     - slow
+     - +1.8326, +1.3405
+     - +0.1610, +0.2105
+   * - shift
+     - typical
+     - +3.2036, +2.9383
+     - +0.0609, +0.0792
+   * - shift
+     - fast
+     - +3.8593, +3.7148
+     - +0.0091, +0.0204
+
+These are on the eighth pass's layout with the removal fix. The Metal5 strips
+lifted the one thin Metal5 window from 25.21% to 31.97%.
+
+Removal in shift mode
+---------------------
+
+Sign-off's slack check failed on the eighth pass for one endpoint: removal
+in shift mode at the slow corner, ``rst_n`` to ``u_core.u_spi.shift[6]``,
+-0.106 ns. In shift mode the SPI frame reset is ``rst_n`` itself, and the
+flops take ``hl_clk`` through the test clock mux, 2.32 ns late. The other
+shift flops had 0.23 to 0.33 ns. The flow holds ``test_mode`` low, so no
+repair sees the path. The SPI ECO stage now puts two delay cells in front of
+each of the four frame reset nets (23 pins), as it does behind the
+``spi_mosi`` pad, and routes 15 nets again in 19.6 min. Sign-off's slack
+check then passed 63 of 63 items (setup +0.2038 ns, hold +0.0091 ns, the
+latter in shift mode at the fast corner, where release 1.0.1 had +0.079 ns
+in func mode).
+
+Clock slew
+----------
+
+Sign-off's clock check failed two pins in every mode at the typical corner:
+``u_map_bank2.byte_error[6]`` and ``[7]`` took 216 and 205 ps of clock
+slew, over 150 ps. Both hang on ``clknet_7_74__leaf_clk_regs``, a leaf-level
+net whose buffer at (1771, 1291) um drives three leaf buffers up to 1,330 um
+away along the lookup channel. The tree builder's own repair left that
+wire. After the tree the flow now buffers every clock wire over 500 um,
+before the forwarded clock's chain is built. On a copy of the eighth pass
+from its placement, 21 nets got buffers, and at global routing the worst
+clock pin slew estimate fell from 0.504 ns (``u_map_bank0.byte_error[5]``)
+to 0.130 ns, while the worst setup estimate stayed at -1.31 ns.
+
+Verdict of the eighth pass
+--------------------------
+
+The complete sign-off run of the eighth pass (``make signoff-run
+SIGNOFF_FLAGS=--release`` on the second clone of ea9b994, 97 min) ends
+``SIGNOFF FAIL hitclust (not signed off): 25 passed; failed: routing, slack,
+clocks, record``. Routing fails on its 'tool:' row alone, the 66 bond pads
+on TopMetal2. Slack fails on the removal miss and clocks on the two slew
+pins, both fixed above. Record fails because two figures differ from
+runs/signoff.csv, which still holds release 1.0.1's: 1,196 excepted
+endpoints against 1,296, and 3.955 m of wire against 4.210 m. DRC (no
+marker) and LVS (29 of 29) pass with the spare cells, and so do structure,
+equivalence and the RTL comparison with no entry for them. The gate
+simulation of the final netlist passes all 12 runs, the ten BIST fault runs
+and the ``REVISION`` read-backs among them.
+
+.. list-table:: Figures against release 1.0.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Eighth pass
+   * - setup, func and bist, slow corner
+     - +0.0575 ns
+     - +0.2038 ns (``irq`` output); find path +0.401 ns
+   * - setup with fill
+     - +0.0023 ns
+     - +0.0584 ns, +0.1665 ns with the new keep-out
+   * - hold, worst mode and corner
+     - +0.079 ns
+     - -0.106 ns (removal, shift, slow), +0.0091 ns with the fix
+   * - clock pin slew
+     - 102.23 ps
+     - 215.55 ps (typical corner), fixed in the flow
+   * - utilization
+     - 52.93%
+     - 53.09%
+   * - wire
+     - 4.210 m
+     - 3.955 m
+   * - cells after synthesis
+     - 41,526
+     - 53,942 with buffers, 41,643 logic cells
+   * - power, workload
+     - 143.4 mW
+     - 142.5 mW
+   * - IR drop
+     - 0.347%
+     - 0.312% (3.74 mV)
+   * - mutants
+     - 26 of 30, 19 of 20
+     - 27 of 30, 20 of 20
+   * - coverage
+     - 1,223 lines, 500 branches, eight exclusions
+     - 1,229 lines, 507 branches, six exclusions
+   * - DRC, LVS
+     - clean, 29 of 29
+     - clean, 29 of 29
+
+.. list-table:: Stage times of the second clone, 8 threads
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - synthesis to global route
+     - 1,341 s
+   * - detailed route and fill cells
+     - 1,919 s
+   * - repair after routing and SPI ECO
+     - 3,773 s
+   * - final report, GDS, seal ring and fill
+     - 1,103 s
+   * - complete sign-off run
+     - 97 min
+
+The two flows ran side by side, with 16 threads on 15 cores.
+
+What differed or went unchecked
+-------------------------------
+
+* No release build: the straight rebuild, ``--record`` run, release run and
+  views are still to be done from the commit with the removal fix.
+* The metal-only rehearsal needs that release. It was tried on the eighth
+  pass's layout instead (below).

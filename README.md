@@ -43,9 +43,23 @@ RTL a5b25b7, flow and sign-off 91d325a, sign-off by `make signoff
 SIGNOFF_FLAGS=--record`, which renewed runs/signoff.csv. Commits after
 91d325a change only documents and records.
 
+Release 1.1 is in progress and not built yet. Its changes are on main:
+spare cell groups and a `REVISION` register from tie cell pairs in the base
+layers, a metal-only ECO stage with its own sign-off configuration, BIST fault
+runs in the bench, timing-driven placement for the find path, and a wider
+fill keep-out. The eighth pass, a development build of ea9b994 from a fresh
+clone, ended its complete sign-off run SIGNOFF FAIL with 25 checks passed:
+besides the routing tool row, one shift-mode removal path (-0.106 ns) and two
+clock pins at 216 ps of slew failed. Both are fixed in the flow (7bb655e,
+ffff499), and the fix of each was checked on a copy of that build, but no
+build holds all of them yet (runs/release_1_1.rst). The table below is still
+release 1.0.1's.
+
 RTL changes after the freeze at ae63409, each for a setup report: the
 one-cycle merge (df0a28f, fa28363) for the third pass's -0.289 ns, and the
-table queue's head register (a5b25b7) for -1.134 ns at global routing.
+table queue's head register (a5b25b7) for -1.134 ns at global routing. The
+`REVISION` register (4049cb6) came after a tapeout review asked for a
+revision that a metal change can step.
 
 | Target | Limit | Measured (seventh pass) | Source |
 |---|---|---|---|
@@ -79,9 +93,16 @@ table queue's head register (a5b25b7) for -1.134 ns at global routing.
 
 - Specification, interface, review table, reference model and its cases.
 - Complete RTL at full size, the testbench with twelve runs, coverage.
-- Mutants: 26 of 30 over all modules and 19 of 20 in the control logic; the
-  four survivors over all modules and the one in control logic that no port
-  shows are listed with their reasons (doc/verification.rst).
+- Mutants: 26 of 30 over all modules and 19 of 20 in the control logic in
+  release 1.0.1; on main 27 of 30 and 20 of 20, with mutants 7 and 93 caught
+  by the BIST fault runs. The survivors are listed with their reasons
+  (doc/verification.rst).
+- BIST fault runs: a stuck-at bit planted in one macro's read data during
+  BIST, on every macro kind, both ports of both FIFO macros and every byte
+  lane of a 32-bit word, flagged in `BIST_FAIL` for that macro alone.
+- Spare cells and the `REVISION` tie pairs in the flow, with their checks
+  (`make spare-cells`, `spare-stages`, `revision-pairs`) and bad inputs, and
+  the metal-only ECO stage (`make metal-eco`, doc/integration.rst).
 - The RTL assertions in every CI and sign-off run (`make bench-assert`).
 - `N_CLUSTERS` set to 48 from the measured count and the workload's
   throughput.
@@ -111,15 +132,28 @@ table queue's head register (a5b25b7) for -1.134 ns at global routing.
 
 ### Open
 
+- Release 1.1: the straight rebuild from a fresh clone, `make signoff
+  SIGNOFF_FLAGS=--record`, the release run, the views, the README table and
+  the tag `v1.1` are not done. On the eighth pass: 1,921 spare cells in 113
+  groups, every point of the standard-cell area within 168.1 um of one,
+  53.09% utilization; `REVISION` reads 0x0101 on the RTL and the final
+  netlist from 16 tie pairs that `make revision-pairs` finds; the ten BIST
+  fault runs pass on the RTL and the final netlist; setup with fill +0.1665
+  ns with the new keep-out (func and bist, slow corner), checked on a copy of
+  that layout only.
+- The metal-only rehearsal ran on the eighth pass's layout, not on a release
+  (runs/release_1_1.rst).
+- Hold in shift mode at the fast corner is +0.0091 ns on the eighth pass
+  with the removal fix, against +0.079 ns in release 1.0.1.
+
 - The routing check counts the TopMetal2 bond pads against the top signal
   layer ('tool:' row, tried again on this pass); `make signal-layers` stands
   in. Because of this row the release bars (`--release`) end SIGNOFF FAIL
   (runs/release_1_0_1.rst).
-- Setup with fill is met by 2.3 ps, and without fill by 57.5 ps, where
-  release 1.0 had 149 ps: the repair rounds after routing land differently
-  from one build to the next. Fill is timed as grounded, the pessimistic
-  bound, and at the slow and fast corners only. Sign-off's own extraction
-  does not see the fill.
+- In release 1.0.1 setup with fill is met by 2.3 ps, and without fill by
+  57.5 ps. Fill is timed as grounded, the pessimistic bound, and the
+  release timed it at the slow and fast corners only; main times the
+  typical corner too. Sign-off's own extraction does not see the fill.
 - The kit's rule file gives 2.0 um as the minimum fill width where its extra
   deck and fill macro use 1.0 um (doc/floorplan.rst).
 - The cell count is 34% above the planned 31,000.
@@ -158,7 +192,11 @@ signoff/pending).
 | `make bench` | run the testbench on the RTL |
 | `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make global-route`, `make detail-route`, `make route`, `make final`, `make gds` | flow stages, each saving its database under `build/flow`; `make route` adds the repair on extracted wires after `detail-route` |
 | `make gds-finish` | the sign-off GDS with the kit's seal ring and fill, kept away from the wires of timing-critical nets |
-| `make timing-fill`, `make timing-fill-bad` | timing of every mode at the slow and fast corners with the sealed GDS's fill; the check rejecting a short fill list and a negative slack |
+| `make timing-fill`, `make timing-fill-bad` | timing of every mode at the slow, typical and fast corners with the sealed GDS's fill; the check rejecting a short fill list and a negative slack |
+| `make find-path` | setup slack from the find path's source registers, without and with fill, after `make timing-fill` |
+| `make spare-cells`, `make spare-stages`, `make revision-pairs` (each with `-bad`) | spare cells per type and their largest distance, spares unchanged from stage to stage, the `REVISION` tie pairs; each check rejecting a broken copy |
+| `make metal-eco`, `make eco-base`, `make eco-rehearsal`, `make eco-rehearsal-bad` | a metal-only fix on a released layout (doc/integration.rst); the release rebuilt from its tag; the rehearsal of a `REVISION` step and of a fix that adds a cell |
+| `make image-spares` | layout picture with the spare groups highlighted |
 | `make timing`, `make count`, `make image`, `make image-routed` | placed timing report, cells per unit, layout pictures |
 | `make signoff` | the tool check, the whole flow, the sign-off run, the RTL comparison on its own and the own checks, timing with fill and the assertion run among them |
 | `make signoff-rtl` | the RTL comparison alone on the final netlist (`signoff/hitclust_rtl.toml`) |
