@@ -11,7 +11,7 @@ ECO_NAME         ?= eco
 ECO_REROUTE      ?=
 ECO_RESULTS       = $(FLOW_WORK)/results/ihp-sg13g2/hitclust/$(ECO_NAME)
 ECO_STAMP         = $(FLOW_WORK)/stamps/$(ECO_NAME)/metal_eco
-ECO_INPUTS        = flow/metal_eco.tcl flow/metal_eco_procs.tcl flow/eco_nets.tcl
+ECO_INPUTS        = flow/metal_eco.tcl flow/metal_eco_procs.tcl flow/eco_nets.tcl flow/route_incremental.tcl
 ECO_MASKS_ALLOW  ?= Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 ECO_MASKS         = $(PYTHON_EXE) scripts/eco_masks.py --base $(ECO_BASE_RESULTS)/6_final_sealed.gds \
 	--layers $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp --allow "$(ECO_MASKS_ALLOW)"
@@ -100,7 +100,7 @@ eco-base:
 
 # Rehearsal of a metal-only fix: REVISION 0x0101 to 0x0102 on a clone of the
 # release, judged by sign-off with signoff/hitclust_eco.toml
-ECO_REHEARSAL        = build/eco_rehearsal
+ECO_REHEARSAL        ?= build/eco_rehearsal
 ECO_REHEARSAL_CHECKS ?= frozen,equiv,rtl,gatesim,structure,routing,antenna,drc,lvs,slack,electrical,parasitics
 
 eco-rehearsal:

@@ -4,12 +4,13 @@
 # It may rewire pins, spare cells and the revision pairs, and nothing else:
 # every cell, fill cell included, must keep its master and place, which the
 # stage checks before routing and again before it writes the result. Only the
-# nets whose pins changed lose their wires, so every other wire is kept.
+# nets whose pins changed lose their wires.
 set stage_start [clock seconds]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_start.odb 6_0_eco_start.sdc
 source flow/eco_nets.tcl
 source flow/metal_eco_procs.tcl
+source flow/route_incremental.tcl
 
 # Record cells and pins ahead of the change
 set cell_record [::metal_eco::cells_record]
@@ -50,17 +51,14 @@ if {[info exists ::env(ECO_REROUTE)]} {
 }
 global_route -end_incremental
 
+# Record the kept wires. The router also reroutes untouched nets where it
+# finds markers on the released wires, mostly clock nets (30 to 32 of them in
+# the REVISION 0x0102 step), so the wires that it changed are counted after
+# routing.
+set wire_record [::metal_eco::wires_record]
+
 # Route the changed nets with the flow's own router arguments
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_metal_eco_drc.rpt]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -verbose 1
+set route_args [::route_incremental_args $::env(REPORTS_DIR)/6_0_metal_eco_drc.rpt]
 set route_start [clock seconds]
 log_cmd detailed_route {*}$route_args
 set route_seconds [expr {[clock seconds] - $route_start}]
@@ -74,6 +72,7 @@ if {$antenna_nets > 0} {
 if {![design_is_routed]} {
     error "Metal ECO: nets left unrouted"
 }
+set moved_wires [::metal_eco::wires_changed $wire_record]
 
 # Check the cells again and write the result as the fill stage of the variant
 if {[::metal_eco::cells_changed $cell_record "after routing"] > 0} {
@@ -84,6 +83,6 @@ if {![catch {eco_revision} revision]} {
 }
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
-puts "Metal ECO: $rerouted nets routed again, $kept wires kept"
+puts "Metal ECO: $rerouted nets routed again, $kept wires kept, of which the router changed $moved_wires"
 puts [format "Metal ECO: detailed routing %.1f min, stage %.1f min" \
     [expr {$route_seconds / 60.0}] [expr {([clock seconds] - $stage_start) / 60.0}]]

@@ -351,3 +351,45 @@ proc ::metal_eco::check_nets {net_record} {
     }
     return $changed
 }
+
+# Points and vias of every routed signal net, in an order-free form
+proc ::metal_eco::wires_record {} {
+    set decoder [odb::dbWireDecoder]
+    set record [dict create]
+    foreach net [::eco_signal_nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set items {}
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op == $odb::dbWireDecoder_POINT} {
+                lappend items [$decoder getPoint]
+            } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+                lappend items [$decoder getPoint_ext]
+            } elseif {$op == $odb::dbWireDecoder_VIA} {
+                lappend items [[$decoder getVia] getName]
+            } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+                lappend items [[$decoder getTechVia] getName]
+            }
+        }
+        dict set record [$net getName] [lsort $items]
+    }
+    rename $decoder ""
+    return $record
+}
+
+# Count the recorded wires that are now different, and print the first
+proc ::metal_eco::wires_changed {record} {
+    set now [::metal_eco::wires_record]
+    set changed {}
+    dict for {name items} $record {
+        if {![dict exists $now $name] || [dict get $now $name] ne $items} {
+            lappend changed $name
+        }
+    }
+    puts "Metal ECO: [llength $changed] kept wires changed by the router"
+    foreach name [lrange [lsort $changed] 0 9] {
+        puts "Metal ECO:   rerouted $name"
+    }
+    return [llength $changed]
+}
