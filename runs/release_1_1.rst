@@ -432,5 +432,37 @@ What differed or went unchecked
 
 * No release build: the straight rebuild, ``--record`` run, release run and
   views are still to be done from the commit with the removal fix.
-* The metal-only rehearsal needs that release. It was tried on the eighth
+* The metal-only rehearsal needs that release. It was run on the eighth
   pass's layout instead (below).
+* A full build with all three fixes was started from the placement of a copy
+  of the eighth pass and stopped with the session. Its first repair round
+  after routing ended setup at +0.069 ns (``irq`` output) against +0.204 ns
+  on the eighth pass, so the clock wire buffers may cost the output paths
+  margin; this is not judged yet.
+* The sealed GDS with the new fill keep-out passed no DRC run in this
+  session: a density run of the kit's deck was started on it and stopped with
+  the session.
+
+Metal-only rehearsal
+--------------------
+
+``make eco-rehearsal`` ran on the eighth pass's first build as the base,
+from a clone of the commit at that time with
+``tests/cases/revision_minor_step.patch`` applied. The change script moved
+bits 0 and 1 of ``REVISION`` to the other cell of their pairs (0x0101 to
+0x0102). The stage added, removed, resized and moved no cell, routed 2 nets
+again and changed 30 of the 59,183 kept wires, mostly clock nets, in 15.3
+min. Sign-off with ``signoff/hitclust_eco.toml``, without ``drc`` and ``lvs``
+to stay within memory beside the other runs, passed frozen (10 of 10,
+``base_layers`` and ``clock_tree`` with 0 changes), equiv, rtl, structure,
+antenna, electrical, parasitics and gatesim (24 of 24 on the fix's final
+netlist, with the bench expecting ``REVISION`` 0x0102). Slack failed on the
+base's own removal miss, and routing was open on its tool row.
+
+``make eco-rehearsal-bad`` added a buffer on revision bit 0: the stage
+stopped on it, and ``[frozen]`` on the database that it left failed with
+``cells_added=1``. The mask comparison of the fix's sealed GDS with the
+base's failed: the fill step ran again with the fix's own critical-net
+lists, and 155 TopMetal1 fill shapes went, which a metal-only fix may not
+change. The fix's fill above Metal5 must come from the release's GDS; this
+is open.
