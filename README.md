@@ -142,7 +142,14 @@ revision that a metal change can step.
   ns with the new keep-out (func and bist, slow corner), checked on a copy of
   that layout only.
 - The metal-only rehearsal ran on the eighth pass's layout, not on a release
-  (runs/release_1_1.rst).
+  (runs/release_1_1.rst). `[frozen]` and the gate simulation reading
+  `REVISION` 0x0102 passed and the added cell failed `[frozen]`, but the
+  mask comparison failed: the fix's fill step changed 155 TopMetal1 fill
+  shapes, so the fill above Metal5 must come from the release's GDS.
+- The clock wire buffers after the tree (ffff499) were judged at global
+  routing only; a build with them had +0.069 ns of setup after its first
+  repair round when the session stopped. The wider fill keep-out has passed
+  no DRC run yet.
 - Hold in shift mode at the fast corner is +0.0091 ns on the eighth pass
   with the removal fix, against +0.079 ns in release 1.0.1.
 
