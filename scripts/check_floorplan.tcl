@@ -322,15 +322,24 @@ foreach net [$block getNets] {
 puts "Checking scan"
 set scan_flops {}
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+
+    # Spare flops stay off the chains, with every input tied
+    if {[string match spare_* [$inst getName]]} {
+        if {[string match sg13g2_sdf* $master]} {
+            incr spare_flops
+        }
+        continue
+    }
     if {[string match sg13g2_sdf* $master]} {
         lappend scan_flops $inst
     } elseif {[string match sg13g2_df* $master]} {
         incr plain_flops
     }
 }
-puts "  [llength $scan_flops] scan flops, $plain_flops plain flops"
+puts "  [llength $scan_flops] scan flops, $plain_flops plain flops, $spare_flops spare flops left out"
 if {$plain_flops > 0} {
     fail "$plain_flops flops have no scan mux"
 }
