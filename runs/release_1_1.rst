@@ -460,9 +460,13 @@ netlist, with the bench expecting ``REVISION`` 0x0102). Slack failed on the
 base's own removal miss, and routing was open on its tool row.
 
 ``make eco-rehearsal-bad`` added a buffer on revision bit 0: the stage
-stopped on it, and ``[frozen]`` on the database that it left failed with
-``cells_added=1``. The mask comparison of the fix's sealed GDS with the
-base's failed: the fill step ran again with the fix's own critical-net
-lists, and 155 TopMetal1 fill shapes went, which a metal-only fix may not
-change. The fix's fill above Metal5 must come from the release's GDS; this
-is open.
+stopped on it, and ``[frozen]`` on the database that it left failed 9 of 10
+(``base_layers``: ``eco_bad_buffer`` new). The mask comparison of the fix's
+sealed GDS with the base's passed in the rehearsal (13 layers changed, all
+of them Metal1 to Metal5, their vias and fill; no front-end or Top layer).
+A later run of the stage failed it, after dcd2de9 had widened the fill
+keep-out: the fix was sealed with bounds other than the base's, and 155
+TopMetal1 fill shapes differed. Sealed again with the base's bounds, the
+same database passed. A fix must therefore be sealed with its release's own
+fill settings, which it gets when it runs on a branch of the release; the
+rehearsal script runs the stage from the working tree, which is open.

@@ -143,9 +143,10 @@ revision that a metal change can step.
   that layout only.
 - The metal-only rehearsal ran on the eighth pass's layout, not on a release
   (runs/release_1_1.rst). `[frozen]` and the gate simulation reading
-  `REVISION` 0x0102 passed and the added cell failed `[frozen]`, but the
-  mask comparison failed: the fix's fill step changed 155 TopMetal1 fill
-  shapes, so the fill above Metal5 must come from the release's GDS.
+  `REVISION` 0x0102 passed, the added cell failed `[frozen]`, and the mask
+  comparison passed. It fails when the fix is sealed with fill settings
+  other than its release's, and the rehearsal script runs the stage from the
+  working tree, not from the release.
 - The clock wire buffers after the tree (ffff499) were judged at global
   routing only; a build with them had +0.069 ns of setup after its first
   repair round when the session stopped. The wider fill keep-out has passed
