@@ -33,6 +33,7 @@ end() {
 test -f "$base/6_final.odb" || { echo "eco-rehearsal: no $base/6_final.odb; run make eco-base first"; exit 1; }
 test -f "$change" || { echo "eco-rehearsal: no change script $change"; exit 1; }
 base=$(realpath "$base")
+change_path=$(realpath "$change")
 mkdir -p "$work"
 
 # Clone the release and apply the fix's RTL and bench change
@@ -40,21 +41,20 @@ begin "cloning $release into $clone"
 rm -rf "$clone"
 git -c advice.detachedHead=false clone --quiet --no-hardlinks --branch "$release" . "$clone"
 end "clone"
-clone_path=$(realpath "$clone")
 if [ "$mode" = good ] && [ -n "$patch" ]; then
     echo "eco-rehearsal: applying $patch"
     git -C "$clone" apply --verbose "$root/$patch"
 fi
 
-# Judge the fix with this checkout's sign-off configuration and its pending list
-cp signoff/hitclust_eco.toml "$clone/signoff/hitclust_eco.toml"
+# The stage, its fill settings and the sign-off configuration are the
+# release's own, from the clone; the pending list is this checkout's
 cp signoff/pending "$clone/signoff/pending"
 
 if [ "$mode" = bad ]; then
     variant=bad_cell
     begin "metal-eco with $change, which the stage must reject"
-    if make --no-print-directory metal-eco FLOW_WORK="$clone/build/flow" ECO_NAME=$variant \
-        ECO_BASE_RESULTS="$base" ECO_CHANGE="$change" NUM_CORES="$threads" > "$work/metal_eco_bad.log" 2>&1; then
+    if make --no-print-directory -C "$clone" metal-eco FLOW_WORK=build/flow ECO_NAME=$variant \
+        ECO_BASE_RESULTS="$base" ECO_CHANGE="$change_path" NUM_CORES="$threads" > "$work/metal_eco_bad.log" 2>&1; then
         echo "eco-rehearsal: the stage accepted a change that adds a cell"
         exit 1
     fi
@@ -93,8 +93,8 @@ end "synthesis"
 
 # Change and route the release's final database, then finish it to the sealed GDS
 begin "metal-eco with $change"
-make --no-print-directory metal-eco FLOW_WORK="$clone/build/flow" ECO_NAME=$variant ECO_BASE_RESULTS="$base" \
-    ECO_CHANGE="$change" GDS_CRITICAL_ROOT="$clone_path" NUM_CORES="$threads" > "$work/metal_eco.log" 2>&1 || \
+make --no-print-directory -C "$clone" metal-eco FLOW_WORK=build/flow ECO_NAME=$variant ECO_BASE_RESULTS="$base" \
+    ECO_CHANGE="$change_path" NUM_CORES="$threads" > "$work/metal_eco.log" 2>&1 || \
     { grep -E '^(Metal ECO|ECO nets|Error|metal-eco|gds-finish|make)' "$work/metal_eco.log"; exit 1; }
 end "metal-eco"
 grep -E '^(Metal ECO|ECO nets|metal-eco|gds-finish: .*(worst|s, ))' "$work/metal_eco.log" | grep -v 'instances recorded'
