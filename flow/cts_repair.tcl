@@ -1,12 +1,18 @@
 # Repair after the clock tree
 
-# Buffer clock wires over 500 um. On the eighth pass one leaf-level net ran
+# Buffer clock wires over 700 um. On the eighth pass one leaf-level net ran
 # 1.3 mm along the lookup channel, and its two flops saw 216 ps of clock slew
 # at sign-off's typical corner, over the 150 ps limit, while the tree
-# builder's own repair left it. This runs before the forwarded clock's chain
-# is built, whose buffers stand 1000 um apart by design.
+# builder's own repair left it. At 500 um the ninth pass put four buffers on
+# the 1.4 mm branch to the hl_data registers at the west edge, whose clock then
+# came 0.504 ns after the mean of the port registers, over the 0.5 ns port
+# skew limit. Estimated after the tree at the slow corner, the worst clock pin
+# slew and that spread were 0.571 and 0.574 ns with no buffering, 0.147 and
+# 0.617 ns at 500 um, 0.205 and 0.507 ns at 700 um, 0.314 and 0.530 ns at
+# 800 um. This runs before the forwarded clock's chain is built, whose buffers
+# stand 1000 um apart by design.
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length 500
+repair_clock_nets -max_wire_length 700
 
 # Feed the forwarded clock's pad from the clock root, outside the tree, by a
 # chain of buffers from beside the hl_clk pad across the die, one every 1000 um,

@@ -9,8 +9,11 @@
 #   into the core reset synchronizer: removal at the slow corner, 0.54 ns short
 #   at the SPI flops in the first full pass, 0.06 ns at the chip synchronizer
 #   in the second and 0.14 ns at the core synchronizer in the fifth;
-# - a scan chain entering the SPI flops from a core flop: hold at the fast
-#   corner, 0.10 ns short.
+# - a scan chain entering the SPI flops from a flop on another clock: hold at
+#   the fast corner, 0.10 ns short. The flops count by the clock that reaches
+#   them, not by name: read_hold, the cfg registers and others in u_spi take
+#   hl_clk, and read_hold[14] into shift[12] missed hold by 0.004 ns in shift
+#   mode at the fast corner on the ninth pass.
 # Both paths have 50 ns of setup in shift mode, and in the functional modes
 # rst_n is bounded by one clk period and scan_en holds the scan inputs off.
 
@@ -34,6 +37,36 @@ proc ::shift_source {net} {
     return ""
 }
 
+# Cell that drives a clock pin, through the tree's buffers and inverters
+proc ::shift_clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver {}
+        foreach other [$net getITerms] {
+            if {[$other getIoType] eq "OUTPUT"} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Flop on the SPI clock, which the test clock mux gives hl_clk in shift mode
+proc ::shift_spi_clocked {inst} {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} {
+        return 0
+    }
+    return [string match u_spi_clk_mux.* [::shift_clock_root $clock]]
+}
+
 proc ::shift_pin {iterm} {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -49,10 +82,10 @@ foreach inst [$block getInsts] {
         || [string match u_core.u_core_reset.stage* [$inst getName]]} {
         dict lappend reset_loads [[$reset getNet] getName] $reset
     }
-    if {![string match u_core.u_spi.* [$inst getName]]} continue
+    if {![::shift_spi_clocked $inst]} continue
     set scan [$inst findITerm SCD]
     set source [::shift_source [$scan getNet]]
-    if {$source ne "" && ![string match u_core.u_spi.* [$source getName]]} {
+    if {$source ne "" && ![::shift_spi_clocked $source]} {
         lappend scan_loads $scan
     }
 }
@@ -73,5 +106,8 @@ puts "Shift hold: $count reset pins on rst_n behind delay cells"
 foreach iterm $scan_loads {
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [::shift_pin $iterm] \
         -buffer_name shift_scan_delay -net_name shift_scan_delayed
+}
+if {[llength $scan_loads] == 0} {
+    error "Shift hold: no scan entry into a flop on the SPI clock"
 }
 puts "Shift hold: [llength $scan_loads] scan entries into the SPI flops behind delay cells"
