@@ -14,6 +14,29 @@
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 700
 
+# Clock the irq register two tree levels up. Its output delay counts from
+# hl_clk at the pin, while the tree's leaves take 2.4 ns at the slow corner,
+# and on the ninth pass the irq output had 0.069 ns of setup, the worst path.
+# Estimated after the tree at the slow corner, the move takes 0.30 ns off the
+# register's clock arrival and gives the irq output 0.23 ns, and the register
+# stays 0.38 ns below the mean arrival of the port registers, inside the
+# 0.5 ns that sign-off allows.
+set irq_clock [[[ord::get_db_block] findInst {u_core.u_spi.irq$_DFF_PN0_}] findITerm CLK]
+set irq_net [$irq_clock getNet]
+foreach level {1 2} {
+    set driver ""
+    foreach iterm [$irq_net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+        error "irq clock: no tree buffer above [$irq_net getName]"
+    }
+    set irq_net [[$driver findITerm A] getNet]
+}
+$irq_clock disconnect
+$irq_clock connect $irq_net
+puts "irq clock: register moved to [$irq_net getName]"
+
 # Feed the forwarded clock's pad from the clock root, outside the tree, by a
 # chain of buffers from beside the hl_clk pad across the die, one every 1000 um,
 # which keeps its latency below the tree's by more than the pads' rise and fall differ
