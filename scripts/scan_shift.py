@@ -15,6 +15,7 @@ import netlist  # noqa: E402
 
 CHAINS = 8
 SCAN_CELL_PREFIX = "sg13g2_sdf"
+SPARE_PREFIX = "spare_"
 CLOCK_GATE_MODEL = "tests/scan/sg13g2_slgcp_1.v"
 TESTBENCH = "tb/scan_shift_tb.sv"
 MAX_CYCLES = 65536
@@ -88,8 +89,9 @@ def read_chains(path):
 
 def compare_flops(chains, design):
     listed = {name for chain in chains for name in chain}
+    # Spare flops, named spare_*, are tied off and on no chain by design
     scan_flops = {instance.name: instance.cell for instance in design.instances
-                  if instance.cell.startswith(SCAN_CELL_PREFIX)}
+                  if instance.cell.startswith(SCAN_CELL_PREFIX) and not instance.name.startswith(SPARE_PREFIX)}
     instances = design.by_name()
 
     problems = []
@@ -248,7 +250,8 @@ def parse_function(text):
 
 
 def shift_controls(design, functions):
-    """List scan flops whose reset is not held off, or whose SCE is not high, in shift."""
+    """List scan flops whose reset is not held off, or whose SCE is not high, in shift.
+    Spare flops are tied off, on no chain, and left out."""
     drivers = design.drivers({pin for cell in functions.values() for pin in cell})
     aliases = dict(design.assigns)
     values = {"test_mode": 1, "scan_en": 1, "rst_n": 1}
@@ -284,7 +287,7 @@ def shift_controls(design, functions):
     sys.setrecursionlimit(max(limit, 50000))
     try:
         for instance in design.instances:
-            if not instance.cell.startswith(SCAN_CELL_PREFIX):
+            if not instance.cell.startswith(SCAN_CELL_PREFIX) or instance.name.startswith(SPARE_PREFIX):
                 continue
             for pin, wanted in (("RESET_B", 1), ("SET_B", 1), ("SCE", 1)):
                 if pin in instance.pins:
@@ -456,7 +459,9 @@ def checks(arguments):
 
     # Match the chain list with the scan flops
     scan_flops, problems = compare_flops(chains, design)
-    say(f"{scan_flops} scan flops in the netlist, {sum(lengths)} in the chain list")
+    spares = sum(1 for instance in design.instances
+                 if instance.cell.startswith(SCAN_CELL_PREFIX) and instance.name.startswith(SPARE_PREFIX))
+    say(f"{scan_flops} scan flops in the netlist and {spares} spare flops left out, {sum(lengths)} in the chain list")
     if problems:
         for problem in problems[:20]:
             say(f"  {problem}")
