@@ -13,9 +13,17 @@
 #   the fast corner, 0.10 ns short. The flops count by the clock that reaches
 #   them, not by name: read_hold, the cfg registers and others in u_spi take
 #   hl_clk, and read_hold[14] into shift[12] missed hold by 0.004 ns in shift
-#   mode at the fast corner on the ninth pass.
-# Both paths have 50 ns of setup in shift mode, and in the functional modes
-# rst_n is bounded by one clk period and scan_en holds the scan inputs off.
+#   mode at the fast corner on the ninth pass;
+# - a flop on another clock fed from an SPI flop with no gate between, at its
+#   D or scan input: hold at the fast corner, since the cfg registers take
+#   their clock through a clock gate after the SPI clock. held_write_data[8]
+#   into cfg_late_band[8] was 0.015 ns short after detailed routing of a copy
+#   of the ninth pass with the clock changes. The synchronizers' first stages
+#   are left as they are, so that nothing stands between a crossing's source
+#   and its synchronizer.
+# These paths have 50 ns of setup in shift mode. In the functional modes rst_n
+# is bounded by one clk period, scan_en holds the scan inputs off, and the
+# paths from the SPI flops are crossings bounded by one clk period.
 
 # Cell behind a net, through buffers and delay cells
 proc ::shift_source {net} {
@@ -74,6 +82,7 @@ proc ::shift_pin {iterm} {
 set block [ord::get_db_block]
 set reset_loads {}
 set scan_loads {}
+set exit_loads {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
     set reset [$inst findITerm RESET_B]
@@ -82,7 +91,17 @@ foreach inst [$block getInsts] {
         || [string match u_core.u_core_reset.stage* [$inst getName]]} {
         dict lappend reset_loads [[$reset getNet] getName] $reset
     }
-    if {![::shift_spi_clocked $inst]} continue
+    if {![::shift_spi_clocked $inst]} {
+        if {[string match *_sync.stage1* [$inst getName]]} continue
+        foreach pin {D SCD} {
+            set input [$inst findITerm $pin]
+            set source [::shift_source [$input getNet]]
+            if {$source ne "" && [::shift_spi_clocked $source]} {
+                lappend exit_loads $input
+            }
+        }
+        continue
+    }
     set scan [$inst findITerm SCD]
     set source [::shift_source [$scan getNet]]
     if {$source ne "" && ![::shift_spi_clocked $source]} {
@@ -111,3 +130,13 @@ if {[llength $scan_loads] == 0} {
     error "Shift hold: no scan entry into a flop on the SPI clock"
 }
 puts "Shift hold: [llength $scan_loads] scan entries into the SPI flops behind delay cells"
+
+# Exits: one delay cell in front of each
+foreach iterm $exit_loads {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [::shift_pin $iterm] \
+        -buffer_name shift_exit_delay -net_name shift_exit_delayed
+}
+if {[llength $exit_loads] == 0} {
+    error "Shift hold: no flop on another clock fed straight from a flop on the SPI clock"
+}
+puts "Shift hold: [llength $exit_loads] inputs fed straight from the SPI flops behind delay cells"
