@@ -167,6 +167,18 @@ global router's, and DRC counts the markers of the kit's deck.
      - 0 markers, LVS clean, IR drop 0.312%
      - die 3.292 mm square, 53.09% utilization
      - release_1_1.rst
+   * - ninth full pass, straight build for release 1.1
+     - 6cf6942 from a fresh clone
+     - GDS with seal ring and fill, ``make signoff SIGNOFF_FLAGS=--record``,
+       SIGNOFF FAIL (routing tool row, port register clock spread 0.504 ns,
+       one shift-mode hold path); timing with fill
+     - +0.0689 (sign-off, slow corner, ``irq`` output)
+     - 0.000 (sign-off, slow corner)
+     - -0.004 (shift, fast corner)
+     - 0
+     - 0 markers, LVS clean, IR drop 0.314%
+     - die 3.292 mm square, 53.10% utilization
+     - release_1_1.rst
 
 The file signoff.csv is written by the ``signoff`` command itself, with
 ``--record`` (``make signoff SIGNOFF_FLAGS=--record``). It holds the figures

@@ -7,11 +7,16 @@ BIST flagging a faulty macro, and widens the margin on the find path. This
 record covers the eighth pass, a development build of these changes from a
 fresh clone, and the release build that follows it.
 
-Release 1.1 is not built yet. The eighth pass's complete sign-off found a
-shift-mode removal miss and two clock pins over the slew limit, and timing
-with fill showed the find path 0.058 ns from failing. Their fixes came too
-late in the session for a straight rebuild and the release run to land in
-time. The figures below are the eighth pass's, with each fix's own check.
+Release 1.1 is not built yet. The ninth pass, a straight build of 6cf6942
+from a fresh clone with an empty ``build/``, ended its recorded sign-off run
+``SIGNOFF FAIL`` on two misses of a few picoseconds besides the routing tool
+row: the port registers' clock spread (0.504 ns against 0.5 ns) and one
+shift-mode hold path (-0.004 ns). Both come from the eighth pass's fixes,
+whose full build this was. Their fixes, and one for the ``irq`` output's
+setup margin, are on main and were judged on copies of the ninth pass up to
+global routing and detailed routing; the straight build and release run
+that release 1.1 needs are left to a build of main (below). The eighth
+pass's figures follow the ninth pass's.
 
 What changed and why
 --------------------
@@ -56,13 +61,221 @@ What changed and why
    * - ffff499
      - clock wires over 500 um buffered after the tree
      - two flops' clock pins had 216 ps of slew at the typical corner
-   * - (after ffff499)
+   * - dcd2de9
      - fill kept 1.5 um from nets below 0.6 ns and 3.0 um from nets below
        0.45 ns, instead of 0.4 and 0.2 ns; ``make find-path``
      - the fill took 0.343 ns from the find path
+   * - 3231e59, fc2dfff
+     - the floorplan and scan shift checks leave the ``spare_*`` flops out
+     - the spare flops are tied off and on no chain by design; the ninth pass
+       failed them in the scan shift check
+   * - dbe878a
+     - the rehearsal runs the metal-only stage from the release's clone
+     - a fix must be sealed with its release's own fill settings
+   * - c2bf77e
+     - clock wire buffers every 700 um instead of 500 um; shift-mode scan
+       entries chosen by the clock that reaches each flop
+     - ninth pass: port register clock spread 0.504 ns, and ``read_hold[14]``
+       into ``shift[12]`` 0.004 ns short of hold
+   * - 4cd9cff
+     - the ``irq`` register clocked two tree levels up
+     - ninth pass: the ``irq`` output was the worst setup path, +0.069 ns
+   * - eadf794
+     - a delay cell in front of each input that an SPI flop feeds straight
+       on another clock
+     - ``held_write_data[8]`` into ``cfg_late_band[8]``, 0.015 ns short of
+       shift-mode hold on a copy of the ninth pass
 
-Build
------
+Ninth pass
+----------
+
+The ninth pass cloned 6cf6942 into an empty folder and ran the flow one make
+target a stage at 8 threads, then ``make signoff SIGNOFF_FLAGS=--record``,
+alone on the machine. It was meant as release 1.1's straight build.
+
+.. list-table:: Stage times, 8 threads
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - synthesis to global route
+     - 1,565 s
+   * - detailed route and fill cells
+     - 2,639 s
+   * - repair after routing, three rounds, and SPI ECO
+     - 4,546 s
+   * - final report, GDS, seal ring and fill
+     - 1,064 s
+   * - sign-off run of ``make signoff``
+     - 84 min, one sign-off process of 26.5 GB at most
+
+The sign-off run ended ``SIGNOFF FAIL hitclust (not signed off): 25 passed;
+failed: slack, clocks; open: routing``. Lock was not applicable in the
+clone's folder, and record was not judged, since the run wrote the figures.
+
+* clocks: the port registers' clock arrivals at the slow corner spread to
+  0.504 ns over their mean (limit 0.5 ns) in func and bist. The hl_data
+  registers ``pad_data[0]``, ``[1]``, ``[2]`` and ``[5]`` at the west edge
+  hang 1.4 mm from their tree branch at (1766, 1115) um, and the clock wire
+  buffers after the tree (ffff499) put four buffers on that wire. Clock pin
+  slew was 71.9 ps, against 215.6 ps on the eighth pass.
+* slack: hold in shift mode at the fast corner, ``read_hold[14]`` into the
+  scan input of ``shift[12]``, -0.004 ns. ``read_hold`` sits in ``u_spi`` but
+  takes hl_clk through a clock gate, while ``shift`` takes the SPI clock,
+  and the rule that puts delay cells on scan entries into the SPI flops went
+  by the name ``u_core.u_spi``. The removal fix of 7bb655e held: removal in
+  shift mode passed.
+* routing: open on its 'tool:' row, the 66 bond pads on TopMetal2, tried
+  again with signoff 1.6d.
+
+DRC (no marker, density included) and LVS (29 of 29) passed, and so did
+equivalence, the RTL comparison and structure with the spare cells, the
+gate simulation (24 of 24, ``REVISION`` and the BIST fault runs on the final
+netlist), the bench (16 of 16), mutants (27 of 30, 20 of 20 in control) and
+coverage. Setup was +0.0689 ns at the slow corner, on the ``irq`` output,
+against +0.2038 ns on the eighth pass.
+
+The ``--record`` run wrote its figures into the clone's runs/signoff.csv;
+main keeps release 1.0.1's, since the run did not sign off.
+
+Of the own checks, ``make scan-shift`` failed the 113 spare flops as scan
+flops on no chain and as scan flops whose scan enable is low in shift.
+fc2dfff leaves them out; run on the ninth pass's netlist, the check then
+passed (5,997 flops in eight chains, every bit out correct) and its bad
+input still failed. The others are listed under the figures below.
+
+Timing with fill and the find path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make timing-fill`` on the ninth pass (1,495,169 fill shapes, grounded),
+worst slack without and with fill (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func, bist
+     - slow
+     - +0.0689, +0.0328
+     - +0.1687, +0.1699
+   * - func, bist
+     - typical
+     - +2.3703, +2.3260
+     - +0.0970, +0.0991
+   * - func, bist
+     - fast
+     - +2.8937, +2.8631
+     - +0.0479, +0.0492
+   * - shift
+     - slow
+     - +2.2975, +1.8551
+     - +0.0261, +0.0231
+   * - shift
+     - typical
+     - +3.4258, +3.1872
+     - +0.0346, +0.0025
+   * - shift
+     - fast
+     - +3.9578, +3.8171
+     - -0.0042, -0.0233
+
+The check failed on shift-mode hold at the fast corner, 3 endpoints with
+fill, the worst ``read_hold[14]`` into ``shift[12]``, the path that c2bf77e
+delays. The worst setup path with fill is the ``irq`` output (+0.0328 ns in
+func and bist at the slow corner), below the +0.10 ns target; 4cd9cff gives
+it about 0.23 ns by the estimate after the tree. The find path itself has
+the margin (``make find-path``, func mode, slow corner, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Family
+     - Without fill
+     - With fill
+   * - ``fd_source`` (36 flops)
+     - 0.4166
+     - 0.3138
+   * - ``forward_new_label`` (12)
+     - 0.7200
+     - 0.5766
+   * - ``forward_old_label`` (12)
+     - 0.8010
+     - 0.6724
+   * - ``fd_map_label`` (108)
+     - 1.0617
+     - 0.8779
+
+Fixes after the ninth pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each was judged on a copy of the ninth pass from its placement, at 4 or 8
+threads. Estimates after the tree use placement parasitics at the slow
+corner; they read the port spread 0.617 ns where sign-off read 0.504 ns.
+
+.. list-table:: Clock wire buffers after the tree, estimates after the tree
+   :header-rows: 1
+
+   * - Longest wire
+     - Worst clock pin slew
+     - Port register spread over the mean
+     - ``irq`` output setup
+   * - no buffers (eighth pass)
+     - 0.571 ns
+     - 0.574 ns
+     - -0.343 ns
+   * - 500 um (ninth pass)
+     - 0.147 ns
+     - 0.617 ns
+     - -0.360 ns
+   * - 600 um
+     - 0.205 ns
+     - 0.556 ns
+     - -0.360 ns
+   * - 700 um (c2bf77e)
+     - 0.205 ns
+     - 0.507 ns
+     - -0.360 ns
+   * - 800 um
+     - 0.314 ns
+     - 0.530 ns
+     - -0.343 ns
+   * - 1000 um
+     - not measured
+     - 0.569 ns
+     - not measured
+   * - 700 um, ``irq`` register two levels up (4cd9cff)
+     - 0.205 ns
+     - 0.513 ns
+     - -0.122 ns
+
+Taking the buffers off the wire from the hl_clk pad to the tree's root as
+well made the ``irq`` output worse (-0.588 ns), and was dropped. With
+4cd9cff the ``irq`` register's clock arrives 0.30 ns earlier in the
+estimate, 0.38 ns below the port registers' mean, inside the 0.5 ns window. At
+global routing the ``irq`` output, still the worst path, went from -0.485 ns
+(ninth pass and the 700 um copy) to -0.213 ns; the ninth pass went from
+-0.485 ns there to +0.069 ns at sign-off.
+
+A copy with c2bf77e alone ran to detailed routing (2,084 s at 8 threads),
+and ``signoff run --only parasitics,clocks,slack -D stage=5_3_fillcell``
+timed it before the repair rounds and the SPI ECO. Clocks passed 21 of 21:
+the port registers' spread was 0.363 ns at the slow corner (0.504 ns on the
+ninth pass) and the worst clock pin slew 81.5 ps at the typical corner.
+Setup was +0.030 ns before repair, on the ``irq`` output. Removal at ``shift[6]``
+and hold from ``spi_mosi``, which the ECO stage fixes, failed as expected,
+and hold in shift mode at the fast corner failed on ``held_write_data[8]``
+into ``cfg_late_band[8]`` (-0.015 ns). That register takes hl_clk through
+the clock gate of ``cfg_late_band``, after the SPI clock, and no repair in
+the flow times shift mode. eadf794 puts a delay cell in front of each D or
+scan input that an SPI flop feeds straight on another clock (49 on the copy
+at global routing), the synchronizers' first stages aside; these paths are
+crossings bounded by one clk period in the functional modes.
+
+Eighth pass
+-----------
 
 The eighth pass cloned ea9b994 into an empty folder and ran the flow one make
 target a stage at 8 threads (``build/dev1``), beside a second clone of the
@@ -372,40 +585,57 @@ and the ``REVISION`` read-backs among them.
    * - Figure
      - Release 1.0.1
      - Eighth pass
+     - Ninth pass
    * - setup, func and bist, slow corner
      - +0.0575 ns
      - +0.2038 ns (``irq`` output); find path +0.401 ns
+     - +0.0689 ns (``irq`` output)
    * - setup with fill
      - +0.0023 ns
      - +0.0584 ns, +0.1665 ns with the new keep-out
+     - +0.0328 ns (``irq`` output); find path +0.314 ns
    * - hold, worst mode and corner
      - +0.079 ns
      - -0.106 ns (removal, shift, slow), +0.0091 ns with the fix
+     - -0.004 ns (shift, fast)
    * - clock pin slew
      - 102.23 ps
      - 215.55 ps (typical corner), fixed in the flow
+     - 71.9 ps
+   * - port register clock spread
+     - 0.380 ns
+     - under 0.5 ns (passed)
+     - 0.504 ns
    * - utilization
      - 52.93%
      - 53.09%
+     - 53.10%
    * - wire
      - 4.210 m
      - 3.955 m
+     - 3.957 m
    * - cells after synthesis
      - 41,526
+     - 53,942 with buffers, 41,643 logic cells
      - 53,942 with buffers, 41,643 logic cells
    * - power, workload
      - 143.4 mW
      - 142.5 mW
+     - 142.9 mW
    * - IR drop
      - 0.347%
      - 0.312% (3.74 mV)
+     - 0.314% (3.76 mV)
    * - mutants
      - 26 of 30, 19 of 20
+     - 27 of 30, 20 of 20
      - 27 of 30, 20 of 20
    * - coverage
      - 1,223 lines, 500 branches, eight exclusions
      - 1,229 lines, 507 branches, six exclusions
+     - 100% lines and branches
    * - DRC, LVS
+     - clean, 29 of 29
      - clean, 29 of 29
      - clean, 29 of 29
 
@@ -468,5 +698,12 @@ A later run of the stage failed it, after dcd2de9 had widened the fill
 keep-out: the fix was sealed with bounds other than the base's, and 155
 TopMetal1 fill shapes differed. Sealed again with the base's bounds, the
 same database passed. A fix must therefore be sealed with its release's own
-fill settings, which it gets when it runs on a branch of the release; the
-rehearsal script runs the stage from the working tree, which is open.
+fill settings, which it gets when it runs on a branch of the release.
+dbe878a makes the rehearsal script run the stage from the release's clone.
+
+With that script, ``make eco-rehearsal-bad`` ran on the ninth pass as the
+base (``ECO_RELEASE`` a local tag on 6cf6942): the stage stopped on the added
+``eco_bad_buffer``, and ``[frozen]`` on the database that it left failed
+with ``cells_added=1``, in 228 s. The good rehearsal was not run on the ninth
+pass, since its sign-off would have run beside the other sign-off runs of
+this session, which the machine's memory does not allow.

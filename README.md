@@ -47,13 +47,14 @@ Release 1.1 is in progress and not built yet. Its changes are on main:
 spare cell groups and a `REVISION` register from tie cell pairs in the base
 layers, a metal-only ECO stage with its own sign-off configuration, BIST fault
 runs in the bench, timing-driven placement for the find path, and a wider
-fill keep-out. The eighth pass, a development build of ea9b994 from a fresh
-clone, ended its complete sign-off run SIGNOFF FAIL with 25 checks passed:
-besides the routing tool row, one shift-mode removal path (-0.106 ns) and two
-clock pins at 216 ps of slew failed. Both are fixed in the flow (7bb655e,
-ffff499), and the fix of each was checked on a copy of that build, but no
-build holds all of them yet (runs/release_1_1.rst). The table below is still
-release 1.0.1's.
+fill keep-out. The ninth pass, a straight build of 6cf6942 from a fresh
+clone, ended its recorded sign-off run SIGNOFF FAIL with 25 checks passed:
+besides the routing tool row, the port registers' clock spread (0.504 ns
+against 0.5 ns) and one shift-mode hold path (-0.004 ns) failed, both left
+by the eighth pass's fixes. c2bf77e and eadf794 fix them, and 4cd9cff gives
+the `irq` output, the worst setup path (+0.069 ns), more margin; they were
+judged on copies of the ninth pass up to detailed routing, not on a full
+build (runs/release_1_1.rst). The table below is still release 1.0.1's.
 
 RTL changes after the freeze at ae63409, each for a setup report: the
 one-cycle merge (df0a28f, fa28363) for the third pass's -0.289 ns, and the
@@ -132,27 +133,30 @@ revision that a metal change can step.
 
 ### Open
 
-- Release 1.1: the straight rebuild from a fresh clone, `make signoff
-  SIGNOFF_FLAGS=--record`, the release run, the views, the README table and
-  the tag `v1.1` are not done. On the eighth pass: 1,921 spare cells in 113
-  groups, every point of the standard-cell area within 168.1 um of one,
-  53.09% utilization; `REVISION` reads 0x0101 on the RTL and the final
-  netlist from 16 tie pairs that `make revision-pairs` finds; the ten BIST
-  fault runs pass on the RTL and the final netlist; setup with fill +0.1665
-  ns with the new keep-out (func and bist, slow corner), checked on a copy of
-  that layout only.
+- Release 1.1: the straight rebuild from a fresh clone of main, `make
+  signoff SIGNOFF_FLAGS=--record`, the release run, the views, the README
+  table and the tag `v1.1` are not done. On the ninth pass (6cf6942): 1,921
+  spare cells in 113 groups, 53.10% utilization; `REVISION` reads 0x0101 in
+  the gate simulation of the final netlist; the ten BIST fault runs pass on
+  the RTL and the final netlist; DRC and LVS clean with the wider fill
+  keep-out; the scan shift check passes with fc2dfff.
+- The ninth pass's sign-off failed the port registers' clock spread and one
+  shift-mode hold path. The fixes (c2bf77e, 4cd9cff, eadf794) were judged at
+  global routing, and c2bf77e's clock change after detailed routing, where
+  sign-off's clock check passed (0.363 ns spread, 81.5 ps slew); no full
+  build holds them yet. The `irq` output's margin after 4cd9cff is an
+  estimate (-0.122 ns after the tree, -0.213 ns at global routing, against
+  -0.360 and -0.485 ns), and setup with fill on the ninth pass was limited
+  by that output, not by the find path.
+- Paths from the SPI flops into flops on hl_clk through logic, and into the
+  synchronizers' first stages, are timed in shift mode by sign-off only; no
+  flow repair sees them, and eadf794 delays only the direct ones.
 - The metal-only rehearsal ran on the eighth pass's layout, not on a release
   (runs/release_1_1.rst). `[frozen]` and the gate simulation reading
   `REVISION` 0x0102 passed, the added cell failed `[frozen]`, and the mask
-  comparison passed. It fails when the fix is sealed with fill settings
-  other than its release's, and the rehearsal script runs the stage from the
-  working tree, not from the release.
-- The clock wire buffers after the tree (ffff499) were judged at global
-  routing only; a build with them had +0.069 ns of setup after its first
-  repair round when the session stopped. The wider fill keep-out has passed
-  no DRC run yet.
-- Hold in shift mode at the fast corner is +0.0091 ns on the eighth pass
-  with the removal fix, against +0.079 ns in release 1.0.1.
+  comparison passed. The rehearsal script now runs the stage from the
+  release's clone (dbe878a); with it, only the bad input was run, on the
+  ninth pass, where `[frozen]` failed the added cell as it must.
 
 - The routing check counts the TopMetal2 bond pads against the top signal
   layer ('tool:' row, tried again on this pass); `make signal-layers` stands
