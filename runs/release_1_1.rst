@@ -142,7 +142,17 @@ Of the own checks, ``make scan-shift`` failed the 113 spare flops as scan
 flops on no chain and as scan flops whose scan enable is low in shift.
 fc2dfff leaves them out; run on the ninth pass's netlist, the check then
 passed (5,997 flops in eight chains, every bit out correct) and its bad
-input still failed. The others are listed under the figures below.
+input still failed. ``make timing-fill`` failed on the shift-mode hold path
+below, and the half of ``timing-fill-bad`` that shortens the period could
+not show its own failure on a layout that fails already. The other own
+checks passed with their bad inputs: ``spare-cells`` (1,921 spare cells in
+113 groups, 1,356 logic spares or 2.31% of 58,645 design cells, 24,193 um2,
+every point of the standard-cell area within 168.1 um of a group),
+``spare-stages`` (1,953 spare and tie-pair cells unchanged in ten databases),
+``revision-pairs`` (16 pairs side by side, 0x0101), ``utilization``
+(53.10%), ``current-density``, ``pad-list``, ``signal-layers``,
+``reset-x``, ``tools-bad`` and ``bench-assert``. The whole ``make signoff``
+took 132 min.
 
 Timing with fill and the find path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -273,6 +283,18 @@ the flow times shift mode. eadf794 puts a delay cell in front of each D or
 scan input that an SPI flop feeds straight on another clock (49 on the copy
 at global routing), the synchronizers' first stages aside; these paths are
 crossings bounded by one clk period in the functional modes.
+
+A second copy with all three fixes (c2bf77e, 4cd9cff, eadf794) ran from the
+tree to detailed routing (1,968 s at 8 threads) and was timed the same way,
+before the repair rounds and the SPI ECO. Clocks passed 21 of 21 (port
+registers' spread 0.342 ns, clock pin slew 86.7 ps), and hold in shift mode
+at the fast corner was +0.0153 ns. The ``irq`` output no longer led the
+setup report; the worst setup path was the find path family before repair,
+``fd_source[5]`` to ``group_root[9]``, -0.129 ns (the ninth pass stood at
+-0.167 ns there and ended +0.069 ns after its repair rounds). Removal at
+``shift[6]`` and hold from ``spi_mosi`` failed as before the ECO stage. No
+copy ran the repair rounds, the ECO stage or the rest of sign-off with the
+fixes.
 
 Eighth pass
 -----------

@@ -141,13 +141,13 @@ revision that a metal change can step.
   the RTL and the final netlist; DRC and LVS clean with the wider fill
   keep-out; the scan shift check passes with fc2dfff.
 - The ninth pass's sign-off failed the port registers' clock spread and one
-  shift-mode hold path. The fixes (c2bf77e, 4cd9cff, eadf794) were judged at
-  global routing, and c2bf77e's clock change after detailed routing, where
-  sign-off's clock check passed (0.363 ns spread, 81.5 ps slew); no full
-  build holds them yet. The `irq` output's margin after 4cd9cff is an
-  estimate (-0.122 ns after the tree, -0.213 ns at global routing, against
-  -0.360 and -0.485 ns), and setup with fill on the ninth pass was limited
-  by that output, not by the find path.
+  shift-mode hold path. The fixes (c2bf77e, 4cd9cff, eadf794) were judged on
+  a copy of the ninth pass up to detailed routing, before its repair rounds
+  and ECO stage: sign-off's clock check passed (0.342 ns spread, 86.7 ps
+  slew) and shift-mode hold at the fast corner was +0.015 ns. No full build
+  holds them yet. Setup with fill on the ninth pass was limited by the `irq`
+  output (+0.0328 ns), not by the find path (+0.314 ns); 4cd9cff took the
+  `irq` output from -0.485 to -0.213 ns at global routing.
 - Paths from the SPI flops into flops on hl_clk through logic, and into the
   synchronizers' first stages, are timed in shift mode by sign-off only; no
   flow repair sees them, and eadf794 delays only the direct ones.
