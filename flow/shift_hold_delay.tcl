@@ -9,6 +9,10 @@
 #   into the core reset synchronizer: removal at the slow corner, 0.54 ns short
 #   at the SPI flops in the first full pass, 0.06 ns at the chip synchronizer
 #   in the second and 0.14 ns at the core synchronizer in the fifth;
+# - rst_n into the test mode bypass gates, whose outputs are the roots of the
+#   core reset trees in shift mode: removal at the slow corner, 0.001 ns short
+#   at the flops that the core reset root drives straight (time_prev[1] and
+#   [4]) on the build of 56c4188;
 # - a scan chain entering the SPI flops from a flop on another clock: hold at
 #   the fast corner, 0.10 ns short. The flops count by the clock that reaches
 #   them, not by name: read_hold, the cfg registers and others in u_spi take
@@ -80,6 +84,24 @@ proc ::shift_pin {iterm} {
 }
 
 set block [ord::get_db_block]
+
+# Gates that rst_n reaches through buffers and delay cells: the bypass gates
+proc ::shift_bypass_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+            lappend loads {*}[::shift_bypass_loads [[$inst findITerm X] getNet]]
+        } elseif {![regexp {^sg13g2_(antenna|sdfrbp)} $master]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+set bypass_loads [::shift_bypass_loads [[[$block findInst u_pad_rst_n] findITerm p2c] getNet]]
+
 set reset_loads {}
 set scan_loads {}
 set exit_loads {}
@@ -120,6 +142,16 @@ dict for {net iterms} $reset_loads {
     incr count [llength $iterms]
 }
 puts "Shift hold: $count reset pins on rst_n behind delay cells"
+
+# Bypass gates: one delay cell in front of each rst_n input
+foreach iterm $bypass_loads {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [::shift_pin $iterm] \
+        -buffer_name shift_bypass_delay -net_name shift_bypass_delayed
+}
+if {[llength $bypass_loads] == 0} {
+    error "Shift hold: no test mode bypass gate on rst_n"
+}
+puts "Shift hold: [llength $bypass_loads] bypass gate inputs on rst_n behind delay cells"
 
 # Scan entries: one delay cell in front of each
 foreach iterm $scan_loads {
