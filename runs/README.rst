@@ -179,10 +179,34 @@ global router's, and DRC counts the markers of the kit's deck.
      - 0 markers, LVS clean, IR drop 0.314%
      - die 3.292 mm square, 53.10% utilization
      - release_1_1.rst
+   * - tenth full pass, straight build of 56c4188
+     - 56c4188 from a fresh clone
+     - GDS with seal ring and fill, ``make signoff SIGNOFF_FLAGS=--record``,
+       SIGNOFF FAIL (routing tool row, removal in shift mode -0.001 ns);
+       timing with fill
+     - +0.3068 (sign-off, slow corner, ``irq`` output); +0.2435 with fill
+     - 0.000 (sign-off, slow corner)
+     - -0.001 (removal, shift, slow corner)
+     - 0
+     - 0 markers, LVS clean, IR drop 0.313%
+     - die 3.292 mm square, 53.06% utilization
+     - release_1_1.rst
+   * - eleventh full pass, release 1.1
+     - bda01e1 from a fresh clone, straight
+     - GDS with seal ring and fill, ``make signoff SIGNOFF_FLAGS=--record``,
+       SIGNOFF OPEN (routing tool row only); release run; views; timing with
+       fill; metal-only rehearsal
+     - +0.3059 (sign-off, slow corner, ``irq`` output); +0.1546 with fill
+     - 0.000 (sign-off, slow corner)
+     - +0.0496 (fast corner)
+     - 0
+     - 0 markers, LVS clean, IR drop 0.313%
+     - die 3.292 mm square, 53.06% utilization
+     - release_1_1.rst
 
 The file signoff.csv is written by the ``signoff`` command itself, with
 ``--record`` (``make signoff SIGNOFF_FLAGS=--record``). It holds the figures
-of the last complete sign-off run, now that of the seventh full pass. The
+of the last complete sign-off run, now that of the eleventh full pass, release 1.1. The
 pictures in maps/ are the IR drop and current density maps of both rails
 that ``scripts/current_density.py`` drew for the seventh full pass
 (``make grid-report``). routed.png and placed.png are the seventh pass's

@@ -3,20 +3,16 @@ Release 1.1
 
 Release 1.1 readies the base layers for fixes in metal alone. It adds spare
 cell groups and a ``REVISION`` register built from tie cell pairs, shows the
-BIST flagging a faulty macro, and widens the margin on the find path. This
-record covers the eighth pass, a development build of these changes from a
-fresh clone, and the release build that follows it.
+BIST flagging a faulty macro, and widens the margin on the find path.
 
-Release 1.1 is not built yet. The ninth pass, a straight build of 6cf6942
-from a fresh clone with an empty ``build/``, ended its recorded sign-off run
-``SIGNOFF FAIL`` on two misses of a few picoseconds besides the routing tool
-row: the port registers' clock spread (0.504 ns against 0.5 ns) and one
-shift-mode hold path (-0.004 ns). Both come from the eighth pass's fixes,
-whose full build this was. Their fixes, and one for the ``irq`` output's
-setup margin, are on main and were judged on copies of the ninth pass up to
-global routing and detailed routing; the straight build and release run
-that release 1.1 needs are left to a build of main (below). The eighth
-pass's figures follow the ninth pass's.
+Release 1.1 is commit bda01e1 (tag ``v1.1``). Its build, the eleventh pass,
+is one straight build of bda01e1 from a fresh clone with an empty
+``build/``. Its recorded sign-off run ends ``SIGNOFF OPEN`` with 28 checks
+passed and only the routing check open, on its 'tool:' row. Setup with fill
+is +0.1546 ns at the slow corner in func and bist, which meets the +0.10 ns
+target. This record covers the release build, the tenth pass before it (a
+straight build of 56c4188 that missed removal by 0.001 ns), the metal-only
+rehearsal on release 1.1, and then the ninth and eighth passes.
 
 What changed and why
 --------------------
@@ -85,13 +81,241 @@ What changed and why
        on another clock
      - ``held_write_data[8]`` into ``cfg_late_band[8]``, 0.015 ns short of
        shift-mode hold on a copy of the ninth pass
+   * - bda01e1
+     - a delay cell in front of each ``rst_n`` input of the test mode bypass
+       gates, which root the core reset trees in shift mode
+     - tenth pass: removal in shift mode at the slow corner, ``rst_n`` to
+       ``time_prev[1]`` and ``[4]``, 0.001 ns short
+
+Release build (eleventh pass)
+-----------------------------
+
+#. ``git clone`` of bda01e1 into a new folder with no ``build/``, then the
+   flow to the sealed GDS, one make target a stage, at 8 threads.
+#. ``make signoff SIGNOFF_FLAGS=--record``: the sign-off run at 8 jobs, the
+   RTL comparison alone and every own check with its bad inputs; exit 0
+   after 62 min.
+#. Once the recorded run had its verdict, ``make signoff-run
+   SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release``, beside the own
+   checks of the step before.
+#. ``make views``, ``make views-bad``, ``make pad-list-doc``, ``make
+   grid-report``, ``make image``, ``make image-routed`` and ``make
+   image-spares``; then ``make find-path``.
+
+Commits after bda01e1 change only documents and records.
+
+.. list-table:: Stage times, 8 threads
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - synthesis to global route
+     - 621 s
+   * - detailed route and fill cells
+     - 840 s
+   * - repair after routing, three rounds, and SPI ECO
+     - 1,693 s
+   * - final report, GDS, seal ring and fill
+     - 521 s
+   * - sign-off run of ``make signoff``
+     - 40 min; the machine held about 20 to 28 GB in use while its DRC and
+       LVS ran
+   * - release run
+     - 2,370 s
+
+The recorded run ended ``SIGNOFF OPEN hitclust (not signed off): 28 passed;
+open: routing; not applicable: frozen, rebuilt, levels, faults, record``.
+The routing check fails only its ``top_layer`` item, the 66 bond pads on
+TopMetal2, which is the 'tool:' row in signoff/pending. This run tried that
+row again with signoff 1.6d, with the same result. The release run ended
+``SIGNOFF FAIL hitclust (not signed off): 29 passed; failed: routing``,
+because the release bars allow no open item. Record passed there against the
+runs/signoff.csv that the recorded run had written.
+
+Every own check passed and failed on its bad input: ``check-floorplan``,
+``scan-shift`` (5,997 flops in eight chains, every bit out correct, 113
+spare flops left out), ``reset-x``, ``utilization`` (53.06%),
+``current-density``, ``pad-list``, ``signal-layers``, ``tools``,
+``bench-assert`` (12 of 12, no assertion fired), ``timing-fill``,
+``spare-cells``, ``spare-stages`` (1,953 spare and tie-pair cells unchanged
+in ten databases) and ``revision-pairs`` (16 pairs side by side, 0x0101).
+``make views`` read every view back and ``make views-bad`` rejected each
+broken view.
+
+.. list-table:: Timing with fill, ``make timing-fill``, worst slack without and with fill (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func, bist
+     - slow
+     - +0.3059, +0.1546
+     - +0.1347, +0.1405
+   * - func, bist
+     - typical
+     - +2.3672, +2.3365
+     - +0.0974, +0.0900
+   * - func, bist
+     - fast
+     - +2.8918, +2.8699
+     - +0.0496, +0.0533
+   * - shift
+     - slow
+     - +1.7837, +1.4105
+     - +0.1347, +0.1405
+   * - shift
+     - typical
+     - +3.1293, +2.9361
+     - +0.0974, +0.0900
+   * - shift
+     - fast
+     - +3.7744, +3.6626
+     - +0.0496, +0.0533
+
+Without fill the worst setup path is the ``irq`` output (+0.3059 ns); with
+fill it is ``mo_valid`` into the table queue (``queue[577]``, +0.1546 ns).
+The find path has more margin than both (``make find-path``, func mode,
+slow corner, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Family
+     - Without fill
+     - With fill
+   * - ``fd_source`` (36 flops)
+     - 0.6521
+     - 0.3206
+   * - ``forward_new_label`` (12)
+     - 0.8393
+     - 0.4921
+   * - ``forward_old_label`` (12)
+     - 0.7617
+     - 0.4728
+   * - ``fd_map_label`` (108)
+     - 1.0959
+     - 0.7981
+
+Removal in shift mode at the slow corner is +0.563 ns at ``time_prev[1]``
+(-0.001 ns on the tenth pass). The clock check passed 21 of 21: the port
+registers' spread over their mean is 0.350 ns at the slow corner
+(``pad_data[1]``), and the worst clock pin slew 89.2 ps.
+
+The spare cells, revision pairs and BIST fault runs of this build are in the
+sections below; their figures equal the eighth pass's except where noted.
+The gate simulation of the final netlist passed 24 of 24, with the ten BIST
+fault runs (each flagged, four seeds) and the ``REVISION`` reads among them.
+
+.. list-table:: Figures against release 1.0.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Release 1.1 (eleventh pass)
+   * - verdict, recorded run
+     - OPEN, routing tool row
+     - OPEN, routing tool row
+   * - setup, func and bist, slow corner
+     - +0.0575 ns (``fd_source[3]`` to ``cand_valid[0]``)
+     - +0.3059 ns (``irq`` output); find path +0.6521 ns
+   * - setup with fill
+     - +0.0023 ns
+     - +0.1546 ns; find path +0.3206 ns
+   * - hold, worst mode and corner
+     - +0.079 ns
+     - +0.0496 ns (fast corner)
+   * - removal in shift mode
+     - +0.401 ns
+     - +0.563 ns
+   * - clock pin slew
+     - 102.23 ps
+     - 89.15 ps
+   * - port register clock spread
+     - 0.380 ns
+     - 0.350 ns
+   * - utilization
+     - 52.93%
+     - 53.06%
+   * - wire
+     - 4.210 m
+     - 3.953 m
+   * - cells after synthesis
+     - 41,526
+     - 53,942 with buffers, 41,643 logic cells
+   * - spare cells
+     - none
+     - 1,921 in 113 groups, 1,356 logic (2.32%), largest distance 168.1 um
+   * - ``REVISION``
+     - none
+     - 0x0101 from 16 tie pairs
+   * - BIST fault runs
+     - none
+     - 10 of 10 flagged, RTL and final netlist
+   * - power, workload
+     - 143.4 mW
+     - 142.7 mW
+   * - IR drop
+     - 0.347%
+     - 0.313% (3.75 mV)
+   * - mutants
+     - 26 of 30, 19 of 20
+     - 27 of 30, 20 of 20
+   * - coverage
+     - 100% lines and branches
+     - 100% lines and branches (1,229 and 507)
+   * - DRC, LVS
+     - clean, 29 of 29
+     - clean, 29 of 29
+   * - die
+     - 10.82 mm2
+     - 10.84 mm2 (3,292.38 um square)
+
+Tenth pass
+----------
+
+The tenth pass was a straight build of 56c4188 from a fresh clone, flow at
+8 threads in 4,515 s, then ``make signoff SIGNOFF_FLAGS=--record``. The
+sign-off run ended ``SIGNOFF FAIL``: 27 passed, routing open on its tool row,
+and slack failed on one item, removal in shift mode at the slow corner,
+``rst_n`` to ``u_core.u_map.time_prev[1]`` and ``[4]``, -0.0012 ns. In shift
+mode the core reset is ``rst_n`` through the test mode bypass gates, and
+those two flops hang on the root net of the core reset tree with no buffer
+between. bda01e1 puts a delay cell in front of each ``rst_n`` input of the
+bypass gates (two on this netlist). Everything else passed: clocks (21 of
+21), DRC, LVS, gatesim 24 of 24; setup +0.3068 ns, +0.2435 ns with fill, and
+the find path 0.572 ns, 0.324 ns with fill. On the release build the same
+removal path has +0.563 ns.
+
+Metal-only rehearsal on release 1.1
+-----------------------------------
+
+``make eco-rehearsal ECO_RELEASE=v1.1`` cloned the tag, applied
+``tests/cases/revision_minor_step.patch`` in the clone, and ran the
+metal-only stage on the release build's final database with NUM_CORES=4.
+The change moved bits 0 and 1 of ``REVISION`` to the other cell of their
+pairs (0x0101 to 0x0102). The stage added, removed, resized and moved no
+cell, routed 2 nets again and kept 59,066 wires, of which the router changed
+34, most of them clock nets (1,001 s to the sealed GDS). Sign-off with
+``signoff/hitclust_eco.toml`` passed frozen (10 of 10), equiv, rtl,
+structure, antenna, electrical, parasitics, slack (63 of 63) and gatesim (24
+of 24 on the fix's final netlist, the bench expecting ``REVISION`` 0x0102);
+routing was open on its tool row. DRC and LVS were left out of this run to
+stay within memory beside the release run, and were not run on the fix.
+The run's figures line reads ``cells_added=2 cells_removed=2``, while frozen's
+``base_layers`` item passed; the record does not explain that count.
+
+``make eco-rehearsal-bad ECO_RELEASE=v1.1`` added a buffer on revision bit 0:
+the stage stopped on it, and ``[frozen]`` on the database that it left
+failed 9 of 10 (``base_layers``: ``eco_bad_buffer`` new).
 
 Ninth pass
 ----------
 
 The ninth pass cloned 6cf6942 into an empty folder and ran the flow one make
 target a stage at 8 threads, then ``make signoff SIGNOFF_FLAGS=--record``,
-alone on the machine. It was meant as release 1.1's straight build.
+alone on the machine, on a slower machine than the release build's.
 
 .. list-table:: Stage times, 8 threads
    :header-rows: 1
@@ -682,10 +906,10 @@ The two flows ran side by side, with 16 threads on 15 cores.
 What differed or went unchecked
 -------------------------------
 
-* No release build: the straight rebuild, ``--record`` run, release run and
-  views are still to be done from the commit with the removal fix.
-* The metal-only rehearsal needs that release. It was run on the eighth
-  pass's layout instead (below).
+* The eighth pass was no release build; the release build is the eleventh
+  pass (above).
+* The metal-only rehearsal was first run on the eighth pass's layout
+  (below), and again on release 1.1 (above).
 * A full build with all three fixes was started from the placement of a copy
   of the eighth pass and stopped with the session. Its first repair round
   after routing ended setup at +0.069 ns (``irq`` output) against +0.204 ns

@@ -10,10 +10,11 @@ SystemVerilog RTL with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed layout of the seventh full pass, release 1.0.1: the
-four map banks in the west and centre with the lookup channel between them,
-the FIFO and table SRAMs on the north row, the hit store in the south-east,
-and the TopMetal1 and TopMetal2 grid over the whole core.
+The picture shows the routed layout of the eleventh full pass, release 1.1
+(`make image-routed`): the four map banks in the west and centre with the
+lookup channel between them, the FIFO and table SRAMs on the north row, the
+hit store in the south-east, and the TopMetal1 and TopMetal2 grid over the
+whole core. runs/spares.png shows the spare cell groups of the same pass.
 
 | Document | Content |
 |---|---|
@@ -29,32 +30,23 @@ and the TopMetal1 and TopMetal2 grid over the whole core.
 
 ## Status
 
-Release 1.0.1 is commit 91d325a (tag `v1.0.1`); release 1.0 was a8d027c
-(tag `v1.0`). Release 1.0.1 is not signed off: the complete sign-off run of
-the seventh full pass ends SIGNOFF OPEN with 28 checks passed and one open,
-the routing check, whose only miss is the 66 bond pads on TopMetal2 ('tool:'
-row in signoff/pending). Setup, hold and removal are met in every mode and
-corner, and again at the slow and fast corners with the sealed GDS's metal
-fill, and DRC and LVS are clean. The seventh pass rebuilt the design in a fresh clone with an empty
-`build/`, started at 614ca6b and brought stage by stage to 91d325a as its
-fixes landed; make's content stamps reran only the stages whose inputs
-changed (runs/release_1_0_1.rst). Every figure below comes from that pass:
-RTL a5b25b7, flow and sign-off 91d325a, sign-off by `make signoff
-SIGNOFF_FLAGS=--record`, which renewed runs/signoff.csv. Commits after
-91d325a change only documents and records.
+Release 1.1 is commit bda01e1 (tag `v1.1`); release 1.0.1 was 91d325a (tag
+`v1.0.1`) and release 1.0 a8d027c (tag `v1.0`). Release 1.1 is not signed
+off: its recorded sign-off run ends SIGNOFF OPEN with 28 checks passed and
+one open, the routing check, whose only miss is the 66 bond pads on TopMetal2
+('tool:' row in signoff/pending). It was built in one straight build of
+bda01e1 from a fresh clone with an empty `build/`, the eleventh full pass:
+the flow, `make signoff SIGNOFF_FLAGS=--record` (which renewed
+runs/signoff.csv), the release run, `make views` and `make views-bad`
+(runs/release_1_1.rst). Every figure below comes from that pass. Commits
+after bda01e1 change only documents and records.
 
-Release 1.1 is in progress and not built yet. Its changes are on main:
-spare cell groups and a `REVISION` register from tie cell pairs in the base
-layers, a metal-only ECO stage with its own sign-off configuration, BIST fault
-runs in the bench, timing-driven placement for the find path, and a wider
-fill keep-out. The ninth pass, a straight build of 6cf6942 from a fresh
-clone, ended its recorded sign-off run SIGNOFF FAIL with 25 checks passed:
-besides the routing tool row, the port registers' clock spread (0.504 ns
-against 0.5 ns) and one shift-mode hold path (-0.004 ns) failed, both left
-by the eighth pass's fixes. c2bf77e and eadf794 fix them, and 4cd9cff gives
-the `irq` output, the worst setup path (+0.069 ns), more margin; they were
-judged on copies of the ninth pass up to detailed routing, not on a full
-build (runs/release_1_1.rst). The table below is still release 1.0.1's.
+Release 1.1 adds 1,921 spare cells in 113 groups and a `REVISION` register
+(0x0101) from 16 tie cell pairs to the base layers, a metal-only ECO stage
+(`make metal-eco`) with its own sign-off configuration, ten BIST fault runs
+in the bench, and margin on the find path. A metal-only rehearsal on release
+1.1 stepped `REVISION` to 0x0102 and passed `[frozen]`; a fix that adds a
+cell failed it.
 
 RTL changes after the freeze at ae63409, each for a setup report: the
 one-cycle merge (df0a28f, fa28363) for the third pass's -0.289 ns, and the
@@ -62,33 +54,37 @@ table queue's head register (a5b25b7) for -1.134 ns at global routing. The
 `REVISION` register (4049cb6) came after a tapeout review asked for a
 revision that a metal change can step.
 
-| Target | Limit | Measured (seventh pass) | Source |
+| Target | Limit | Measured (eleventh pass, release 1.1, bda01e1) | Source |
 |---|---|---|---|
 | Throughput, workload | at most 2.0 cycles per hit | 2.000 (9,000 cycles for 4,500 hits) | sign-off bench, `+test=workload` |
 | Bench runs | all pass | 16 of 16 items, 12 runs | sign-off bench |
 | RTL assertions | none fires, bad copies rejected | 12 of 12 runs with `--assert`, no assertion fired; `a_head_op` and `a_map_write_latency` each stopped their broken copy | `make bench-assert`, `make bench-assert-bad` |
-| Mutants, all modules and control logic | at least 85% and 70% | 26 of 30 (86.7%), 19 of 20 (95%) | sign-off mutants |
-| Coverage, lines and branches | 90% each | 100% and 100% (1,223 and 500), eight listed exclusions | sign-off coverage |
+| Mutants, all modules and control logic | at least 85% and 70% | 27 of 30 (90%), 20 of 20 (100%) | sign-off mutants |
+| Coverage, lines and branches | 90% each | 100% and 100% (1,229 and 507), six listed exclusions | sign-off coverage |
 | Gate simulation, synthesized and final netlists | all pass | 24 of 24 items: 12 tests on each netlist, four seeds each | sign-off gatesim |
 | BIST on the final netlist | every macro passes | `BIST_DONE` 23,056 cycles after `BIST_START`, the bench's BIST checks pass | sign-off gatesim, `+test=bist` |
 | Scan shift through every chain, final netlist | all eight chains | 750 x 5 and 749 x 3 flops (5,997), every bit correct | `make scan-shift` |
 | Equivalence, final netlist against the RTL | every register and SRAM input proved | equiv 6 of 6; rtl 6 of 6 in the whole run | sign-off equiv and rtl |
-| Cells | about 31,000 | 41,526 at `N_CLUSTERS` = 48 (34% over) | runs/first_synthesis.rst |
-| Setup, func and bist, slow corner | no negative slack | +0.0575 ns (`fd_source[3]` to `cand_valid[0]`); `irq` output +0.225 ns | sign-off slack |
-| Setup with the GDS's fill, every mode and corner | no negative slack | +0.0023 ns (func and bist, slow corner; fill grounded) | `make timing-fill` |
+| Cells | about 31,000 | 41,643 logic cells at `N_CLUSTERS` = 48 (34% over) | runs/first_synthesis.rst |
+| Setup, func and bist, slow corner | no negative slack | +0.3059 ns (`irq` output); find path +0.6521 ns (`make find-path`) | sign-off slack |
+| Setup with the GDS's fill, every mode and corner | no negative slack; +0.10 ns target at the slow corner | +0.1546 ns (func and bist, slow corner, `mo_valid` to the table queue; fill grounded); typical +2.3365, fast +2.8699; find path +0.3206 | `make timing-fill` |
 | SPI inputs from the falling edge of `spi_sclk` | no negative slack | setup +7.13 ns (slow), +8.64 ns (fast) | runs/release_1_0_1.rst |
-| Hold and removal, every mode and corner | no negative slack | hold +0.079 ns (fast corner), +0.086 ns with fill; removal in shift mode +0.401 ns | sign-off slack, `make timing-fill` |
+| Hold and removal, every mode and corner | no negative slack | hold +0.0496 ns (fast corner), +0.0533 ns with fill; removal in shift mode +0.563 ns | sign-off slack, `make timing-fill` |
 | Slew, capacitance, fanout | Liberty's limits | met, 28 of 28 | sign-off electrical |
-| Clock pin slew, port skew | at most 150 ps, 0.5 ns | 102.23 ps, 0.380 ns; 21 of 21 | sign-off clocks |
-| IR drop | 1.6% at the workload's power | 0.347% (4.16 mV on VSS), 0.330% on VDD | sign-off ir |
+| Clock pin slew, port skew | at most 150 ps, 0.5 ns | 89.15 ps, 0.350 ns; 21 of 21 | sign-off clocks |
+| IR drop | 1.6% at the workload's power | 0.313% (3.75 mV) | sign-off ir |
 | Current density | 56% of the LEF limit | 17.74% worst (VSS, Metal5), 22.18% at 1.25 times the power | `make current-density`, runs/grid.rst |
-| Power, workload, typical corner | no limit set | 143.4 mW (81.96 mW in the pads) | sign-off power |
-| Utilization, routed | 52.5% to 53.5% | 52.93% | `make utilization` |
-| Die area | 10.60 to 10.95 mm2 | 10.82 mm2 (3,289.44 um square) | sign-off goals |
+| Power, workload, typical corner | no limit set | 142.7 mW (81.94 mW in the pads) | sign-off power |
+| Utilization, routed | 52.5% to 53.5% | 53.06% | `make utilization` |
+| Die area | 10.60 to 10.95 mm2 | 10.84 mm2 (3,292.38 um square) | sign-off goals |
 | LVS | clean | clean, 29 of 29 items | sign-off lvs |
 | DRC | clean | clean, 591 rules and density, no marker | sign-off drc |
 | Signal routing | clean, signal wires on Metal1 to Metal5 | 0 opens, shorts and router violations; the 66 signal bond pads on TopMetal2 (tool row) | sign-off routing, `make signal-layers` |
-| Hand-off views | every view read back | all read back; timed netlist equal to sign-off at all three corners (0.0575, 2.0519, 2.6767 ns); 8 of 8 broken views rejected | `make views`, `make views-bad` |
+| Spare cells | at least 1% of the cells, every point within 200 um of a group | 1,921 in 113 groups, 1,356 logic (2.32% of 58,495), 24,193 um2, largest distance 168.1 um; 1,953 spare and tie-pair cells unchanged in ten databases | `make spare-cells`, `make spare-stages` |
+| `REVISION` | read back on the RTL and the final netlist, from tie pairs found by name | 0x0101 from 16 pairs side by side; read in the bench and in the gate simulation of the final netlist | `make revision-pairs`, sign-off bench and gatesim |
+| BIST fault runs | every macro kind, both FIFO ports, every byte lane flagged | 10 of 10: `BIST_FAIL` holds the faulty macro's bit alone, `STATUS` pass bit 0, the core clusters after; RTL and both netlists | sign-off bench and gatesim, `+test=bist` |
+| Metal-only rehearsal | `[frozen]` passes, bad input fails | 0x0101 to 0x0102 in metal: frozen 10 of 10, gatesim 24 of 24, slack 63 of 63; the added cell failed frozen (DRC and LVS not run on the fix) | `make eco-rehearsal`, `make eco-rehearsal-bad` |
+| Hand-off views | every view read back | all read back; timed netlist equal to sign-off at all three corners (0.3059, 2.3672, 2.8918 ns); every broken view rejected | `make views`, `make views-bad` |
 
 ### Closed
 
@@ -123,9 +119,9 @@ revision that a metal change can step.
 - The comparison of the final netlist with the RTL in the whole sign-off run.
 - Hand-off views with read-back (`make views`), the integration guide
   (doc/integration.rst), the generated pad table (doc/pad_list.rst) and the
-  grid report (runs/grid.rst, `make grid-report`), all from the seventh pass.
+  grid report (runs/grid.rst, `make grid-report`); the views and pad table from release 1.1, the grid report as committed from the seventh pass.
 - A rebuild from a fresh clone with an empty `build/` and the release run
-  (runs/release_1_0_1.rst).
+  (runs/release_1_1.rst).
 - A check of every listed tool before `make signoff`, `make views` and `make
   ci` start (`make tools`).
 - The project's own checks, each seen to fail on a bad input and each run by
@@ -133,39 +129,20 @@ revision that a metal change can step.
 
 ### Open
 
-- Release 1.1: the straight rebuild from a fresh clone of main, `make
-  signoff SIGNOFF_FLAGS=--record`, the release run, the views, the README
-  table and the tag `v1.1` are not done. On the ninth pass (6cf6942): 1,921
-  spare cells in 113 groups, 53.10% utilization; `REVISION` reads 0x0101 in
-  the gate simulation of the final netlist; the ten BIST fault runs pass on
-  the RTL and the final netlist; DRC and LVS clean with the wider fill
-  keep-out; the scan shift check passes with fc2dfff.
-- The ninth pass's sign-off failed the port registers' clock spread and one
-  shift-mode hold path. The fixes (c2bf77e, 4cd9cff, eadf794) were judged on
-  a copy of the ninth pass up to detailed routing, before its repair rounds
-  and ECO stage: sign-off's clock check passed (0.342 ns spread, 86.7 ps
-  slew) and shift-mode hold at the fast corner was +0.015 ns. No full build
-  holds them yet. Setup with fill on the ninth pass was limited by the `irq`
-  output (+0.0328 ns), not by the find path (+0.314 ns); 4cd9cff took the
-  `irq` output from -0.485 to -0.213 ns at global routing.
+- The metal-only rehearsal on release 1.1 ran sign-off without DRC and LVS,
+  to stay within memory beside the release run; the fix's DRC and LVS were
+  not run. Its figures line reads `cells_added=2 cells_removed=2` while
+  `[frozen]`'s `base_layers` passed; that count is not explained yet.
 - Paths from the SPI flops into flops on hl_clk through logic, and into the
   synchronizers' first stages, are timed in shift mode by sign-off only; no
-  flow repair sees them, and eadf794 delays only the direct ones.
-- The metal-only rehearsal ran on the eighth pass's layout, not on a release
-  (runs/release_1_1.rst). `[frozen]` and the gate simulation reading
-  `REVISION` 0x0102 passed, the added cell failed `[frozen]`, and the mask
-  comparison passed. The rehearsal script now runs the stage from the
-  release's clone (dbe878a); with it, only the bad input was run, on the
-  ninth pass, where `[frozen]` failed the added cell as it must.
-
+  flow repair sees them, and the flow delays only the direct ones.
+- Setup with fill is +0.1546 ns at the slow corner; fill is timed as
+  grounded, the pessimistic bound. Sign-off's own extraction does not see
+  the fill.
 - The routing check counts the TopMetal2 bond pads against the top signal
   layer ('tool:' row, tried again on this pass); `make signal-layers` stands
   in. Because of this row the release bars (`--release`) end SIGNOFF FAIL
-  (runs/release_1_0_1.rst).
-- In release 1.0.1 setup with fill is met by 2.3 ps, and without fill by
-  57.5 ps. Fill is timed as grounded, the pessimistic bound, and the
-  release timed it at the slow and fast corners only; main times the
-  typical corner too. Sign-off's own extraction does not see the fill.
+  (runs/release_1_1.rst).
 - The kit's rule file gives 2.0 um as the minimum fill width where its extra
   deck and fill macro use 1.0 um (doc/floorplan.rst).
 - The cell count is 34% above the planned 31,000.
