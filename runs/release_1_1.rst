@@ -302,7 +302,10 @@ cell, routed 2 nets again and kept 59,066 wires, of which the router changed
 structure, antenna, electrical, parasitics, slack (63 of 63) and gatesim (24
 of 24 on the fix's final netlist, the bench expecting ``REVISION`` 0x0102);
 routing was open on its tool row. DRC and LVS were left out of this run to
-stay within memory beside the release run, and were not run on the fix.
+stay within memory beside the release run, and ran after it on the fix's
+sealed GDS, alone (``signoff run signoff/hitclust_eco.toml --only drc,lvs``
+in the rehearsal's clone, 6 jobs, 45 min): DRC passed with no marker, LVS 29
+of 29.
 The run's figures line reads ``cells_added=2 cells_removed=2``, while frozen's
 ``base_layers`` item passed; the record does not explain that count.
 

@@ -83,7 +83,7 @@ revision that a metal change can step.
 | Spare cells | at least 1% of the cells, every point within 200 um of a group | 1,921 in 113 groups, 1,356 logic (2.32% of 58,495), 24,193 um2, largest distance 168.1 um; 1,953 spare and tie-pair cells unchanged in ten databases | `make spare-cells`, `make spare-stages` |
 | `REVISION` | read back on the RTL and the final netlist, from tie pairs found by name | 0x0101 from 16 pairs side by side; read in the bench and in the gate simulation of the final netlist | `make revision-pairs`, sign-off bench and gatesim |
 | BIST fault runs | every macro kind, both FIFO ports, every byte lane flagged | 10 of 10: `BIST_FAIL` holds the faulty macro's bit alone, `STATUS` pass bit 0, the core clusters after; RTL and both netlists | sign-off bench and gatesim, `+test=bist` |
-| Metal-only rehearsal | `[frozen]` passes, bad input fails | 0x0101 to 0x0102 in metal: frozen 10 of 10, gatesim 24 of 24, slack 63 of 63; the added cell failed frozen (DRC and LVS not run on the fix) | `make eco-rehearsal`, `make eco-rehearsal-bad` |
+| Metal-only rehearsal | `[frozen]` passes, bad input fails | 0x0101 to 0x0102 in metal: frozen 10 of 10, gatesim 24 of 24, slack 63 of 63, DRC clean, LVS 29 of 29; the added cell failed frozen | `make eco-rehearsal`, `make eco-rehearsal-bad` |
 | Hand-off views | every view read back | all read back; timed netlist equal to sign-off at all three corners (0.3059, 2.3672, 2.8918 ns); every broken view rejected | `make views`, `make views-bad` |
 
 ### Closed
@@ -129,9 +129,8 @@ revision that a metal change can step.
 
 ### Open
 
-- The metal-only rehearsal on release 1.1 ran sign-off without DRC and LVS,
-  to stay within memory beside the release run; the fix's DRC and LVS were
-  not run. Its figures line reads `cells_added=2 cells_removed=2` while
+- The metal-only rehearsal on release 1.1 ran DRC and LVS (both clean) in a
+  sign-off run of their own, after its other checks. Its figures line reads `cells_added=2 cells_removed=2` while
   `[frozen]`'s `base_layers` passed; that count is not explained yet.
 - Paths from the SPI flops into flops on hl_clk through logic, and into the
   synchronizers' first stages, are timed in shift mode by sign-off only; no
