@@ -413,9 +413,11 @@ a fix possible.
 
 You make a fix as follows:
 
-#. Rebuild the release's final database and sealed GDS from its tag with
-   ``make eco-base``, which clones the tag into ``build/eco_base`` and runs
-   the flow there. The flow repeats exactly at its fixed thread count.
+#. Rebuild the release's final database and sealed GDS with ``make
+   eco-base``. It clones the repository into ``build/eco_base``, checks out
+   the release's commit, runs the flow there at the release's thread count
+   and then stops unless the sealed GDS matches the release's digest.
+   ``ECO_RELEASE`` names the release (``1.1`` by default).
 #. Change the RTL and the testbench in a branch of the release, and write
    the change as a Tcl script of the commands in ``flow/metal_eco_procs.tcl``
    (``eco_connect``, ``eco_disconnect``, ``eco_move_net``,
@@ -431,9 +433,75 @@ You make a fix as follows:
    ``[frozen]`` check holds every cell's master and place, the ports, pins,
    outline and clock tree, and the layers above Metal5, against the release.
 
+The fix's sealed GDS keeps the release's seal ring and fill, and only the fill
+near the change is made again, so that the fill masks of untouched layers stay
+the release's. ``scripts/eco_fill.py`` compares the fix's unsealed GDS with the
+release's and counts each via on the layers it contains. On a metal layer with
+a change, it drops the release's fill in the windows around the changed shapes
+and fills them again by the rules and settings of ``scripts/gds_finish.py``,
+with the fix's critical-wire lists. A window is made of whole tiles of the
+layer's fill grid, tied to the die corner, that the changed shapes reach when
+grown by the widest fill keep-out of the layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Tile
+     - Growth
+   * - Metal1, Metal2
+     - 59.8 um
+     - 3.0 um
+   * - Metal3, Metal4
+     - 52.0 um
+     - 3.0 um
+   * - Metal5
+     - 65.0 um
+     - 3.0 um
+   * - TopMetal1, TopMetal2
+     - 11.5 um
+     - 3.5 um
+   * - Activ, GatPoly
+     - 50.0 x 58.0 um
+     - 1.5 um
+
+The new fill keeps from the fill around a window as the layer's first squares
+keep from the later ones. The script prints each layer's changed shapes, fill
+shapes dropped and added, and windows, and it stops if kept fill lies within a
+fill clearance of a changed shape. Note that release fill away from the change
+is not moved for a net that became critical without being rerouted, and the
+script warns of any fill in the fix's critical keep-out.
+
 ``make eco-rehearsal`` runs these steps for a minor revision step, 0x0101 to
 0x0102, on a clone of the release, and ``make eco-rehearsal-bad`` shows the
 stage and ``[frozen]`` rejecting a fix that adds a cell.
+
+The releases are listed in ``flow/releases.tsv``, one line each with the
+full commit hash, the thread count that the release was built with and the
+file of its sealed GDS digest. Git tags are not used, because clones of the
+repository don't carry them. The rebuild is given the thread count as both
+``THREADS`` and the flow's ``NUM_CORES``, since the flow repeats its layout
+only at the same count.
+
+The digest of release 1.1, ``runs/release_1_1_gds_digest.tsv``, was taken
+from the release build's own sealed GDS. It holds the top cell name, the die
+box and, for every layer, the flat shape count and a sum of hashes of the
+shapes in the top cell's coordinates. The sum does not depend on time
+stamps, cell order or shape order, and one moved, added or removed shape
+always changes it. ``scripts/gds_digest.py`` computes the sums cell by cell
+rather than on the flat layout, so the 448 million flat shapes of release
+1.1 take about 20 s. To compare a GDS with the digest, run:
+
+.. code-block:: sh
+
+   $PYTHON_EXE scripts/gds_digest.py GDS --check runs/release_1_1_gds_digest.tsv
+
+The check prints a FAIL line for every layer that differs and exits with
+status 1, or prints a PASS line. A GDS, digest or layer table that can't be
+read gives status 2. ``make eco-base-digest-bad`` removes one Metal3 fill
+shape and moves one Metal2 wire by 5 nm in a copy of the sealed GDS, and
+passes only when the check fails on exactly those two layers. Set
+``ECO_BASE_RESULTS`` to run it on another build's results.
 
 Hand-off views
 --------------

@@ -257,7 +257,7 @@ that are not listed read 0 and ignore writes.
      - ``CLUSTER_COUNT``
      - R, write clears
      - 0
-     - clusters sent, wrapping
+     - clusters sent, saturating (wrapped at 0xFFFF up to release 1.1)
    * - 0x0D
      - ``FORCED_COUNT``
      - R, write clears
@@ -271,9 +271,9 @@ that are not listed read 0 and ignore writes.
    * - 0x0F
      - ``REVISION``
      - R
-     - 0x0101
-     - 15:8 major and 7:0 minor revision of the chip's layout (release 1.1
-       reads 1.1); a metal-only change steps the minor field
+     - 0x0102
+     - 15:8 major and 7:0 minor revision of the chip's layout (release 1.2
+       reads 1.2, release 1.1 read 1.1); a metal-only change steps the minor field
 
 Each ``REVISION`` bit is driven by one of a pair of tie cells, a tie-high and
 a tie-low that sit side by side. A metal-only change moves a bit's wire from

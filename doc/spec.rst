@@ -564,7 +564,7 @@ Metal-only changes
 A fix after tapeout is made in the metal and via layers alone, on the base
 layers of the first tapeout. Two parts of the design serve it.
 
-``REVISION`` (SPI address 0x0F) reads 0x0101, major 1 and minor 1. Each of its
+``REVISION`` (SPI address 0x0F) reads 0x0102, major 1 and minor 2. Each of its
 16 bits comes from its own pair of kit tie cells (``u_revision``, module
 ``revision_tie``), a tie-high and a tie-low placed side by side, of which only
 one drives the bit. A metal change steps the value by moving a bit's wire to

@@ -333,15 +333,74 @@ The ``REVISION`` register is read in three runs. The ``spi`` run reads it at
 reset, after writes of its inverse and of zeros, after the writes to the
 unused addresses (which now start at 0x10) and after each ``rst_n``. The
 ``resets`` run reads it after ``rst_n`` and after each ``CORE_RESET``, and the
-``bist`` run during and after BIST. The expected value is the localparam
-``REVISION`` of the testbench, so a metal-only change of the minor field
-changes one line there.
+``bist`` run during and after BIST. The expected value is 0x0102 for release
+1.2, held in the localparam ``REVISION`` of the testbench, so a metal-only
+change of the minor field changes one line there.
 
 The fault checking was seen to fail once on a bad input. With the fault
 planted on the next macro in ``BIST_FAIL`` order instead of the one that the
 run expects, the first fault run ends with
 ``BENCH FAIL BIST_FAIL reads 0002 after BIST with u_fifo_lo port B bit 5
 (lane 0) stuck at 1, expected 0001``.
+
+Counter saturation run
+----------------------
+
+From release 1.2, ``CLUSTER_COUNT`` saturates at 0xFFFF like the other
+counters, where up to release 1.1 it wrapped. The last phases of the ``spi``
+run check this with hits that the testbench makes itself, since sign-off takes
+at most twelve runs. After a chip reset they send 65,534 single-pixel hits at
+full rate. Their pixels lie three apart in both directions, so no two hits touch,
+and their time stamps step by 32 ticks, so that every cluster ages within four
+hits and holds one member. The run then flushes and drains the chip and
+performs the checks below in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clusters received
+     - Step
+     - Expected ``CLUSTER_COUNT``
+   * - 65,534
+     - after the first flush
+     - 0xFFFE
+   * - 65,535
+     - after one more cluster
+     - 0xFFFF
+   * - 65,540
+     - after five more clusters
+     - 0xFFFF
+   * - 0
+     - after a write of ``CLUSTER_COUNT``
+     - 0
+   * - 3
+     - after three more clusters
+     - 3
+
+Each flush and drain must bring exactly as many clusters of one member as
+hits were sent, and every hit must come out once. The hits take 131,068 cycles
+(2.000 cycles per hit). On the RTL it takes
+1.1 to 1.4 s of CPU time. At the 40,000 cycles per second of the gate-level
+simulation, each start takes about 3.4 s, within the 40 s per test of
+``design.json``.
+
+A cluster sent in the same cycle as the clearing write is counted, but the run
+does not check it. The cycle in which an SPI write reaches the core is known
+only to within a few cycles at the pins, so the count after such a write would
+not be exact.
+
+The ``[[fault]]`` entry in ``signoff/hitclust.toml`` plants
+``tests/cases/cluster_count_wraps.patch``, which lets ``CLUSTER_COUNT`` wrap at
+0xFFFF again while the other counters still saturate. Sign-off's faults check
+passes only when a run of the bench fails with it. Run it with:
+
+.. code-block:: sh
+
+   signoff run signoff/hitclust.toml --only lock,design,bench,faults -j 4 --out FOLDER
+
+With the patch, only the ``spi`` run fails, and it ends with
+``BENCH FAIL CLUSTER_COUNT after 65540 clusters reads 0004, expected ffff
+(saturation, cycle 271387)``.
 
 Mutants that survive
 --------------------

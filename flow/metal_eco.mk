@@ -3,12 +3,13 @@
 # A fix starts from the final database of a released build and writes the
 # results of a variant of its own, from the routed change to the sealed GDS:
 #   make metal-eco ECO_BASE_RESULTS=FOLDER ECO_CHANGE=SCRIPT ECO_NAME=VARIANT
-ECO_RELEASE      ?= v1.1
+ECO_RELEASE      ?= 1.1
 ECO_BASE          = build/eco_base
 ECO_BASE_RESULTS ?= $(ECO_BASE)/build/flow/results/ihp-sg13g2/hitclust/base
 ECO_CHANGE       ?=
 ECO_NAME         ?= eco
 ECO_REROUTE      ?=
+ECO_TOP_LAYER    ?= Metal3
 ECO_RESULTS       = $(FLOW_WORK)/results/ihp-sg13g2/hitclust/$(ECO_NAME)
 ECO_STAMP         = $(FLOW_WORK)/stamps/$(ECO_NAME)/metal_eco
 ECO_INPUTS        = flow/metal_eco.tcl flow/metal_eco_procs.tcl flow/eco_nets.tcl flow/route_incremental.tcl
@@ -37,7 +38,7 @@ metal-eco: $(ECO_RESULTS)/6_final_masks.tsv
 # make never tries to rebuild a released database
 $(ECO_STAMP): $(ECO_CHANGE) $(ECO_INPUTS) flow-always | metal-eco-inputs
 	@mkdir -p $(@D)
-	@{ echo "$(ECO_BASE_RESULTS) $(ECO_REROUTE)"; sha256sum $(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_RESULTS)/6_final.sdc \
+	@{ echo "$(ECO_BASE_RESULTS) $(ECO_REROUTE) $(ECO_TOP_LAYER)"; sha256sum $(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_RESULTS)/6_final.sdc \
 		$(filter-out flow-always,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "metal-eco: $(ECO_NAME) inputs changed"; fi
 
@@ -48,7 +49,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMP)
 	cp $(ECO_BASE_RESULTS)/6_final.odb $(@D)/6_0_eco_start.odb
 	cp $(ECO_BASE_RESULTS)/6_final.sdc $(@D)/6_0_eco_start.sdc
 	/usr/bin/time -f "metal-eco: change and route: %e s, %M kB" $(ECO_ORFS) run RUN_SCRIPT=flow/metal_eco.tcl \
-		RUN_LOG_NAME_STEM=6_0_metal_eco ECO_CHANGE=$(abspath $(ECO_CHANGE)) ECO_REROUTE="$(ECO_REROUTE)"
+		RUN_LOG_NAME_STEM=6_0_metal_eco ECO_CHANGE=$(abspath $(ECO_CHANGE)) ECO_REROUTE="$(ECO_REROUTE)" \
+		ECO_TOP_LAYER=$(ECO_TOP_LAYER)
 	cp $(@D)/6_0_eco_start.sdc $(@D)/6_1_fill.sdc
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
@@ -58,13 +60,27 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	/usr/bin/time -f "metal-eco: GDS: %e s, %M kB" $(ECO_ORFS) do-gds
 
-# Seal ring, critical-net keep-out and fill by gds.mk's own steps. Make is told
-# that the database and GDS are up to date, so that it doesn't look for the
-# variant's earlier stages, and the last run's keep-out lists go first.
-$(ECO_RESULTS)/6_final_sealed.gds: $(ECO_RESULTS)/6_final.gds
+# The release's seal ring and fill, refilled by gds_finish.py's rules only in
+# windows around the shapes that the fix changed, so that the fill masks of
+# untouched layers stay the release's. The variant's critical-wire lists come
+# from gds.mk's own rules. Make is told that the database and GDS are up to
+# date, so that it doesn't look for the variant's earlier stages, and the last
+# run's lists go first. The release's files are checked, not named as
+# prerequisites, so that make never tries to rebuild them.
+$(ECO_RESULTS)/6_final_sealed.gds: $(ECO_RESULTS)/6_final.gds scripts/eco_fill.py scripts/gds_finish.py
+	@test -f $(ECO_BASE_RESULTS)/6_final_sealed.gds || { echo "metal-eco: no $(ECO_BASE_RESULTS)/6_final_sealed.gds"; exit 1; }
+	@test -f $(ECO_BASE_RESULTS)/6_final.gds || { echo "metal-eco: no $(ECO_BASE_RESULTS)/6_final.gds"; exit 1; }
 	rm -rf $(FLOW_WORK)/gds/$(ECO_NAME) $@
-	/usr/bin/time -f "metal-eco: sealed GDS: %e s, %M kB" $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_NAME) \
-		GDS_WORK=$(FLOW_WORK)/gds/$(ECO_NAME) -o $(ECO_RESULTS)/6_final.odb -o $(ECO_RESULTS)/6_final.gds gds-finish
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_NAME) GDS_WORK=$(FLOW_WORK)/gds/$(ECO_NAME) \
+		-o $(ECO_RESULTS)/6_final.odb -o $(ECO_RESULTS)/6_final.gds \
+		$(FLOW_WORK)/gds/$(ECO_NAME)/critical_wires.txt $(FLOW_WORK)/gds/$(ECO_NAME)/critical_wires_tight.txt
+	/usr/bin/time -f "metal-eco: sealed GDS: %e s, %M kB" klayout -b -r scripts/eco_fill.py \
+		-rd release_sealed=$(ECO_BASE_RESULTS)/6_final_sealed.gds -rd release_gds=$(ECO_BASE_RESULTS)/6_final.gds \
+		-rd fix_gds=$< -rd out_gds=$@.partial -rd critical=$(FLOW_WORK)/gds/$(ECO_NAME)/critical_wires.txt \
+		-rd critical_tight=$(FLOW_WORK)/gds/$(ECO_NAME)/critical_wires_tight.txt \
+		> $(FLOW_WORK)/gds/$(ECO_NAME)/eco_fill.log 2>&1; status=$$?; \
+		cat $(FLOW_WORK)/gds/$(ECO_NAME)/eco_fill.log; exit $$status
+	mv $@.partial $@
 
 # Compare the sealed GDS with the release's, cell by cell and layer by layer
 $(ECO_RESULTS)/6_final_masks.tsv: $(ECO_RESULTS)/6_final_sealed.gds scripts/eco_masks.py | metal-eco-inputs
@@ -87,16 +103,55 @@ eco-masks-bad: $(ECO_RESULTS)/6_final_sealed.gds
 
 endif
 
-# The released build, from a clone of its tag to the sealed GDS
-eco-base:
+# The release's commit, thread count and digest, by its name in flow/releases.tsv
+ECO_BASE_ROW     = $(shell awk -F '\t' '$$1 == "$(ECO_RELEASE)"' flow/releases.tsv)
+ECO_BASE_COMMIT  = $(word 2,$(ECO_BASE_ROW))
+ECO_BASE_THREADS = $(word 3,$(ECO_BASE_ROW))
+ECO_BASE_DIGEST  = $(word 4,$(ECO_BASE_ROW))
+ECO_BASE_GDS     = $(ECO_BASE)/build/flow/results/ihp-sg13g2/hitclust/base/6_final_sealed.gds
+ECO_BASE_CHECK  ?= build/eco_base_check
+GDS_DIGEST       = $(PYTHON_EXE) scripts/gds_digest.py --layers $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+
+.PHONY: eco-base-release eco-base-digest-bad
+
+eco-base-release:
+	@test -n "$(ECO_BASE_COMMIT)" -a -n "$(ECO_BASE_THREADS)" || \
+		{ echo "eco-base: release $(ECO_RELEASE) is not in flow/releases.tsv"; exit 1; }
+	@test -f "$(ECO_BASE_DIGEST)" || { echo "eco-base: release $(ECO_RELEASE) has no GDS digest"; exit 1; }
+
+# The released build, from a clone of its commit to the sealed GDS, which must
+# match the release's digest. The release's thread count is passed as both
+# THREADS and the flow's NUM_CORES, because a count given on this make's
+# command line would otherwise reach the rebuild and change its routing.
+eco-base: eco-base-release
 	@if [ ! -d $(ECO_BASE) ]; then \
-		echo "eco-base: cloning $(ECO_RELEASE) into $(ECO_BASE)"; \
-		git -c advice.detachedHead=false clone --quiet --no-hardlinks --branch $(ECO_RELEASE) . $(ECO_BASE) || exit 1; \
+		echo "eco-base: cloning release $(ECO_RELEASE), commit $(ECO_BASE_COMMIT), into $(ECO_BASE)"; \
+		git clone --quiet --no-hardlinks --no-checkout . $(ECO_BASE) && \
+		git -C $(ECO_BASE) -c advice.detachedHead=false checkout --quiet $(ECO_BASE_COMMIT) || exit 1; \
 	fi
-	@test "$$(git -C $(ECO_BASE) rev-parse HEAD)" = "$$(git rev-parse $(ECO_RELEASE)^{commit})" || \
-		{ echo "eco-base: $(ECO_BASE) is not at $(ECO_RELEASE); remove it to clone again"; exit 1; }
-	/usr/bin/time -f "eco-base: flow to the sealed GDS: %e s" $(MAKE) --no-print-directory -C $(ECO_BASE) \
-		FLOW_WORK=build/flow FLOW_VARIANT=base gds-finish
+	@test "$$(git -C $(ECO_BASE) rev-parse HEAD)" = "$(ECO_BASE_COMMIT)" || \
+		{ echo "eco-base: $(ECO_BASE) is not at release $(ECO_RELEASE); remove it to clone again"; exit 1; }
+	/usr/bin/time -f "eco-base: flow to the sealed GDS at $(ECO_BASE_THREADS) threads: %e s" \
+		$(MAKE) --no-print-directory -C $(ECO_BASE) FLOW_WORK=build/flow FLOW_VARIANT=base \
+		THREADS=$(ECO_BASE_THREADS) NUM_CORES=$(ECO_BASE_THREADS) gds-finish
+	$(GDS_DIGEST) $(ECO_BASE_GDS) --check $(ECO_BASE_DIGEST) --out $(ECO_BASE_GDS:.gds=_digest.tsv)
+
+# Show the digest check failing on a copy of the sealed GDS with one Metal3
+# fill shape removed and one Metal2 wire moved
+eco-base-digest-bad: eco-base-release
+	@mkdir -p $(ECO_BASE_CHECK)
+	$(PYTHON_EXE) tests/cases/gds_digest_bad.py $(ECO_BASE_RESULTS)/6_final_sealed.gds $(ECO_BASE_CHECK)/digest_bad.gds
+	@set -o pipefail; if $(GDS_DIGEST) $(ECO_BASE_CHECK)/digest_bad.gds --check $(ECO_BASE_DIGEST) \
+		| tee $(ECO_BASE_CHECK)/digest_bad.log; then \
+		echo "eco-base-digest-bad: the check passed a GDS with a fill shape removed and a wire moved"; exit 1; \
+	elif [ "$$(grep -c '^FAIL: ' $(ECO_BASE_CHECK)/digest_bad.log)" = 2 ] && \
+		grep -q '^FAIL: Metal3.filler (30/22) has ' $(ECO_BASE_CHECK)/digest_bad.log && \
+		grep -q '^FAIL: Metal2 (10/0) has ' $(ECO_BASE_CHECK)/digest_bad.log; then \
+		echo "eco-base-digest-bad: the check rejected the removed fill shape and the moved wire, as it must"; \
+	else \
+		echo "eco-base-digest-bad: the check failed, but not on exactly the two planted faults"; exit 1; \
+	fi
+	rm -f $(ECO_BASE_CHECK)/digest_bad.gds
 
 # Rehearsal of a metal-only fix: REVISION 0x0101 to 0x0102 on a clone of the
 # release, judged by sign-off with signoff/hitclust_eco.toml
@@ -111,3 +166,33 @@ eco-rehearsal:
 eco-rehearsal-bad:
 	ECO_RELEASE=$(ECO_RELEASE) ECO_BASE_RESULTS=$(ECO_BASE_RESULTS) ECO_CHECKS=frozen \
 		scripts/eco_rehearsal.sh $(ECO_REHEARSAL) bad tests/cases/eco_bad_add_cell.tcl
+
+# Release 1.2: CLUSTER_COUNT saturation and REVISION 0x0102 in metal on
+# release 1.1's rebuilt base, with the fix's own synthesis for equivalence
+REL12_NAME    = rel12
+REL12_CHANGE  = flow/eco_release_1_2.tcl
+REL12_CONFIG  = signoff/hitclust_eco_1_2.toml
+REL12_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/hitclust/$(REL12_NAME)
+REL12_OUT     = build/signoff/$(REL12_NAME)
+REL12_OWN     = scan-shift scan-shift-bad reset-x reset-x-bad current-density current-density-bad pad-list pad-list-bad \
+	signal-layers signal-layers-bad timing-fill timing-fill-bad spare-cells spare-cells-bad revision-pairs revision-pairs-bad
+REL12_MAKE    = $(MAKE) --no-print-directory FLOW_VARIANT=$(REL12_NAME) ECO_NAME=$(REL12_NAME) \
+	FLOW_RESULTS=$(REL12_RESULTS) SCAN_CHAINS=$(ECO_BASE_RESULTS)/scan_chains.tsv \
+	TIMING_FILL_DIR=build/timing_fill/$(REL12_NAME) TIMING_FILL_SIGNOFF=$(REL12_OUT) \
+	GDS_WORK=$(FLOW_WORK)/gds/$(REL12_NAME) PHYS_WORK=build/phys/$(REL12_NAME) SIM_WORK=build/sim/$(REL12_NAME) \
+	SPARE_WORK=build/phys/$(REL12_NAME) CURRENT_IR=$(REL12_OUT)/ir \
+	-o $(REL12_RESULTS)/6_final.odb -o $(REL12_RESULTS)/6_final.gds -o $(REL12_RESULTS)/6_final_sealed.gds
+
+.PHONY: release-1-2-fix release-1-2-signoff release-1-2-own
+
+release-1-2-fix:
+	$(MAKE) --no-print-directory synth FLOW_VARIANT=$(REL12_NAME)
+	$(MAKE) --no-print-directory metal-eco ECO_NAME=$(REL12_NAME) ECO_CHANGE=$(REL12_CHANGE)
+
+# SIGNOFF_FLAGS=--record or --release as for the chip's own sign-off
+release-1-2-signoff:
+	$(SIGNOFF) run $(REL12_CONFIG) -D results=$(REL12_RESULTS) -j $(THREADS) --out $(REL12_OUT) $(SIGNOFF_FLAGS)
+
+# The own checks that read the final layout, on the fix
+release-1-2-own:
+	$(REL12_MAKE) -k $(REL12_OWN)

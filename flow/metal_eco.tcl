@@ -12,12 +12,17 @@ source flow/eco_nets.tcl
 source flow/metal_eco_procs.tcl
 source flow/route_incremental.tcl
 
-# Record cells and pins ahead of the change
+# Record cells, pins and wires ahead of the change
 set cell_record [::metal_eco::cells_record]
 set net_record [::eco_nets_record]
+set netlist_cells [::metal_eco::connected_cells]
+set start_wires [::metal_eco::wires_record]
 if {![catch {eco_revision} revision]} {
     puts [format "Metal ECO: the tie pairs give REVISION 0x%04X ahead of the change" $revision]
 }
+
+# Global route the changes in the layers that the fix may use
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_TOP_LAYER)
 global_route -start_incremental
 
 # Apply the change
@@ -50,18 +55,17 @@ if {[info exists ::env(ECO_REROUTE)]} {
     }
 }
 global_route -end_incremental
-
-# Record the kept wires. The router also reroutes untouched nets where it
-# finds markers on the released wires, mostly clock nets (30 to 32 of them in
-# the REVISION 0x0102 step), so the wires that it changed are counted after
-# routing.
 set wire_record [::metal_eco::wires_record]
 
-# Route the changed nets with the flow's own router arguments
+# Route the changed nets with the flow's own router arguments. The router
+# takes the guides of every net, so it gets the flow's layers back.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set lifted [::metal_eco::rules_lift]
 set route_args [::route_incremental_args $::env(REPORTS_DIR)/6_0_metal_eco_drc.rpt]
 set route_start [clock seconds]
 log_cmd detailed_route {*}$route_args
 set route_seconds [expr {[clock seconds] - $route_start}]
+::metal_eco::rules_restore $lifted
 
 # Antenna repair would add diodes, which a metal-only change can't, so a
 # violation stops the stage
@@ -83,6 +87,10 @@ if {![catch {eco_revision} revision]} {
 }
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
+lassign [::metal_eco::netlist_cells_changed $netlist_cells] joined left
+set routing_changed [::metal_eco::nets_rerouted $start_wires]
 puts "Metal ECO: $rerouted nets routed again, $kept wires kept, of which the router changed $moved_wires"
+puts "Metal ECO: figures as sign-off's frozen check counts them: cells_added=$joined cells_removed=$left\
+    cells_resized=0 cells_moved=0 nets_rerouted=$routing_changed"
 puts [format "Metal ECO: detailed routing %.1f min, stage %.1f min" \
     [expr {$route_seconds / 60.0}] [expr {([clock seconds] - $stage_start) / 60.0}]]

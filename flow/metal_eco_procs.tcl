@@ -1,5 +1,7 @@
 # Metal-only ECO commands
 
+package require struct::set
+
 namespace eval ::metal_eco {
     variable taken {}
     variable revision_prefix u_core.u_spi.u_revision.g_bit
@@ -90,6 +92,7 @@ proc ::metal_eco::drop_if_open {net} {
         return 0
     }
     set name [$net getName]
+    $net setDoNotTouch 0
     foreach iterm $iterms {
         set inst [$iterm getInst]
         set touch [$inst isDoNotTouch]
@@ -97,7 +100,6 @@ proc ::metal_eco::drop_if_open {net} {
         $iterm disconnect
         $inst setDoNotTouch $touch
     }
-    $net setDoNotTouch 0
     odb::dbNet_destroy $net
     puts "Metal ECO: $name left with its driver alone, net removed"
     return 1
@@ -362,7 +364,11 @@ proc ::metal_eco::wires_record {} {
         set items {}
         $decoder begin $wire
         while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-            if {$op == $odb::dbWireDecoder_POINT} {
+            if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION} {
+                set rule [$decoder getRule]
+                lappend items [list path [[$decoder getLayer] getName] [$decoder getWireType] \
+                    [expr {$rule eq "NULL" ? "-" : [$rule getWidth]}]]
+            } elseif {$op == $odb::dbWireDecoder_POINT} {
                 lappend items [$decoder getPoint]
             } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
                 lappend items [$decoder getPoint_ext]
@@ -392,4 +398,68 @@ proc ::metal_eco::wires_changed {record} {
         puts "Metal ECO:   rerouted $name"
     }
     return [llength $changed]
+}
+
+# Non-default rules off during the route
+
+# The router reads the released clock roots against their double-spacing
+# rule and finds about a hundred Metal1 spacing markers to the rails, which
+# the kit's own spacing passes. It then reroutes those untouched nets on
+# every ECO route. The rules are lifted for the route and set again after it.
+proc ::metal_eco::rules_lift {} {
+    set lifted {}
+    foreach net [::eco_signal_nets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL"} continue
+        lappend lifted [list $net $rule]
+        $net setNonDefaultRule NULL
+    }
+    puts "Metal ECO: non-default rules lifted from [llength $lifted] nets for the route"
+    return $lifted
+}
+
+proc ::metal_eco::rules_restore {lifted} {
+    foreach entry $lifted {
+        lassign $entry net rule
+        $net setNonDefaultRule $rule
+    }
+    puts "Metal ECO: non-default rules set again on [llength $lifted] nets"
+}
+
+# Instances with a connected signal pin, which a netlist lists
+proc ::metal_eco::connected_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                lappend cells [$inst getName]
+                break
+            }
+        }
+    }
+    return $cells
+}
+
+# Cells that join or leave the netlist: a spare tie cell or a revision cell
+# whose output is connected or left open. The layout keeps every one of them.
+proc ::metal_eco::netlist_cells_changed {before} {
+    set after [::metal_eco::connected_cells]
+    set joined [lsort [struct::set difference $after $before]]
+    set left [lsort [struct::set difference $before $after]]
+    puts "Metal ECO: [llength $joined] cells join the netlist: $joined"
+    puts "Metal ECO: [llength $left] cells leave the netlist: $left"
+    return [list [llength $joined] [llength $left]]
+}
+
+# Nets whose wiring differs from the record, new nets included
+proc ::metal_eco::nets_rerouted {record} {
+    set now [::metal_eco::wires_record]
+    set count 0
+    dict for {name items} $now {
+        if {![dict exists $record $name] || [dict get $record $name] ne $items} { incr count }
+    }
+    dict for {name items} $record {
+        if {![dict exists $now $name]} { incr count }
+    }
+    return $count
 }

@@ -114,17 +114,26 @@ pad-list-doc:
 # Supply grid report from the sign-off run's IR results and the current density check, with the
 # limits of the Specification, Power grid: 2% static drop and 70% of the LEF limit at 1.25 times
 # the workload's power. The check runs again here so that its maps and log match the report.
-GRID_IR   ?= $(CURRENT_IR)
-GRID_RUN  ?=
-GRID_OUT  ?= $(PHYS_WORK)/grid.rst
-GRID_MAPS ?= $(dir $(GRID_OUT))maps
-GRID_LOG  ?= $(PHYS_WORK)/grid_current_density.log
+GRID_SIGNOFF ?= build/signoff/hitclust
+GRID_IR      ?= $(GRID_SIGNOFF)/ir
+GRID_DB      ?= $(GRID_SIGNOFF)/layout/final.odb
+GRID_RUN     ?=
+GRID_OUT     ?= runs/grid.rst
+GRID_MAPS    ?= $(dir $(GRID_OUT))maps
+GRID_LOG     ?= $(PHYS_WORK)/grid_current_density.log
 
+# The report and maps are written straight into runs/, where they are committed. The database
+# defaults to the one that the sign-off run solved, so that the wires match the IR results.
 .PHONY: grid-report grid-report-bad
 grid-report:
 	@test -n "$(GRID_RUN)" || { echo "grid-report: name the run, for example GRID_RUN='third full pass, commit a6ee3d5'"; exit 1; }
+	@echo "grid-report: sign-off run $(GRID_SIGNOFF), database $(GRID_DB)"
+	@for file in $(foreach net,VDD VSS,$(GRID_IR)/$(net).log $(GRID_IR)/$(net).voltage.csv $(GRID_IR)/$(net).current.csv) $(GRID_DB); do \
+		test -s $$file || { echo "grid-report: $$file is missing, so GRID_SIGNOFF does not name a sign-off run with IR results"; exit 1; }; \
+	done
 	@mkdir -p $(PHYS_WORK) $(GRID_MAPS)
-	-$(MAKE) -s --no-print-directory current-density CURRENT_IR=$(GRID_IR) CURRENT_MAPS=$(GRID_MAPS) > $(GRID_LOG) 2>&1
+	@echo "grid-report: current density check into $(GRID_LOG)"
+	-$(MAKE) -s --no-print-directory current-density PHYS_DB=$(GRID_DB) CURRENT_IR=$(GRID_IR) CURRENT_MAPS=$(GRID_MAPS) > $(GRID_LOG) 2>&1
 	$(PHYS_PYTHON) scripts/grid_report.py --ir $(GRID_IR) --current-log $(GRID_LOG) \
 		--geometry $(PHYS_WORK)/current/supply_geometry.tsv --lef $(CURRENT_LEF) --maps $(GRID_MAPS) \
 		--supply $(CURRENT_SUPPLY) --run "$(GRID_RUN)" --out $(GRID_OUT)

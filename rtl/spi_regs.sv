@@ -53,11 +53,10 @@ module spi_regs (
     localparam logic [15:0] CHIP_ID = 16'h4843;
 
     // Major and minor revision of the metal layers
-    localparam logic [15:0] REVISION = 16'h0101;
+    localparam logic [15:0] REVISION = 16'h0102;
 
     // Counters in address order: drop, late, link error, cluster, forced
     localparam int COUNTERS = 5;
-    localparam logic [COUNTERS-1:0] COUNT_WRAPS = 5'b01000;
 
     // Frame state, sclk side
     logic        frame_rst_n;
@@ -283,6 +282,7 @@ module spi_regs (
     assign bist_passed = bist_done && !(|bist_fail);
 
     // Count events. A write clears the counter, and an event in the same cycle still counts.
+    // Every counter stops at 0xFFFF.
     assign count_event = {ev_forced_close, ev_cluster_sent, ev_link_error, ev_late_hit, ev_hit_dropped};
 
     always_comb begin
@@ -300,7 +300,7 @@ module spi_regs (
             for (int i = 0; i < COUNTERS; i++) begin
                 if (count_clear[i]) begin
                     count_value[i] <= {15'd0, count_event[i]};
-                end else if (count_event[i] && (COUNT_WRAPS[i] || count_value[i] != 16'hFFFF)) begin
+                end else if (count_event[i] && count_value[i] != 16'hFFFF) begin
                     count_value[i] <= count_value[i] + 16'd1;
                 end
             end

@@ -2,14 +2,15 @@
 # Rehearsal of a metal-only fix
 #
 # Usage: scripts/eco_rehearsal.sh WORK good|bad CHANGE
-# Environment: ECO_RELEASE (tag), ECO_BASE_RESULTS (the release's results),
-# ECO_PATCH (RTL and bench change, empty for none), ECO_CHECKS, NUM_CORES.
+# Environment: ECO_RELEASE (a name in flow/releases.tsv), ECO_BASE_RESULTS
+# (the release's results), ECO_PATCH (RTL and bench change, empty for none),
+# ECO_CHECKS, NUM_CORES.
 set -euo pipefail
 
 work=$1
 mode=$2
 change=$3
-release=${ECO_RELEASE:-v1.1}
+release=${ECO_RELEASE:-1.1}
 base=${ECO_BASE_RESULTS:-build/eco_base/build/flow/results/ihp-sg13g2/hitclust/base}
 patch=${ECO_PATCH-tests/cases/revision_minor_step.patch}
 checks=${ECO_CHECKS:-frozen,equiv,rtl,gatesim,structure,routing,antenna,drc,lvs,slack,electrical,parasitics}
@@ -30,6 +31,8 @@ end() {
     echo "eco-rehearsal: $1 took $(( $(date +%s) - step_start )) s"
 }
 
+commit=$(awk -F '\t' -v name="$release" '$1 == name { print $2 }' flow/releases.tsv)
+test -n "$commit" || { echo "eco-rehearsal: release $release is not in flow/releases.tsv"; exit 1; }
 test -f "$base/6_final.odb" || { echo "eco-rehearsal: no $base/6_final.odb; run make eco-base first"; exit 1; }
 test -f "$change" || { echo "eco-rehearsal: no change script $change"; exit 1; }
 base=$(realpath "$base")
@@ -37,9 +40,10 @@ change_path=$(realpath "$change")
 mkdir -p "$work"
 
 # Clone the release and apply the fix's RTL and bench change
-begin "cloning $release into $clone"
+begin "cloning release $release, commit $commit, into $clone"
 rm -rf "$clone"
-git -c advice.detachedHead=false clone --quiet --no-hardlinks --branch "$release" . "$clone"
+git clone --quiet --no-hardlinks --no-checkout . "$clone"
+git -C "$clone" -c advice.detachedHead=false checkout --quiet "$commit"
 end "clone"
 if [ "$mode" = good ] && [ -n "$patch" ]; then
     echo "eco-rehearsal: applying $patch"

@@ -332,6 +332,218 @@ def strips(room, direction, die, dbu, grid, passes=4):
     return placed
 
 
+def finished_layers(layout, top):
+    """Layers that already hold seal ring or fill shapes in the top cell."""
+    problems = []
+    for index, info in zip(layout.layer_indexes(), layout.layer_infos()):
+        if ((info.layer, info.datatype) in (EDGE_SEAL, EDGE_SEAL_BOUNDARY) or info.datatype == FILL_DATATYPE) \
+                and not top.bbox_per_layer(index).empty():
+            problems.append(f"the layout already holds seal ring or fill shapes on {info.layer}/{info.datatype}")
+    return problems
+
+
+def reaching_seal(layout, top, inside):
+    """Cells and top-level shapes that reach into the seal ring's clearance."""
+    problems = []
+    dbu = layout.dbu
+    outlines = db.Region()
+    for instance in top.each_inst():
+        outlines.insert(instance.bbox())
+    for outside in (outlines - inside).each():
+        problems.append(f"a cell at {outside.bbox().to_dtype(dbu).center()} reaches within {SEAL_CLEARANCE} um of the seal ring")
+    for index, info in zip(layout.layer_indexes(), layout.layer_infos()):
+        outside = db.Region(top.shapes(index)) - inside
+        if (info.layer, info.datatype) != OUTLINE and not outside.is_empty():
+            problems.append(f"a shape on {info.layer}/{info.datatype} at {outside.bbox().to_dtype(dbu).center()} reaches within "
+                            f"{SEAL_CLEARANCE} um of the seal ring")
+    return problems
+
+
+Surroundings = collections.namedtuple("Surroundings", "plain plain_top blocks memories cells logic no_fill")
+
+
+def surroundings(layout, top, path):
+    """Instance outlines by kind, and the layout read again with outlines standing for cells, for the keep-outs."""
+    # Sort the instances into blocks, memories and standard cells
+    blocks, memories, cells, logic = db.Region(), db.Region(), db.Region(), db.Region()
+    for instance in top.each_inst():
+        master = instance.cell.name
+        if MEMORY_CELLS.match(master):
+            memories.insert(instance.bbox())
+        elif BLOCK_CELLS.match(master):
+            blocks.insert(instance.bbox())
+        elif not master.startswith("VIA_"):
+            cells.insert(instance.bbox())
+            if not FILLER_CELLS.match(master):
+                logic.insert(instance.bbox())
+    cells.merge()
+    logic.merge()
+
+    # Read the layout again for the keep-outs. Outlines stand for the blocks,
+    # and for the cells that draw nothing above Metal1, which spares flattening
+    # the rows' Metal1.
+    plain = db.Layout()
+    plain.read(path)
+    plain_top = plain.cell(top.name)
+    upper = [index for index, info in zip(plain.layer_indexes(), plain.layer_infos())
+             if info.layer in [metal.number for metal in METALS[1:]] and info.datatype in (0, 2)]
+    outlined = [cell for cell in map(plain.cell, plain_top.each_child_cell()) if not cell.name.startswith("VIA_")
+                and (BLOCK_CELLS.match(cell.name) or all(cell.bbox_per_layer(index).empty() for index in upper))]
+    outlined_names = {cell.name for cell in outlined}
+    for cell in outlined:
+        plain.prune_cell(cell.cell_index(), -1)
+    say(f"{memories.count()} memories, {blocks.count()} pad-ring blocks, {len(outlined_names)} masters taken by their outlines")
+
+    # Collect the shapes that rule out fill on every layer
+    no_fill = drawn(plain_top, *FRONT_END["TRANS"])
+    for info in plain.layer_infos():
+        if info.datatype == NO_FILL_DATATYPE:
+            no_fill += drawn(plain_top, info.layer, info.datatype)
+    no_fill.merge()
+    return Surroundings(plain, plain_top, blocks, memories, cells, logic, no_fill)
+
+
+def critical_zones(options, dbu):
+    """Each layer's keep-out around the critical wires on it and on the layers above and below."""
+    critical = {}
+    for key, clearance in (("critical", CRITICAL_CLEARANCE), ("critical_tight", CRITICAL_TIGHT_CLEARANCE)):
+        if not options[key]:
+            continue
+        wires = critical_wires(options[key], dbu)
+        for position, layer_name in enumerate(CRITICAL_STACK):
+            zone = db.Region()
+            for neighbour in CRITICAL_STACK[max(position - 1, 0):position + 2]:
+                zone += wires.get(neighbour, db.Region())
+            critical[layer_name] = critical.get(layer_name, db.Region()) + zone.sized(round(clearance / dbu))
+            critical[layer_name].merge()
+            say(f"{layer_name}: {wires.get(layer_name, db.Region()).count()} critical wire boxes at {clearance:.1f} um, "
+                f"keep-out now {critical[layer_name].area() * dbu * dbu / 1e6:.3f} mm2 with the layers above and below")
+    return critical
+
+
+def report(layout, top, die, layer_name, number, boxes):
+    dbu = layout.dbu
+    shapes = top.shapes(layout.layer(number, FILL_DATATYPE))
+    area = db.Region(shapes).area()
+    sizes = " and ".join(dict.fromkeys(f"{box.to_dtype(dbu).width():.1f} x {box.to_dtype(dbu).height():.1f}" for box in boxes))
+    say(f"{layer_name}: {shapes.size()} fill shapes of {sizes} um, {100 * area / die.area():.1f}% of the die")
+
+
+def fill_metal(layout, top, metal, around, inside, die, critical, grid, area=None):
+    """Squares and strips on one metal layer, on grids tied to the die corner, optionally only within an area."""
+    dbu = layout.dbu
+    name = top.name
+    metal_shapes = drawn(around.plain_top, metal.number, 0) + drawn(around.plain_top, metal.number, 2)
+
+    def keep_out(distance):
+        clearance = round(distance / dbu)
+        shapes = metal_shapes.sized(clearance) + around.blocks.sized(clearance) + \
+            around.no_fill.sized(max(clearance, round(1.1 / dbu)))
+        if metal.name not in OVER_MEMORY:
+            shapes += around.memories.sized(clearance)
+        else:
+            shapes += drawn_in_memories(layout, top, metal.number).sized(clearance)
+        shapes += drawn(around.plain_top, *NO_METAL_FILL)
+
+        # Keep Metal1 fill out of the logic cells. Over the fillers it goes
+        # between the grid's Metal1 rails, which cover the fillers' own.
+        if metal.name == "Metal1":
+            shapes += around.logic.sized(clearance)
+        return shapes
+
+    # Refill only the area, and keep the new squares as far from the fill
+    # around it as the first squares keep from the later ones
+    room = inside - keep_out(metal.clearance)
+    if area is not None:
+        inside = inside & area
+        side, pitch, _ = metal.squares[0]
+        room = (room & area) - db.Region(top.shapes(layout.layer(metal.number, FILL_DATATYPE))).sized(round((pitch - side) / dbu))
+
+    zone = critical.get(metal.name, db.Region())
+    if metal.name in critical:
+        withheld = room & zone
+        room -= zone
+        say(f"{metal.name}: {withheld.area() * dbu * dbu / 1e6:.3f} mm2 of fill room withheld from the critical wires")
+    squares = []
+    for side, pitch, offset in metal.squares:
+        square = db.DBox(0, 0, side, side).to_itype(dbu)
+        pattern = layout.create_cell(f"{name}_fill_{metal.name}_{len(squares)}")
+        pattern.shapes(layout.layer(metal.number, FILL_DATATYPE)).insert(square)
+        shift = db.Vector(round(offset[0] / dbu), round(offset[1] / dbu))
+        fill(layout, top, room, pattern, square, (pitch, pitch), die.p1 + shift)
+        placed = db.Region(top.shapes(layout.layer(metal.number, FILL_DATATYPE)))
+        room -= placed.sized(round((pitch - side) / dbu))
+        squares.append(square)
+    report(layout, top, die, metal.name, metal.number, squares)
+
+    # Add strips in the gaps that the squares left
+    if metal.strips:
+        placed = db.Region(top.shapes(layout.layer(metal.number, FILL_DATATYPE)))
+        room = inside - keep_out(STRIP_CLEARANCE) - zone - placed.sized(round(STRIP_SPACE / dbu))
+        found = strips(room, metal.strips, die, dbu, grid)
+        top.shapes(layout.layer(metal.number, FILL_DATATYPE)).insert(found)
+        say(f"{metal.name}: {found.count()} {metal.strips} strips {STRIP_WIDTH:.1f} um wide, "
+            f"{100 * found.area() / die.area():.1f}% of the die")
+
+    # Add strips in the windows that stay under the target
+    if metal.name in WINDOW_STRIPS:
+        covered = (drawn(top, metal.number, 0) + db.Region(top.shapes(layout.layer(metal.number, FILL_DATATYPE)))).merged()
+        size, step = round(WINDOW / dbu), round(WINDOW_STEP / dbu)
+        low = []
+        for x in range(die.left, max(die.right - size, die.left) + 1, step):
+            for y in range(die.bottom, max(die.top - size, die.bottom) + 1, step):
+                window = db.Box(x, y, x + size, y + size) & die
+                density = 100 * covered.area(window) / window.area()
+                if density < WINDOW_TARGET:
+                    low.append(window)
+                    say(f"{metal.name}: window at ({x * dbu:.0f}, {y * dbu:.0f}) um at {density:.2f}%, "
+                        f"under {WINDOW_TARGET:.0f}%")
+        if low:
+            placed = db.Region(top.shapes(layout.layer(metal.number, FILL_DATATYPE)))
+            windows = db.Region()
+            for window in low:
+                windows.insert(window)
+            room = (inside & windows.merged()) - keep_out(STRIP_CLEARANCE) - zone - placed.sized(round(STRIP_SPACE / dbu))
+            found = strips(room, WINDOW_STRIPS[metal.name], die, dbu, grid, passes=1)
+            top.shapes(layout.layer(metal.number, FILL_DATATYPE)).insert(found)
+            covered = (covered + found).merged()
+            lowest = min(100 * covered.area(window) / window.area() for window in low)
+            say(f"{metal.name}: {found.count()} {WINDOW_STRIPS[metal.name]} strips in {len(low)} windows, "
+                f"the lowest of them now at {lowest:.2f}%")
+
+
+def fill_front_end(layout, top, around, inside, die, area=None):
+    """Activ and GatPoly tiles outside every cell, block and front-end shape, optionally only within an area."""
+    dbu = layout.dbu
+    if area is not None:
+        inside = inside & area
+    front = db.Region()
+    for number, datatype in FRONT_END.values():
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            front += db.Region(top.shapes(index))
+    allowed = inside - (around.cells + around.blocks + around.memories + front + around.no_fill).sized(round(FRONT_CLEARANCE / dbu))
+    tile = layout.create_cell(f"{top.name}_fill_front_end")
+    tile.shapes(layout.layer(FRONT_END["Activ"][0], FILL_DATATYPE)).insert(db.DBox(*ACTIV_BOX).to_itype(dbu))
+    tile.shapes(layout.layer(FRONT_END["GatPoly"][0], FILL_DATATYPE)).insert(db.DBox(*GATPOLY_BOX).to_itype(dbu))
+    fill(layout, top, allowed, tile, tile.bbox(), FRONT_PITCH, die.p1)
+    for layer_name, box in (("Activ", ACTIV_BOX), ("GatPoly", GATPOLY_BOX)):
+        report(layout, top, die, layer_name, FRONT_END[layer_name][0], [db.DBox(*box).to_itype(dbu)])
+
+
+def write(layout, top, path):
+    """Check that no helper cell is left and write the layout."""
+    name = top.name
+    left = [cell.name for cell in layout.each_cell() if cell.name.startswith(f"{name}_fill")]
+    if left or [cell.name for cell in layout.top_cells()] != [name]:
+        fail([f"helper cells are left in the layout: {', '.join(left)}"])
+    save = db.SaveLayoutOptions()
+    save.format, save.write_context_info = "GDS2", False
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    say(f"writing {path}")
+    layout.write(path, save)
+
+
 def main():
     options = settings()
     rules = kit_rules()
@@ -359,10 +571,7 @@ def main():
     say(f"die {die.to_dtype(dbu)} um")
 
     # Refuse a layout that already has a seal ring or fill
-    for index, info in zip(layout.layer_indexes(), layout.layer_infos()):
-        if ((info.layer, info.datatype) in (EDGE_SEAL, EDGE_SEAL_BOUNDARY) or info.datatype == FILL_DATATYPE) \
-                and not top.bbox_per_layer(index).empty():
-            problems.append(f"the layout already holds seal ring or fill shapes on {info.layer}/{info.datatype}")
+    problems += finished_layers(layout, top)
 
     # Make the seal ring and check that it is the die's size
     seal = make_seal_ring(die.to_dtype(dbu), work)
@@ -375,16 +584,7 @@ def main():
         fail(problems + ["the seal ring leaves no room inside it"])
 
     # Check that every cell and top-level shape stays inside the seal ring's clearance
-    outlines = db.Region()
-    for instance in top.each_inst():
-        outlines.insert(instance.bbox())
-    for outside in (outlines - inside).each():
-        problems.append(f"a cell at {outside.bbox().to_dtype(dbu).center()} reaches within {SEAL_CLEARANCE} um of the seal ring")
-    for index, info in zip(layout.layer_indexes(), layout.layer_infos()):
-        outside = db.Region(top.shapes(index)) - inside
-        if (info.layer, info.datatype) != OUTLINE and not outside.is_empty():
-            problems.append(f"a shape on {info.layer}/{info.datatype} at {outside.bbox().to_dtype(dbu).center()} reaches within "
-                            f"{SEAL_CLEARANCE} um of the seal ring")
+    problems += reaching_seal(layout, top, inside)
     if problems:
         fail(problems)
 
@@ -395,162 +595,16 @@ def main():
             top.shapes(layout.layer(info)).insert(shapes)
     say("seal ring added")
 
-    # Sort the instances into blocks, memories and standard cells
-    blocks, memories, cells, logic = db.Region(), db.Region(), db.Region(), db.Region()
-    for instance in top.each_inst():
-        master = instance.cell.name
-        if MEMORY_CELLS.match(master):
-            memories.insert(instance.bbox())
-        elif BLOCK_CELLS.match(master):
-            blocks.insert(instance.bbox())
-        elif not master.startswith("VIA_"):
-            cells.insert(instance.bbox())
-            if not FILLER_CELLS.match(master):
-                logic.insert(instance.bbox())
-    cells.merge()
-    logic.merge()
-
-    # Read the layout again for the keep-outs. Outlines stand for the blocks,
-    # and for the cells that draw nothing above Metal1, which spares flattening
-    # the rows' Metal1.
-    plain = db.Layout()
-    plain.read(options["in_gds"])
-    plain_top = plain.cell(name)
-    upper = [index for index, info in zip(plain.layer_indexes(), plain.layer_infos())
-             if info.layer in [metal.number for metal in METALS[1:]] and info.datatype in (0, 2)]
-    outlined = [cell for cell in map(plain.cell, plain_top.each_child_cell()) if not cell.name.startswith("VIA_")
-                and (BLOCK_CELLS.match(cell.name) or all(cell.bbox_per_layer(index).empty() for index in upper))]
-    outlined_names = {cell.name for cell in outlined}
-    for cell in outlined:
-        plain.prune_cell(cell.cell_index(), -1)
-    say(f"{memories.count()} memories, {blocks.count()} pad-ring blocks, {len(outlined_names)} masters taken by their outlines")
-
-    # Collect the shapes that rule out fill on every layer
-    no_fill = drawn(plain_top, *FRONT_END["TRANS"])
-    for info in plain.layer_infos():
-        if info.datatype == NO_FILL_DATATYPE:
-            no_fill += drawn(plain_top, info.layer, info.datatype)
-    no_fill.merge()
-
-    def report(layer_name, number, boxes):
-        shapes = top.shapes(layout.layer(number, FILL_DATATYPE))
-        area = db.Region(shapes).area()
-        sizes = " and ".join(dict.fromkeys(f"{box.to_dtype(dbu).width():.1f} x {box.to_dtype(dbu).height():.1f}" for box in boxes))
-        say(f"{layer_name}: {shapes.size()} fill shapes of {sizes} um, {100 * area / die.area():.1f}% of the die")
-
-    # Read the critical wires and grow them into each layer's keep-out
-    critical = {}
-    for key, clearance in (("critical", CRITICAL_CLEARANCE), ("critical_tight", CRITICAL_TIGHT_CLEARANCE)):
-        if not options[key]:
-            continue
-        wires = critical_wires(options[key], dbu)
-        for position, layer_name in enumerate(CRITICAL_STACK):
-            zone = db.Region()
-            for neighbour in CRITICAL_STACK[max(position - 1, 0):position + 2]:
-                zone += wires.get(neighbour, db.Region())
-            critical[layer_name] = critical.get(layer_name, db.Region()) + zone.sized(round(clearance / dbu))
-            critical[layer_name].merge()
-            say(f"{layer_name}: {wires.get(layer_name, db.Region()).count()} critical wire boxes at {clearance:.1f} um, "
-                f"keep-out now {critical[layer_name].area() * dbu * dbu / 1e6:.3f} mm2 with the layers above and below")
-
-    # Fill Metal1 to TopMetal2 on grids tied to the die corner
+    # Fill Metal1 to TopMetal2, then Activ and GatPoly
+    around = surroundings(layout, top, options["in_gds"])
+    critical = critical_zones(options, dbu)
     for metal in METALS:
-        metal_shapes = drawn(plain_top, metal.number, 0) + drawn(plain_top, metal.number, 2)
+        fill_metal(layout, top, metal, around, inside, die, critical, rules["grid"])
+    fill_front_end(layout, top, around, inside, die)
 
-        def keep_out(distance):
-            clearance = round(distance / dbu)
-            shapes = metal_shapes.sized(clearance) + blocks.sized(clearance) + no_fill.sized(max(clearance, round(1.1 / dbu)))
-            if metal.name not in OVER_MEMORY:
-                shapes += memories.sized(clearance)
-            else:
-                shapes += drawn_in_memories(layout, top, metal.number).sized(clearance)
-            shapes += drawn(plain_top, *NO_METAL_FILL)
-
-            # Keep Metal1 fill out of the logic cells. Over the fillers it goes
-            # between the grid's Metal1 rails, which cover the fillers' own.
-            if metal.name == "Metal1":
-                shapes += logic.sized(clearance)
-            return shapes
-
-        room = inside - keep_out(metal.clearance)
-        zone = critical.get(metal.name, db.Region())
-        if metal.name in critical:
-            withheld = room & zone
-            room -= zone
-            say(f"{metal.name}: {withheld.area() * dbu * dbu / 1e6:.3f} mm2 of fill room withheld from the critical wires")
-        squares = []
-        for side, pitch, offset in metal.squares:
-            square = db.DBox(0, 0, side, side).to_itype(dbu)
-            pattern = layout.create_cell(f"{name}_fill_{metal.name}_{len(squares)}")
-            pattern.shapes(layout.layer(metal.number, FILL_DATATYPE)).insert(square)
-            shift = db.Vector(round(offset[0] / dbu), round(offset[1] / dbu))
-            fill(layout, top, room, pattern, square, (pitch, pitch), die.p1 + shift)
-            placed = db.Region(top.shapes(layout.layer(metal.number, FILL_DATATYPE)))
-            room -= placed.sized(round((pitch - side) / dbu))
-            squares.append(square)
-        report(metal.name, metal.number, squares)
-
-        # Add strips in the gaps that the squares left
-        if metal.strips:
-            placed = db.Region(top.shapes(layout.layer(metal.number, FILL_DATATYPE)))
-            room = inside - keep_out(STRIP_CLEARANCE) - zone - placed.sized(round(STRIP_SPACE / dbu))
-            found = strips(room, metal.strips, die, dbu, rules["grid"])
-            top.shapes(layout.layer(metal.number, FILL_DATATYPE)).insert(found)
-            say(f"{metal.name}: {found.count()} {metal.strips} strips {STRIP_WIDTH:.1f} um wide, "
-                f"{100 * found.area() / die.area():.1f}% of the die")
-
-        # Add strips in the windows that stay under the target
-        if metal.name in WINDOW_STRIPS:
-            covered = (drawn(top, metal.number, 0) + db.Region(top.shapes(layout.layer(metal.number, FILL_DATATYPE)))).merged()
-            size, step = round(WINDOW / dbu), round(WINDOW_STEP / dbu)
-            low = []
-            for x in range(die.left, max(die.right - size, die.left) + 1, step):
-                for y in range(die.bottom, max(die.top - size, die.bottom) + 1, step):
-                    window = db.Box(x, y, x + size, y + size) & die
-                    density = 100 * covered.area(window) / window.area()
-                    if density < WINDOW_TARGET:
-                        low.append(window)
-                        say(f"{metal.name}: window at ({x * dbu:.0f}, {y * dbu:.0f}) um at {density:.2f}%, "
-                            f"under {WINDOW_TARGET:.0f}%")
-            if low:
-                placed = db.Region(top.shapes(layout.layer(metal.number, FILL_DATATYPE)))
-                windows = db.Region()
-                for window in low:
-                    windows.insert(window)
-                room = (inside & windows.merged()) - keep_out(STRIP_CLEARANCE) - zone - placed.sized(round(STRIP_SPACE / dbu))
-                found = strips(room, WINDOW_STRIPS[metal.name], die, dbu, rules["grid"], passes=1)
-                top.shapes(layout.layer(metal.number, FILL_DATATYPE)).insert(found)
-                covered = (covered + found).merged()
-                lowest = min(100 * covered.area(window) / window.area() for window in low)
-                say(f"{metal.name}: {found.count()} {WINDOW_STRIPS[metal.name]} strips in {len(low)} windows, "
-                    f"the lowest of them now at {lowest:.2f}%")
-
-    # Fill Activ and GatPoly outside every cell, block and front-end shape
-    front = db.Region()
-    for number, datatype in FRONT_END.values():
-        index = layout.find_layer(number, datatype)
-        if index is not None:
-            front += db.Region(top.shapes(index))
-    allowed = inside - (cells + blocks + memories + front + no_fill).sized(round(FRONT_CLEARANCE / dbu))
-    tile = layout.create_cell(f"{name}_fill_front_end")
-    tile.shapes(layout.layer(FRONT_END["Activ"][0], FILL_DATATYPE)).insert(db.DBox(*ACTIV_BOX).to_itype(dbu))
-    tile.shapes(layout.layer(FRONT_END["GatPoly"][0], FILL_DATATYPE)).insert(db.DBox(*GATPOLY_BOX).to_itype(dbu))
-    fill(layout, top, allowed, tile, tile.bbox(), FRONT_PITCH, die.p1)
-    for layer_name, box in (("Activ", ACTIV_BOX), ("GatPoly", GATPOLY_BOX)):
-        report(layer_name, FRONT_END[layer_name][0], [db.DBox(*box).to_itype(dbu)])
-
-    # Check that no helper cell is left
-    left = [cell.name for cell in layout.each_cell() if cell.name.startswith(f"{name}_fill")]
-    if left or [cell.name for cell in layout.top_cells()] != [name]:
-        fail([f"helper cells are left in the layout: {', '.join(left)}"])
-
-    # Write the layout
-    save = db.SaveLayoutOptions()
-    save.format, save.write_context_info = "GDS2", False
-    Path(options["out_gds"]).parent.mkdir(parents=True, exist_ok=True)
-    say(f"writing {options['out_gds']}")
-    layout.write(options["out_gds"], save)
+    write(layout, top, options["out_gds"])
     say("done")
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -122,3 +122,8 @@ from = ["u_core.u_spi.read_hold"]
 to = ["u_core.u_spi.shift"]
 modes = ["func", "bist"]
 reason = "read_hold is loaded about five clk cycles after the address byte ends and the sclk side takes it eight sclk periods (800 ns) after that edge, at the start of the data phase"
+
+# CLUSTER_COUNT wraps instead of saturating
+[[fault]]
+patch = "tests/cases/cluster_count_wraps.patch"
+fails = "bench:run/test=spi"

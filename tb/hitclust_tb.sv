@@ -27,7 +27,7 @@ module hitclust_tb;
 
   // Register values and fields
   localparam logic [15:0] CHIP_ID       = 16'h4843;
-  localparam logic [15:0] REVISION      = 16'h0101;
+  localparam logic [15:0] REVISION      = 16'h0102;
   localparam logic [15:0] CORE_RESET    = 16'h0001;
   localparam logic [15:0] FLUSH         = 16'h0002;
   localparam logic [15:0] BIST_START    = 16'h0004;
@@ -1808,6 +1808,80 @@ module hitclust_tb;
     run_case();
     spi_events();
     spi_reset_after_use();
+    run_count_saturation();
+  endtask
+
+  // CLUSTER_COUNT saturation
+
+  localparam longint SATURATION_CLUSTERS = 65540;
+  localparam longint PROGRESS_STEP       = 16384;
+
+  longint isolated_count = 0;
+  longint progress_mark  = PROGRESS_STEP;
+
+  // Pixels three apart never touch, and with steps of 32 ticks every cluster ages within four hits
+  task automatic queue_isolated_hits(input longint count);
+    for (longint i = 0; i < count; i++) begin
+      traffic_time += 14'd32;
+      queue_pixel(3 * int'(isolated_count % 85), 3 * int'((isolated_count / 85) % 85), traffic_time,
+                  10'(isolated_count));
+      isolated_count++;
+    end
+  endtask
+
+  task automatic send_isolated_hits(input longint count);
+    longint expected;
+
+    expected = got_cluster_count + count;
+    queue_isolated_hits(count);
+    while (link_queue.size() != 0 || beat1_pending) begin
+      tick();
+      if (got_cluster_count >= progress_mark) begin
+        $display("[%0d] %s: %0d clusters received", cycle, test_name, got_cluster_count);
+        progress_mark += PROGRESS_STEP;
+      end
+    end
+    flush_and_drain();
+    if (got_cluster_count != expected || got_member_count != expected)
+      fail($sformatf("%0d clusters with %0d members received, expected %0d single-hit clusters", got_cluster_count,
+                     got_member_count, expected));
+  endtask
+
+  task automatic run_count_saturation();
+    longint cycles;
+
+    // Start from reset values, with CLUSTER_COUNT at 0
+    enter_phase("rst_n before the saturation phases");
+    drive_chip_reset(16);
+    while (core_down) tick();
+    traffic_time = 14'd0;
+    check_read(REG_CLUSTER_COUNT, 16'h0000, "CLUSTER_COUNT after rst_n");
+
+    enter_phase($sformatf("%0d isolated hits at full rate", SATURATION_CLUSTERS - 6));
+    begin_recording();
+    send_isolated_hits(SATURATION_CLUSTERS - 6);
+    cycles = last_beat_cycle - first_beat_cycle + 1;
+    $display("[%0d] %s: %0d hits in %0d cycles, %.3f cycles per hit", cycle, test_name, sent_count, cycles,
+             real'(cycles) / real'(sent_count));
+    check_read(REG_CLUSTER_COUNT, 16'hFFFE, "CLUSTER_COUNT one below saturation");
+    $display("[%0d] %s: CLUSTER_COUNT reads FFFE", cycle, test_name);
+
+    enter_phase("saturation");
+    send_isolated_hits(1);
+    check_read(REG_CLUSTER_COUNT, 16'hFFFF, "CLUSTER_COUNT after 65,535 clusters");
+    send_isolated_hits(5);
+    check_read(REG_CLUSTER_COUNT, 16'hFFFF, $sformatf("CLUSTER_COUNT after %0d clusters", got_cluster_count));
+    recording = 1'b0;
+    check_conservation(0);
+    $display("[%0d] %s: %0d clusters received, CLUSTER_COUNT stays at FFFF", cycle, test_name, got_cluster_count);
+
+    enter_phase("clear");
+    spi_write(REG_CLUSTER_COUNT, 16'h5A5A);
+    check_read(REG_CLUSTER_COUNT, 16'h0000, "CLUSTER_COUNT after a write at saturation");
+    clear_received();
+    send_isolated_hits(3);
+    check_read(REG_CLUSTER_COUNT, 16'd3, "CLUSTER_COUNT after three clusters past the clear");
+    $display("[%0d] %s: CLUSTER_COUNT reads 0 after the write and 3 after three more clusters", cycle, test_name);
   endtask
 
   // Main
@@ -1825,19 +1899,19 @@ module hitclust_tb;
     drive_chip_reset(16);
 
     case (test_name)
-      "workload":    run_workload();
+      "workload":         run_workload();
       "clustered",
       "forwarding",
       "label_reuse",
       "noisy_pixel",
       "time_bands",
-      "resources":   run_case();
-      "resets":      run_resets();
-      "ready_pause": run_ready_pause();
-      "bist":        run_bist();
-      "overflow":    run_overflow();
-      "spi":         run_spi();
-      default:       fail({"unknown test ", test_name});
+      "resources":        run_case();
+      "resets":           run_resets();
+      "ready_pause":      run_ready_pause();
+      "bist":             run_bist();
+      "overflow":         run_overflow();
+      "spi":              run_spi();
+      default:            fail({"unknown test ", test_name});
     endcase
 
     if (!failed) $display("BENCH PASS");
