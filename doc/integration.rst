@@ -11,9 +11,9 @@ function is described in the Hit clusterer specification and every pin and
 register in the Hit clusterer interface. This guide gives what you need to put
 the chip on a board and bring it up.
 
-The design is not signed off yet. Figures that still depend on the layout
-(die size, pad coordinates, scan chain lengths, IR drop) are those of the third
-full pass of the flow, commit a6ee3d5, and will change in the next pass.
+The current layout is release 1.2, which is release 1.1's base layers with
+new metal. Each figure below names the build that it comes from, and the
+README gives the sign-off state.
 
 .. list-table::
    :header-rows: 1
@@ -289,9 +289,20 @@ format, the timing of ``spi_cs_n`` and the register map are given in the Hit
 clusterer interface, sections SPI and Registers, and the interrupt sources in
 section Interrupt. Reading ``ID`` (address 0x00) gives 0x4843 and is a good
 first test of the board. ``REVISION`` (address 0x0F) gives the layout's
-revision, 0x0101 for release 1.1, with the major revision in bits 15:8 and the
-minor revision in bits 7:0. Read it to tell which metal revision a part
-carries.
+revision, with the major revision in bits 15:8 and the minor revision in
+bits 7:0. Read it to tell which metal revision a part carries: 0x0101 for
+release 1.1 and 0x0102 for release 1.2.
+
+Parts of release 1.1 and 1.2 differ in one register. On release 1.2
+``CLUSTER_COUNT`` (0x0C) saturates at 0xFFFF like the other four counters, so
+0xFFFF means at least 65,535 clusters since the last clear. On release 1.1 it
+wraps, so after 65,536 clusters between two reads it shows a small number.
+Firmware that serves both should read ``REVISION`` first, and on 0x0101 read
+``CLUSTER_COUNT`` often enough that fewer than 65,536 clusters pass between
+reads. A write still clears the counter on both, and a cluster sent in the
+cycle of the clearing write still counts. Release 1.2 is release 1.1's base
+layers with new metal (Metal1 to Metal4 and Via1 to Via3), so the two share
+the die, the pads, the pinout and the timing budgets.
 
 ``spi_miso`` is 0 outside the data phase of a read and whenever ``test_mode``
 is high. A write takes effect a few ``hl_clk`` cycles after the 32nd rising
@@ -425,7 +436,8 @@ You make a fix as follows:
    ``tests/cases/revision_minor_step_eco.tcl`` is an example.
 #. Run ``make metal-eco ECO_CHANGE=SCRIPT ECO_NAME=VARIANT``. The stage
    stops on any cell that the change adds, removes, resizes or moves,
-   reroutes only the nets whose pins changed, stops on an antenna violation
+   reroutes only the nets whose pins changed, global routes them up to
+   ``ECO_TOP_LAYER`` (Metal3), stops on an antenna violation
    (a metal-only fix can't add a diode), and ends with the final report, the
    sealed GDS with fill and a comparison of its layers with the release's.
 #. Judge the fix with ``signoff run signoff/hitclust_eco.toml -D
@@ -471,6 +483,22 @@ shapes dropped and added, and windows, and it stops if kept fill lies within a
 fill clearance of a changed shape. Note that release fill away from the change
 is not moved for a net that became critical without being rerouted, and the
 script warns of any fill in the fix's critical keep-out.
+
+The router reads the clock roots' released wires against their
+double-spacing rule and finds about a hundred Metal1 spacing markers to the
+rails, which the kit's own spacing passes. With the rule in place it reroutes
+those untouched clock nets on every fix. The stage therefore lifts the
+non-default rules for the route and sets them again after it. The router then
+writes those nets' wires again with the same shapes, which ``[frozen]`` sees
+as new wires on their layers. The stage prints its figures as the frozen
+check counts them: a tie cell whose output is connected joins the netlist
+(``cells_added``) and one whose output is left open leaves it
+(``cells_removed``), although every cell keeps its place in the layout.
+
+Release 1.2 is made this way by ``make release-1-2-fix``, which synthesises
+the RTL for equivalence and runs the stage with ``flow/eco_release_1_2.tcl``,
+then ``make release-1-2-signoff`` with ``signoff/hitclust_eco_1_2.toml`` and
+``make release-1-2-own`` for the own checks on the fix.
 
 ``make eco-rehearsal`` runs these steps for a minor revision step, 0x0101 to
 0x0102, on a clone of the release, and ``make eco-rehearsal-bad`` shows the

@@ -196,3 +196,17 @@ release-1-2-signoff:
 # The own checks that read the final layout, on the fix
 release-1-2-own:
 	$(REL12_MAKE) -k $(REL12_OWN)
+
+# Release 1.2's fix in its area: the spare cells it uses and its nets
+REL12_IMAGE_AREA  = 1150 2040 1560 2400
+REL12_IMAGE_NETS  = cluster_count_* _000925_ _030657_ _049410_
+REL12_IMAGE_CELLS = spare_28_nor_* spare_28_nand_* spare_28_aoi_0 spare_28_oai_0 spare_28_tie_high_0 \
+	spare_29_nor_* spare_29_nand_* spare_29_aoi_0 spare_29_oai_0 spare_29_tie_high_0 spare_29_mux_0 \
+	spare_40_nor_* spare_40_aoi_0
+
+.PHONY: image-release-1-2
+image-release-1-2: $(REL12_RESULTS)/6_final.odb
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen FLOW_DB=$< IMAGE=runs/release_1_2_fix.png IMAGE_WIRES=1 \
+		IMAGE_ECO_AREA="$(REL12_IMAGE_AREA)" IMAGE_ECO_NETS="$(REL12_IMAGE_NETS)" IMAGE_ECO_CELLS="$(REL12_IMAGE_CELLS)" \
+		openroad -no_init -no_splash -exit scripts/layout_image.tcl

@@ -365,9 +365,9 @@ proc ::metal_eco::wires_record {} {
         $decoder begin $wire
         while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
             if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION} {
-                set rule [$decoder getRule]
-                lappend items [list path [[$decoder getLayer] getName] [$decoder getWireType] \
-                    [expr {$rule eq "NULL" ? "-" : [$rule getWidth]}]]
+                lappend items [list path [[$decoder getLayer] getName] [$decoder getWireType]]
+            } elseif {$op == $odb::dbWireDecoder_RULE} {
+                lappend items [list rule [[$decoder getRule] getWidth]]
             } elseif {$op == $odb::dbWireDecoder_POINT} {
                 lappend items [$decoder getPoint]
             } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {

@@ -50,8 +50,14 @@ if [ "$mode" = good ] && [ -n "$patch" ]; then
     git -C "$clone" apply --verbose "$root/$patch"
 fi
 
-# The stage, its fill settings and the sign-off configuration are the
-# release's own, from the clone; the pending list is this checkout's
+# The stage, its local refill and the mask comparison are this checkout's,
+# so that a rehearsal judges the stage as it now is. The flow settings and
+# the sign-off configuration are the release's own, from the clone, and the
+# pending list is this checkout's.
+for file in flow/metal_eco.mk flow/metal_eco.tcl flow/metal_eco_procs.tcl flow/eco_nets.tcl \
+    flow/route_incremental.tcl scripts/eco_fill.py scripts/gds_finish.py scripts/eco_masks.py; do
+    cp "$file" "$clone/$file"
+done
 cp signoff/pending "$clone/signoff/pending"
 
 if [ "$mode" = bad ]; then

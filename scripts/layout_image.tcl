@@ -21,7 +21,20 @@ if {[info exists ::env(IMAGE_SPARES)] && $::env(IMAGE_SPARES)} {
     puts $script "gui::set_display_controls \"Layers/*\" visible false"
     puts $script "select -type Inst -name spare_* -highlight 1"
 }
-puts $script "save_image -resolution 3 $image"
+# Show a metal-only fix's nets and cells in its area, if asked
+if {[info exists ::env(IMAGE_ECO_AREA)]} {
+    puts $script "gui::set_display_controls \"Layers/*\" visible false"
+    foreach pattern $::env(IMAGE_ECO_NETS) {
+        puts $script "select -type Net -name {$pattern} -highlight 0"
+    }
+    foreach pattern $::env(IMAGE_ECO_CELLS) {
+        puts $script "select -type Inst -name {$pattern} -highlight 1"
+    }
+    puts $script "gui::zoom_to $::env(IMAGE_ECO_AREA)"
+    puts $script "save_image -area {$::env(IMAGE_ECO_AREA)} -resolution 0.15 $image"
+} else {
+    puts $script "save_image -resolution 3 $image"
+}
 close $script
 
 puts "Image: writing $image"
