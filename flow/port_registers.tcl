@@ -25,7 +25,19 @@ foreach port {irq} {
     if {$pad eq ""} {
         utl::error FLW 611 "Port registers: no pad on port $port."
     }
+    # Take off buffers that timing-driven placement put between the register
+    # and its pad, since a buffer of the repair's own sits beside the register
     set driver [[[$pad findITerm c2p] getNet] getFirstOutput]
+    set placed_buffers {}
+    while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        lappend placed_buffers [[$driver getInst] getName]
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {[llength $placed_buffers] > 0} {
+        remove_buffers {*}$placed_buffers
+        puts "Port registers: placement buffers $placed_buffers taken off the $port pad's net"
+        set driver [[[$pad findITerm c2p] getNet] getFirstOutput]
+    }
     if {$driver eq "NULL" || ![string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]]} {
         utl::error FLW 612 "Port registers: the pad of $port is not driven by a scan flop."
     }
