@@ -21,6 +21,12 @@ ECO_ORFS          = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile D
 
 .PHONY: metal-eco metal-eco-inputs eco-masks-bad eco-base eco-rehearsal eco-rehearsal-bad
 
+# Nets whose wire shapes differ from the release's, new and removed nets too
+.PHONY: eco-wires
+eco-wires:
+	ECO_WIRES_RELEASE=$(ECO_BASE_RESULTS)/6_final.odb ECO_WIRES_FIX=$(ECO_RESULTS)/6_final.odb \
+		ECO_WIRES_REPORT=$(ECO_RESULTS)/6_final_wires.tsv openroad -no_init -no_splash -exit scripts/eco_wires.tcl
+
 metal-eco-inputs:
 	@test -n "$(ECO_CHANGE)" || { echo "metal-eco: ECO_CHANGE must name the change script"; exit 1; }
 	@test -f "$(ECO_CHANGE)" || { echo "metal-eco: no change script $(ECO_CHANGE)"; exit 1; }
