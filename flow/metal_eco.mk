@@ -21,6 +21,12 @@ ECO_ORFS          = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile D
 
 .PHONY: metal-eco metal-eco-inputs eco-masks-bad eco-base eco-rehearsal eco-rehearsal-bad
 
+# Spare cells in use, with the distance to their farthest load and source
+.PHONY: eco-spares
+eco-spares:
+	ECO_SPARES_DB=$(ECO_RESULTS)/6_final.odb ECO_SPARES_REPORT=$(ECO_RESULTS)/6_final_spares.tsv \
+		openroad -no_init -no_splash -exit scripts/eco_spares.tcl
+
 # Nets whose wire shapes differ from the release's, new and removed nets too
 .PHONY: eco-wires
 eco-wires:
