@@ -203,13 +203,32 @@ global router's, and DRC counts the markers of the kit's deck.
      - 0 markers, LVS clean, IR drop 0.313%
      - die 3.292 mm square, 53.06% utilization
      - release_1_1.rst
+   * - release 1.2, metal-only fix on release 1.1
+     - 583ef16 from a fresh clone, straight: ``make eco-base`` (bda01e1,
+       equal to its digest), ``make release-1-2-fix``
+     - sealed GDS with local refill, ``make release-1-2-signoff
+       SIGNOFF_FLAGS=--record``, SIGNOFF OPEN (routing tool row only);
+       own checks; release run; views; timing with fill
+     - +0.3033 (sign-off, slow corner, ``irq`` output); +0.1544 with fill
+     - 0.000 (sign-off, slow corner)
+     - +0.0498 (fast corner)
+     - 0
+     - 0 markers, LVS clean, IR drop 0.3125%
+     - die 3.292 mm square, 53.06% utilization
+     - release_1_2.rst
 
 The file signoff.csv is written by the ``signoff`` command itself, with
 ``--record`` (``make signoff SIGNOFF_FLAGS=--record``). It holds the figures
-of the last complete sign-off run, now that of the eleventh full pass, release 1.1. The
+of the last complete sign-off run, now that of release 1.2's fix. The
 pictures in maps/ are the IR drop and current density maps of both rails
-that ``scripts/current_density.py`` drew for the seventh full pass
-(``make grid-report``). routed.png and placed.png are the seventh pass's
-layout after routing and after placement (``make image-routed``, ``make
-image``). spares.png shows the eighth pass's final cells with the spare
-groups highlighted (``make image-spares``).
+that ``scripts/current_density.py`` drew from release 1.2's sign-off IR run
+(``make grid-report``), and grid.rst is that run's grid report.
+routed.png, placed.png and spares.png are release 1.1's layout after
+routing, after placement and with the spare groups highlighted (``make
+image-routed``, ``make image``, ``make image-spares``), whose base layers
+release 1.2 keeps. release_1_2_fix.png shows release 1.2's fix, its spare
+cells and nets highlighted (``make image-release-1-2``). The files
+release_1_2_masks.tsv, release_1_2_wires.tsv and release_1_2_spares.tsv are
+written by ``scripts/eco_masks.py``, ``make eco-wires`` and ``make
+eco-spares`` on release 1.2's build, and release_1_1_gds_digest.tsv by
+``scripts/gds_digest.py`` from release 1.1's sealed GDS.

@@ -7,12 +7,12 @@ hitclust,cycles_per_hit,2
 hitclust,die_area_um2,1.08398e+07
 hitclust,excepted_endpoints,1196
 hitclust,exceptions,11
-hitclust,hold_slack_ns,0.049565
+hitclust,hold_slack_ns,0.049751
 hitclust,max_delays_ns,11.764
 hitclust,multicycles,3
 hitclust,period_ns,11.764
-hitclust,power_mw,142.719
-hitclust,setup_slack_ns,0.305872
-hitclust,synth_cells,53942
+hitclust,power_mw,142.724
+hitclust,setup_slack_ns,0.303251
+hitclust,synth_cells,53084
 hitclust,timed_endpoints,49890
-hitclust,wire_length_um,3.95278e+06
+hitclust,wire_length_um,3.95893e+06

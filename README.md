@@ -14,7 +14,10 @@ The picture shows the routed layout of the eleventh full pass, release 1.1
 (`make image-routed`): the four map banks in the west and centre with the
 lookup channel between them, the FIFO and table SRAMs on the north row, the
 hit store in the south-east, and the TopMetal1 and TopMetal2 grid over the
-whole core. runs/spares.png shows the spare cell groups of the same pass.
+whole core. Release 1.2 changes only metal near the SPI registers, which
+runs/release_1_2_fix.png shows with its spare cells and nets highlighted
+(`make image-release-1-2`). runs/spares.png shows release 1.1's spare cell
+groups.
 
 | Document | Content |
 |---|---|
@@ -30,61 +33,67 @@ whole core. runs/spares.png shows the spare cell groups of the same pass.
 
 ## Status
 
-Release 1.1 is commit bda01e1 (tag `v1.1`); release 1.0.1 was 91d325a (tag
-`v1.0.1`) and release 1.0 a8d027c (tag `v1.0`). Release 1.1 is not signed
-off: its recorded sign-off run ends SIGNOFF OPEN with 28 checks passed and
-one open, the routing check, whose only miss is the 66 bond pads on TopMetal2
-('tool:' row in signoff/pending). It was built in one straight build of
-bda01e1 from a fresh clone with an empty `build/`, the eleventh full pass:
-the flow, `make signoff SIGNOFF_FLAGS=--record` (which renewed
-runs/signoff.csv), the release run, `make views` and `make views-bad`
-(runs/release_1_1.rst). Every figure below comes from that pass. Commits
-after bda01e1 change only documents and records.
+Release 1.2 is commit 583ef16; release 1.1 was bda01e1, release 1.0.1
+91d325a and release 1.0 a8d027c (flow/releases.tsv names them by commit).
+Release 1.2 is release 1.1's base layers with new metal: `CLUSTER_COUNT`
+saturates at 0xFFFF and `REVISION` reads 0x0102. It is not signed off: its
+recorded sign-off run ends SIGNOFF OPEN with 30 checks passed and one open,
+the routing check, whose only miss is the 66 bond pads on TopMetal2 ('tool:'
+row in signoff/pending, tried again with signoff 1.6d). It was built in one
+straight build of 583ef16 from a fresh clone with an empty `build/`: `make
+eco-base` (release 1.1 rebuilt, equal to its digest on all 57 layers), the
+fix, its sign-off with `--record` (which renewed runs/signoff.csv), the own
+checks on the fix, the release run, `make views` and `make views-bad`
+(runs/release_1_2.rst). Every figure below comes from that build unless its
+row names another. No full-layer build of main's RTL has been signed off
+since the change.
 
-Release 1.1 adds 1,921 spare cells in 113 groups and a `REVISION` register
-(0x0101) from 16 tie cell pairs to the base layers, a metal-only ECO stage
-(`make metal-eco`) with its own sign-off configuration, ten BIST fault runs
-in the bench, and margin on the find path. A metal-only rehearsal on release
-1.1 stepped `REVISION` to 0x0102 and passed `[frozen]`; a fix that adds a
-cell failed it.
+The fix builds the saturation from 18 spare cells and the counter flops'
+open inverted outputs, and moves two `REVISION` bits to the other cell of
+their pairs. It adds, removes, resizes and moves no cell. It changes ten GDS
+layers (Metal1 to Metal4, Via1 to Via3 and the fill on Metal2 to Metal4),
+and the router changed the shapes of four untouched nets beside it.
 
-RTL changes after the freeze at ae63409, each for a setup report: the
-one-cycle merge (df0a28f, fa28363) for the third pass's -0.289 ns, and the
-table queue's head register (a5b25b7) for -1.134 ns at global routing. The
-`REVISION` register (4049cb6) came after a tapeout review asked for a
-revision that a metal change can step.
+RTL changes after the freeze at ae63409: the one-cycle merge (df0a28f,
+fa28363) and the table queue's head register (a5b25b7), each for a setup
+report; the `REVISION` register (4049cb6), so that a metal change can step
+the revision; `CLUSTER_COUNT` saturating (d540434), because the firmware
+reads 0xFFFF as "at least this many" for every counter.
 
-| Target | Limit | Measured (eleventh pass, release 1.1, bda01e1) | Source |
+| Target | Limit | Measured (release 1.2, straight build of 583ef16) | Source |
 |---|---|---|---|
 | Throughput, workload | at most 2.0 cycles per hit | 2.000 (9,000 cycles for 4,500 hits) | sign-off bench, `+test=workload` |
-| Bench runs | all pass | 16 of 16 items, 12 runs | sign-off bench |
-| RTL assertions | none fires, bad copies rejected | 12 of 12 runs with `--assert`, no assertion fired; `a_head_op` and `a_map_write_latency` each stopped their broken copy | `make bench-assert`, `make bench-assert-bad` |
+| Bench runs | all pass | 16 of 16 items, 12 runs, the `spi` run ending with 65,540 clusters and `CLUSTER_COUNT` held at 0xFFFF | sign-off bench |
+| RTL assertions | none fires, bad copies rejected | 12 of 12 runs with `--assert`, no assertion fired; `a_head_op` and `a_map_write_latency` each stopped their broken copy (CI on main) | `make bench-assert`, `make bench-assert-bad` |
+| `CLUSTER_COUNT` saturating | a wrapping counter is caught | the planted `cluster_count_wraps` fault fails the `spi` run (`CLUSTER_COUNT after 65540 clusters reads 0004`) | sign-off faults |
 | Mutants, all modules and control logic | at least 85% and 70% | 27 of 30 (90%), 20 of 20 (100%) | sign-off mutants |
 | Coverage, lines and branches | 90% each | 100% and 100% (1,229 and 507), six listed exclusions | sign-off coverage |
-| Gate simulation, synthesized and final netlists | all pass | 24 of 24 items: 12 tests on each netlist, four seeds each | sign-off gatesim |
+| Gate simulation, synthesized and final netlists | all pass | 24 of 24 items: 12 tests on each netlist, four seeds each, the saturation phases and `REVISION` 0x0102 on the fix's final netlist | sign-off gatesim |
 | BIST on the final netlist | every macro passes | `BIST_DONE` 23,056 cycles after `BIST_START`, the bench's BIST checks pass | sign-off gatesim, `+test=bist` |
-| Scan shift through every chain, final netlist | all eight chains | 750 x 5 and 749 x 3 flops (5,997), every bit correct | `make scan-shift` |
-| Equivalence, final netlist against the RTL | every register and SRAM input proved | equiv 6 of 6; rtl 6 of 6 in the whole run | sign-off equiv and rtl |
+| Scan shift through every chain, final netlist | all eight chains | 750 x 5 and 749 x 3 flops (5,997), every bit correct | `make release-1-2-own` (scan-shift) |
+| Equivalence, final netlist against main's RTL | every register and SRAM input proved | equiv 6 of 6 (against main's RTL synthesised), rtl 6 of 6, 5,997 registers | sign-off equiv and rtl |
+| Metal-only fix | no cell added, removed, resized or moved; base layers and unchanged layers as released | `[frozen]` 12 of 12: base_layers, ports, pins, pin order, outline, clock tree, Cont, Via4, TopVia1, TopMetal1, TopVia2, TopMetal2; figures cells_added=4 cells_removed=4 (tie cells whose outputs were connected or left open) nets_rerouted=185, as the stage printed | sign-off frozen, `make metal-eco` |
+| Base equal to release 1.1 | every layer of the sealed GDS | 57 of 57 layers, top cell and die equal to the release's digest | `make eco-base`, `make eco-base-digest-bad` |
 | Cells | about 31,000 | 41,643 logic cells at `N_CLUSTERS` = 48 (34% over) | runs/first_synthesis.rst |
-| Setup, func and bist, slow corner | no negative slack | +0.3059 ns (`irq` output); find path +0.6521 ns (`make find-path`) | sign-off slack |
-| Setup with the GDS's fill, every mode and corner | no negative slack; +0.10 ns target at the slow corner | +0.1546 ns (func and bist, slow corner, `mo_valid` to the table queue; fill grounded); typical +2.3365, fast +2.8699; find path +0.3206 | `make timing-fill` |
+| Setup, func and bist, slow corner | no negative slack | +0.3033 ns (`irq` output, as in release 1.1); typical +2.3686, fast +2.8926 | sign-off slack |
+| Setup with the GDS's fill, every mode and corner | no negative slack; +0.10 ns target at the slow corner | +0.1544 ns (func and bist, slow corner; fill grounded), 0.1546 on release 1.1; typical +2.3379, fast +2.8707; shift +1.3981 at the slow corner | `make release-1-2-own` (timing-fill) |
 | SPI inputs from the falling edge of `spi_sclk` | no negative slack | setup +7.13 ns (slow), +8.64 ns (fast) | runs/release_1_0_1.rst |
-| Hold and removal, every mode and corner | no negative slack | hold +0.0496 ns (fast corner), +0.0533 ns with fill; removal in shift mode +0.563 ns | sign-off slack, `make timing-fill` |
+| Hold and removal, every mode and corner | no negative slack | hold +0.0498 ns (fast corner), +0.0534 ns with fill; removal in shift mode +0.5596 ns | sign-off slack, `make timing-fill` |
 | Slew, capacitance, fanout | Liberty's limits | met, 28 of 28 | sign-off electrical |
 | Clock pin slew, port skew | at most 150 ps, 0.5 ns | 89.15 ps, 0.350 ns; 21 of 21 | sign-off clocks |
-| IR drop | 1.6% at the workload's power | 0.313% (3.75 mV) | sign-off ir |
-| Current density | 56% of the LEF limit | 17.74% worst (VSS, Metal5), 22.18% at 1.25 times the power | `make current-density`, runs/grid.rst |
+| IR drop | 1.6% at the workload's power | 0.3125% (3.75 mV, VSS), 0.297% VDD | sign-off ir |
+| Current density | 56% of the LEF limit | 17.74% worst (VSS, Metal5) at the workload, as in release 1.1; GRID_125 | `make current-density`, runs/grid.rst |
 | Power, workload, typical corner | no limit set | 142.7 mW (81.94 mW in the pads) | sign-off power |
 | Utilization, routed | 52.5% to 53.5% | 53.06% | `make utilization` |
 | Die area | 10.60 to 10.95 mm2 | 10.84 mm2 (3,292.38 um square) | sign-off goals |
 | LVS | clean | clean, 29 of 29 items | sign-off lvs |
 | DRC | clean | clean, 591 rules and density, no marker | sign-off drc |
 | Signal routing | clean, signal wires on Metal1 to Metal5 | 0 opens, shorts and router violations; the 66 signal bond pads on TopMetal2 (tool row) | sign-off routing, `make signal-layers` |
-| Spare cells | at least 1% of the cells, every point within 200 um of a group | 1,921 in 113 groups, 1,356 logic (2.32% of 58,495), 24,193 um2, largest distance 168.1 um; 1,953 spare and tie-pair cells unchanged in ten databases | `make spare-cells`, `make spare-stages` |
-| `REVISION` | read back on the RTL and the final netlist, from tie pairs found by name | 0x0101 from 16 pairs side by side; read in the bench and in the gate simulation of the final netlist | `make revision-pairs`, sign-off bench and gatesim |
+| Spare cells | at least 1% of the cells, every point within 200 um of a group | release 1.1: 1,921 in 113 groups, 1,356 logic (2.32% of 58,495), largest distance 168.1 um; release 1.2 uses 18 (groups 28, 29, 40) and leaves SPARES_LEFT | `make spare-cells`, `make eco-spares` |
+| `REVISION` | read back on the RTL and the final netlist, from tie pairs found by name | 0x0102 from 16 pairs side by side; read in the bench and in the gate simulation of the fix's final netlist | `make revision-pairs`, sign-off bench and gatesim |
 | BIST fault runs | every macro kind, both FIFO ports, every byte lane flagged | 10 of 10: `BIST_FAIL` holds the faulty macro's bit alone, `STATUS` pass bit 0, the core clusters after; RTL and both netlists | sign-off bench and gatesim, `+test=bist` |
-| Metal-only rehearsal | `[frozen]` passes, bad input fails | 0x0101 to 0x0102 in metal: frozen 10 of 10, gatesim 24 of 24, slack 63 of 63, DRC clean, LVS 29 of 29; the added cell failed frozen | `make eco-rehearsal`, `make eco-rehearsal-bad` |
-| Hand-off views | every view read back | all read back; timed netlist equal to sign-off at all three corners (0.3059, 2.3672, 2.8918 ns); every broken view rejected | `make views`, `make views-bad` |
+| Metal-only rehearsal, new stage | `[frozen]` passes | 0x0101 to 0x0102 on the release build: frozen 10 of 10, equiv, rtl, structure, antenna pass; 7 GDS layers changed (13 before), 1 untouched net rewired (34 before) | `make eco-rehearsal` |
+| Hand-off views | every view read back | VIEWS | `make views`, `make views-bad` |
 
 ### Closed
 
@@ -119,9 +128,22 @@ revision that a metal change can step.
 - The comparison of the final netlist with the RTL in the whole sign-off run.
 - Hand-off views with read-back (`make views`), the integration guide
   (doc/integration.rst), the generated pad table (doc/pad_list.rst) and the
-  grid report (runs/grid.rst, `make grid-report`); the views and pad table from release 1.1, the grid report as committed from the seventh pass.
+  grid report and maps (runs/grid.rst, runs/maps, `make grid-report`); the
+  pad table from release 1.1, the views, grid report and maps from release
+  1.2.
 - A rebuild from a fresh clone with an empty `build/` and the release run
-  (runs/release_1_1.rst).
+  (runs/release_1_1.rst, runs/release_1_2.rst).
+- Release 1.2 in metal only on release 1.1's rebuilt base: `CLUSTER_COUNT`
+  saturating from 18 spare cells, `REVISION` 0x0102, `[frozen]` passing on
+  the base layers and six unchanged layers, equivalence and the RTL
+  comparison against main's RTL, the saturation phases on the RTL and the
+  fix's final netlist, and a planted wrapping fault caught by the bench.
+- Releases named by commit (flow/releases.tsv) and a layer digest of release
+  1.1's sealed GDS that `make eco-base` checks, with its bad input.
+- The ECO stage keeps untouched wires: the clock roots' markers that made
+  the router rewire 34 nets are explained and avoided, fill is made again
+  only near changed wires, and the stage's figures equal `[frozen]`'s
+  (`cells_added`, `cells_removed`: tie cells joining or leaving the netlist).
 - A check of every listed tool before `make signoff`, `make views` and `make
   ci` start (`make tools`).
 - The project's own checks, each seen to fail on a bad input and each run by
@@ -129,19 +151,28 @@ revision that a metal change can step.
 
 ### Open
 
-- The metal-only rehearsal on release 1.1 ran DRC and LVS (both clean) in a
-  sign-off run of their own, after its other checks. Its figures line reads `cells_added=2 cells_removed=2` while
-  `[frozen]`'s `base_layers` passed; that count is not explained yet.
+- The routing check counts the TopMetal2 bond pads against the top signal
+  layer ('tool:' row, tried again on release 1.2 with signoff 1.6d); `make
+  signal-layers` stands in. Because of this row the release bars
+  (`--release`) end SIGNOFF FAIL (runs/release_1_2.rst).
+- Metal5 is not in the fix's `[frozen]` layers. Its masks are the release's,
+  but the router writes the clock roots' wires again once their non-default
+  rule is lifted for the route, and three of their Metal5 wires differ in the
+  database while their shapes don't.
+- The fix changes Metal4 and Via3 (four short hops of new nets and the event
+  net's old wire), because the detailed router can't be held below Metal5
+  on a routed database (DRT-0155).
+- Three quads of the fix's detect take their inputs from another spare
+  group, up to 481 um away.
+- Release fill that the fix's critical-net list would keep away stays where
+  it was outside the refill windows (1,266 shapes on Metal2 to Metal4).
+- No full-layer build of main's RTL has been signed off since the change;
+  CI runs main's flow through placement.
 - Paths from the SPI flops into flops on hl_clk through logic, and into the
   synchronizers' first stages, are timed in shift mode by sign-off only; no
   flow repair sees them, and the flow delays only the direct ones.
-- Setup with fill is +0.1546 ns at the slow corner; fill is timed as
-  grounded, the pessimistic bound. Sign-off's own extraction does not see
-  the fill.
-- The routing check counts the TopMetal2 bond pads against the top signal
-  layer ('tool:' row, tried again on this pass); `make signal-layers` stands
-  in. Because of this row the release bars (`--release`) end SIGNOFF FAIL
-  (runs/release_1_1.rst).
+- Fill is timed as grounded, the pessimistic bound. Sign-off's own extraction
+  does not see the fill.
 - The kit's rule file gives 2.0 um as the minimum fill width where its extra
   deck and fill macro use 1.0 um (doc/floorplan.rst).
 - The cell count is 34% above the planned 31,000.
@@ -183,7 +214,9 @@ signoff/pending).
 | `make timing-fill`, `make timing-fill-bad` | timing of every mode at the slow, typical and fast corners with the sealed GDS's fill; the check rejecting a short fill list and a negative slack |
 | `make find-path` | setup slack from the find path's source registers, without and with fill, after `make timing-fill` |
 | `make spare-cells`, `make spare-stages`, `make revision-pairs` (each with `-bad`) | spare cells per type and their largest distance, spares unchanged from stage to stage, the `REVISION` tie pairs; each check rejecting a broken copy |
-| `make metal-eco`, `make eco-base`, `make eco-rehearsal`, `make eco-rehearsal-bad` | a metal-only fix on a released layout (doc/integration.rst); the release rebuilt from its tag; the rehearsal of a `REVISION` step and of a fix that adds a cell |
+| `make metal-eco`, `make eco-base`, `make eco-base-digest-bad`, `make eco-rehearsal`, `make eco-rehearsal-bad` | a metal-only fix on a released layout (doc/integration.rst); the release rebuilt from its commit and checked against its GDS digest; the digest check rejecting a changed GDS; the rehearsal of a `REVISION` step and of a fix that adds a cell |
+| `make eco-wires`, `make eco-spares`, `make eco-masks-bad` | a fix's nets whose shapes differ from the release's; the spare cells it uses; the mask comparison rejecting a moved cell |
+| `make release-1-2-fix`, `make release-1-2-signoff`, `make release-1-2-own`, `make image-release-1-2` | release 1.2's fix on the rebuilt base, its sign-off (`SIGNOFF_FLAGS=--record` or `--release`), the own checks on it and its picture |
 | `make image-spares` | layout picture with the spare groups highlighted |
 | `make timing`, `make count`, `make image`, `make image-routed` | placed timing report, cells per unit, layout pictures |
 | `make signoff` | the tool check, the whole flow, the sign-off run, the RTL comparison on its own and the own checks, timing with fill and the assertion run among them |
