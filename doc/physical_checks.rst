@@ -444,6 +444,14 @@ registers.
 group whose neighbours stand farthest away, and one with a NAND2 moved 300 um
 along its row. Each must fail for its own reason.
 
+On a metal-only fix, ``SPARE_USED`` names the spare cells that the fix uses.
+Each of them must still be fixed in place and must drive a load, and the
+other spares are checked as above (``make release-1-2-own`` passes release
+1.2's 16 logic spares). A listed cell whose output drives nothing fails: with
+``SPARE_USED=spare_0_nand_0`` on release 1.2 the check ends with
+``FAIL: spare_0_nand_0 is listed as used by a fix, but its output drives
+nothing``.
+
 ``scripts/spare_stages.tcl`` compares the spare cells and tie pairs of every
 stage database from global placement to the final one with the first. A cell
 that is missing, or that differs in master, origin, orientation, placement

@@ -188,7 +188,10 @@ REL12_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/hitclust/$(REL12_NAME)
 REL12_OUT     = build/signoff/$(REL12_NAME)
 REL12_OWN     = scan-shift scan-shift-bad reset-x reset-x-bad current-density current-density-bad pad-list pad-list-bad \
 	signal-layers signal-layers-bad timing-fill timing-fill-bad spare-cells spare-cells-bad revision-pairs revision-pairs-bad
-REL12_MAKE    = $(MAKE) --no-print-directory FLOW_VARIANT=$(REL12_NAME) ECO_NAME=$(REL12_NAME) \
+REL12_SPARES  = spare_28_aoi_0 spare_28_nand_0 spare_28_nand_1 spare_28_nor_0 spare_28_nor_1 spare_28_oai_0 \
+	spare_29_aoi_0 spare_29_mux_0 spare_29_nand_0 spare_29_nand_1 spare_29_nor_0 spare_29_nor_1 spare_29_oai_0 \
+	spare_40_aoi_0 spare_40_nor_0 spare_40_nor_1
+REL12_MAKE    = $(MAKE) --no-print-directory FLOW_VARIANT=$(REL12_NAME) ECO_NAME=$(REL12_NAME) SPARE_USED="$(REL12_SPARES)" \
 	FLOW_RESULTS=$(REL12_RESULTS) SCAN_CHAINS=$(ECO_BASE_RESULTS)/scan_chains.tsv \
 	TIMING_FILL_DIR=build/timing_fill/$(REL12_NAME) TIMING_FILL_SIGNOFF=$(REL12_OUT) \
 	GDS_WORK=$(FLOW_WORK)/gds/$(REL12_NAME) PHYS_WORK=build/phys/$(REL12_NAME) SIM_WORK=build/sim/$(REL12_NAME) \

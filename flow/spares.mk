@@ -14,7 +14,11 @@ SPARE_SHARE  ?= 1.0
 SPARE_SPAN   ?= 40
 SPARE_HALO   ?= $(word 1,$(shell sed -n 's/^export MACRO_PLACE_HALO *= *//p' flow/config.mk))
 
+# Spares that a metal fix uses, by name
+SPARE_USED   ?=
+
 SPARE_CHECK = SPARE_RADIUS=$(SPARE_RADIUS) SPARE_SHARE=$(SPARE_SHARE) SPARE_SPAN=$(SPARE_SPAN) SPARE_HALO=$(SPARE_HALO) \
+	SPARE_USED="$(SPARE_USED)" \
 	$(SPARE_OPENROAD) scripts/spare_cells.tcl
 
 spare-cells:

@@ -113,9 +113,30 @@ if {$logic_share < $share} {
 puts "Check: connections of the spare cells"
 set tied 0
 set open_outputs 0
+set used [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : {}}]
+set in_use 0
 foreach inst $spares {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
+
+    # A cell that a metal fix uses keeps its place and power, and must drive
+    # a load; its pins are the fix's
+    if {$name in $used} {
+        set driven 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+                set driven 1
+            }
+        }
+        if {!$driven} {
+            fail "$name is listed as used by a fix, but its output drives nothing"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+            fail "$name is [$inst getPlacementStatus], not fixed"
+        }
+        incr in_use
+        continue
+    }
     if {![regexp {^spare_[0-9]+_} $name]} {
         fail "$name does not name its group (spare_N_...)"
     }
@@ -173,6 +194,12 @@ foreach inst $spares {
         }
     }
 }
+foreach name $used {
+    if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+        fail "$name is listed as used by a fix, but there is no such spare"
+    }
+}
+line "  $in_use spare cells used by a metal fix, as listed"
 line "  $tied inputs tied, $open_outputs outputs open; flops have CLK, SCD and SCE tied and Q, Q_N open, so none is clocked or on a scan chain"
 
 # Group the spares by name; each group's centre is the median of its cells,
