@@ -198,7 +198,7 @@ REL12_MAKE    = $(MAKE) --no-print-directory FLOW_VARIANT=$(REL12_NAME) ECO_NAME
 	SPARE_WORK=build/phys/$(REL12_NAME) CURRENT_IR=$(REL12_OUT)/ir \
 	-o $(REL12_RESULTS)/6_final.odb -o $(REL12_RESULTS)/6_final.gds -o $(REL12_RESULTS)/6_final_sealed.gds
 
-.PHONY: release-1-2-fix release-1-2-signoff release-1-2-own
+.PHONY: release-1-2-fix release-1-2-signoff release-1-2-own release-1-2-views
 
 release-1-2-fix:
 	$(MAKE) --no-print-directory synth FLOW_VARIANT=$(REL12_NAME)
@@ -211,6 +211,10 @@ release-1-2-signoff:
 # The own checks that read the final layout, on the fix
 release-1-2-own:
 	$(REL12_MAKE) -k $(REL12_OWN)
+
+# Hand-off views of the fix, checked against its recorded sign-off run
+release-1-2-views:
+	$(REL12_MAKE) VIEWS_SIGNOFF=$(REL12_OUT) views views-bad
 
 # Release 1.2's fix in its area: the spare cells it uses and its nets
 REL12_IMAGE_AREA  = 1150 2040 1560 2400

@@ -269,8 +269,19 @@ expected ffff``).
 The own checks on the fix (``make release-1-2-own``) passed, each with its
 bad input rejected: scan shift through all eight chains, the four-state
 reset, current density (17.74% worst, VSS Metal5), the pad list, signal
-layers (every signal wire on Metal1 to Metal5) and timing with fill.
-The ``--release`` run: RELEASE_RESULT
+layers (every signal wire on Metal1 to Metal5), timing with fill and the
+``REVISION`` pairs (wired as 0x0102, RTL 0x0102). The spare cell check
+failed in the straight build with 51 failures, one for each pin of the 16
+spares that the fix uses (``spare_29_aoi_0/Y drives 4 pins, not open``),
+because it took every spare to be free. It now takes the fix's spares by
+name (``SPARE_USED``, commit 0e2060a), and on the straight build's database it
+passes: 16 spare cells used by the fix, 3,013 inputs tied, 1,566 outputs
+open, every point of the standard-cell area within 168.1 um of a group. Its
+bad input for the new option (a free NAND listed as used) fails.
+The ``--release`` run (3,646 s) ends ``SIGNOFF FAIL hitclust (not signed
+off): 31 passed; failed: routing``, on the same tool row, since the release
+bars allow no open item. Its record check compares the figures with
+runs/signoff.csv from the recorded run: 19 of 19 within 2%.
 
 Timing with fill
 ----------------
@@ -343,10 +354,32 @@ Against release 1.1
      - 27 of 30, 20 of 20; 100%, 100%
    * - spare cells free
      - 1,356 logic
-     - 1,338 logic and 111 tie-highs
+     - 1,340 logic and 111 tie-highs
    * - ``REVISION``
      - 0x0101
      - 0x0102
+
+Views and the steps run again
+-----------------------------
+
+Three steps of the straight build failed on the project's own scripts, not
+on the layout, and were run again on its results:
+
+- ``make views`` stopped because the fix's report lists two inputs named
+  ``6_final.odb``, the fix's and its start. ``scripts/views_inputs.py`` now
+  takes the one at the given path, and ``tests/cases/views_bad.py`` changes
+  the digest of every such input. Run again with ``VIEWS_SIGNOFF`` on the
+  fix's run (``make release-1-2-views``), every view was read back, the timed
+  netlist gave the sign-off's slack at all three corners (0.3033, 2.3686 and
+  2.8926 ns, 0.0000 ns apart) and every broken view was rejected.
+- ``make eco-masks-bad`` needs ``ECO_CHANGE``. Run again with it, the mask
+  comparison rejected the moved cell (``FAIL: layer prBoundary.boundary
+  changed``).
+- The spare cell check, above.
+
+``make eco-base-digest-bad`` and the grid report (runs/grid.rst, runs/maps,
+from the fix's sign-off IR run: VSS 3.75 mV, 0.312%, current density 22.17%
+at 1.25 times on Metal5) passed in the build itself.
 
 What was not done
 -----------------

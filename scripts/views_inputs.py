@@ -44,6 +44,11 @@ def main():
             failures.append(f"{path} is missing")
             continue
         judged = {name: digest for name, digest in inputs.items() if Path(name).name == path.name}
+
+        # A fix's run also reads its start database, so take the same path
+        if len(judged) > 1:
+            judged = {name: digest for name, digest in judged.items()
+                      if Path(name).resolve() == path.resolve() or Path(name).parts[-2:] == path.parts[-2:]}
         if len(judged) != 1:
             failures.append(f"{args.report} lists {len(judged)} inputs named {path.name}, not one")
             continue

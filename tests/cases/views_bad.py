@@ -82,15 +82,17 @@ def slow_as_fast(source, target, library):
 
 
 def other_layout(source, target, name):
-    # Change one digit of the database's digest, as for a report of another layout
+    # Change one digit of the database's digest, as for a report of another
+    # layout; a fix's report also lists its start database
     report = json.loads(source.read_text())
     names = [key for key in report.get("inputs", {}) if Path(key).name == name]
-    if len(names) != 1:
-        sys.exit(f"views-bad: {source} lists {len(names)} inputs named {name}")
-    digest = report["inputs"][names[0]]
-    report["inputs"][names[0]] = ("0" if digest[0] != "0" else "1") + digest[1:]
+    if not names:
+        sys.exit(f"views-bad: {source} lists no input named {name}")
+    for key in names:
+        digest = report["inputs"][key]
+        report["inputs"][key] = ("0" if digest[0] != "0" else "1") + digest[1:]
     target.write_text(json.dumps(report, indent=1))
-    say(f"{target}: {source} with another digest for {names[0]}")
+    say(f"{target}: {source} with another digest for {', '.join(names)}")
 
 
 def truncate_binary(source, target, size):

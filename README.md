@@ -44,7 +44,10 @@ straight build of 583ef16 from a fresh clone with an empty `build/`: `make
 eco-base` (release 1.1 rebuilt, equal to its digest on all 57 layers), the
 fix, its sign-off with `--record` (which renewed runs/signoff.csv), the own
 checks on the fix, the release run, `make views` and `make views-bad`
-(runs/release_1_2.rst). Every figure below comes from that build unless its
+(runs/release_1_2.rst). Three steps of that build failed on the project's own
+scripts and were run again on its results after their fixes: the spare cell
+check (used spares, 0e2060a), the views (the fix's report lists two final
+databases) and the mask check's bad input (a missing make variable). Every figure below comes from that build unless its
 row names another. No full-layer build of main's RTL has been signed off
 since the change.
 
@@ -82,18 +85,18 @@ reads 0xFFFF as "at least this many" for every counter.
 | Slew, capacitance, fanout | Liberty's limits | met, 28 of 28 | sign-off electrical |
 | Clock pin slew, port skew | at most 150 ps, 0.5 ns | 89.15 ps, 0.350 ns; 21 of 21 | sign-off clocks |
 | IR drop | 1.6% at the workload's power | 0.3125% (3.75 mV, VSS), 0.297% VDD | sign-off ir |
-| Current density | 56% of the LEF limit | 17.74% worst (VSS, Metal5) at the workload, as in release 1.1; GRID_125 | `make current-density`, runs/grid.rst |
+| Current density | 56% of the LEF limit | 17.74% worst (VSS, Metal5) at the workload, 22.17% at 1.25 times the power, as in release 1.1 | `make current-density`, runs/grid.rst |
 | Power, workload, typical corner | no limit set | 142.7 mW (81.94 mW in the pads) | sign-off power |
 | Utilization, routed | 52.5% to 53.5% | 53.06% | `make utilization` |
 | Die area | 10.60 to 10.95 mm2 | 10.84 mm2 (3,292.38 um square) | sign-off goals |
 | LVS | clean | clean, 29 of 29 items | sign-off lvs |
 | DRC | clean | clean, 591 rules and density, no marker | sign-off drc |
 | Signal routing | clean, signal wires on Metal1 to Metal5 | 0 opens, shorts and router violations; the 66 signal bond pads on TopMetal2 (tool row) | sign-off routing, `make signal-layers` |
-| Spare cells | at least 1% of the cells, every point within 200 um of a group | release 1.1: 1,921 in 113 groups, 1,356 logic (2.32% of 58,495), largest distance 168.1 um; release 1.2 uses 18 (groups 28, 29, 40) and leaves SPARES_LEFT | `make spare-cells`, `make eco-spares` |
+| Spare cells | at least 1% of the cells, every point within 200 um of a group | release 1.1: 1,921 in 113 groups, 1,356 logic (2.32% of 58,495), largest distance 168.1 um; release 1.2 uses 16 logic spares and 2 tie-highs (groups 28, 29, 40), leaving 1,340 logic spares; every point still within 168.1 um of a group | `make spare-cells` (with `SPARE_USED` on the fix), `make eco-spares` |
 | `REVISION` | read back on the RTL and the final netlist, from tie pairs found by name | 0x0102 from 16 pairs side by side; read in the bench and in the gate simulation of the fix's final netlist | `make revision-pairs`, sign-off bench and gatesim |
 | BIST fault runs | every macro kind, both FIFO ports, every byte lane flagged | 10 of 10: `BIST_FAIL` holds the faulty macro's bit alone, `STATUS` pass bit 0, the core clusters after; RTL and both netlists | sign-off bench and gatesim, `+test=bist` |
 | Metal-only rehearsal, new stage | `[frozen]` passes | 0x0101 to 0x0102 on the release build: frozen 10 of 10, equiv, rtl, structure, antenna pass; 7 GDS layers changed (13 before), 1 untouched net rewired (34 before) | `make eco-rehearsal` |
-| Hand-off views | every view read back | VIEWS | `make views`, `make views-bad` |
+| Hand-off views | every view read back | all read back from the fix; timed netlist equal to sign-off at all three corners (0.3033, 2.3686, 2.8926 ns); every broken view rejected | `make release-1-2-views` |
 
 ### Closed
 
@@ -216,7 +219,7 @@ signoff/pending).
 | `make spare-cells`, `make spare-stages`, `make revision-pairs` (each with `-bad`) | spare cells per type and their largest distance, spares unchanged from stage to stage, the `REVISION` tie pairs; each check rejecting a broken copy |
 | `make metal-eco`, `make eco-base`, `make eco-base-digest-bad`, `make eco-rehearsal`, `make eco-rehearsal-bad` | a metal-only fix on a released layout (doc/integration.rst); the release rebuilt from its commit and checked against its GDS digest; the digest check rejecting a changed GDS; the rehearsal of a `REVISION` step and of a fix that adds a cell |
 | `make eco-wires`, `make eco-spares`, `make eco-masks-bad` | a fix's nets whose shapes differ from the release's; the spare cells it uses; the mask comparison rejecting a moved cell |
-| `make release-1-2-fix`, `make release-1-2-signoff`, `make release-1-2-own`, `make image-release-1-2` | release 1.2's fix on the rebuilt base, its sign-off (`SIGNOFF_FLAGS=--record` or `--release`), the own checks on it and its picture |
+| `make release-1-2-fix`, `make release-1-2-signoff`, `make release-1-2-own`, `make release-1-2-views`, `make image-release-1-2` | release 1.2's fix on the rebuilt base, its sign-off (`SIGNOFF_FLAGS=--record` or `--release`), the own checks, the hand-off views and its picture |
 | `make image-spares` | layout picture with the spare groups highlighted |
 | `make timing`, `make count`, `make image`, `make image-routed` | placed timing report, cells per unit, layout pictures |
 | `make signoff` | the tool check, the whole flow, the sign-off run, the RTL comparison on its own and the own checks, timing with fill and the assertion run among them |
