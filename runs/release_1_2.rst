@@ -158,14 +158,15 @@ Nets routed again and layers changed
        beside the new wires
 
 The first rehearsal's router rewired 34 untouched nets. The cause was the
-markers that it reports on the released wires: a route of the release with
+markers that it reports on the released wires. A route of the release with
 no change found 104 Metal1 spacing markers, each between a clock root
 (``clknet_0_*``, under the tree's double-spacing rule) and a VDD or VSS
-rail, and the router rerouted those nets in every ECO route without clearing
-one (104 markers after one pass of a route without any change). The kit's DRC passes them. The stage now lifts
-the non-default rules for the route and sets them again after it. The router
-then writes the 135 rule nets' wires again with the same shapes, which
-``[frozen]`` counts in ``nets_rerouted`` (185 = 50 nets above + 135).
+rail, and still 104 after one pass. The router reroutes the nets with
+markers in every ECO route and clears none of them, and the kit's DRC
+passes them. The stage now lifts the non-default rules for the route and
+sets them again after it. The router then writes the 135 rule nets' wires
+again with the same shapes, which ``[frozen]`` counts in ``nets_rerouted``
+(185 = 50 nets above + 135).
 
 The GDS layers that differ from release 1.1 (``runs/release_1_2_masks.tsv``):
 
