@@ -10,6 +10,10 @@ cells = 62000
 # 2% (24 mV) at 1.25 times the workload's power is 1.6% at that power
 ir_drop_pct = 1.6
 
+# The requirements set every target at the slow corner, the IR drop included
+[power]
+corner = "slow_1p08V_125C"
+
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
