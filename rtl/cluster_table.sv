@@ -39,6 +39,7 @@ module cluster_table
     input  logic                       hit_accepted,
     input  logic                       force_enable,
     output logic                       any_open,
+    output logic                       open_kept,
     output logic                       any_closing,
     output logic [N_CLUSTERS-1:0]      closing,
     input  logic                       close_take,
@@ -381,6 +382,9 @@ module cluster_table
     end
 
     assign any_open    = open != '0;
+
+    // A cluster stays open through this cycle's flush or forced close
+    assign open_kept   = (open & ~({N{flush_now}} | forced_now)) != '0;
     assign any_closing = closing != '0;
 
     // Count labels in use

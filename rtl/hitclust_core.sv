@@ -174,6 +174,7 @@ module hitclust_core
 
     logic                       slot_ok;
     logic                       any_open;
+    logic                       open_kept;
     logic                       any_closing;
     logic [N_CLUSTERS-1:0]      closing;
     logic                       header_request;
@@ -270,6 +271,7 @@ module hitclust_core
         .cfg_window      (cfg_window),
         .cfg_late_band   (cfg_late_band),
         .any_open        (any_open),
+        .open_kept       (open_kept),
         .ex_load         (ex_load),
         .ex_threshold    (ex_threshold),
         .reference_time  (reference_time),
@@ -346,6 +348,7 @@ module hitclust_core
         .hit_accepted    (hit_accepted),
         .force_enable    (force_enable),
         .any_open        (any_open),
+        .open_kept       (open_kept),
         .any_closing     (any_closing),
         .closing         (closing),
         .close_take      (header_request),
@@ -447,6 +450,7 @@ module hitclust_core
     logic        input_idle;
     logic [15:0] idle_count;
     logic        idle_flush;
+    logic        idle_done;
 
     assign free_labels = 8'(N_CLUSTERS) - 8'(used_labels);
     assign margin      = 5'(RESERVE) + 5'(before_merge);
@@ -463,17 +467,26 @@ module hitclust_core
     // Idle flush after IDLE_LIMIT cycles with an empty input path and no beat
     assign input_idle = fifo_empty & ~busy_pipe & ~partial & ~beat_seen & ~rx_valid;
 
+    // A new IDLE_LIMIT applies at once, so the count saturates and the flush fires once the count
+    // has reached the limit in force, even when a lower limit is written after the count passed it
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             idle_count <= '0;
+            idle_done  <= 1'b0;
         end else if (~input_idle) begin
             idle_count <= '0;
-        end else if (idle_count != cfg_idle_limit) begin
-            idle_count <= idle_count + 16'd1;
+            idle_done  <= 1'b0;
+        end else begin
+            if (~idle_done & (idle_count != 16'hFFFF)) begin
+                idle_count <= idle_count + 16'd1;
+            end
+            if (idle_flush) begin
+                idle_done <= 1'b1;
+            end
         end
     end
 
-    assign idle_flush    = input_idle & (cfg_idle_limit != 16'd0) & (idle_count == cfg_idle_limit - 16'd1);
+    assign idle_flush    = input_idle & ~idle_done & (cfg_idle_limit != 16'd0) & (idle_count >= cfg_idle_limit - 16'd1);
     assign flush_request = flush_req | idle_flush;
 
     // Forced close only while nothing can free a label or slot by itself

@@ -21,6 +21,7 @@ module map_lookup
     input  logic [11:0]                cfg_window,
     input  logic [12:0]                cfg_late_band,
     input  logic                       any_open,
+    input  logic                       open_kept,
 
     output logic                       ex_load,
     output logic [TIME_BITS-1:0]       ex_threshold,
@@ -165,6 +166,8 @@ module map_lookup
     logic [3:0]                 fd_age;
     logic                       fd_late;
     logic [TIME_BITS-1:0]       fd_time;
+    logic [TIME_BITS-1:0]       fd_time_ahead;
+    logic                       fd_late_cleared;
     logic [8:0][1:0]            fd_source;
     logic [8:0][LABEL_BITS-1:0] fd_map_label;
     logic                       fd_erased;
@@ -404,6 +407,8 @@ module map_lookup
                 time_prev <= time_commit;
             end else if (ex_valid & ~late) begin
                 time_prev <= time_ahead;
+            end else if (fd_late_cleared) begin
+                time_prev <= fd_time_ahead;
             end
             if (commit & ~mg_late) begin
                 time_commit <= mg_time;
@@ -424,8 +429,9 @@ module map_lookup
         fd_hit    <= ex_hit;
         fd_bypass <= ex_bypass;
         fd_age    <= ex_age + 4'd1;
-        fd_late   <= late;
-        fd_time   <= time_ext;
+        fd_late       <= late;
+        fd_time       <= time_ext;
+        fd_time_ahead <= time_ahead;
         fd_erased <= ex_erased;
         for (int n = 0; n < 9; n++) begin
             fd_occupied[n]  <= in_sensor[n] & (map_pixel[n][7] | (source[n] != FROM_MAP));
@@ -444,6 +450,10 @@ module map_lookup
         end
     end
 
+    // Classify again in FD when a flush or forced close in this cycle leaves no cluster open, since
+    // the hit was classified in EX against clusters that close before it commits
+    assign fd_late_cleared = fd_valid & fd_late & ~open_kept;
+
     // MG stage
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -457,8 +467,8 @@ module map_lookup
         mg_hit           <= fd_hit;
         mg_bypass        <= fd_bypass;
         mg_age           <= fd_age + 4'd1;
-        mg_late          <= fd_late;
-        mg_time          <= fd_time;
+        mg_late          <= fd_late & ~fd_late_cleared;
+        mg_time          <= fd_late_cleared ? fd_time_ahead : fd_time;
         mg_own_occupied  <= fd_occupied[4];
         mg_own_forwarded <= fd_source[4] != FROM_MAP;
         mg_erased        <= fd_erased | fd_erased_now;
@@ -697,6 +707,9 @@ module map_lookup
     assign bypass_squashed = squash & ((mg_valid & mg_bypass) | (ex_valid & ex_bypass) | (rd_valid & rd_bypass));
 
     a_map_write_latency: assert property (@(posedge clk) disable iff (!pad_rst_n) ~late_write & ~bypass_squashed);
+
+    // A hit classified again in FD moves the reference while no hit is in EX
+    a_late_cleared: assert property (@(posedge clk) disable iff (!pad_rst_n) ~(fd_late_cleared & ex_valid));
 
     // No label is allocated while a hit that read it from the map is between RD and FD
     always_ff @(posedge clk or negedge rst_n) begin
