@@ -39,7 +39,7 @@ utilization-bad:
 CURRENT_IR     ?= build/signoff/hitclust/ir
 CURRENT_LEF    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 CURRENT_SHARE  ?= 0.56
-CURRENT_SUPPLY ?= 1.20
+CURRENT_SUPPLY ?= 1.08
 CURRENT_MAPS   ?= $(PHYS_WORK)/maps
 
 current-density:
@@ -138,15 +138,15 @@ grid-report:
 		--geometry $(PHYS_WORK)/current/supply_geometry.tsv --lef $(CURRENT_LEF) --maps $(GRID_MAPS) \
 		--supply $(CURRENT_SUPPLY) --run "$(GRID_RUN)" --out $(GRID_OUT)
 
-# Show the report failing on solver logs of the small grid where VSS.log gives its worst drop in mV
+# Show the report failing on solver logs of the small grid (1.20 V) where VSS.log gives its worst drop in mV
 grid-report-bad:
 	@mkdir -p $(PHYS_WORK)/grid_bad
 	-$(PHYS_PYTHON) scripts/current_density.py --ir tests/cases/grid_bad --geometry tests/cases/current_bad/geometry.tsv \
-		--lef $(CURRENT_LEF) --share $(CURRENT_SHARE) --supply $(CURRENT_SUPPLY) --maps $(PHYS_WORK)/grid_bad/maps \
+		--lef $(CURRENT_LEF) --share $(CURRENT_SHARE) --supply 1.20 --maps $(PHYS_WORK)/grid_bad/maps \
 		--work $(PHYS_WORK)/grid_bad > $(PHYS_WORK)/grid_bad/current_density.log 2>&1
 	@set -o pipefail; if $(PHYS_PYTHON) scripts/grid_report.py --ir tests/cases/grid_bad \
 		--current-log $(PHYS_WORK)/grid_bad/current_density.log --geometry tests/cases/current_bad/geometry.tsv \
-		--lef $(CURRENT_LEF) --maps $(PHYS_WORK)/grid_bad/maps --supply $(CURRENT_SUPPLY) --run "small grid" \
+		--lef $(CURRENT_LEF) --maps $(PHYS_WORK)/grid_bad/maps --supply 1.20 --run "small grid" \
 		--out $(PHYS_WORK)/grid_bad/grid.rst | tee $(PHYS_WORK)/grid_bad.log; then \
 		echo "grid-report-bad: the report accepted a log line that it cannot read"; exit 1; \
 	elif grep -q "^FAIL: tests/cases/grid_bad/VSS.log:[0-9]*: unparsed line: Worstcase IR drop" $(PHYS_WORK)/grid_bad.log; then \

@@ -195,9 +195,10 @@ def main():
     parser.add_argument("--out", required=True, help="RST file to write")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--ground", nargs="*", default=["VSS"])
-    parser.add_argument("--supply", type=float, default=1.2, help="nominal supply (V)")
+    parser.add_argument("--supply", type=float, default=1.08, help="supply at the power corner (V)")
+    parser.add_argument("--corner", default="slow corner (1.08 V, 125 C)", help="power corner of the IR run, as text")
     parser.add_argument("--scale", type=float, default=1.25, help="power factor of the limits")
-    parser.add_argument("--ir-limit", type=float, default=2.0, help="static drop limit at the scaled power (% of supply)")
+    parser.add_argument("--ir-limit-mv", type=float, default=24.0, help="static drop limit at the scaled power (mV)")
     parser.add_argument("--density-limit", type=float, default=0.70, help="share of the LEF limit at the scaled power")
     args = parser.parse_args()
 
@@ -298,7 +299,7 @@ def main():
 
     # Write the report
     scale = args.scale
-    limit_mv = args.ir_limit / 100 * args.supply * 1e3
+    limit_mv = args.ir_limit_mv
     over = [f"the static drop of {net}" for net in args.nets if scale * drops[net][1][0] * 1e3 > limit_mv]
     for net in args.nets:
         by_layer, pads = density[net][:2]
@@ -313,9 +314,9 @@ def main():
                        f"``make current-density`` on the same results. {verdict}")
     lines += ["Static drop", "-----------", ""]
     lines += paragraph("Each rail is solved with ideal supplies at its core supply pads, on the workload's power at "
-                       "the typical corner. The grid is a linear resistive network fed by fixed currents, so the "
+                       f"the {args.corner}. The grid is a linear resistive network fed by fixed currents, so the "
                        f"drop at {scale:g} times the power is exactly {scale:g} times the measured drop. The limit "
-                       f"is {args.ir_limit:g}% of {args.supply:.2f} V ({limit_mv:.0f} mV) at {scale:g} times the power.")
+                       f"is {limit_mv:g} mV at {scale:g} times the power. Percentages are of {args.supply:.2f} V.")
     lines += [
         ".. list-table::",
         "   :header-rows: 1",
