@@ -27,7 +27,7 @@ module hitclust_tb;
 
   // Register values and fields
   localparam logic [15:0] CHIP_ID       = 16'h4843;
-  localparam logic [15:0] REVISION      = 16'h0102;
+  localparam logic [15:0] REVISION      = 16'h0200;
   localparam logic [15:0] CORE_RESET    = 16'h0001;
   localparam logic [15:0] FLUSH         = 16'h0002;
   localparam logic [15:0] BIST_START    = 16'h0004;
