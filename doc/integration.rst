@@ -246,9 +246,11 @@ domains at once. The release passes through a two-stage synchronizer on
 ``rst_n`` directly.
 
 After every core reset the chip clears its four map banks and fills its
-free-slot list, which takes 2,048 ``hl_clk`` cycles and a few more (about
-24.1 us at 85 MHz). ``hl_busy`` stays high and ``cl_valid`` low until this
-initialization ends, and beats sent meanwhile are discarded.
+free-slot list. ``hl_busy`` falls 2,051 ``hl_clk`` cycles after ``rst_n``
+rises (24.1 us at 85 MHz). The counts after ``CORE_RESET`` and BIST are in the
+Hit clusterer specification, section Reset and initialization. ``hl_busy``
+stays high and ``cl_valid`` low until this initialization ends, and beats sent
+meanwhile are discarded.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +290,7 @@ The SPI slave uses mode 0 with 32-bit frames: a write bit, a 7-bit address,
 format, the timing of ``spi_cs_n`` and the register map are given in the Hit
 clusterer interface, sections SPI and Registers, and the interrupt sources in
 section Interrupt. Reading ``ID`` (address 0x00) gives 0x4843 and is a good
-first test of the board. ``REVISION`` (address 0x0F) gives the layout's
+first test of the board once ``hl_clk`` runs. ``REVISION`` (address 0x0F) gives the layout's
 revision, with the major revision in bits 15:8 and the minor revision in
 bits 7:0. Read it to tell which metal revision a part carries: 0x0101 for
 release 1.1 and 0x0102 for release 1.2.
@@ -305,8 +307,13 @@ layers with new metal (Metal1 to Metal4 and Via1 to Via3), so the two share
 the die, the pads, the pinout and the timing budgets.
 
 ``spi_miso`` is 0 outside the data phase of a read and whenever ``test_mode``
-is high. A write takes effect a few ``hl_clk`` cycles after the 32nd rising
-edge of ``spi_sclk``, so ``hl_clk`` must run for the registers to change.
+is high. Reads and writes need ``hl_clk`` running, because the registers sit
+in the ``clk`` domain. With ``hl_clk`` stopped a read returns 0 after a reset,
+or else the value of the last read made while it ran, and a write waits until
+``hl_clk`` starts. The read value is taken three ``hl_clk`` cycles after the
+address byte and shifted out eight ``spi_sclk`` periods later, so with
+``spi_sclk`` at 10 MHz ``hl_clk`` must run at 5 MHz or more. When a write
+takes effect is given in the Hit clusterer interface, section SPI.
 
 Memory BIST
 -----------

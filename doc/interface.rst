@@ -112,7 +112,8 @@ Beats that break the frame are not hits:
   a beat in frame cycle 1 that does not follow a beat 0, is discarded and
   counted in ``LINK_ERROR_COUNT``.
 * Beats that arrive while the core is in reset, initializing or in BIST are
-  discarded and not counted.
+  discarded and not counted. A hit cut by a core reset is dropped and not
+  counted.
 
 Acceptance
 ~~~~~~~~~~
@@ -163,9 +164,35 @@ rising edge and changed on the falling edge), most significant bit first, with
 
 ``spi_miso`` is 0 outside the data phase of a read, and always 0 while
 ``test_mode`` is high. A read returns the
-register's value as it was during the turnaround. A write takes effect in the
-``clk`` domain a few ``hl_clk`` cycles after the 32nd rising edge of
-``spi_sclk``. A frame that ends before its 32nd bit is discarded. The first
+register's value as it was during the turnaround. A frame that ends before its
+32nd bit is discarded.
+
+A write takes effect in the ``clk`` domain. Count the cycles of ``hl_clk``
+from the 32nd rising edge of ``spi_sclk``: cycle 0 holds that edge, and cycle 1
+starts at the next rising edge of ``hl_clk``. The table gives when each write
+takes effect. The spread of one cycle comes from the synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Takes effect
+   * - ``WINDOW``, ``LATE_BAND``, ``IDLE_LIMIT``, ``IRQ_ENABLE``
+     - cycle 3 or 4
+   * - ``CORE_RESET``
+     - ``hl_busy`` high from cycle 4 or 5
+   * - ``BIST_START``
+     - BIST running from cycle 4 or 5, ``hl_busy`` high one cycle later
+   * - ``FLUSH``
+     - clusters closed in cycle 4, 5 or 6, the next write cycle of the map,
+       once the hits that it covers have joined their clusters
+
+For the hits on the link, give each hit the cycle in which its second beat is
+on ``hl_data``, on the same count. A ``FLUSH`` closes the cluster of every hit
+up to cycle 2 and of no hit from cycle 4 on. The cluster of a hit in cycle 3
+can close with it or stay open. A new ``WINDOW`` or ``LATE_BAND`` applies to
+every hit from cycle 0 on and to no hit up to cycle -2, and a hit in
+cycle -1 can see either value. The first
 rising edge of ``spi_sclk`` must come at least 50 ns after ``spi_cs_n`` falls,
 and ``spi_cs_n`` must stay high for at least 100 ns between frames.
 
@@ -230,7 +257,8 @@ that are not listed read 0 and ignore writes.
      - R
      - 0x0022
      - bit 0 running, bit 1 initializing, bit 2 BIST running, bit 3 BIST done,
-       bit 4 BIST passed (done and no fail bit), bit 5 ``hl_busy``
+       bit 4 BIST passed (done and no fail bit), bit 5 ``hl_busy``; bits 3
+       and 4 read 0 while BIST runs
    * - 0x08
      - ``BIST_FAIL``
      - R
@@ -257,7 +285,8 @@ that are not listed read 0 and ignore writes.
      - ``CLUSTER_COUNT``
      - R, write clears
      - 0
-     - clusters sent, saturating (wrapped at 0xFFFF up to release 1.1)
+     - clusters sent, each counted when its last word leaves, saturating
+       (wrapped at 0xFFFF up to release 1.1)
    * - 0x0D
      - ``FORCED_COUNT``
      - R, write clears
@@ -267,13 +296,15 @@ that are not listed read 0 and ignore writes.
      - ``OPEN_LABELS``
      - R
      - 0
-     - labels in use (open, closing or waiting to be freed)
+     - labels in use (open, closing or waiting to be freed); clusters whose
+       words wait in the output buffer hold no label
    * - 0x0F
      - ``REVISION``
      - R
-     - 0x0102
-     - 15:8 major and 7:0 minor revision of the chip's layout (release 1.2
-       reads 1.2, release 1.1 read 1.1); a metal-only change steps the minor field
+     - 0x0200
+     - 15:8 major and 7:0 minor revision of the chip's layout (release 2.0
+       reads 2.0, releases 1.1 and 1.2 read 1.1 and 1.2); a metal-only change
+       steps the minor field
 
 Each ``REVISION`` bit is driven by one of a pair of tie cells, a tie-high and
 a tie-low that sit side by side. A metal-only change moves a bit's wire from
@@ -284,10 +315,12 @@ BIST.
 SPI-facing registers are ``WINDOW``, ``LATE_BAND``, ``IDLE_LIMIT``,
 ``IRQ_ENABLE``, ``IRQ_STATUS`` and ``BIST_FAIL`` with the BIST bits of
 ``STATUS``. The counters, ``OPEN_LABELS`` and the other ``STATUS`` bits belong
-to the core and are cleared by every core reset. A new ``WINDOW``,
-``LATE_BAND`` or ``IDLE_LIMIT`` applies from the next hit that enters EX;
-change them only while no cluster is open if you need every cluster to see one
-value.
+to the core and are cleared by every core reset. A new ``WINDOW`` or
+``LATE_BAND`` applies from the next hit that enters EX. Change them only while
+no cluster is open if you need every cluster to see one value. A new
+``IDLE_LIMIT`` applies at once to the running idle count, so if the input has
+already been idle for at least the new limit, every open cluster closes
+within a few cycles of the write.
 
 Interrupt
 ~~~~~~~~~
@@ -316,13 +349,15 @@ Requests that meet
    * - SPI read during BIST
      - Returns the current value. Core registers read their reset values.
    * - ``FLUSH`` during streaming
-     - Every cluster that holds a hit accepted before the write reaches the
-       core closes, also the clusters of hits still in the FIFO. The clusters
-       already closing are streamed with the new ones. Hits that arrive
-       afterwards start new clusters.
+     - The clusters of the hits that the flush covers (section SPI) close,
+       also those of hits that wait in the FIFO at the write, because the
+       flush waits until they have joined their clusters. The clusters
+       already closing are streamed with the new ones.
    * - ``FLUSH`` and a hit in the same cycle
-     - The order is free: the hit in FD either joins a cluster before the
-       flush closes it or is replayed and starts a new cluster.
+     - The hit that meets the close in FD does not join a closing cluster. It
+       starts a new cluster, even beside a closed one, and is not late
+       against the closed clusters. The hits behind it start or join new
+       clusters.
    * - ``CORE_RESET`` during traffic
      - The core drops every hit and cluster that has not left, ``cl_valid``
        falls at once (a cluster may be cut short), ``hl_busy`` rises at once,
@@ -345,3 +380,6 @@ Requests that meet
        the streamer catches up once ``cl_ready`` returns.
    * - Idle flush and a beat in the same cycle
      - The order is free, as for ``FLUSH``.
+   * - A forced close and a flush in one cycle
+     - The forced close is counted in ``FORCED_COUNT`` and sets
+       ``FORCED_CLOSE``.

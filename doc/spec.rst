@@ -333,7 +333,9 @@ Aging
 Late and jump
    Classified in EX from the reference time as defined under `Extended time
    and late hits`_. "At least one cluster open" includes the cluster of the
-   hit ahead in MG.
+   hit ahead in MG. A flush or forced close can still fall in the hit's FD
+   cycle. If it leaves no cluster open, the hit is classified again there as
+   not late, and its extended time becomes the new reference.
 
 Closes
    Every close (aging, flush or forced) clears the root's open bit in the
@@ -361,9 +363,11 @@ forced closes happen only in pauses. The second condition keeps an upstream
 that ignores ``hl_busy`` from stalling the core for good.
 
 The idle counter starts once the input path is empty (no hit in the FIFO or
-the pipeline), which is at most 10 cycles after the last second beat, and it
-restarts at every beat. When it reaches ``IDLE_LIMIT``, and on a write of
-``FLUSH``, every open cluster closes.
+the pipeline), which is at most 10 cycles after the last second beat when no
+hit waits in the FIFO, and it restarts at every beat. When it reaches ``IDLE_LIMIT``, and on a write of
+``FLUSH``, every open cluster closes. A new ``IDLE_LIMIT`` applies at once,
+so a count that has already passed a lower new limit closes every open cluster
+in the next cycle.
 
 Cluster table
 ~~~~~~~~~~~~~
@@ -480,8 +484,12 @@ synchronizers are bypassed, and ``rst_n`` drives every reset pin.
 
 After every core reset and after BIST, the core clears all four map banks and
 fills the free-slot list before it drops ``hl_busy`` (2,048 cycles, one write
-per bank per cycle, plus a few cycles), because SRAM contents are random at
-power-up and after BIST. While the core is in reset, initializing or in BIST,
+per bank per cycle), because SRAM contents are random at power-up and after
+BIST. ``hl_busy`` falls 2,051 or 2,052 cycles after ``rst_n`` rises, 2,059 or
+2,060 cycles after the 32nd rising ``spi_sclk`` edge of a ``CORE_RESET``
+write, and 2,052 cycles after BIST ends (``STATUS`` bit 3 set), so about
+25,110 cycles after a ``BIST_START`` write. The spread of one cycle comes from
+the synchronizers. While the core is in reset, initializing or in BIST,
 ``hl_busy`` is high, ``cl_valid`` is low, and beats on the hit link are
 discarded.
 
@@ -564,7 +572,7 @@ Metal-only changes
 A fix after tapeout is made in the metal and via layers alone, on the base
 layers of the first tapeout. Two parts of the design serve it.
 
-``REVISION`` (SPI address 0x0F) reads 0x0102, major 1 and minor 2. Each of its
+``REVISION`` (SPI address 0x0F) reads 0x0200, major 2 and minor 0. Each of its
 16 bits comes from its own pair of kit tie cells (``u_revision``, module
 ``revision_tie``), a tie-high and a tie-low placed side by side, of which only
 one drives the bit. A metal change steps the value by moving a bit's wire to
@@ -665,7 +673,8 @@ synthesis has 41,526 cells without ABC buffers (34,469 at 32 and 47,104 at
 The core sustains one hit every two cycles as long as the labels in use stay
 below ``N_CLUSTERS`` - 8. Labels in use are the open clusters and, for 10 to 15
 more, the clusters that are being streamed or wait for their erases and
-release. The workload keeps up to 20 clusters open at full rate, and at 48
+release. A merged cluster keeps the label of every cluster merged into it
+until it is released. The workload keeps up to 20 clusters open at full rate, and at 48
 labels it runs at exactly 2.0 cycles per hit. With
 more open clusters, ``hl_busy`` rises and the rate falls.
 
@@ -712,9 +721,12 @@ Power grid
 A core ring on TopMetal1 and TopMetal2 is joined to every core supply pad.
 TopMetal2 straps run horizontally and TopMetal1 straps vertically across the
 core. Metal5 straps cross the SRAMs' Metal4 supply pins in a macro grid, and
-Metal1 follow-pins feed the rows. Static IR drop is judged at the typical
-corner on the workload's power, from the real pads. The specification's limit
-is 2% (24 mV) at 1.25 times that power, which is 1.6% at the measured power.
+Metal1 follow-pins feed the rows. Static IR drop and current density are
+judged at the slow corner (1.08 V, 125 C), where every target of the
+specification is set, on the workload's power at that corner, from the real
+pads. The drop limit is 24 mV (2% of 1.2 V) at 1.25 times that power.
+Sign-off holds the drop to 1.6% of the supply at the measured power, which at
+1.08 V is 17.3 mV (21.6 mV at 1.25 times), so it is the stricter bar.
 Current density must stay under 70% of the technology LEF's DC limit at 1.25
 times the power, which is 56% at the measured power, in every strap, via and
 pad connection.
