@@ -174,9 +174,9 @@ Units
        forwarding, masked writes and erases, skip list, map clearing
      - ``u_map_bank0`` to ``u_map_bank3`` 1P 2048x64
    * - ``cluster_table``
-     - parent pointers, last-hit times, open, closing and free bits in flops,
-       find, window check, aging, one-cycle merge, label pool, table
-       controller
+     - parent pointers, last-hit times, open, closing and free bits and close
+       batch numbers in flops, find, window check, aging, one-cycle merge,
+       label pool, table controller
      - ``u_ctab`` 1P 64x64
    * - ``hit_store``
      - member records, next pointers, free-slot list
@@ -325,10 +325,10 @@ Label release
 Aging
    The window check in FD compares every label's last-hit time with the
    hit's extended time in parallel. A root found aged has its open bit cleared
-   and its closing bit set in that cycle. The close scanner picks the
-   next closing root in round-robin order for the streamer, so that no label
-   waits behind lower ones. So a root is never joinable
-   after the first hit that ages it, however long it waits to be streamed.
+   and its closing bit set in that cycle, so it is never joinable after the
+   first hit that ages it, however long it waits to be streamed. It joins the
+   close batch of that cycle, and the close scanner takes it only after every
+   root of an earlier batch (see `Closing and streaming`_).
 
 Late and jump
    Classified in EX from the reference time as defined under `Extended time
@@ -369,7 +369,8 @@ Cluster table
 ~~~~~~~~~~~~~
 
 The flops hold, per label, the parent (label bits), the last-hit time
-(22 bits) and the open, closing and free bits. The table SRAM (64x64) holds
+(22 bits), the open, closing and free bits and the close batch number
+(6 bits). The table SRAM (64x64) holds
 per root the head slot, the tail slot, the member count and the first
 extended time. The head of a list is always the hit that started the cluster,
 so it is never a no-erase member and needs no bit. A new cluster writes its
@@ -439,8 +440,24 @@ per cycle.
 Closing and streaming
 ~~~~~~~~~~~~~~~~~~~~~
 
-The streamer takes the next closing root in round-robin order, reads its
-table entry through the queue, then walks the member list. The header word
+Closes happen only in write cycles. Every write cycle in which at least one
+root closes (by age, ``FLUSH``, the idle timer or a forced close) starts a
+close batch with the next 6-bit number, counted modulo 64, and each root of
+the batch keeps that number until it is taken. The close scanner takes roots
+only from the oldest batch that still holds one, in round-robin label order
+after the last root taken, and moves on to the next batch once that one is
+empty. A root stays closing until it is taken, so at most 48 batches hold
+roots, and a number is never reused while a root still carries it.
+
+The scanner reads a registered mask of the oldest batch's roots
+(``oldest_closing``), which ``cluster_table`` updates in each write cycle,
+after the take of the cycle before. The stored numbers are compared there,
+away from the scanner, the find in FD and the merge in MG. The mask already
+holds the next batch in the read cycle after the last root of a batch is
+taken, so the scanner can still take one root in every read cycle.
+
+The streamer takes the roots in the order of the scanner, reads each table
+entry through the queue, then walks the member list. The header word
 enters the output FIFO together with the first member. The record
 and the next pointer are read at one address, and the next pointer returns to
 the address in the same cycle. Each member's slot returns to the free list,

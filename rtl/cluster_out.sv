@@ -7,7 +7,7 @@ module cluster_out
     input  logic                       rst_n,
     input  logic                       write_cycle,
 
-    input  logic [N_CLUSTERS-1:0]      closing,
+    input  logic [N_CLUSTERS-1:0]      oldest_closing,
     input  logic                       header_room,
     output logic                       header_request,
     output logic [LABEL_BITS-1:0]      header_label,
@@ -121,8 +121,8 @@ module cluster_out
     logic                                  release_push;
     logic                                  release_pop;
 
-    // Close scanner: the next closing root after the last one taken, in label order. Taking the
-    // lowest label every time would starve a high label while low labels keep closing.
+    // Close scanner: the next root of the oldest close batch after the last one taken, in label
+    // order
     logic          any_closing;
     logic [LB-1:0] next_closing;
     logic [LB-1:0] last_taken;
@@ -136,7 +136,7 @@ module cluster_out
         lowest_above = '0;
         lowest_any   = '0;
         for (int l = N_CLUSTERS - 1; l >= 0; l--) begin
-            if (closing[l]) begin
+            if (oldest_closing[l]) begin
                 any_closing = 1'b1;
                 lowest_any  = LB'(l);
                 if (LB'(l) > last_taken) begin

@@ -40,7 +40,7 @@ module cluster_table
     input  logic                       force_enable,
     output logic                       any_open,
     output logic                       any_closing,
-    output logic [N_CLUSTERS-1:0]      closing,
+    output logic [N_CLUSTERS-1:0]      oldest_closing,
     input  logic                       close_take,
     input  logic [LABEL_BITS-1:0]      close_label,
 
@@ -78,6 +78,7 @@ module cluster_table
     // Per label state
     logic [N-1:0][LB-1:0]        parent;
     logic [N-1:0]                open;
+    logic [N-1:0]                closing;
     logic [N-1:0]                used;
 
     // FD, window check
@@ -87,6 +88,17 @@ module cluster_table
     logic [N-1:0]                close_now;
     logic [N-1:0]                joinable_root;
     logic [N-1:0]                forced_now;
+
+    // Close batches. At most N + 1 are outstanding, N holding a closing root and the head for the
+    // cycle after its last root is taken, so numbers modulo 64 never wrap onto the head.
+    localparam int BATCH_BITS = $clog2(N + 2);
+
+    logic [N-1:0][BATCH_BITS-1:0] close_batch;
+    logic [BATCH_BITS-1:0]        head_batch;
+    logic [BATCH_BITS-1:0]        head_after;
+    logic [BATCH_BITS-1:0]        next_batch;
+    logic                         head_done;
+    logic                         joins_head;
 
     // Flush
     logic                        flush_pending;
@@ -382,6 +394,48 @@ module cluster_table
 
     assign any_open    = open != '0;
     assign any_closing = closing != '0;
+
+    // Oldest close batch, the only one the scanner sees. Batches after the head are never empty,
+    // so the head moves on by one once its last root is taken.
+    assign head_done  = (oldest_closing & closing) == '0;
+    assign head_after = head_batch + BATCH_BITS'(1);
+    assign joins_head = head_done & ((head_batch == next_batch) | (head_after == next_batch));
+
+    // Update the head and its mask in write cycles only, after the take of the read cycle before
+    // has cleared its closing bit. The scanner takes only in read cycles.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_batch     <= '0;
+            head_batch     <= '0;
+            oldest_closing <= '0;
+        end else begin
+            if (close_now != '0) begin
+                next_batch <= next_batch + BATCH_BITS'(1);
+            end
+            if (write_cycle) begin
+                if (head_done & (head_batch != next_batch)) begin
+                    head_batch <= head_after;
+                end
+                for (int l = 0; l < N; l++) begin
+                    if (head_done) begin
+                        oldest_closing[l] <= (closing[l] & (close_batch[l] == head_after))
+                                           | (close_now[l] & joins_head);
+                    end else begin
+                        oldest_closing[l] <= oldest_closing[l] & closing[l];
+                    end
+                end
+            end
+        end
+    end
+
+    // Keep the batch number from the close until the take
+    always_ff @(posedge clk) begin
+        for (int l = 0; l < N; l++) begin
+            if (~closing[l]) begin
+                close_batch[l] <= next_batch;
+            end
+        end
+    end
 
     // Count labels in use
     always_comb begin

@@ -175,7 +175,7 @@ module hitclust_core
     logic                       slot_ok;
     logic                       any_open;
     logic                       any_closing;
-    logic [N_CLUSTERS-1:0]      closing;
+    logic [N_CLUSTERS-1:0]      oldest_closing;
     logic                       header_request;
     logic [LABEL_BITS-1:0]      header_label;
     logic                       header_valid;
@@ -347,7 +347,7 @@ module hitclust_core
         .force_enable    (force_enable),
         .any_open        (any_open),
         .any_closing     (any_closing),
-        .closing         (closing),
+        .oldest_closing  (oldest_closing),
         .close_take      (header_request),
         .close_label     (header_label),
         .header_request  (header_request),
@@ -410,7 +410,7 @@ module hitclust_core
         .clk              (clk),
         .rst_n            (core_rst_n),
         .write_cycle      (write_cycle),
-        .closing          (closing),
+        .oldest_closing   (oldest_closing),
         .header_room      (header_room),
         .header_request   (header_request),
         .header_label     (header_label),
