@@ -402,6 +402,128 @@ With the patch, only the ``spi`` run fails, and it ends with
 ``BENCH FAIL CLUSTER_COUNT after 65540 clusters reads 0004, expected ffff
 (saturation, cycle 271387)``.
 
+Phases after the cases
+----------------------
+
+Five runs go on after their case with phases whose hits the testbench makes
+itself, so they read no case files. The traffic obeys ``hl_busy`` and keeps
+``cl_ready`` high unless the table says otherwise. Each phase prints its
+progress and its figures, prints every check that fails and then ends the run
+with ``BENCH FAIL``, which names the first failed check and its phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and phase
+     - Stimulus
+     - Passes when
+     - Cycles
+   * - ``time_bands``, late hits after a FLUSH
+     - ``WINDOW`` 4095, ``IDLE_LIMIT`` 0. With ``LATE_BAND`` 256, twenty
+       single hits at full rate with stamps 5917 to 5936, in the next frame a
+       hit P at 5926, and a hit at 5930 after the drain. With ``LATE_BAND``
+       8191, a hit at 5000 and 30 single hits one tick further back each. The
+       32nd rising ``spi_sclk`` edge of a FLUSH falls 3, 4 or 5 cycles ahead
+       of the second beat of P (or of the hit at 4979), and a second FLUSH
+       closes the rest.
+     - the clusters and ``LATE_COUNT`` and ``LATE_HIT`` match the
+       classification in which no cluster is open for the first hit after the
+       first FLUSH
+     - 16,500
+   * - ``resets``, IDLE_LIMIT lowered below the idle count
+     - ``WINDOW`` 4095, ``IDLE_LIMIT`` 4000, one hit, 1,500 quiet cycles, then
+       a write of ``IDLE_LIMIT`` 1000, and once more with 1. A FLUSH on the
+       same traffic is timed for comparison.
+     - the cluster leaves within 40 cycles of the last SPI edge of the write
+       (the FLUSH takes 14)
+     - 8,500
+   * - ``ready_pause``, close order after FLUSH and after idle closes
+     - ``WINDOW`` 30 and 600 hits on random pixels to scatter the free labels.
+       Then ``WINDOW`` 0 and 30 rounds of 5 to 35 single hits at one stamp,
+       ``cl_ready`` low, a FLUSH (or 140 quiet cycles with ``IDLE_LIMIT`` 60),
+       eight single hits one tick apart, each ageing the one before, 100
+       cycles and ``cl_ready`` high until the link is quiet
+     - clusters leave in the order in which they close
+     - 45,000
+   * - ``noisy_pixel``, hot pixels at full rate
+     - ``WINDOW`` 0, 1,000 hits one tick apart on (77,88), then alternating
+       between (77,88) and (78,88), then between (40,60) and (42,60), so each
+       hit ages the cluster of the hit before
+     - 2,000 cycles from the first beat to the last with ``hl_busy`` low, and
+       every cluster exact
+     - 9,000
+   * - ``forwarding``, merges at full rate
+     - ``WINDOW`` 6, groups 4 ticks apart on places 6 pixels apart:
+       (x-1,y-1), (x+1,y+1), then (x,y), which merges the two, 1,200 hits.
+       Then the same with three lone hits after each group, and merges of
+       four (the four diagonal neighbours of a pixel, then the pixel).
+     - 2 cycles per hit with ``hl_busy`` low for the merges of two, and every
+       cluster exact. The merges of four print their cycles per hit and the
+       peak of ``OPEN_LABELS`` only.
+     - 10,000
+
+The cycles are those of a chip that meets the rates. The phases add about
+95,000 cycles to the bench.
+
+Where a FLUSH lands
+~~~~~~~~~~~~~~~~~~~
+
+A write takes effect a few cycles after its last SPI edge (Hit clusterer
+interface, SPI), so the testbench does not fix the hit at which the FLUSH
+splits the stream. It takes the split from the clusters that leave with the
+first FLUSH. These must be the first hits of the stream, and they must include
+every hit whose second beat came before the last SPI edge and no hit whose
+second beat came 16 or more cycles after it. The testbench then classifies the
+stream with that split as the specification does (Extended time and late
+hits), with no cluster open for the first hit after the split, and compares
+every header, ``LATE_COUNT`` and ``LATE_HIT``. In release 1.2 the split falls
+ahead of P at offsets 3 and 4 and one hit earlier at offset 5, where P is late
+against the last of the twenty and the check cannot tell. The stream that goes
+back in time shows the first hit after the split at every offset.
+
+Order of closing
+~~~~~~~~~~~~~~~~
+
+Clusters that close in one cycle (the group at the FLUSH or the idle close) may
+leave in any order among themselves. Every other pair must leave in the order
+in which it closed, the eight later hits among themselves too (Hit clusterer
+specification, Clustering rules). The run counts the rounds in which a later
+cluster left ahead of the group and, apart from these, the rounds in which the
+later hits left out of their order.
+
+Results on release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every phase fails on the RTL of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Release 1.2
+     - Specification
+   * - late hits after a FLUSH
+     - P leaves after the first FLUSH with first time 5936, ``LATE_COUNT`` 2
+       (offsets 3 and 4). Going back in time, the hits after the split keep
+       first time 5000 at offsets 3, 4 and 5.
+     - 5926 and 0, and the first hit after the split as the reference
+   * - IDLE_LIMIT lowered
+     - no cluster 40 cycles after the write of 1000 or of 1
+     - within 40 cycles
+   * - close order
+     - a later cluster ahead of the group in 3 of 30 rounds after a FLUSH and
+       13 of 30 after an idle close, the later hits out of order in 23 and 20
+     - none
+   * - hot pixels
+     - 4,420, 4,178 and 4,178 cycles for 1,000 hits, ``hl_busy`` high in
+       2,424, 2,180 and 2,180
+     - 2,000, ``hl_busy`` low
+   * - merges
+     - 3,040 cycles for 1,200 hits in merges of two (``hl_busy`` high in 640),
+       2,734 with one merge in six hits, 2.950 cycles per hit for merges of
+       four with ``OPEN_LABELS`` at 32
+     - 2,400, ``hl_busy`` low
+
 Mutants that survive
 --------------------
 

@@ -255,6 +255,8 @@ module hitclust_tb;
   logic [31:0] last_header = '0;
   logic [31:0] last_members [$];
   logic [31:0] arrival_first [$];
+  logic [31:0] arrival_header [$];
+  longint      last_cluster_cycle = 0;
 
   // Case data
 
@@ -499,6 +501,8 @@ module hitclust_tb;
     last_header = cluster_header;
     last_members = cluster_members;
     arrival_first.push_back(cluster_members[0]);
+    arrival_header.push_back(cluster_header);
+    last_cluster_cycle = cycle;
     cluster_open = 1'b0;
   endtask
 
@@ -740,7 +744,8 @@ module hitclust_tb;
 
   // SPI master, mode 0, 10 MHz
 
-  bit spi_owned = 1'b0;
+  bit     spi_owned = 1'b0;
+  longint last_sclk_edge_cycle = 0;
 
   task automatic spi_frame(input logic [31:0] command, input int bits, output logic [15:0] data,
                            input bit expect_reset);
@@ -759,6 +764,7 @@ module hitclust_tb;
       if (spi_miso && (i >= 16 || i < 0 || command[31]))
         fail($sformatf("spi_miso high at bit %0d of frame %08h", i, command));
       spi_sclk = 1'b1;
+      if (i == 0) last_sclk_edge_cycle = cycle;
       if (i == 0 && expect_reset) note_core_reset(command[2]);
       #(SPI_HALF_PERIOD);
       spi_sclk = 1'b0;
@@ -875,6 +881,7 @@ module hitclust_tb;
     got_member_count = 0;
     last_members.delete();
     arrival_first.delete();
+    arrival_header.delete();
   endtask
 
   task automatic begin_recording();
@@ -1226,6 +1233,7 @@ module hitclust_tb;
     spi_write(REG_WINDOW, DEFAULT_WINDOW);
     clear_counters();
     run_case();
+    idle_limit_lowered();
   endtask
 
   task automatic run_ready_pause();
@@ -1237,6 +1245,7 @@ module hitclust_tb;
              pauses_done, PAUSE_CYCLES, pauses_with_busy);
     if (pauses_done < 3) fail($sformatf("only %0d cl_ready pauses during the case", pauses_done));
     check_read(REG_FORCED_COUNT, 16'h0000, "FORCED_COUNT after cl_ready pauses");
+    close_order();
   endtask
 
   // Wait for the BIST_DONE interrupt that follows the last BIST_START
@@ -1884,6 +1893,632 @@ module hitclust_tb;
     $display("[%0d] %s: CLUSTER_COUNT reads 0 after the write and 3 after three more clusters", cycle, test_name);
   endtask
 
+  // Checks that report and go on, so that a phase shows every case it covers
+
+  int    phase_problems = 0;
+  string first_problem = "";
+  string first_problem_phase = "";
+
+  task automatic report_problem(input string reason);
+    if (phase_problems == 0) begin
+      first_problem = reason;
+      first_problem_phase = phase;
+    end
+    phase_problems++;
+    $display("[%0d] %s: check failed: %s", cycle, test_name, reason);
+  endtask
+
+  // Fail in the name of the phase that found the first problem
+  task automatic end_phase_checks();
+    if (phase_problems != 0) phase = first_problem_phase;
+    if (phase_problems > 1) fail($sformatf("%s, and %0d more failed checks", first_problem, phase_problems - 1));
+    if (phase_problems == 1) fail(first_problem);
+  endtask
+
+  // Expected clusters of a phase that reads no case files
+
+  int unsigned phase_clusters [string];
+  longint      phase_cluster_count = 0;
+
+  function automatic logic [31:0] member_word(input int column, input int row, input logic [9:0] tot,
+                                              input logic [4:0] offset);
+    return {1'b0, 8'(column), 8'(row), tot, offset};
+  endfunction
+
+  task automatic expect_cluster(input logic [13:0] first, input logic [31:0] members [$]);
+    members.sort();
+    phase_clusters[cluster_text({1'b1, 6'd0, 11'(members.size()), first}, members)]++;
+    phase_cluster_count++;
+  endtask
+
+  task automatic expect_single(input int column, input int row, input logic [13:0] stamp, input logic [9:0] tot);
+    logic [31:0] members [$];
+    members.push_back(member_word(column, row, tot, 5'd0));
+    expect_cluster(stamp, members);
+  endtask
+
+  task automatic compare_phase(input string what);
+    int shown;
+    int missing;
+    int extra;
+
+    shown = 0;
+    missing = 0;
+    extra = 0;
+    foreach (phase_clusters[text]) begin
+      int unsigned have;
+      have = got_clusters.exists(text) ? got_clusters[text] : 0;
+      if (have < phase_clusters[text]) begin
+        missing += phase_clusters[text] - have;
+        if (shown < 6) $display("  missing cluster: %s", text);
+        shown++;
+      end
+    end
+    foreach (got_clusters[text]) begin
+      int unsigned want;
+      want = phase_clusters.exists(text) ? phase_clusters[text] : 0;
+      if (got_clusters[text] > want) begin
+        extra += got_clusters[text] - want;
+        if (shown < 12) $display("  unexpected cluster: %s", text);
+        shown++;
+      end
+    end
+    if (missing != 0 || extra != 0)
+      report_problem($sformatf("%s: %0d clusters missing and %0d unexpected of %0d", what, missing, extra,
+                               phase_cluster_count));
+    phase_clusters.delete();
+    phase_cluster_count = 0;
+  endtask
+
+  // Flush and drain, then check the clusters and the rate of the recorded traffic
+  task automatic check_rate(input string what, input bit full_rate);
+    longint cycles;
+    longint busy;
+
+    wait_upstream_idle();
+    cycles = last_beat_cycle - first_beat_cycle + 1;
+    busy = busy_cycles;
+    flush_and_drain();
+    recording = 1'b0;
+    $display("[%0d] %s: %s: %0d hits in %0d cycles, %.3f cycles per hit, hl_busy high in %0d cycles", cycle,
+             test_name, what, sent_count, cycles, real'(cycles) / real'(sent_count), busy);
+    check_conservation(0);
+    compare_phase(what);
+    if (full_rate && (cycles != 2 * sent_count || busy != 0))
+      report_problem($sformatf("%s: %0d hits took %0d cycles with hl_busy high in %0d, expected %0d with hl_busy low",
+                               what, sent_count, cycles, busy, 2 * sent_count));
+  endtask
+
+  // Hot pixels: every hit ages the cluster of the hit before, on its own pixel or in its own map word
+
+  localparam int HOT_HITS = 1000;
+
+  task automatic hot_pixel_rate(input string what, input int column_even, input int column_odd, input int row);
+    logic [13:0] stamp;
+    int          column;
+
+    begin_recording();
+    stamp = 14'h0200;
+    for (int i = 0; i < HOT_HITS; i++) begin
+      column = (i % 2 == 0) ? column_even : column_odd;
+      queue_pixel(column, row, stamp, 10'(i));
+      expect_single(column, row, stamp, 10'(i));
+      stamp++;
+    end
+    check_rate(what, 1'b1);
+  endtask
+
+  task automatic run_noisy_pixel();
+    run_case();
+
+    enter_phase("hot pixels at full rate");
+    spi_write(REG_WINDOW, 16'd0);
+    hot_pixel_rate("one pixel", 77, 77, 88);
+    hot_pixel_rate("two neighbours in one map word", 77, 78, 88);
+    hot_pixel_rate("two pixels apart in one map word", 40, 42, 60);
+    spi_write(REG_WINDOW, DEFAULT_WINDOW);
+    end_phase_checks();
+  endtask
+
+  // Merges at full rate: groups on places 6 pixels apart and 4 ticks apart, so that with WINDOW 6 each
+  // cluster ages two groups later
+
+  localparam int MERGE_GROUPS = 400;
+
+  function automatic int place_column(input int index);
+    return 1 + 6 * (index % 42);
+  endfunction
+
+  function automatic int place_row(input int index);
+    return 1 + 6 * ((index / 42) % 20);
+  endfunction
+
+  task automatic two_way_merges(input bit lone_hits);
+    logic [31:0] members [$];
+    logic [13:0] stamp;
+    int          x;
+    int          y;
+    int          tot;
+    int          lone;
+
+    begin_recording();
+    stamp = 14'h0300;
+    tot = 0;
+    lone = 0;
+    for (int group = 0; group < (lone_hits ? MERGE_GROUPS / 2 : MERGE_GROUPS); group++) begin
+      x = place_column(group);
+      y = place_row(group);
+      members.delete();
+      queue_pixel(x - 1, y - 1, stamp, 10'(tot));
+      members.push_back(member_word(x - 1, y - 1, 10'(tot++), 5'd0));
+      queue_pixel(x + 1, y + 1, stamp, 10'(tot));
+      members.push_back(member_word(x + 1, y + 1, 10'(tot++), 5'd0));
+      queue_pixel(x, y, stamp, 10'(tot));
+      members.push_back(member_word(x, y, 10'(tot++), 5'd0));
+      expect_cluster(stamp, members);
+
+      // Place three lone hits in the upper half of the sensor
+      if (lone_hits) begin
+        for (int i = 0; i < 3; i++) begin
+          x = 3 * (lone % 85);
+          y = 130 + 3 * ((lone / 85) % 40);
+          queue_pixel(x, y, stamp, 10'(tot));
+          expect_single(x, y, stamp, 10'(tot++));
+          lone++;
+        end
+      end
+      stamp += 14'd4;
+    end
+    check_rate(lone_hits ? "one merge of two in every six hits" : "merges of two", 1'b1);
+  endtask
+
+  task automatic four_way_merges();
+    logic [31:0] members [$];
+    logic [13:0] stamp;
+    logic [15:0] labels;
+    logic [15:0] peak_labels;
+    int          x;
+    int          y;
+    int          tot;
+    longint      cycles;
+
+    begin_recording();
+    stamp = 14'h0400;
+    tot = 0;
+    for (int group = 0; group < MERGE_GROUPS * 3 / 5; group++) begin
+      x = place_column(group);
+      y = place_row(group);
+      members.delete();
+      for (int corner = 0; corner < 4; corner++) begin
+        queue_pixel(x - 1 + 2 * (corner % 2), y - 1 + 2 * (corner / 2), stamp, 10'(tot));
+        members.push_back(member_word(x - 1 + 2 * (corner % 2), y - 1 + 2 * (corner / 2), 10'(tot++), 5'd0));
+      end
+      queue_pixel(x, y, stamp, 10'(tot));
+      members.push_back(member_word(x, y, 10'(tot++), 5'd0));
+      expect_cluster(stamp, members);
+      stamp += 14'd4;
+    end
+
+    // Sample OPEN_LABELS while the hits flow
+    peak_labels = 0;
+    while (first_beat_cycle < 0) tick();
+    while (link_queue.size() != 0) begin
+      spi_read(REG_OPEN_LABELS, labels);
+      if (labels > peak_labels) peak_labels = labels;
+    end
+    wait_upstream_idle();
+    cycles = last_beat_cycle - first_beat_cycle + 1;
+    check_rate("merges of four", 1'b0);
+    $display("[%0d] %s: merges of four: %.3f cycles per hit, OPEN_LABELS peaked at %0d", cycle, test_name,
+             real'(cycles) / real'(sent_count), peak_labels);
+  endtask
+
+  task automatic run_forwarding();
+    run_case();
+
+    enter_phase("merges at full rate");
+    spi_write(REG_WINDOW, 16'd6);
+    two_way_merges(1'b0);
+    two_way_merges(1'b1);
+    four_way_merges();
+    spi_write(REG_WINDOW, DEFAULT_WINDOW);
+    end_phase_checks();
+  endtask
+
+  // IDLE_LIMIT written below the running idle count
+
+  localparam longint IDLE_QUIET       = 1500;
+  localparam longint IDLE_WRITE_BOUND = 40;
+
+  // Send one hit, wait, write the register and return the cycles from the last SPI edge to the cluster
+  task automatic close_after_write(input logic [6:0] address, input logic [15:0] value, input int column,
+                                   output longint latency);
+    logic [31:0] members [$];
+    longint      hit_cycle;
+
+    clear_received();
+    traffic_time += 14'd64;
+    queue_pixel(column, 40, traffic_time, 10'(column));
+    wait_upstream_idle();
+    hit_cycle = cycle;
+    while (cycle < hit_cycle + IDLE_QUIET) tick();
+    if (got_cluster_count != 0) report_problem($sformatf("cluster left %0d cycles after its hit, before any write",
+                                                         last_cluster_cycle - hit_cycle));
+    spi_write(address, value);
+    while (got_cluster_count == 0 && cycle <= last_sclk_edge_cycle + IDLE_WRITE_BOUND) tick();
+    drain();
+    if (got_cluster_count == 0) begin
+      latency = -1;
+      report_problem($sformatf("no cluster %0d cycles after the write of %04h to register %02h, %0d after the hit",
+                               IDLE_WRITE_BOUND, value, address, cycle - hit_cycle));
+      flush_and_drain();
+      return;
+    end
+    latency = last_cluster_cycle - last_sclk_edge_cycle;
+    if (latency <= 0) report_problem($sformatf("cluster left %0d cycles before the last SPI edge of the write", -latency));
+    $display("[%0d] %s: write of %04h to register %02h: cluster out %0d cycles after the last SPI edge, %0d after the hit",
+             cycle, test_name, value, address, latency, last_cluster_cycle - hit_cycle);
+    members.push_back(member_word(column, 40, 10'(column), 5'd0));
+    if (cluster_text(last_header, last_members) != cluster_text({1'b1, 6'd0, 11'd1, traffic_time}, members))
+      report_problem({"cluster came out as ", cluster_text(last_header, last_members)});
+  endtask
+
+  task automatic idle_limit_lowered();
+    longint latency;
+
+    enter_phase("IDLE_LIMIT lowered below the idle count");
+    spi_write(REG_WINDOW, 16'd4095);
+    spi_write(REG_IDLE_LIMIT, 16'd4000);
+
+    // Time a FLUSH on the same traffic, for comparison
+    close_after_write(REG_CONTROL, FLUSH, 100, latency);
+
+    for (int i = 0; i < 2; i++) begin
+      spi_write(REG_IDLE_LIMIT, 16'd4000);
+      close_after_write(REG_IDLE_LIMIT, i == 0 ? 16'd1000 : 16'd1, 110 + i, latency);
+    end
+    spi_write(REG_IDLE_LIMIT, DEFAULT_IDLE_LIMIT);
+    spi_write(REG_WINDOW, DEFAULT_WINDOW);
+    end_phase_checks();
+  endtask
+
+  // Close order: clusters closed by a FLUSH or an idle close leave ahead of every cluster that closes later
+
+  localparam int ORDER_ROUNDS = 30;
+  localparam int LATER_HITS   = 8;
+  localparam int ORDER_IDLE   = 60;
+
+  int     close_step [logic [15:0]];
+  string  close_name [logic [15:0]];
+  longint site_index = 0;
+
+  // Queue a single hit on the next free site of a grid three pixels apart, with its close step
+  task automatic queue_site_hit(input logic [13:0] stamp, input int step, input string name);
+    int column;
+    int row;
+
+    column = 3 * int'(site_index % 85);
+    row = 3 * int'((site_index / 85) % 85);
+    site_index++;
+    queue_pixel(column, row, stamp, 10'(site_index));
+    close_step[{8'(column), 8'(row)}] = step;
+    close_name[{8'(column), 8'(row)}] = name;
+  endtask
+
+  // Count the rounds in which a cluster left ahead of one that the FLUSH or idle close took before it, and
+  // those in which the later hits left out of their closing order
+  task automatic close_order_rounds(input bit by_idle, output int ahead_of_close, output int out_of_order);
+    logic [13:0] stamp;
+    logic [15:0] key;
+    logic [15:0] last_key;
+    int          group;
+    int          step;
+    int          last_step;
+    int          checked;
+    bit          ahead;
+    bit          swapped;
+    string       closer;
+
+    closer = by_idle ? "idle close" : "FLUSH";
+    enter_phase(by_idle ? "close order after idle closes" : "close order after FLUSH");
+    spi_write(REG_IDLE_LIMIT, by_idle ? 16'(ORDER_IDLE) : 16'd0);
+    begin_recording();
+    close_step.delete();
+    close_name.delete();
+    stamp = 14'h0100;
+    last_step = -1;
+    checked = 0;
+    ahead_of_close = 0;
+    out_of_order = 0;
+    for (int round = 0; round < ORDER_ROUNDS; round++) begin
+      // Open a group at one time stamp, which after a FLUSH round also ages the last hit of the round before
+      traffic_state = xorshift(traffic_state);
+      group = 5 + int'(traffic_state % 31);
+      stamp += 14'd2;
+      for (int i = 0; i < group; i++) queue_site_hit(stamp, 10 * round + 1, $sformatf("group hit of round %0d", round));
+      wait_upstream_idle();
+
+      // Close the group while the cluster link is stopped
+      ready_hold = 1'b1;
+      if (by_idle) wait_cycles(2 * ORDER_IDLE + 20);
+      else spi_write(REG_CONTROL, FLUSH);
+      wait_cycles(20);
+
+      // Send hits one tick apart, each ageing the one before; the next round or the idle timer closes the last
+      for (int k = 1; k <= LATER_HITS; k++) begin
+        step = (k < LATER_HITS) ? 10 * round + 1 + k : (by_idle ? 10 * round + 9 : 10 * round + 10);
+        queue_site_hit(stamp + 14'(k), step, $sformatf("later hit %0d of round %0d", k, round));
+      end
+      stamp += 14'(LATER_HITS);
+      wait_cycles(100);
+      ready_hold = 1'b0;
+      wait_upstream_idle();
+      if (by_idle) wait_cycles(2 * ORDER_IDLE + 20);
+      drain();
+
+      // Check the order of arrival
+      ahead = 1'b0;
+      swapped = 1'b0;
+      for (int j = checked; j < arrival_first.size(); j++) begin
+        key = arrival_first[j][30:15];
+        step = close_step.exists(key) ? close_step[key] : -1;
+        if (step < last_step && (step % 10 == 1 ? !ahead : !swapped)) begin
+          if (step % 10 == 1) ahead = 1'b1;
+          else swapped = 1'b1;
+          $display("[%0d] %s: round %0d: the cluster of the %s left after that of the %s, which closed later",
+                   cycle, test_name, round, close_name[key], close_name[last_key]);
+        end
+        if (step > last_step) begin
+          last_step = step;
+          last_key = key;
+        end
+      end
+      checked = arrival_first.size();
+      if (ahead) ahead_of_close++;
+      if (swapped) out_of_order++;
+    end
+    flush_and_drain();
+    recording = 1'b0;
+    check_conservation(0);
+    if (got_cluster_count != sent_count)
+      report_problem($sformatf("%0d clusters from %0d single hits", got_cluster_count, sent_count));
+    $display("[%0d] %s: %0d single hits in %0d rounds, a later cluster ahead of the %s's in %0d, later hits out of order in %0d",
+             cycle, test_name, sent_count, ORDER_ROUNDS, closer, ahead_of_close, out_of_order);
+    if (ahead_of_close != 0)
+      report_problem($sformatf("clusters that closed later left ahead of those of the %s in %0d of %0d rounds", closer,
+                               ahead_of_close, ORDER_ROUNDS));
+    if (out_of_order != 0)
+      report_problem($sformatf("clusters that aged after the %s left out of their closing order in %0d of %0d rounds",
+                               closer, out_of_order, ORDER_ROUNDS));
+  endtask
+
+  task automatic close_order();
+    int ahead_of_close;
+    int out_of_order;
+
+    // Scatter the free labels first
+    enter_phase("600 hits to scatter the labels");
+    spi_write(REG_WINDOW, 16'd30);
+    spi_write(REG_IDLE_LIMIT, 16'd0);
+    begin_recording();
+    for (int i = 0; i < 600; i++) begin
+      traffic_state = xorshift(traffic_state);
+      traffic_time += 14'(traffic_state[17:16]);
+      queue_pixel(traffic_state[7:0], traffic_state[15:8], traffic_time, 10'(i));
+    end
+    wait_upstream_idle();
+    flush_and_drain();
+    recording = 1'b0;
+    check_conservation(0);
+
+    spi_write(REG_WINDOW, 16'd0);
+    close_order_rounds(1'b0, ahead_of_close, out_of_order);
+    close_order_rounds(1'b1, ahead_of_close, out_of_order);
+    spi_write(REG_WINDOW, DEFAULT_WINDOW);
+    spi_write(REG_IDLE_LIMIT, DEFAULT_IDLE_LIMIT);
+    end_phase_checks();
+  endtask
+
+  // A FLUSH that lands in a stream of hits: the first hit classified after it takes the reference time
+
+  // A hit whose second beat comes FLUSH_REACH cycles after the last SPI edge must miss the FLUSH. The write
+  // crosses in a few cycles and the hit is classified four cycles after its second beat.
+  localparam longint FLUSH_LEAD  = 300;
+  localparam longint FLUSH_REACH = 16;
+
+  int          stream_column [$];
+  int          stream_row [$];
+  logic [13:0] stream_stamp [$];
+  longint      stream_beat [$];
+
+  task automatic add_stream_hit(input int column, input int row, input logic [13:0] stamp);
+    stream_column.push_back(column);
+    stream_row.push_back(row);
+    stream_stamp.push_back(stamp);
+  endtask
+
+  // Queue stream hits from first to last - 1 and note the cycle of each second beat
+  task automatic send_stream(input int first, input int last);
+    longint sent;
+
+    for (int i = first; i < last; i++) queue_pixel(stream_column[i], stream_row[i], stream_stamp[i], 10'(i));
+    sent = total_sent;
+    while (link_queue.size() != 0 || beat1_pending) begin
+      tick();
+      if (total_sent != sent) begin
+        stream_beat.push_back(cycle);
+        sent = total_sent;
+      end
+    end
+  endtask
+
+  // Return the split that the received clusters show, or -1 if they show none
+  function automatic int stream_split(input logic [31:0] firsts [$], input int count);
+    bit seen [int];
+
+    foreach (firsts[j]) begin
+      if (int'(firsts[j][14:5]) >= firsts.size() || int'(firsts[j][14:5]) >= count) return -1;
+      if (seen.exists(int'(firsts[j][14:5]))) return -1;
+      seen[int'(firsts[j][14:5])] = 1'b1;
+    end
+    return firsts.size();
+  endfunction
+
+  // Send the stream up to before_count with a FLUSH whose last SPI edge comes offset cycles before the second
+  // beat of hit target, drain, send the rest and flush again. The hits are single and never age, so the split
+  // alone decides every time stamp.
+  task automatic flush_in_stream(input string what, input int before_count, input int target, input int offset,
+                                 input logic [15:0] late_band);
+    logic [31:0] batch_first [$];
+    logic [31:0] batch_header [$];
+    logic [31:0] first_word;
+    logic [31:0] header;
+    logic [15:0] late;
+    logic [15:0] irq_status;
+    logic [13:0] reference;
+    logic [13:0] first_time [$];
+    logic [13:0] step;
+    longint      start;
+    longint      edge_cycle;
+    longint      flush_edge;
+    real         delay;
+    bit          open;
+    bit          flush_done;
+    int          split;
+    int          count;
+    int          expected_late;
+    int          index;
+
+    count = stream_column.size();
+    stream_beat.delete();
+    spi_write(REG_LATE_BAND, late_band);
+    spi_write(REG_LATE_COUNT, 16'h0000);
+    spi_write(REG_IRQ_STATUS, 16'h0001 << IRQ_LATE_HIT);
+    clear_received();
+
+    // Pick the start of the stream on frame cycle 0 and the FLUSH that lands offset cycles ahead of the target
+    tick();
+    start = cycle + FLUSH_LEAD;
+    if (((start - frame_origin) & 1) != 0) start++;
+    edge_cycle = start + 2 * target + 1 - offset;
+    delay = real'(edge_cycle - cycle) * period_ns - 0.25 * period_ns - SPI_CS_SETUP - 62.0 * SPI_HALF_PERIOD;
+    flush_done = 1'b0;
+    fork
+      begin
+        #(delay);
+        spi_write(REG_CONTROL, FLUSH);
+        flush_done = 1'b1;
+      end
+    join_none
+    while (cycle < start - 1) tick();
+    send_stream(0, before_count);
+    while (!flush_done) tick();
+    flush_edge = last_sclk_edge_cycle;
+    if (stream_beat[target] - flush_edge != offset)
+      report_problem($sformatf("%s: the FLUSH landed %0d cycles ahead of the second beat of hit %0d, not %0d", what,
+                               stream_beat[target] - flush_edge, target, offset));
+    drain();
+    batch_first = arrival_first;
+    batch_header = arrival_header;
+
+    // Send the rest and close it
+    clear_received();
+    send_stream(before_count, count);
+    flush_and_drain();
+
+    // Find the split: the first batch must hold hits 0 to split - 1 alone
+    split = stream_split(batch_first, count);
+    if (split < 0) begin
+      report_problem($sformatf("%s: the clusters that the FLUSH closed are not the first hits of the stream", what));
+      return;
+    end
+    for (int i = 0; i < count; i++) begin
+      if (i < split && stream_beat[i] >= flush_edge + FLUSH_REACH)
+        report_problem($sformatf("%s: hit %0d left with a FLUSH that came %0d cycles before it", what, i,
+                                 stream_beat[i] - flush_edge));
+      if (i >= split && stream_beat[i] <= flush_edge)
+        report_problem($sformatf("%s: hit %0d, sent before the FLUSH, did not leave with it", what, i));
+    end
+
+    // Classify the stream with no cluster open at its start and none right after the split
+    open = 1'b0;
+    reference = '0;
+    expected_late = 0;
+    for (int i = 0; i < count; i++) begin
+      if (i == split) open = 1'b0;
+      step = stream_stamp[i] - reference;
+      if (open && late_band != 0 && 15'(step) >= 15'(16384 - int'(late_band))) expected_late++;
+      else reference = stream_stamp[i];
+      first_time.push_back(reference);
+      open = 1'b1;
+    end
+
+    // Compare every cluster with its classification
+    for (int j = 0; j < batch_first.size() + arrival_first.size(); j++) begin
+      first_word = (j < batch_first.size()) ? batch_first[j] : arrival_first[j - batch_first.size()];
+      header = (j < batch_first.size()) ? batch_header[j] : arrival_header[j - batch_first.size()];
+      index = int'(first_word[14:5]);
+      if (index >= count || header[24:14] != 11'd1 || first_word[30:15] != {8'(stream_column[index]), 8'(stream_row[index])}
+          || first_word[4:0] != 5'd0)
+        report_problem($sformatf("%s: unexpected cluster %08h %08h", what, header, first_word));
+      else if (header[13:0] != first_time[index])
+        report_problem($sformatf("%s: hit %0d at (%0d,%0d) with stamp %0d left %s the FLUSH with first time %0d, expected %0d",
+                                 what, index, stream_column[index], stream_row[index], stream_stamp[index],
+                                 index < split ? "with" : "after", header[13:0], first_time[index]));
+    end
+    if (batch_first.size() + arrival_first.size() != count)
+      report_problem($sformatf("%s: %0d clusters from %0d single hits", what, batch_first.size() + arrival_first.size(),
+                               count));
+
+    // Counters and interrupt source
+    spi_read(REG_LATE_COUNT, late);
+    spi_read(REG_IRQ_STATUS, irq_status);
+    $display("[%0d] %s: %s: FLUSH %0d cycles ahead of hit %0d, %0d hits left with it, LATE_COUNT %0d, LATE_HIT %0b",
+             cycle, test_name, what, offset, target, split, late, irq_status[IRQ_LATE_HIT]);
+    if (int'(late) != expected_late)
+      report_problem($sformatf("%s: LATE_COUNT reads %0d with %0d hits ahead of the FLUSH, expected %0d", what, late,
+                               split, expected_late));
+    if (irq_status[IRQ_LATE_HIT] != (expected_late != 0))
+      report_problem($sformatf("%s: LATE_HIT is %0b with %0d late hits expected", what, irq_status[IRQ_LATE_HIT],
+                               expected_late));
+  endtask
+
+  task automatic late_after_flush();
+    enter_phase("late hits after a FLUSH");
+    spi_write(REG_WINDOW, 16'd4095);
+    spi_write(REG_IDLE_LIMIT, 16'd0);
+
+    // Twenty single hits up to 5936, a hit ten ticks back, and one more after the FLUSH
+    for (int offset = 3; offset <= 5; offset++) begin
+      stream_column.delete();
+      stream_row.delete();
+      stream_stamp.delete();
+      for (int i = 0; i < 19; i++) add_stream_hit(4 * i, 10, 14'(5917 + i));
+      add_stream_hit(100, 10, 14'd5936);
+      add_stream_hit(200, 200, 14'd5926);
+      add_stream_hit(210, 210, 14'd5930);
+      flush_in_stream($sformatf("hit ten ticks back, FLUSH %0d cycles ahead", offset), 21, 20, offset, 16'd256);
+    end
+
+    // A hit at 5000 and 30 hits each one tick further back, with the FLUSH ahead of the one at 4979
+    for (int offset = 3; offset <= 5; offset++) begin
+      stream_column.delete();
+      stream_row.delete();
+      stream_stamp.delete();
+      for (int i = 0; i <= 30; i++) add_stream_hit(4 * i, 30, 14'(5000 - i));
+      flush_in_stream($sformatf("hits going back in time, FLUSH %0d cycles ahead", offset), 31, 21, offset, 16'd8191);
+    end
+    spi_write(REG_WINDOW, DEFAULT_WINDOW);
+    spi_write(REG_LATE_BAND, DEFAULT_LATE_BAND);
+    spi_write(REG_IDLE_LIMIT, DEFAULT_IDLE_LIMIT);
+    end_phase_checks();
+  endtask
+
+  task automatic run_time_bands();
+    run_case();
+    late_after_flush();
+  endtask
+
   // Main
 
   initial begin
@@ -1901,11 +2536,11 @@ module hitclust_tb;
     case (test_name)
       "workload":         run_workload();
       "clustered",
-      "forwarding",
       "label_reuse",
-      "noisy_pixel",
-      "time_bands",
       "resources":        run_case();
+      "forwarding":       run_forwarding();
+      "noisy_pixel":      run_noisy_pixel();
+      "time_bands":       run_time_bands();
       "resets":           run_resets();
       "ready_pause":      run_ready_pause();
       "bist":             run_bist();
