@@ -157,9 +157,12 @@ the SystemVerilog sources directly.
 RTL assertions
 --------------
 
-The RTL holds three concurrent assertions: ``a_map_write_latency`` and
-``a_label_in_flight`` in ``map_lookup``, and ``a_head_op`` in ``table_ctrl``,
-which holds the queue's head register to the queue's head entry. The sign-off
+The RTL holds five concurrent assertions: ``a_map_write_latency``,
+``a_label_in_flight`` and ``a_late_cleared`` (no hit in EX while a hit in FD
+is classified again) in ``map_lookup``, ``a_close_write`` (closes fall in
+write cycles only, which the close batches rely on) in ``cluster_table``, and
+``a_head_op`` in ``table_ctrl``, which holds the queue's head register to the
+queue's head entry. The sign-off
 bench's Verilator command line names neither ``--assert`` nor ``--no-assert``.
 Verilator 5.046 compiles concurrent assertions unless ``--no-assert`` is
 given, and the sign-off bench's generated model does hold the assertion

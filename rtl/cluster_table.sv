@@ -432,6 +432,9 @@ module cluster_table
         end
     end
 
+    // Every close falls in a write cycle, so one batch number covers each cycle's closes
+    a_close_write: assert property (@(posedge clk) disable iff (!rst_n) write_cycle | (close_now == '0));
+
     // Keep the batch number from the close until the take
     always_ff @(posedge clk) begin
         for (int l = 0; l < N; l++) begin
