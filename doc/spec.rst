@@ -305,10 +305,10 @@ Own pixel
    comparison and closes at once. If the root is closing (aged, flushed or
    being streamed) and its erase of the pixel has not yet been written, the
    hit writes its byte anyway and enters the pixel, with the closing root, in
-   the skip list (eight entries). The erase queue drops that root's erase of
-   the pixel and removes the entry. The root is stored because a younger
-   cluster on the same pixel can be streamed first, and its erase must not be
-   the one dropped. An entry is also removed when its root is released.
+   the skip list (``SKIP_DEPTH`` entries). The erase queue drops that root's
+   erase of the pixel and removes the entry. The root is stored because a
+   younger cluster on the same pixel can be streamed first, and its erase must
+   not be the one dropped. An entry is also removed when its root is released.
 
 Erase after read
    Every erase written to the map is compared with the own pixels of the hits
@@ -344,8 +344,12 @@ Busy
    ``hl_busy`` is high while the core is in reset, initializing or in BIST,
    while the FIFO holds a hit, while fewer than eight labels or eight record
    slots are free, and while the table queue or the skip list is nearly full,
-   counting hits in flight. A hit takes the bypass only while ``hl_busy`` is
-   low, so no bypassed hit is ever replayed. It changes only on the
+   counting hits in flight. For the skip list, the entries kept past the
+   current cycle (not those whose erase is dropped in it) plus the hits
+   between RD and MG must stay below ``SKIP_DEPTH`` - 2, which leaves room
+   for the three hits that can still arrive after ``hl_busy`` rises. A hit
+   takes the bypass only while ``hl_busy`` is low, so no bypassed hit is ever
+   replayed. It changes only on the
    two-cycle frame (Hit clusterer interface, section Hit link).
 
 Resource limits
@@ -412,7 +416,8 @@ Each macro port does at most one access per cycle. In a two-cycle slot:
      - Streamer and erase queue
    * - map banks
      - read cycle: all four banks; write cycle: the hit's bank
-     - write cycle: one erase in each other bank
+     - write cycle: one erase in each other bank (a dropped erase takes no
+       access)
    * - ``u_ctab``
      - join: one read (none on a cache hit) and one write; new: one write;
        merge of k: k-1 extra reads
@@ -445,8 +450,11 @@ enters the output FIFO together with the first member. The record
 and the next pointer are read at one address, and the next pointer returns to
 the address in the same cycle. Each member's slot returns to the free list,
 and each member's pixel, unless marked no-erase, goes to the erase queue, one
-queue per bank. When the last erase of a cluster has been written or dropped,
-every label whose parent is its root is freed, three cycles later.
+queue per bank. The erase at the head of a queue is dropped in the next write
+cycle if it matches a skip entry, since it writes nothing. Otherwise it is
+written in the first write cycle in which the hit does not write that bank.
+When the last erase of a cluster has been written or dropped, every label
+whose parent is its root is freed, three cycles later.
 
 Reset and initialization
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -668,6 +676,15 @@ more, the clusters that are being streamed or wait for their erases and
 release. The workload keeps up to 20 clusters open at full rate, and at 48
 labels it runs at exactly 2.0 cycles per hit. With
 more open clusters, ``hl_busy`` rises and the rate falls.
+
+``SKIP_DEPTH`` is set to 10. A hot pixel, or two pixels of one map word hit in
+turn, makes a skip entry with every hit once each hit ages the cluster of the
+one before. The entry is held for nine cycles, from MG until its erase is
+dropped, so one hit every two cycles keeps five entries. In the cycle in which
+``hl_busy`` is decided, at most four of them are kept past that cycle and at
+most three hits lie between RD and MG. That is seven, below ``SKIP_DEPTH`` - 2,
+and the three hits that may follow still find room. With eight entries the
+same traffic ran at 3.11 cycles per hit.
 
 Port budgets
 ~~~~~~~~~~~~

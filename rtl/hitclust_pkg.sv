@@ -21,8 +21,9 @@ package hitclust_pkg;
     localparam int QUEUE_BUSY = QUEUE_DEPTH - 3;
     localparam int QUEUE_HEADER = QUEUE_DEPTH - 5;
 
-    // Skip list entries
-    localparam int SKIP_DEPTH = 8;
+    // Skip list entries. A hot pixel holds one entry per hit for nine cycles, five at full rate, and
+    // busy keeps room for the hits before MG and three more.
+    localparam int SKIP_DEPTH = 10;
 
     // Hit as received, 40 bits
     typedef struct packed {

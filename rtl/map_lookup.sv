@@ -532,20 +532,21 @@ module map_lookup
 
     // Skip list and erases
 
-    // An erase waits while the hit writes its bank, then is dropped or written
+    // A dropped erase writes nothing, so it leaves in any write cycle. An erase that is written
+    // waits while the hit writes its bank.
     always_comb begin
         for (int b = 0; b < 4; b++) begin
-            erase_go[b] = write_cycle & erase_valid[b] & ~hit_write[b] & ~init_active;
+            erase_go[b] = write_cycle & erase_valid[b] & ~init_active;
             for (int e = 0; e < SKIP_DEPTH; e++) begin
                 skip_match[b][e] = skip_valid[e] & (skip_bank[e] == 2'(b)) & (skip_addr[e] == erase_addr[b])
                                  & (skip_byte[e] == erase_byte[b]) & (skip_root[e] == erase_root[b]);
             end
             erase_drop[b]  = erase_go[b] & (skip_match[b] != '0);
-            erase_write[b] = erase_go[b] & (skip_match[b] == '0);
+            erase_write[b] = erase_go[b] & (skip_match[b] == '0) & ~hit_write[b];
         end
     end
 
-    assign erase_done = erase_go;
+    assign erase_done = erase_drop | erase_write;
 
     // Remove one matching entry per dropped erase
     always_comb begin
@@ -601,10 +602,11 @@ module map_lookup
         end
     end
 
+    // Count the entries held past this cycle, without those whose erase is dropped now
     always_comb begin
         skip_count = '0;
         for (int e = 0; e < SKIP_DEPTH; e++) begin
-            skip_count = skip_count + 4'(skip_valid[e]);
+            skip_count = skip_count + 4'(skip_valid[e] & ~skip_remove[e]);
         end
     end
 
