@@ -372,17 +372,63 @@ The flops hold, per label, the parent (label bits), the last-hit time
 (22 bits) and the open, closing and free bits. The table SRAM (64x64) holds
 per root the head slot, the tail slot, the member count and the first
 extended time. The head of a list is always the hit that started the cluster,
-so it is never a no-erase member and needs no bit. A new cluster writes its
-entry once, directly in the hit's own write slot. A hit that
-joins one cluster reads and writes its root's entry and links the previous
-tail to its slot. A merge of k clusters splices their lists into R's (k reads,
-one write, k link writes) and takes the earliest first time.
+so it is never a no-erase member and needs no bit. A new cluster's entry goes
+into the controller's cache in the hit's own write slot and does not pass the
+queue. A hit that joins one cluster updates its root's entry and links the
+previous tail to its slot. A merge of k clusters splices their lists into R's
+(k-1 splices and one append, k link writes) and takes the earliest first time.
 
-The table controller takes these operations and the streamer's header reads
-from one in-order queue of at least eight entries, so the hit pipeline does
-not stall on merges and a close always sees every earlier join. It keeps the
-entries of the last four roots it touched in flops and writes them back when
-they are evicted, so a run of hits that join one cluster needs no SRAM read.
+The table controller takes joins and the streamer's header reads from one
+in-order queue of at least eight entries, so the hit pipeline does not stall
+on merges and a close always sees every earlier join. It does one action per
+cycle: a write-back, a fill, a splice, an append or a header. It keeps five
+table entries in flops, so the clusters that a merge joins are normally still
+cached when the merging hit arrives, and a run of hits that join one cluster
+needs no SRAM read.
+
+.. list-table:: Table cache
+   :header-rows: 1
+
+   * - Event
+     - Cache
+     - ``u_ctab``
+   * - new cluster
+     - takes a free way, else the least recently used clean way, else the
+       least recently used dirty way
+     - one write in the hit's write slot: the entry itself, which leaves the
+       copy clean, or the write-back of the dirty way it displaces, which
+       leaves the copy dirty
+   * - join queued
+     - its root becomes the most recently used way
+     -
+   * - root missing at the head of the queue
+     - filled into a free or clean way, else into a dirty way after its
+       write-back
+     - one read, and one write for a dirty victim
+   * - splice
+     - frees the merged root's way, marks the survivor dirty
+     -
+   * - header of a cached root
+     - served from the way, which is freed
+     -
+   * - header of another root
+     - none
+     - one read
+
+Ways are ranked in hit order, so a join that leaves the queue late does not
+push out the clusters that the hits behind it created. The ways that the head
+operation needs, and a way that a fill is about to use, are never given up.
+Five ways are needed for a four-way merge at full rate, which needs its four
+new clusters and still holds the root of the previous merge. Clean ways go
+first, so the few joined roots among many single-hit clusters stay cached
+until their header.
+
+Splices and appends are made only in the cycle before a write cycle. Their
+link write to ``u_next`` then falls in a write cycle, where the record macros
+are busy with the hit anyway, and the streamer keeps every read cycle. A merge
+of k therefore takes 2k cycles of the controller, which a merge of four just
+fits within its five hits.
+
 The operation at the head of the queue is held in its own register, loaded
 from the queue's next entry on a pop and from the pushed operation when the
 queue runs empty, so the cache lookup starts at a flop rather than behind a
@@ -414,14 +460,14 @@ Each macro port does at most one access per cycle. In a two-cycle slot:
      - read cycle: all four banks; write cycle: the hit's bank
      - write cycle: one erase in each other bank
    * - ``u_ctab``
-     - join: one read (none on a cache hit) and one write; new: one write;
-       merge of k: k-1 extra reads
-     - one header read per cluster
+     - new: one write; join or merge: none on a cache hit, else one read per
+       missing root and one write-back per dirty victim
+     - one header read per cluster that is no longer cached
    * - ``u_rec_lo``, ``u_rec_hi``
      - one write
      - one read
    * - ``u_next``
-     - one link write per join (k for a merge)
+     - one link write per join (k for a merge), in write cycles
      - one read
    * - ``u_free``
      - one read (pop)
@@ -430,11 +476,13 @@ Each macro port does at most one access per cycle. In a two-cycle slot:
      - port A push, port B pop
      -
 
-Without merges every single-port memory of the store and the table is busy for
-at most two accesses per hit, which is one hit per two cycles at full rate. A
-merge of k costs k-1 table reads now and saves k-1 header reads later. While
-no hit arrives, the streamer uses both cycles of the slot and reads one member
-per cycle.
+Every single-port memory of the store and the table is busy for at most two
+accesses per hit, which is one hit per two cycles at full rate. A merge of
+clusters that are still cached costs no table access and saves k-1 header
+reads later. A root that has left the cache costs a fill, and a write-back
+when its victim is dirty, and these cycles are won back only while hits pause.
+While no hit arrives, the streamer uses both cycles of the slot and reads one
+member per cycle.
 
 Closing and streaming
 ~~~~~~~~~~~~~~~~~~~~~

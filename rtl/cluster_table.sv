@@ -580,6 +580,7 @@ module cluster_table
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
+        .link_slot    (~write_cycle),
         .new_valid    (wr_valid & wr_new),
         .new_root     (wr_root),
         .new_entry    (new_entry),

@@ -6,6 +6,7 @@ module table_ctrl
     input  logic                  clk,
     input  logic                  rst_n,
     input  logic                  scan_en,
+    input  logic                  link_slot,
 
     input  logic                  new_valid,
     input  logic [LABEL_BITS-1:0] new_root,
@@ -33,7 +34,8 @@ module table_ctrl
     input  logic [63:0]           ctab_dout
 );
 
-    localparam int WAYS = 4;
+    localparam int WAYS = 5;
+    localparam int WAY_BITS = $clog2(WAYS);
     localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
     localparam int ENTRY_BITS = $bits(entry_t);
 
@@ -96,22 +98,24 @@ module table_ctrl
     assign op_valid = count != 5'd0;
     assign info     = op.info;
 
-    // Cache of the last roots touched by joins. A new cluster's entry is written straight to the
-    // macro in the hit's own write slot and never passes the queue.
+    // Cache of the last roots created or touched by joins. A new cluster's entry goes straight into
+    // the cache and never passes the queue. In the hit's own write slot the macro takes the entry
+    // itself, which leaves the cached copy clean, or the write-back of a dirty way that the entry
+    // displaces, which leaves the copy dirty.
     logic [WAYS-1:0]                 way_valid;
     logic [WAYS-1:0]                 way_dirty;
     logic [WAYS-1:0][LABEL_BITS-1:0] way_tag;
     entry_t [WAYS-1:0]               way_entry;
-    logic [WAYS-1:0][1:0]            way_age;
+    logic [WAYS-1:0][WAY_BITS-1:0]   way_age;
 
     // Read pipeline: address, macro output, capture flops
     logic                  read1_valid;
     logic                  read1_header;
-    logic [1:0]            read1_way;
+    logic [WAY_BITS-1:0]   read1_way;
     logic [LABEL_BITS-1:0] read1_label;
     logic                  read2_valid;
     logic                  read2_header;
-    logic [1:0]            read2_way;
+    logic [WAY_BITS-1:0]   read2_way;
     logic [LABEL_BITS-1:0] read2_label;
     logic                  capture_clk;
     entry_t                read_entry;
@@ -130,7 +134,7 @@ module table_ctrl
 
     always_comb begin
         for (int w = 0; w < WAYS; w++) begin
-            arriving[w]   = fill_arrive & (read2_way == 2'(w));
+            arriving[w]   = fill_arrive & (read2_way == WAY_BITS'(w));
             live_valid[w] = way_valid[w] | arriving[w];
             live_dirty[w] = way_dirty[w] & ~arriving[w];
             live_tag[w]   = arriving[w] ? read2_label : way_tag[w];
@@ -146,10 +150,10 @@ module table_ctrl
     logic [WAYS-1:0]             need_ways;
     logic                        missing;
     logic [LABEL_BITS-1:0]       missing_tag;
-    logic [1:0]                  root_way;
+    logic [WAY_BITS-1:0]         root_way;
     logic                        splicing;
     logic [1:0]                  splice_index;
-    logic [1:0]                  splice_way;
+    logic [WAY_BITS-1:0]         splice_way;
 
     always_comb begin
         need_valid[0] = op.kind == OP_JOIN;
@@ -179,7 +183,7 @@ module table_ctrl
         root_way = '0;
         for (int w = 0; w < WAYS; w++) begin
             if (need_hit[0][w]) begin
-                root_way = 2'(w);
+                root_way = WAY_BITS'(w);
             end
         end
         splicing     = 1'b0;
@@ -193,61 +197,87 @@ module table_ctrl
         splice_way = '0;
         for (int w = 0; w < WAYS; w++) begin
             if (need_hit[splice_index + 2'd1][w]) begin
-                splice_way = 2'(w);
+                splice_way = WAY_BITS'(w);
             end
         end
     end
 
     // Header lookup
-    logic [WAYS-1:0] header_hit;
-    logic            header_cached;
-    logic [1:0]      header_way;
+    logic [WAYS-1:0]     header_hit;
+    logic                header_cached;
+    logic [WAY_BITS-1:0] header_way;
 
     always_comb begin
         header_way = '0;
         for (int w = 0; w < WAYS; w++) begin
             header_hit[w] = live_valid[w] & (live_tag[w] == op.root);
             if (header_hit[w]) begin
-                header_way = 2'(w);
+                header_way = WAY_BITS'(w);
             end
         end
         header_cached = header_hit != '0;
     end
 
-    // Victim: a free way, else the least recently used clean way, else the least recently used
-    // dirty way, never one the operation needs
-    logic [1:0] victim;
-    logic       victim_dirty;
+    // Ways held this cycle: those the head operation reads, the way a fill is on its way to or
+    // lands in, and for a new entry the way a write-back has just emptied for a fill. New entries
+    // would otherwise take every way that write-backs empty while hits keep starting clusters.
+    logic [WAYS-1:0]     held;
+    logic                emptied;
+    logic [WAY_BITS-1:0] emptied_way;
 
     always_comb begin
-        logic       found;
-        logic       clean;
-        logic [1:0] best_age;
+        for (int w = 0; w < WAYS; w++) begin
+            held[w] = (op_valid & (need_ways[w] | ((op.kind == OP_HEADER) & header_hit[w])))
+                    | arriving[w] | (fill_pending & (read1_way == WAY_BITS'(w)))
+                    | (new_valid & emptied & (emptied_way == WAY_BITS'(w)));
+        end
+    end
+
+    // Victim: a free way, else the least recently used clean way, else the least recently used
+    // dirty way, never a held one. Clean ways go first for new entries too, which keeps the few
+    // joined roots cached among many single-hit clusters until their header.
+    logic [WAY_BITS-1:0] victim;
+    logic                victim_found;
+    logic                victim_dirty;
+
+    always_comb begin
+        logic                found;
+        logic                clean;
+        logic                oldest;
+        logic [WAY_BITS-1:0] best_age;
         victim   = '0;
         found    = 1'b0;
         clean    = 1'b0;
+        oldest   = 1'b0;
         best_age = '0;
         for (int w = 0; w < WAYS; w++) begin
-            if (~live_valid[w] & ~found) begin
-                victim = 2'(w);
+            if (~live_valid[w] & ~held[w] & ~found) begin
+                victim = WAY_BITS'(w);
                 found  = 1'b1;
             end
         end
         for (int w = 0; w < WAYS; w++) begin
-            if (~found & ~need_ways[w] & ~live_dirty[w] & (~clean | (way_age[w] > best_age))) begin
-                victim   = 2'(w);
+            if (~found & ~held[w] & ~live_dirty[w] & (~clean | (way_age[w] > best_age))) begin
+                victim   = WAY_BITS'(w);
                 clean    = 1'b1;
                 best_age = way_age[w];
             end
         end
         for (int w = 0; w < WAYS; w++) begin
-            if (~found & ~clean & ~need_ways[w] & (way_age[w] >= best_age)) begin
-                victim   = 2'(w);
+            if (~found & ~clean & ~held[w] & (~oldest | (way_age[w] > best_age))) begin
+                victim   = WAY_BITS'(w);
+                oldest   = 1'b1;
                 best_age = way_age[w];
             end
         end
+        victim_found = found | clean | oldest;
         victim_dirty = live_valid[victim] & live_dirty[victim];
     end
+
+    // A new entry takes the victim unless every way is held
+    logic insert;
+
+    assign insert = new_valid & victim_found;
 
     // One action per cycle on the table macro
     typedef enum logic [2:0] {
@@ -262,7 +292,9 @@ module table_ctrl
 
     action_t action;
 
-    // The macro is taken by a new cluster's entry in that cycle
+    // A new entry owns the macro in its cycle. Splices and appends wait for the cycle before a
+    // write cycle, so that their link write meets the hit's record write and the streamer keeps
+    // every read cycle of u_next.
     always_comb begin
         action = ACT_NONE;
         if (op_valid & ~fill_pending) begin
@@ -271,6 +303,8 @@ module table_ctrl
                     if (~new_valid) begin
                         action = victim_dirty ? ACT_WRITE_BACK : ACT_FILL;
                     end
+                end else if (~link_slot) begin
+                    action = ACT_NONE;
                 end else if (splicing) begin
                     action = ACT_SPLICE;
                 end else begin
@@ -294,6 +328,10 @@ module table_ctrl
         ctab_ren  = 1'b0;
         ctab_addr = new_valid ? 6'(new_root) : 6'(op.root);
         ctab_din  = 64'(new_entry);
+        if (insert & victim_dirty) begin
+            ctab_addr = 6'(live_tag[victim]);
+            ctab_din  = 64'(live_entry[victim]);
+        end
         case (action)
             ACT_WRITE_BACK: begin
                 ctab_men  = 1'b1;
@@ -321,15 +359,18 @@ module table_ctrl
             read1_header <= 1'b0;
             read2_valid  <= 1'b0;
             read2_header <= 1'b0;
+            emptied      <= 1'b0;
         end else begin
             read1_valid  <= (action == ACT_FILL) | (action == ACT_HEADER_READ);
             read1_header <= action == ACT_HEADER_READ;
             read2_valid  <= read1_valid;
             read2_header <= read1_header;
+            emptied      <= action == ACT_WRITE_BACK;
         end
     end
 
     always_ff @(posedge clk) begin
+        emptied_way <= victim;
         read1_way   <= victim;
         read1_label <= (action == ACT_FILL) ? missing_tag : op.root;
         read2_way   <= read1_way;
@@ -393,18 +434,33 @@ module table_ctrl
     end
 
     // Cache update
-    logic [1:0] touch_way;
-    logic       touch;
+    logic                joining;
+    logic [WAYS-1:0]     push_hit;
+    logic                touch;
+    logic [WAY_BITS-1:0] touch_way;
 
-    assign touch_way = root_way;
-    assign touch     = (action == ACT_SPLICE) | (action == ACT_APPEND);
+    assign joining = (action == ACT_SPLICE) | (action == ACT_APPEND);
+
+    // Age the ways in hit order: a new entry, or the root of a join as the join is queued. Aging
+    // a root only when its join leaves the queue would rank it above the new clusters of the hits
+    // behind it, which a later merge needs. A join never comes with a new entry.
+    always_comb begin
+        touch_way = victim;
+        for (int w = 0; w < WAYS; w++) begin
+            push_hit[w] = live_valid[w] & (live_tag[w] == push_op.root);
+            if (~insert & push_hit[w]) begin
+                touch_way = WAY_BITS'(w);
+            end
+        end
+        touch = insert | (push_valid & (push_op.kind == OP_JOIN) & (push_hit != '0));
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             way_valid <= '0;
             way_dirty <= '0;
             for (int w = 0; w < WAYS; w++) begin
-                way_age[w] <= 2'(w);
+                way_age[w] <= WAY_BITS'(w);
             end
         end else begin
             way_valid <= live_valid;
@@ -429,10 +485,14 @@ module table_ctrl
                 default: begin
                 end
             endcase
+            if (insert) begin
+                way_valid[victim] <= 1'b1;
+                way_dirty[victim] <= victim_dirty;
+            end
             if (touch) begin
                 for (int w = 0; w < WAYS; w++) begin
                     if (way_age[w] < way_age[touch_way]) begin
-                        way_age[w] <= way_age[w] + 2'd1;
+                        way_age[w] <= way_age[w] + WAY_BITS'(1);
                     end
                 end
                 way_age[touch_way] <= '0;
@@ -443,9 +503,24 @@ module table_ctrl
     always_ff @(posedge clk) begin
         way_tag   <= live_tag;
         way_entry <= live_entry;
-        if (touch) begin
+        if (joining) begin
             way_entry[root_way] <= joined_entry;
         end
+        if (insert) begin
+            way_tag[victim]   <= new_root;
+            way_entry[victim] <= new_entry;
+        end
     end
+
+    // A new root never has an entry in the cache already
+    logic [WAYS-1:0] new_hit;
+
+    always_comb begin
+        for (int w = 0; w < WAYS; w++) begin
+            new_hit[w] = live_valid[w] & (live_tag[w] == new_root);
+        end
+    end
+
+    a_new_entry: assert property (@(posedge clk) disable iff (!rst_n) new_valid |-> (new_hit == '0));
 
 endmodule
