@@ -136,7 +136,7 @@ on the design as it stands: passes, or open with the result of the last run.
      - passes
    * - 15
      - A skip-list entry made after its erase was written is never removed;
-       the map then keeps a freed label, and after eight such hits the list
+       the map then keeps a freed label, and after ten such hits the list
        is full and the link hangs.
      - serious
      - Erases written after a hit's read are compared with its own pixel, and

@@ -157,12 +157,13 @@ the SystemVerilog sources directly.
 RTL assertions
 --------------
 
-The RTL holds five concurrent assertions: ``a_map_write_latency``,
+The RTL holds six concurrent assertions: ``a_map_write_latency``,
 ``a_label_in_flight`` and ``a_late_cleared`` (no hit in EX while a hit in FD
 is classified again) in ``map_lookup``, ``a_close_write`` (closes fall in
 write cycles only, which the close batches rely on) in ``cluster_table``, and
-``a_head_op`` in ``table_ctrl``, which holds the queue's head register to the
-queue's head entry. The sign-off
+``a_head_op`` and ``a_new_entry`` (a new root is never already cached) in
+``table_ctrl``. ``a_head_op`` holds the queue's head register to the queue's
+head entry. The sign-off
 bench's Verilator command line names neither ``--assert`` nor ``--no-assert``.
 Verilator 5.046 compiles concurrent assertions unless ``--no-assert`` is
 given, and the sign-off bench's generated model does hold the assertion
@@ -567,7 +568,7 @@ extended for them, and three more cannot be seen at the ports.
      - skip-list entry 4 is filled only when a lower entry is filled in the
        same cycle, so it duplicates entries, and an insertion that finds
        entries 0 to 3 and 5 to 7 in use is lost
-     - ``label_reuse``: with ``cl_ready`` held low, nine hits against
+     - ``label_reuse``: with ``cl_ready`` held low, eleven hits against
        ``hl_busy`` land on pixels of two closing clusters. The last one
        waits until the first cluster is released, loses its entry, and its
        pixel is erased under it.

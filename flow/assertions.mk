@@ -5,7 +5,9 @@ ASSERT_WORK  ?= build/bench_assert
 ASSERT_JOBS  ?= 4
 
 # Planted bugs: patch name, RTL module, assertion that must stop the run
-ASSERT_PLANTS = "head_op table_ctrl a_head_op" "map_write map_lookup a_map_write_latency"
+ASSERT_PLANTS = "head_op table_ctrl a_head_op" "map_write map_lookup a_map_write_latency" \
+	"late_cleared map_lookup a_late_cleared" "close_write cluster_table a_close_write" \
+	"new_entry table_ctrl a_new_entry"
 
 .PHONY: bench-assert bench-assert-bad ci-assert
 

@@ -393,10 +393,10 @@ def skip_refill(case):
         far = case.region()
         case.hit(far[0] + 8, far[1] + 8, step=step)
 
-    # Hit the head of X, then every other pixel of Y, against hl_busy. Nine skip entries are one
-    # more than the list holds, so the last hit waits until the erase of the head of X is
-    # dropped, and it must find its entry also once X has been released.
-    for pixel in [head] + twins:
+    # Hit three pixels of X from its head on, then every other pixel of Y, against hl_busy. Eleven
+    # skip entries are one more than the list holds, so the last hit waits until the erase of the
+    # head of X is dropped, and it must find its entry also once X has been released.
+    for pixel in [head, (head[0] + 3, head[1]), (head[0] + 6, head[1])] + twins:
         case.hit(*pixel, step=0, against_busy=True)
     case.wait(30)
     case.ready(True)
