@@ -375,6 +375,10 @@ Requests that meet
        another open one.
    * - Erase and hit write on one bank in one cycle
      - The hit's write goes first. The erase waits for the next write cycle.
+   * - Hits and erases all in one map bank
+     - Every erase waits for a write cycle in which no hit writes its bank,
+       so ``hl_busy`` is high about half the time and the chip takes one hit
+       every four cycles. No hit is lost.
    * - ``cl_ready`` low and a cluster closing
      - The cluster waits. Labels and slots run short, ``hl_busy`` rises, and
        the streamer catches up once ``cl_ready`` returns.

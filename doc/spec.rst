@@ -140,7 +140,12 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The core accepts one hit every two cycles without a pause (42.5 Mhit/s at
-85 MHz) and sends one word per cycle. With uncorrelated hits at full rate every
+85 MHz) and sends one word per cycle. This rate needs the hits to spread over
+the four map banks, because every erase that is written waits for a write
+cycle in which no hit writes its bank. Hits whose map words and erases all
+fall in one bank run at about one hit every four cycles (15,920 cycles for
+4,000 single-pixel hits), and hits in two banks in random order at 2.2 to 2.3
+cycles per hit. With uncorrelated hits at full rate every
 cluster has one member, so the cluster link carries exactly one word per cycle
 (a header and a member per hit).
 
@@ -746,7 +751,10 @@ synthesis has 41,526 cells without ABC buffers (34,469 at 32 and 47,104 at
 The core sustains one hit every two cycles as long as the labels in use stay
 below ``N_CLUSTERS`` - 8. Labels in use are the open clusters and, for 10 to 15
 more, the clusters that are being streamed or wait for their erases and
-release. A merged cluster keeps the label of every cluster merged into it
+release, as long as the hits spread over the four map banks. When the erases
+of one bank fall behind, closed clusters keep their labels until the labels in
+use reach the ``hl_busy`` margin (42 of 48), and ``hl_busy`` then paces the
+input. A merged cluster keeps the label of every cluster merged into it
 until it is released. The workload keeps up to 20 clusters open at full rate, and at 48
 labels it runs at exactly 2.0 cycles per hit. With
 more open clusters, ``hl_busy`` rises and the rate falls.
