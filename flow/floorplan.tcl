@@ -45,21 +45,24 @@ set core_width [expr {round($core_side / 0.48) * 0.48}]
 set core_height [expr {round($core_side / 3.78) * 3.78}]
 
 # Leave room for the pad ring (seal-ring offset, bond pad, pad), then 35 um for
-# the core ring and its pad straps
+# the core ring and its pad straps. The origin sits on the site grid across and
+# on the row grid up, each rounded on its own, which keeps the die within its
+# area budget.
 set ring_margin [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH) + 35.0}]
-set core_origin [expr {ceil($ring_margin / 30.24) * 30.24}]
-set die_side [expr {max($core_width, $core_height) + 2 * $core_origin}]
+set core_x0 [expr {ceil($ring_margin / 0.48) * 0.48}]
+set core_y0 [expr {ceil($ring_margin / 3.78) * 3.78}]
+set die_side [expr {max($core_width + 2 * $core_x0, $core_height + 2 * $core_y0)}]
 
 # Hand the areas to initialize_floorplan
-set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $core_origin $core_origin \
-    [expr {$core_origin + $core_width}] [expr {$core_origin + $core_height}]]
+set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $core_x0 $core_y0 \
+    [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]]
 set ::env(DIE_AREA) [format "%.2f %.2f %.2f %.2f" 0 0 $die_side $die_side]
 
 # Report the sizing
 puts [format "Floorplan: cells %.0f um2 (ABC buffers %.0f um2 left out, scan %+.0f um2), macros %.0f um2" \
     $cell_area $buffer_area $scan_growth $macro_area]
-puts [format "Floorplan: core %.2f x %.2f um at %.2f um, die %.2f um square, utilization %.2f%% now, %.2f%% routed" \
-    $core_width $core_height $core_origin $die_side \
+puts [format "Floorplan: core %.2f x %.2f um at (%.2f, %.2f) um, die %.2f um square, utilization %.2f%% now, %.2f%% routed" \
+    $core_width $core_height $core_x0 $core_y0 $die_side \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
     [expr {100.0 * ($cell_area * $cell_growth + $macro_area) / ($core_width * $core_height)}]]
 
