@@ -480,10 +480,10 @@ every hit whose second beat came before the last SPI edge and no hit whose
 second beat came 16 or more cycles after it. The testbench then classifies the
 stream with that split as the specification does (Extended time and late
 hits), with no cluster open for the first hit after the split, and compares
-every header, ``LATE_COUNT`` and ``LATE_HIT``. In release 1.2 the split falls
-ahead of P at offsets 3 and 4 and one hit earlier at offset 5, where P is late
-against the last of the twenty and the check cannot tell. The stream that goes
-back in time shows the first hit after the split at every offset.
+every header, ``LATE_COUNT`` and ``LATE_HIT``. Where the split falls one hit
+ahead of P, P is rightly late against the last of the twenty, so the stream
+that goes back in time is the one that shows the first hit after the split at
+every offset.
 
 Order of closing
 ~~~~~~~~~~~~~~~~
@@ -494,39 +494,6 @@ in which it closed, the eight later hits among themselves too (Hit clusterer
 specification, Clustering rules). The run counts the rounds in which a later
 cluster left ahead of the group and, apart from these, the rounds in which the
 later hits left out of their order.
-
-Results on release 1.2
-~~~~~~~~~~~~~~~~~~~~~~
-
-Every phase fails on the RTL of release 1.2.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Phase
-     - Release 1.2
-     - Specification
-   * - late hits after a FLUSH
-     - P leaves after the first FLUSH with first time 5936, ``LATE_COUNT`` 2
-       (offsets 3 and 4). Going back in time, the hits after the split keep
-       first time 5000 at offsets 3, 4 and 5.
-     - 5926 and 0, and the first hit after the split as the reference
-   * - IDLE_LIMIT lowered
-     - no cluster 40 cycles after the write of 1000 or of 1
-     - within 40 cycles
-   * - close order
-     - a later cluster ahead of the group in 3 of 30 rounds after a FLUSH and
-       13 of 30 after an idle close, the later hits out of order in 23 and 20
-     - none
-   * - hot pixels
-     - 4,420, 4,178 and 4,178 cycles for 1,000 hits, ``hl_busy`` high in
-       2,424, 2,180 and 2,180
-     - 2,000, ``hl_busy`` low
-   * - merges
-     - 3,040 cycles for 1,200 hits in merges of two (``hl_busy`` high in 640),
-       2,734 with one merge in six hits, 2.950 cycles per hit for merges of
-       four with ``OPEN_LABELS`` at 32
-     - 2,400, ``hl_busy`` low
 
 Mutants that survive
 --------------------
