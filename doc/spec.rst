@@ -407,18 +407,20 @@ needs no SRAM read.
      - Cache
      - ``u_ctab``
    * - new cluster
-     - takes a free way, else the least recently used clean way, else the
-       least recently used dirty way
+     - takes the spare way, unless the head operation needs it or a
+       write-back has just emptied it for a fill
      - one write in the hit's write slot: the entry itself, which leaves the
        copy clean, or the write-back of the dirty way it displaces, which
-       leaves the copy dirty
+       leaves the copy dirty. An entry that cannot take the spare way is
+       written here and stays uncached.
    * - join queued
      - its root becomes the most recently used way
      -
    * - root missing at the head of the queue
-     - filled into a free or clean way, else into a dirty way after its
-       write-back
-     - one read, and one write for a dirty victim
+     - filled into the spare way, after its write-back when it is dirty.
+       The macro output is written straight into the way, and the queue
+       waits until it is there.
+     - one read, and one write for a dirty spare way
    * - splice
      - frees the merged root's way, marks the survivor dirty
      -
@@ -429,13 +431,19 @@ needs no SRAM read.
      - none
      - one read
 
+The spare way is chosen one cycle ahead from the registered cache state. It
+is a free way, else the least recently used clean way, else the least recently
+used dirty way, and never a way that the head operation needs or that a fill
+is using. It is checked once more against the head operation in the cycle
+that uses it. Every decision of the controller is thus made from flops, and
+no decision waits for the macro output of the same cycle. The use order is
+kept as one bit per pair of ways.
+
 Ways are ranked in hit order, so a join that leaves the queue late does not
-push out the clusters that the hits behind it created. The ways that the head
-operation needs, and a way that a fill is about to use, are never given up.
-Five ways are needed for a four-way merge at full rate, which needs its four
-new clusters and still holds the root of the previous merge. Clean ways go
-first, so the few joined roots among many single-hit clusters stay cached
-until their header.
+push out the clusters that the hits behind it created. Five ways are needed
+for a four-way merge at full rate, which needs its four new clusters and still
+holds the root of the previous merge. Clean ways go first, so the few joined
+roots among many single-hit clusters stay cached until their header.
 
 Splices and appends are made only in the cycle before a write cycle. Their
 link write to ``u_next`` then falls in a write cycle, where the record macros
@@ -476,7 +484,7 @@ Each macro port does at most one access per cycle. In a two-cycle slot:
        access)
    * - ``u_ctab``
      - new: one write; join or merge: none on a cache hit, else one read per
-       missing root and one write-back per dirty victim
+       missing root and one write-back per dirty spare way
      - one header read per cluster that is no longer cached
    * - ``u_rec_lo``, ``u_rec_hi``
      - one write
@@ -495,8 +503,8 @@ Every single-port memory of the store and the table is busy for at most two
 accesses per hit, which is one hit per two cycles at full rate. A merge of
 clusters that are still cached costs no table access and saves k-1 header
 reads later. A root that has left the cache costs a fill, and a write-back
-when its victim is dirty, and these cycles are won back only while hits pause.
-While no hit arrives, the streamer uses both cycles of the slot and reads one
+when the spare way is dirty, and these cycles are won back only while hits
+pause. While no hit arrives, the streamer uses both cycles of the slot and reads one
 member per cycle.
 
 Closing and streaming

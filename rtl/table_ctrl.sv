@@ -35,7 +35,6 @@ module table_ctrl
 );
 
     localparam int WAYS = 5;
-    localparam int WAY_BITS = $clog2(WAYS);
     localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
     localparam int ENTRY_BITS = $bits(entry_t);
 
@@ -106,54 +105,56 @@ module table_ctrl
     logic [WAYS-1:0]                 way_dirty;
     logic [WAYS-1:0][LABEL_BITS-1:0] way_tag;
     entry_t [WAYS-1:0]               way_entry;
-    logic [WAYS-1:0][WAY_BITS-1:0]   way_age;
 
-    // Read pipeline: address, macro output, capture flops
+    // Use order of the ways, one bit per pair: order[i][j] for i < j is set when way i was used
+    // before way j
+    logic [WAYS-1:0][WAYS-1:0] order;
+    logic [WAYS-1:0][WAYS-1:0] older;
+
+    always_comb begin
+        for (int i = 0; i < WAYS; i++) begin
+            for (int j = 0; j < WAYS; j++) begin
+                if (i < j) begin
+                    older[i][j] = order[i][j];
+                end else if (i > j) begin
+                    older[i][j] = ~order[j][i];
+                end else begin
+                    older[i][j] = 1'b1;
+                end
+            end
+        end
+    end
+
+    // Read pipeline: address, macro output, capture flops. The fill way is one-hot and set for
+    // fills only.
     logic                  read1_valid;
     logic                  read1_header;
-    logic [WAY_BITS-1:0]   read1_way;
+    logic [WAYS-1:0]       read1_way;
     logic [LABEL_BITS-1:0] read1_label;
     logic                  read2_valid;
     logic                  read2_header;
-    logic [WAY_BITS-1:0]   read2_way;
     logic [LABEL_BITS-1:0] read2_label;
     logic                  capture_clk;
     entry_t                read_entry;
     logic                  fill_pending;
-    logic                  fill_arrive;
 
-    // Cache as seen this cycle, with a filled entry already in its way
-    logic [WAYS-1:0]                 arriving;
-    logic [WAYS-1:0]                 live_valid;
-    logic [WAYS-1:0]                 live_dirty;
-    logic [WAYS-1:0][LABEL_BITS-1:0] live_tag;
-    entry_t [WAYS-1:0]               live_entry;
-
-    assign fill_pending = read1_valid & ~read1_header;
-    assign fill_arrive  = read2_valid & ~read2_header;
-
-    always_comb begin
-        for (int w = 0; w < WAYS; w++) begin
-            arriving[w]   = fill_arrive & (read2_way == WAY_BITS'(w));
-            live_valid[w] = way_valid[w] | arriving[w];
-            live_dirty[w] = way_dirty[w] & ~arriving[w];
-            live_tag[w]   = arriving[w] ? read2_label : way_tag[w];
-            live_entry[w] = arriving[w] ? read_entry : way_entry[w];
-        end
-    end
+    // A fill goes from the macro output straight into its way flops and is looked up from the
+    // next cycle on. Every operation waits for it, so no decision depends on the macro output.
+    assign fill_pending = read1_way != '0;
 
     // Look up the roots the head operation needs
     logic [3:0]                  need_valid;
     logic [3:0][LABEL_BITS-1:0]  need_tag;
     logic [3:0][WAYS-1:0]        need_hit;
-    logic [3:0]                  need_present;
-    logic [WAYS-1:0]             need_ways;
+    logic [3:0]                  need_missing;
+    logic [WAYS-1:0]             root_hit;
+    logic                        root_cached;
     logic                        missing;
     logic [LABEL_BITS-1:0]       missing_tag;
-    logic [WAY_BITS-1:0]         root_way;
+    logic [2:0]                  splice_first;
     logic                        splicing;
-    logic [1:0]                  splice_index;
-    logic [WAY_BITS-1:0]         splice_way;
+    logic [WAYS-1:0]             splice_hit;
+    logic [WAYS-1:0]             held;
 
     always_comb begin
         need_valid[0] = op.kind == OP_JOIN;
@@ -162,122 +163,86 @@ module table_ctrl
             need_valid[k+1] = (op.kind == OP_JOIN) & info.valid[k] & ~merged_done[k];
             need_tag[k+1]   = info.label[k];
         end
-        need_ways = '0;
         for (int k = 0; k < 4; k++) begin
             for (int w = 0; w < WAYS; w++) begin
-                need_hit[k][w] = live_valid[w] & (live_tag[w] == need_tag[k]);
+                need_hit[k][w] = way_valid[w] & (way_tag[w] == need_tag[k]);
             end
-            need_present[k] = need_hit[k] != '0;
-            if (need_valid[k]) begin
-                need_ways = need_ways | need_hit[k];
+            need_missing[k] = need_valid[k] & (need_hit[k] == '0);
+        end
+        root_hit    = need_hit[0];
+        root_cached = root_hit != '0;
+        missing     = need_missing != '0;
+        missing_tag = need_missing[0] ? need_tag[0]
+                    : need_missing[1] ? need_tag[1]
+                    : need_missing[2] ? need_tag[2] : need_tag[3];
+
+        splice_first[0] = need_valid[1];
+        splice_first[1] = need_valid[2] & ~need_valid[1];
+        splice_first[2] = need_valid[3] & ~need_valid[2] & ~need_valid[1];
+        splicing        = need_valid[3:1] != '0;
+        splice_hit      = '0;
+        for (int k = 0; k < 3; k++) begin
+            if (splice_first[k]) begin
+                splice_hit = splice_hit | need_hit[k+1];
             end
         end
-        missing     = 1'b0;
-        missing_tag = need_tag[0];
-        for (int k = 3; k >= 0; k--) begin
-            if (need_valid[k] & ~need_present[k]) begin
-                missing     = 1'b1;
-                missing_tag = need_tag[k];
-            end
-        end
-        root_way = '0;
-        for (int w = 0; w < WAYS; w++) begin
-            if (need_hit[0][w]) begin
-                root_way = WAY_BITS'(w);
-            end
-        end
-        splicing     = 1'b0;
-        splice_index = '0;
-        for (int k = 2; k >= 0; k--) begin
-            if (need_valid[k+1]) begin
-                splicing     = 1'b1;
-                splice_index = 2'(k);
-            end
-        end
-        splice_way = '0;
-        for (int w = 0; w < WAYS; w++) begin
-            if (need_hit[splice_index + 2'd1][w]) begin
-                splice_way = WAY_BITS'(w);
+
+        // Hold every way the head operation reads, a header's root included
+        held = '0;
+        if (op_valid) begin
+            held = root_hit;
+            for (int k = 1; k < 4; k++) begin
+                if (need_valid[k]) begin
+                    held = held | need_hit[k];
+                end
             end
         end
     end
 
-    // Header lookup
-    logic [WAYS-1:0]     header_hit;
-    logic                header_cached;
-    logic [WAY_BITS-1:0] header_way;
+    // Spare way, chosen a cycle ahead from registered state: a free way, else the least recently
+    // used clean way, else the least recently used dirty way. It is checked again against the head
+    // operation when it is used, and a new entry that cannot take it goes to the macro instead.
+    logic [WAYS-1:0] spare;
+    logic [WAYS-1:0] spare_next;
+    logic            spare_ok;
+    logic            spare_dirty;
+    logic            spare_used;
+    logic            emptied;
+
+    assign spare_ok    = (spare & ~held) != '0;
+    assign spare_dirty = (spare & way_valid & way_dirty) != '0;
 
     always_comb begin
-        header_way = '0;
-        for (int w = 0; w < WAYS; w++) begin
-            header_hit[w] = live_valid[w] & (live_tag[w] == op.root);
-            if (header_hit[w]) begin
-                header_way = WAY_BITS'(w);
+        logic [WAYS-1:0] avail;
+        logic [WAYS-1:0] free;
+        logic [WAYS-1:0] clean;
+        logic [WAYS-1:0] first_free;
+        logic [WAYS-1:0] oldest_clean;
+        logic [WAYS-1:0] oldest_avail;
+        avail = ~held & ~read1_way & ~(spare_used ? spare : '0);
+        free  = avail & ~way_valid;
+        clean = avail & way_valid & ~way_dirty;
+        for (int i = 0; i < WAYS; i++) begin
+            first_free[i]   = free[i];
+            oldest_clean[i] = clean[i];
+            oldest_avail[i] = avail[i];
+            for (int j = 0; j < WAYS; j++) begin
+                if (j < i) begin
+                    first_free[i] = first_free[i] & ~free[j];
+                end
+                oldest_clean[i] = oldest_clean[i] & (~clean[j] | older[i][j]);
+                oldest_avail[i] = oldest_avail[i] & (~avail[j] | older[i][j]);
             end
         end
-        header_cached = header_hit != '0;
+        spare_next = (free != '0) ? first_free : (clean != '0) ? oldest_clean : oldest_avail;
     end
 
-    // Ways held this cycle: those the head operation reads, the way a fill is on its way to or
-    // lands in, and for a new entry the way a write-back has just emptied for a fill. New entries
-    // would otherwise take every way that write-backs empty while hits keep starting clusters.
-    logic [WAYS-1:0]     held;
-    logic                emptied;
-    logic [WAY_BITS-1:0] emptied_way;
-
-    always_comb begin
-        for (int w = 0; w < WAYS; w++) begin
-            held[w] = (op_valid & (need_ways[w] | ((op.kind == OP_HEADER) & header_hit[w])))
-                    | arriving[w] | (fill_pending & (read1_way == WAY_BITS'(w)))
-                    | (new_valid & emptied & (emptied_way == WAY_BITS'(w)));
-        end
-    end
-
-    // Victim: a free way, else the least recently used clean way, else the least recently used
-    // dirty way, never a held one. Clean ways go first for new entries too, which keeps the few
-    // joined roots cached among many single-hit clusters until their header.
-    logic [WAY_BITS-1:0] victim;
-    logic                victim_found;
-    logic                victim_dirty;
-
-    always_comb begin
-        logic                found;
-        logic                clean;
-        logic                oldest;
-        logic [WAY_BITS-1:0] best_age;
-        victim   = '0;
-        found    = 1'b0;
-        clean    = 1'b0;
-        oldest   = 1'b0;
-        best_age = '0;
-        for (int w = 0; w < WAYS; w++) begin
-            if (~live_valid[w] & ~held[w] & ~found) begin
-                victim = WAY_BITS'(w);
-                found  = 1'b1;
-            end
-        end
-        for (int w = 0; w < WAYS; w++) begin
-            if (~found & ~held[w] & ~live_dirty[w] & (~clean | (way_age[w] > best_age))) begin
-                victim   = WAY_BITS'(w);
-                clean    = 1'b1;
-                best_age = way_age[w];
-            end
-        end
-        for (int w = 0; w < WAYS; w++) begin
-            if (~found & ~clean & ~held[w] & (~oldest | (way_age[w] > best_age))) begin
-                victim   = WAY_BITS'(w);
-                oldest   = 1'b1;
-                best_age = way_age[w];
-            end
-        end
-        victim_found = found | clean | oldest;
-        victim_dirty = live_valid[victim] & live_dirty[victim];
-    end
-
-    // A new entry takes the victim unless every way is held
+    // A new entry takes the spare way unless the head operation holds it or a write-back has just
+    // emptied it for a fill. New entries would otherwise take every way that write-backs empty
+    // while hits keep starting clusters.
     logic insert;
 
-    assign insert = new_valid & victim_found;
+    assign insert = new_valid & spare_ok & ~emptied;
 
     // One action per cycle on the table macro
     typedef enum logic [2:0] {
@@ -300,8 +265,8 @@ module table_ctrl
         if (op_valid & ~fill_pending) begin
             if (op.kind == OP_JOIN) begin
                 if (missing) begin
-                    if (~new_valid) begin
-                        action = victim_dirty ? ACT_WRITE_BACK : ACT_FILL;
+                    if (~new_valid & spare_ok) begin
+                        action = spare_dirty ? ACT_WRITE_BACK : ACT_FILL;
                     end
                 end else if (~link_slot) begin
                     action = ACT_NONE;
@@ -310,7 +275,7 @@ module table_ctrl
                 end else begin
                     action = ACT_APPEND;
                 end
-            end else if (header_cached) begin
+            end else if (root_cached) begin
                 action = read2_header ? ACT_NONE : ACT_HEADER_CACHED;
             end else if (~new_valid) begin
                 action = ACT_HEADER_READ;
@@ -319,25 +284,59 @@ module table_ctrl
     end
 
     assign pop         = (action == ACT_APPEND) | (action == ACT_HEADER_CACHED) | (action == ACT_HEADER_READ);
-    assign splice_mark = (action == ACT_SPLICE) ? 3'(1 << splice_index) : 3'b000;
+    assign splice_mark = (action == ACT_SPLICE) ? splice_first : 3'b000;
+    assign spare_used  = insert | (action == ACT_FILL);
+
+    // Keep the spare way after a write-back, because the fill goes into it
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            spare   <= '0;
+            emptied <= 1'b0;
+        end else begin
+            if (action != ACT_WRITE_BACK) begin
+                spare <= spare_next;
+            end
+            emptied <= action == ACT_WRITE_BACK;
+        end
+    end
+
+    // Cached entries by one-hot select
+    entry_t                spare_entry;
+    logic [LABEL_BITS-1:0] spare_tag;
+    entry_t                root_entry;
+    entry_t                other_entry;
+
+    always_comb begin
+        spare_entry = '0;
+        spare_tag   = '0;
+        root_entry  = '0;
+        other_entry = '0;
+        for (int w = 0; w < WAYS; w++) begin
+            spare_entry = spare_entry | (spare[w] ? way_entry[w] : '0);
+            spare_tag   = spare_tag | (spare[w] ? way_tag[w] : '0);
+            root_entry  = root_entry | (root_hit[w] ? way_entry[w] : '0);
+            other_entry = other_entry | (splice_hit[w] ? way_entry[w] : '0);
+        end
+    end
 
     // Table macro port
+    logic write_back;
+
+    assign write_back = (action == ACT_WRITE_BACK) | (insert & spare_dirty);
+
     always_comb begin
         ctab_men  = new_valid;
         ctab_wen  = new_valid;
         ctab_ren  = 1'b0;
         ctab_addr = new_valid ? 6'(new_root) : 6'(op.root);
-        ctab_din  = 64'(new_entry);
-        if (insert & victim_dirty) begin
-            ctab_addr = 6'(live_tag[victim]);
-            ctab_din  = 64'(live_entry[victim]);
+        ctab_din  = write_back ? 64'(spare_entry) : 64'(new_entry);
+        if (write_back) begin
+            ctab_addr = 6'(spare_tag);
         end
         case (action)
             ACT_WRITE_BACK: begin
-                ctab_men  = 1'b1;
-                ctab_wen  = 1'b1;
-                ctab_addr = 6'(live_tag[victim]);
-                ctab_din  = 64'(live_entry[victim]);
+                ctab_men = 1'b1;
+                ctab_wen = 1'b1;
             end
             ACT_FILL: begin
                 ctab_men  = 1'b1;
@@ -357,23 +356,20 @@ module table_ctrl
         if (!rst_n) begin
             read1_valid  <= 1'b0;
             read1_header <= 1'b0;
+            read1_way    <= '0;
             read2_valid  <= 1'b0;
             read2_header <= 1'b0;
-            emptied      <= 1'b0;
         end else begin
             read1_valid  <= (action == ACT_FILL) | (action == ACT_HEADER_READ);
             read1_header <= action == ACT_HEADER_READ;
+            read1_way    <= (action == ACT_FILL) ? spare : '0;
             read2_valid  <= read1_valid;
             read2_header <= read1_header;
-            emptied      <= action == ACT_WRITE_BACK;
         end
     end
 
     always_ff @(posedge clk) begin
-        emptied_way <= victim;
-        read1_way   <= victim;
         read1_label <= (action == ACT_FILL) ? missing_tag : op.root;
-        read2_way   <= read1_way;
         read2_label <= read1_label;
     end
 
@@ -391,20 +387,18 @@ module table_ctrl
     // Header responses, from the macro or from the cache
     assign header_valid = read2_header | (action == ACT_HEADER_CACHED);
     assign header_root  = read2_header ? read2_label : op.root;
-    assign header_head  = read2_header ? read_entry.head : live_entry[header_way].head;
-    assign header_count = read2_header ? read_entry.count : live_entry[header_way].count;
-    assign header_first = read2_header ? read_entry.first : live_entry[header_way].first;
+    assign header_head  = read2_header ? read_entry.head : root_entry.head;
+    assign header_count = read2_header ? read_entry.count : root_entry.count;
+    assign header_first = read2_header ? read_entry.first : root_entry.first;
 
     // Splice a merged list behind the root, or append the new member
-    entry_t               root_entry;
-    entry_t               other_entry;
     entry_t               joined_entry;
     logic [TIME_BITS-1:0] first_gap;
+    logic                 joining;
 
     // First times lie within half the time range of each other, so the sign decides
-    assign root_entry  = live_entry[root_way];
-    assign other_entry = live_entry[splice_way];
-    assign first_gap   = other_entry.first - root_entry.first;
+    assign first_gap = other_entry.first - root_entry.first;
+    assign joining   = (action == ACT_SPLICE) | (action == ACT_APPEND);
 
     always_comb begin
         joined_entry = root_entry;
@@ -424,7 +418,7 @@ module table_ctrl
         if (!rst_n) begin
             link_valid <= 1'b0;
         end else begin
-            link_valid <= (action == ACT_SPLICE) | (action == ACT_APPEND);
+            link_valid <= joining;
         end
     end
 
@@ -433,82 +427,99 @@ module table_ctrl
         link_data <= (action == ACT_SPLICE) ? {1'b0, other_entry.head} : {info.no_erase, op.slot};
     end
 
-    // Cache update
-    logic                joining;
-    logic [WAYS-1:0]     push_hit;
-    logic                touch;
-    logic [WAY_BITS-1:0] touch_way;
+    // Ways emptied or dirtied by the action
+    logic [WAYS-1:0] emptying;
+    logic [WAYS-1:0] dirtying;
 
-    assign joining = (action == ACT_SPLICE) | (action == ACT_APPEND);
+    always_comb begin
+        emptying = '0;
+        dirtying = '0;
+        case (action)
+            ACT_WRITE_BACK, ACT_FILL: begin
+                emptying = spare;
+            end
+            ACT_SPLICE: begin
+                emptying = splice_hit;
+                dirtying = root_hit;
+            end
+            ACT_APPEND: begin
+                dirtying = root_hit;
+            end
+            ACT_HEADER_CACHED: begin
+                emptying = root_hit;
+            end
+            default: begin
+            end
+        endcase
+    end
 
     // Age the ways in hit order: a new entry, or the root of a join as the join is queued. Aging
     // a root only when its join leaves the queue would rank it above the new clusters of the hits
     // behind it, which a later merge needs. A join never comes with a new entry.
+    logic [WAYS-1:0] push_hit;
+    logic [WAYS-1:0] touch;
+
     always_comb begin
-        touch_way = victim;
         for (int w = 0; w < WAYS; w++) begin
-            push_hit[w] = live_valid[w] & (live_tag[w] == push_op.root);
-            if (~insert & push_hit[w]) begin
-                touch_way = WAY_BITS'(w);
-            end
+            push_hit[w] = way_valid[w] & (way_tag[w] == push_op.root);
         end
-        touch = insert | (push_valid & (push_op.kind == OP_JOIN) & (push_hit != '0));
+        if (insert) begin
+            touch = spare;
+        end else if (push_valid & (push_op.kind == OP_JOIN)) begin
+            touch = push_hit;
+        end else begin
+            touch = '0;
+        end
     end
 
+    // Update the cache
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             way_valid <= '0;
             way_dirty <= '0;
-            for (int w = 0; w < WAYS; w++) begin
-                way_age[w] <= WAY_BITS'(w);
-            end
+            order     <= '0;
         end else begin
-            way_valid <= live_valid;
-            way_dirty <= live_dirty;
-            case (action)
-                ACT_WRITE_BACK: begin
-                    way_valid[victim] <= 1'b0;
+            for (int w = 0; w < WAYS; w++) begin
+                if (read1_way[w]) begin
+                    way_valid[w] <= 1'b1;
+                    way_dirty[w] <= 1'b0;
                 end
-                ACT_FILL: begin
-                    way_valid[victim] <= 1'b0;
+                if (emptying[w]) begin
+                    way_valid[w] <= 1'b0;
                 end
-                ACT_SPLICE: begin
-                    way_valid[splice_way] <= 1'b0;
-                    way_dirty[root_way]   <= 1'b1;
+                if (dirtying[w]) begin
+                    way_dirty[w] <= 1'b1;
                 end
-                ACT_APPEND: begin
-                    way_dirty[root_way] <= 1'b1;
+                if (insert & spare[w]) begin
+                    way_valid[w] <= 1'b1;
+                    way_dirty[w] <= spare_dirty;
                 end
-                ACT_HEADER_CACHED: begin
-                    way_valid[header_way] <= 1'b0;
-                end
-                default: begin
-                end
-            endcase
-            if (insert) begin
-                way_valid[victim] <= 1'b1;
-                way_dirty[victim] <= victim_dirty;
             end
-            if (touch) begin
-                for (int w = 0; w < WAYS; w++) begin
-                    if (way_age[w] < way_age[touch_way]) begin
-                        way_age[w] <= way_age[w] + WAY_BITS'(1);
+            for (int i = 0; i < WAYS; i++) begin
+                for (int j = i + 1; j < WAYS; j++) begin
+                    if (touch[i]) begin
+                        order[i][j] <= 1'b0;
+                    end else if (touch[j]) begin
+                        order[i][j] <= 1'b1;
                     end
                 end
-                way_age[touch_way] <= '0;
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        way_tag   <= live_tag;
-        way_entry <= live_entry;
-        if (joining) begin
-            way_entry[root_way] <= joined_entry;
-        end
-        if (insert) begin
-            way_tag[victim]   <= new_root;
-            way_entry[victim] <= new_entry;
+        for (int w = 0; w < WAYS; w++) begin
+            if (read1_way[w]) begin
+                way_tag[w]   <= read1_label;
+                way_entry[w] <= entry_t'(ctab_dout[ENTRY_BITS-1:0]);
+            end
+            if (joining & root_hit[w]) begin
+                way_entry[w] <= joined_entry;
+            end
+            if (insert & spare[w]) begin
+                way_tag[w]   <= new_root;
+                way_entry[w] <= new_entry;
+            end
         end
     end
 
@@ -517,7 +528,7 @@ module table_ctrl
 
     always_comb begin
         for (int w = 0; w < WAYS; w++) begin
-            new_hit[w] = live_valid[w] & (live_tag[w] == new_root);
+            new_hit[w] = (way_valid[w] | read1_way[w]) & ((read1_way[w] ? read1_label : way_tag[w]) == new_root);
         end
     end
 
