@@ -24,8 +24,3 @@ reason = "the phase register holds seven named phases in three bits, and no tran
 module = "map_lookup"
 text = ["if ((alloc_valid & (map_pixel[n][LABEL_BITS-1:0] == alloc_label))"]
 reason = "the condition of the a_label_in_flight assertion, which holds only on a design error"
-
-[[coverage.exclude]]
-module = "table_ctrl"
-text = ["~live_dirty[w] & (~clean | (way_age[w] > best_age))"]
-reason = "a way is clean only between its fill and the splice or append of the operation that filled it, so every clean valid way is in need_ways when a victim is chosen"
