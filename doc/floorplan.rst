@@ -41,8 +41,7 @@ after the floorplan, and the third full pass measured them:
 
 The standard cells grew by a factor of 916,805 / 712,589 = 1.287 from the
 floorplan's measure to the routed design, and ``flow/floorplan.tcl`` takes
-that factor. For the merge rework (the candidate copies add 112 flops) the
-sizing reads:
+that factor. For release 2.0 (commit 1a6756d) the sizing reads:
 
 .. list-table::
    :header-rows: 1
@@ -50,17 +49,17 @@ sizing reads:
    * - Quantity
      - Value
    * - Standard cells measured at the floorplan, scan twins, no ABC buffers
-     - 718,196 um2
+     - 788,740 um2
    * - Expected routed standard cells (x 1.287)
-     - 924,318 um2
+     - 1,015,108 um2
    * - Macros (eleven SRAMs)
      - 2,550,015 um2
    * - Core for 53% routed, snapped to sites and rows
-     - 2,560.32 x 2,559.06 um
-   * - Core origin (seal ring 70, bond pad 70, pad 180, core ring and straps 35, on a 30.24 um grid)
-     - 362.88 um
+     - 2,593.44 x 2,593.08 um
+   * - Core origin (seal ring 70, bond pad 70, pad 180, core ring and straps 35, then up to the next site across and the next row up)
+     - 355.20 um across, 355.32 um up
    * - Die
-     - 3,286.08 x 3,286.08 um (10.80 mm2)
+     - 3,303.84 x 3,303.84 um (10.92 mm2)
 
 The die lies inside the specification's goal of 10.60 to 10.95 mm2. The
 placed design is expected near 51.7%, so the floorplan check accepts 50.5% to
@@ -104,54 +103,54 @@ Metal2 pitch, because each macro is snapped so that its pins land on tracks).
 .. list-table::
    :header-rows: 1
 
-   * - Macro (fourth full pass)
+   * - Macro (release 2.0 candidate, commit 43601d9)
      - Orientation
      - Lower left (um)
      - Upper right (um)
    * - u_map_bank0
      - MX
-     - 363.30, 362.88
-     - 1147.78, 989.58
+     - 355.62, 355.32
+     - 1140.10, 982.02
    * - u_map_bank1
      - MX
-     - 1188.42, 362.88
-     - 1972.90, 989.58
+     - 1180.74, 355.32
+     - 1965.22, 982.02
    * - u_map_bank2
      - R0
-     - 363.30, 1389.58
-     - 1147.78, 2016.28
+     - 355.62, 1382.02
+     - 1140.10, 2008.72
    * - u_map_bank3
      - R0
-     - 1188.42, 1389.58
-     - 1972.90, 2016.28
+     - 1180.74, 1382.02
+     - 1965.22, 2008.72
    * - u_fifo_lo
      - R0
-     - 362.96, 2788.75
-     - 1065.79, 2925.72
+     - 355.28, 2811.43
+     - 1058.11, 2948.40
    * - u_fifo_hi
      - R0
-     - 1106.48, 2788.75
-     - 1526.43, 2925.72
+     - 1098.80, 2811.43
+     - 1518.75, 2948.40
    * - u_ctab
      - R0
-     - 1567.14, 2861.36
-     - 2351.62, 2925.72
+     - 1559.46, 2884.04
+     - 2343.94, 2948.40
    * - u_rec_lo
      - MX
-     - 2232.42, 362.88
-     - 2649.06, 699.34
+     - 2254.50, 355.32
+     - 2671.14, 691.78
    * - u_rec_hi
      - MX
-     - 2689.38, 362.88
-     - 2926.18, 699.34
+     - 2711.46, 355.32
+     - 2948.26, 691.78
    * - u_next
      - MX
-     - 2412.42, 819.34
-     - 2649.22, 1155.80
+     - 2434.50, 811.78
+     - 2671.30, 1148.24
    * - u_free
      - MX
-     - 2689.38, 819.34
-     - 2926.18, 1155.80
+     - 2711.46, 811.78
+     - 2948.26, 1148.24
 
 The FIFO macros and the table SRAM form the north row next to the hit link
 pads, with the table controller in the band below them. The record macros

@@ -11,25 +11,27 @@ function is described in the Hit clusterer specification and every pin and
 register in the Hit clusterer interface. This guide gives what you need to put
 the chip on a board and bring it up.
 
-The current layout is release 1.2, which is release 1.1's base layers with
-new metal. Each figure below names the build that it comes from, and the
-README gives the sign-off state.
+The current layout is the release 2.0 candidate, a new full-mask layout of
+the RTL with ``REVISION`` 0x0200. It is not signed off yet: the README gives
+its sign-off state and its figures, and doc/pad_list.rst its pads. Release
+1.2, release 1.1's base layers with new metal, is the last released layout.
+Each figure below names the build that it comes from.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - Die (fourth full pass)
-     - 3,289.44 um square (10.82 mm2)
+   * - Die (release 2.0 candidate)
+     - 3,303.84 um square (10.92 mm2)
    * - Pads
      - 86: 29 inputs, 37 outputs, 12 core supply and 8 I/O supply pads
    * - Bond pads
      - 70 um square, on TopMetal2
    * - Core clock
      - ``hl_clk``, 85 MHz (11.764 ns)
-   * - Power on the workload, typical corner (third full pass)
-     - 142.4 mW, of which 60.5 mW in the core and SRAMs and 81.9 mW in the pad
+   * - Power on the workload, typical corner (release 2.0 candidate)
+     - 117.8 mW, of which 52.0 mW in the core and SRAMs and 65.8 mW in the pad
        cells
 
 Pads
@@ -106,12 +108,13 @@ that they span:
      - 3.6 V
      - -40 C
 
-On the workload the core and the SRAMs draw about 50 mA from VDD (60.5 mW at
-1.20 V). The pad figure of 81.9 mW assumes the 10 pF output load of the
-constraints. Connect all six VDD and all six VSS pads, because the core grid
-is fed from all of them. On the third full pass the static drop of the core
-grid is 0.333% (4.0 mV on VSS) at the workload's power, against the
-specification's 1.6%.
+On the workload the core and the SRAMs of the release 2.0 candidate draw
+about 43 mA from VDD (52.0 mW at 1.20 V). The pad figure of 65.8 mW assumes
+the 10 pF output load of the constraints. Connect all six VDD and all six VSS pads, because the core grid
+is fed from all of them. On the release 2.0 candidate the static drop of
+the core grid at the slow corner (1.08 V) is 4.16 mV on VSS (0.385%) at the
+workload's power and 5.20 mV at 1.25 times that power, against the
+specification's 24 mV (runs/grid.rst).
 
 The chip has no power-on reset. Hold ``rst_n`` low while the supplies ramp
 and until ``hl_clk`` runs.
@@ -234,7 +237,9 @@ them on the rising edge. In the BIST mode the same budget applies. In test
 mode the SPI flops run on ``hl_clk`` and the SPI pins are timed as tester pins
 against it instead. On the seventh full pass (release 1.0.1) the SPI inputs
 keep 7.13 ns of setup at the slow corner and 8.64 ns at the fast corner, and
-``spi_miso`` keeps 1.29 ns and 6.17 ns.
+``spi_miso`` keeps 1.29 ns and 6.17 ns. The release 2.0 candidate meets setup
+and hold in every mode and corner at sign-off; its SPI figures are not
+broken out here.
 
 Reset and initialization
 ------------------------
@@ -292,8 +297,8 @@ clusterer interface, sections SPI and Registers, and the interrupt sources in
 section Interrupt. Reading ``ID`` (address 0x00) gives 0x4843 and is a good
 first test of the board once ``hl_clk`` runs. ``REVISION`` (address 0x0F) gives the layout's
 revision, with the major revision in bits 15:8 and the minor revision in
-bits 7:0. Read it to tell which metal revision a part carries: 0x0101 for
-release 1.1 and 0x0102 for release 1.2.
+bits 7:0. Read it to tell which layout a part carries: 0x0101 for release 1.1,
+0x0102 for release 1.2 and 0x0200 for release 2.0.
 
 Parts of release 1.1 and 1.2 differ in one register. On release 1.2
 ``CLUSTER_COUNT`` (0x0C) saturates at 0xFFFF like the other four counters, so
@@ -305,6 +310,15 @@ reads. A write still clears the counter on both, and a cluster sent in the
 cycle of the clearing write still counts. Release 1.2 is release 1.1's base
 layers with new metal (Metal1 to Metal4 and Via1 to Via3), so the two share
 the die, the pads, the pinout and the timing budgets.
+
+Release 2.0 is a new layout with the same pinout, pad order and timing
+budgets on a larger die (3,303.84 um square). Its ``CLUSTER_COUNT``
+saturates as on release 1.2. It differs from both at the pins where the
+specification is now met: the first hit after a FLUSH is never late against
+the clusters that the flush closes, clusters that close in different cycles
+leave in that order, a lower ``IDLE_LIMIT`` closes idle clusters at once,
+and hot pixels and merges run at 2 cycles per hit. Firmware that reads
+``REVISION`` 0x0200 can rely on these.
 
 ``spi_miso`` is 0 outside the data phase of a read and whenever ``test_mode``
 is high. Reads and writes need ``hl_clk`` running, because the registers sit
@@ -380,8 +394,8 @@ is held low. The SRAMs are not in the chains, since BIST covers them.
      - at most 20 MHz
      - at most 20 MHz
 
-Chain ``i`` enters at ``hl_data[i]`` and leaves at ``cl_data[i]``. On the seventh
-full pass (commit 91d325a) the chains hold 5,997 flops, and ``make
+Chain ``i`` enters at ``hl_data[i]`` and leaves at ``cl_data[i]``. On the release
+2.0 candidate (commit 43601d9) the chains hold 6,459 flops, and ``make
 scan-shift`` shifted a pattern through each of them on the final netlist:
 
 .. list-table::
@@ -390,19 +404,19 @@ scan-shift`` shifted a pattern through each of them on the final netlist:
    * - Chains
      - Scan in
      - Scan out
-     - Length (seventh full pass)
-   * - 0 to 4
-     - ``hl_data[0]`` to ``hl_data[4]``
-     - ``cl_data[0]`` to ``cl_data[4]``
-     - 750 flops each
-   * - 5 to 7
-     - ``hl_data[5]`` to ``hl_data[7]``
-     - ``cl_data[5]`` to ``cl_data[7]``
-     - 749 flops each
+     - Length (release 2.0 candidate)
+   * - 0 to 2
+     - ``hl_data[0]`` to ``hl_data[2]``
+     - ``cl_data[0]`` to ``cl_data[2]``
+     - 808 flops each
+   * - 3 to 7
+     - ``hl_data[3]`` to ``hl_data[7]``
+     - ``cl_data[3]`` to ``cl_data[7]``
+     - 807 flops each
 
 The flow writes the order of every chain to ``scan_chains.tsv`` beside its
 databases, position 0 being the flop next to the scan input. A full load
-takes 750 shifts (37.5 us at 20 MHz). In shift mode the tester's inputs may
+takes 808 shifts (40.4 us at 20 MHz). In shift mode the tester's inputs may
 settle up to 20 ns after the rising edge of ``hl_clk`` and must not change
 before 1.0 ns after it. The scan outputs are timed against ``cl_clk`` and are
 stable for the last 20 ns before each rising edge, which is where you strobe
@@ -547,7 +561,8 @@ are the ones that the sign-off run judged, then writes each view and reads it
 back in a fresh tool session. None of them is committed, since each is
 rebuilt from the final database; the pad table (doc/pad_list.rst) and the
 grid report (runs/grid.rst) are committed with the commands that made them.
-On the seventh full pass (commit 91d325a) every view was built and read back:
+The views have not been made from the release 2.0 candidate. On the seventh
+full pass (commit 91d325a) every view was built and read back:
 
 .. list-table::
    :header-rows: 1
@@ -590,18 +605,13 @@ On the seventh full pass (commit 91d325a) every view was built and read back:
 Open items
 ----------
 
-Each item names the pass its figure comes from.
+The README lists what is open, with the sign-off state of the release 2.0
+candidate. These items concern the board:
 
-* The sign-off run of the seventh full pass ends SIGNOFF OPEN, not SIGNOFF
-  PASS, for one reason: its routing check counts the 66 signal bond pads on
-  TopMetal2 against the top signal layer. A separate check confirms that
-  every signal wire lies on Metal1 to Metal5. Setup, hold and removal are met
-  in every mode and corner (worst setup +0.0575 ns, ``irq`` output
-  +0.225 ns, worst hold +0.079 ns), and DRC and LVS are clean.
-* With the sealed GDS's fill, timed as grounded metal, setup keeps only
-  +0.0023 ns at the slow corner (func and bist). Sign-off's own extraction
-  does not see the fill.
-* The first synthesis at 48 labels has 41,526 cells, 34% above the planned
-  31,000.
+* The release 2.0 candidate is not signed off: one DRC marker on TopMetal2
+  and one clock buffer over its fanout limit remain.
+* Hand-off views of the release 2.0 candidate have not been made.
+* Fill is timed as grounded metal; sign-off's own extraction does not see
+  the fill.
 * Scan capture and ATPG patterns are not part of the project. Only the shift
   through the eight chains is simulated on the routed netlist.

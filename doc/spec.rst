@@ -617,8 +617,8 @@ scan clock and the pin would carry no register data.
 
 The RTL ties each scan mux's ``A1`` input low. The flow replaces every flop by
 its scan twin before the power grid is built, and stitches the chains after
-global placement (``flow/scan_stitch.tcl``). The 5,846 flops are split by height
-into eight bands, south to north, with 731 or 730 flops each. Chain ``i`` takes
+global placement (``flow/scan_stitch.tcl``). The flops, 6,459 in release 2.0, are
+split by height into eight bands, south to north, with 808 or 807 flops each. Chain ``i`` takes
 band ``i``, enters at ``hl_data[i]``, runs west to east and back in 50 um rows,
 and ends on the ``A1`` input of the mux in front of ``cl_data[i]``. The first
 stage of each synchronizer is followed in its chain by its second stage, so no

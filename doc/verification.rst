@@ -506,22 +506,51 @@ it into a folder of your own, use:
    signoff run signoff/hitclust.toml --only lock,design,bench,mutants -j 4 --out FOLDER
 
 The folder's ``mutants/mutants.csv`` lists every mutant with its verdict. In
-the release 1.0 draw, five survivors are caught by testbench runs that were
-extended for them, and three more cannot be seen at the ports.
+the release 2.0 draw (sign-off run of 43601d9), the bench catches 26 of 30
+mutants over all modules and 18 of 20 in the control logic. Survivors 11 and
+13 cannot be seen at the ports (table below). Survivors 21, 28, 98 and 109
+are weaknesses of the bench: no run shows them, and no proof says that they
+change nothing.
 
-.. list-table:: Survivors of release 1.0 that the testbench now catches
+.. list-table:: Survivors of release 2.0 that the bench misses
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - What is known
+   * - 21
+     - in ``table_ctrl``, way 3 is taken as busy when the oldest available
+       way is chosen
+     - The spare way can then be another than the oldest one, or two ways at
+       once. Only the choice of the cache way changes; no run shows a
+       difference at the ports.
+   * - 28
+     - in ``table_ctrl``, one lower free way is ignored when the first free
+       way is chosen
+     - The spare way can then be two free ways at once, which a new entry
+       fills with the same words. No run shows a difference at the ports.
+   * - 98
+     - ``last_taken`` in ``cluster_out`` loads in every cycle without a
+       header request instead of with one
+     - The ``spi`` run's 20 clusters that the idle timer closes at once
+       caught it in release 1.0. Since closes leave in batches, that
+       stimulus no longer shows it.
+   * - 109
+     - a skip-list insertion fills every free entry instead of the lowest
+     - The copies are dropped with their root's release, and the list fills
+       sooner. No run shows a difference at the ports.
+
+The skip twins of the ``label_reuse`` run fill all ten skip entries in every
+bank, and each entry's twin erase, with the same bank, byte and root in
+another word, comes ahead of its own. They catch the mutant that matches
+entry 9 on bank and byte alone (mutant 3 of the release 2.0 draw).
+
+.. list-table:: Survivors of the release 1.0 draw that extended runs caught in that draw
    :header-rows: 1
 
    * - Mutant
      - Change
      - Run and stimulus that catch it
-   * - 98
-     - ``last_taken`` in ``cluster_out`` loads in every cycle without a
-       header request instead of with one, so the close scanner skips a
-       label
-     - ``spi``: the 20 clusters that the idle timer closes at once were
-       opened on a drained chip, so they hold the labels 0 to 19 in hit
-       order and must leave in round-robin label order
    * - 99
      - ``ex_erased`` in ``map_lookup`` stuck at 0, so an erase written over
        a hit's own pixel in its MO cycle is missed and the hit makes a skip
@@ -540,7 +569,7 @@ extended for them, and three more cannot be seen at the ports.
        waits until the first cluster is released, loses its entry, and its
        pixel is erased under it.
 
-The BIST fault runs catch two more survivors of the release 1.0 draw. Mutant
+The BIST fault runs caught two more survivors of the release 1.0 draw. Mutant
 7 (in ``u_fifo_hi``, one byte compare of the BIST read data stuck at 0) leaves
 ``BIST_FAIL`` at 0 in a fault run on ``u_fifo_hi``. Mutant 93 (in
 ``u_fifo_lo``, the select of port B for BIST stuck at 1) lets port B write
@@ -574,16 +603,6 @@ The table below gives the reason for each mutant that no port shows.
        that change only on rising edges, so the value is the same. The
        ``sclk`` side takes ``read_hold`` 800 ns after the address byte, so
        ``spi_miso`` is unchanged.
-   * - 29
-     - in ``cluster_out``, the age limit of the release FIFO entries that are
-       not popped is 3 instead of 2
-     - An entry's erase wait count is never below that of the entry ahead of
-       it, because both count one erase queue in order, so no entry ages
-       ahead of the one before it. The head pops in the cycle in which it
-       reaches age 2, so no entry in use holds age 2 in a cycle without a
-       pop, and the changed limit never applies. Free entries above
-       ``release_count`` can reach age 3, but a push writes their label, wait
-       counts and age.
 
 What the checks do not cover
 ----------------------------

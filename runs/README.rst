@@ -217,16 +217,29 @@ global router's, and DRC counts the markers of the kit's deck.
      - die 3.292 mm square, 53.06% utilization
      - release_1_2.rst
 
+   * - release 2.0 candidate, full layout
+     - 43601d9 from a fresh clone, straight (flow inputs as at 1a6756d)
+     - sealed GDS, ``make signoff SIGNOFF_FLAGS=--record``, SIGNOFF FAIL
+       (one DRC marker, one clock buffer fanout 9 of 8; routing tool row);
+       own checks; grid report, pad table, picture
+     - +0.1916 (sign-off, slow corner)
+     - 0.000 (sign-off, slow corner)
+     - +0.0436 (shift, fast corner)
+     - 0
+     - 1 marker (TM2.bR), LVS clean, IR drop 4.16 mV at 1.08 V
+     - die 3.304 mm square, 53.07% utilization
+     - release_2_0.rst
+
 The file signoff.csv is written by the ``signoff`` command itself, with
 ``--record`` (``make signoff SIGNOFF_FLAGS=--record``). It holds the figures
-of the last complete sign-off run, now that of release 1.2's fix. The
+of the last complete sign-off run, now that of the release 2.0 candidate. The
 pictures in maps/ are the IR drop and current density maps of both rails
-that ``scripts/current_density.py`` drew from release 1.2's sign-off IR run
-(``make grid-report``), and grid.rst is that run's grid report.
-routed.png, placed.png and spares.png are release 1.1's layout after
-routing, after placement and with the spare groups highlighted (``make
-image-routed``, ``make image``, ``make image-spares``), whose base layers
-release 1.2 keeps. release_1_2_fix.png shows release 1.2's fix, its spare
+that ``scripts/current_density.py`` drew from that run's IR results at the
+slow corner (``make grid-report``), and grid.rst is that run's grid report.
+routed.png is the release 2.0 candidate's routed layout (``make
+image-routed``). placed.png and spares.png are release 1.1's layout after placement and
+with the spare groups highlighted (``make image``, ``make image-spares``),
+whose base layers release 1.2 keeps. release_1_2_fix.png shows release 1.2's fix, its spare
 cells and nets highlighted (``make image-release-1-2``). The files
 release_1_2_masks.tsv, release_1_2_wires.tsv and release_1_2_spares.tsv are
 written by ``scripts/eco_masks.py``, ``make eco-wires`` and ``make
