@@ -191,12 +191,15 @@ when a test fails and with 2 when it could not run.
      - Time
    * - ``make bench-assert``
      - build with ``--assert`` and run the twelve tests
-     - about 95 s (Verilator build, 4 threads), each test under 1 s
+     - about 6 min (Verilator build, 4 threads), each test under 2 s
    * - ``make bench-assert-bad``
-     - the same on each of two broken RTL copies, patched at build time;
+     - the same on each of five broken RTL copies, patched at build time;
        succeeds only when the planted assertion stops at least one test of
        each copy
-     - about 200 s
+     - about 30 min
+
+The results below come from the sign-off of the release 2.0 candidate
+(commit 43601d9).
 
 .. list-table::
    :header-rows: 1
@@ -207,12 +210,22 @@ when a test fails and with 2 when it could not run.
    * - ``assert_bad_head_op.patch``
      - ``table_ctrl`` keeps the popped entry in the head register instead of
        loading the next one
-     - ``a_head_op`` stops all twelve tests
+     - ``a_head_op`` stops 10 of 12 tests
    * - ``assert_bad_map_write.patch``
      - ``map_lookup`` has an extra register in front of the WR stage and
        writes the map in the read phase, one cycle late
-     - ``a_map_write_latency`` stops eleven tests, the scoreboard stops
-       ``spi``
+     - ``a_map_write_latency`` stops 12 of 12 tests
+   * - ``assert_bad_late_cleared.patch``
+     - ``map_lookup`` clears the late class of the hit in EX instead of the
+       hit in FD
+     - ``a_late_cleared`` stops 12 of 12 tests
+   * - ``assert_bad_close_write.patch``
+     - ``cluster_table`` closes for a FLUSH outside a write cycle
+     - ``a_close_write`` stops 7 of 12 tests
+   * - ``assert_bad_new_entry.patch``
+     - ``table_ctrl`` keeps a cached root's way after its header, so its
+       label comes back as a new root still cached
+     - ``a_new_entry`` stops 10 of 12 tests
 
 A patch that no longer applies, a failed build or a run that only fails in
 other ways is never counted as a rejection. Note that a bypassed hit that is
