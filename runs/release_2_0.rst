@@ -120,6 +120,21 @@ FAIL``, 27 checks passed; failed drc and electrical; routing open on its
    * - Bench, gatesim, LVS
      - 16 of 16, 24 of 24, 29 of 29
 
+Own checks
+----------
+
+``make signoff-rtl`` passes (rtl 6 of 6), and every own check of ``make
+signoff`` passes with its bad input rejected: floorplan, scan shift (eight
+chains, 6,459 flops), four-state reset, utilization 53.07%, current density,
+pad list, signal layers, tools, the assertion bench (12 of 12 runs, five
+planted bugs stopped), timing with fill, spare cells (1,921 in 113 groups,
+largest distance 172.1 um) and their stages, and the ``REVISION`` pairs
+(0x0200).
+
+Timing with the sealed GDS's fill, grounded: setup +0.1597 ns (func and
+bist, slow corner), +2.5550 typical, +3.0763 fast, shift +1.9924 slow; hold
++0.0170 ns (shift, fast corner).
+
 What is open
 ------------
 

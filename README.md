@@ -5,19 +5,17 @@ The hit clusterer is a stand-alone IHP SG13G2 chip that sits between a
 hits at up to 42.5 Mhit/s on an 85 MHz source-synchronous link, groups hits
 that touch in space and time into clusters, and sends each cluster out as a
 header and one word per member once it has aged. The chip has a pad ring of
-86 pads, eleven SRAM macros and about 41,500 standard cells, and is built from
+86 pads, eleven SRAM macros and about 45,000 logic cells, and is built from
 SystemVerilog RTL with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed layout of the eleventh full pass, release 1.1
-(`make image-routed`): the four map banks in the west and centre with the
-lookup channel between them, the FIFO and table SRAMs on the north row, the
-hit store in the south-east, and the TopMetal1 and TopMetal2 grid over the
-whole core. Release 1.2 changes only metal near the SPI registers, which
-runs/release_1_2_fix.png shows with its spare cells and nets highlighted
-(`make image-release-1-2`). runs/spares.png shows release 1.1's spare cell
-groups.
+The picture shows the routed layout of the release 2.0 candidate (`make
+image-routed`, straight build of 43601d9): the four map banks in the south
+and centre-west, the FIFO and table SRAMs on the north row, the hit store in
+the south-east, the logic between and north of the banks, and the TopMetal1
+and TopMetal2 grid over the whole core. runs/release_1_2_fix.png and
+runs/spares.png show release 1.2's metal fix and release 1.1's spare groups.
 
 | Document | Content |
 |---|---|
@@ -25,7 +23,7 @@ groups.
 | [doc/interface.rst](doc/interface.rst) | pins, link protocols, SPI and registers |
 | [doc/floorplan.rst](doc/floorplan.rst) | die, pads, macros, power grid, seal ring and fill |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, their fixes and covering tests |
-| [doc/verification.rst](doc/verification.rst) | scan shift and four-state reset simulations of the netlist |
+| [doc/verification.rst](doc/verification.rst) | bench phases, assertions, mutants, scan shift and four-state reset simulations |
 | [doc/physical_checks.rst](doc/physical_checks.rst) | utilization, current density, pad list and signal layer checks |
 | [doc/integration.rst](doc/integration.rst) | board integration: pads, supplies, clocks, reset, SPI, BIST, scan, views |
 | [doc/pad_list.rst](doc/pad_list.rst) | generated pad table |
@@ -33,120 +31,76 @@ groups.
 
 ## Status
 
-Release 1.2 is commit 583ef16; release 1.1 was bda01e1, release 1.0.1
-91d325a and release 1.0 a8d027c (flow/releases.tsv names them by commit).
-Release 1.2 is release 1.1's base layers with new metal: `CLUSTER_COUNT`
-saturates at 0xFFFF and `REVISION` reads 0x0102. It is not signed off: its
-recorded sign-off run ends SIGNOFF OPEN with 30 checks passed and one open,
-the routing check, whose only miss is the 66 bond pads on TopMetal2 ('tool:'
-row in signoff/pending, tried again with signoff 1.6d). It was built in one
-straight build of 583ef16 from a fresh clone with an empty `build/`: `make
-eco-base` (release 1.1 rebuilt, equal to its digest on all 57 layers), the
-fix, its sign-off with `--record` (which renewed runs/signoff.csv), the own
-checks on the fix, the release run, `make views` and `make views-bad`
-(runs/release_1_2.rst). Three steps of that build failed on the project's own
-scripts and were run again on its results after their fixes: the spare cell
-check (used spares, 0e2060a), the views (the fix's report lists two final
-databases) and the mask check's bad input (a missing make variable). Every figure below comes from that build unless its
-row names another. No full-layer build of main's RTL has been signed off
-since the change.
+Release 2.0 is a new full-mask layout of main's RTL with five repairs at the
+pins (late hits after a FLUSH, close order, a lowered `IDLE_LIMIT`, hot-pixel
+and merge throughput) and `REVISION` 0x0200. Its candidate, built from
+commit 43601d9 (layout inputs as at 1a6756d) in one straight build from a
+fresh clone with an empty `build/`, is **not signed off**: its recorded
+sign-off run ends `SIGNOFF FAIL` with 27 checks passed, on one DRC marker
+(TM2.bR, a TopMetal2 core strap 4.68 um from the core ring where 5.0 um is
+asked) and one clock buffer with fanout 9 where 8 is the limit; the routing
+check is open on its 'tool:' row (runs/release_2_0.rst). The RTL comparison
+(`make signoff-rtl`) and every own check of `make signoff` pass on it. Every
+figure below comes from that build unless its row names another.
 
-The fix builds the saturation from 18 spare cells and the counter flops'
-open inverted outputs, and moves two `REVISION` bits to the other cell of
-their pairs. It adds, removes, resizes and moves no cell. It changes ten GDS
-layers (Metal1 to Metal4, Via1 to Via3 and the fill on Metal2 to Metal4),
-and the router changed the shapes of four untouched nets beside it.
+Release 1.2 is commit 583ef16, release 1.1 bda01e1, release 1.0.1 91d325a and
+release 1.0 a8d027c (flow/releases.tsv). Release 1.2 is release 1.1's base
+layers with new metal (`CLUSTER_COUNT` saturating, `REVISION` 0x0102); its
+sign-off ends `SIGNOFF OPEN` on the routing tool row (runs/release_1_2.rst).
+Its scripts and patches (`make eco-base`, `make release-1-2-fix`, `make
+metal-eco`, the `release-1-2-*` targets) stay in the tree outside CI; they run
+at commit 06055dc, and the release 1.2 figures come from 583ef16.
 
-RTL changes after the freeze at ae63409: the one-cycle merge (df0a28f,
-fa28363) and the table queue's head register (a5b25b7), each for a setup
-report; the `REVISION` register (4049cb6), so that a metal change can step
-the revision; `CLUSTER_COUNT` saturating (d540434), because the firmware
-reads 0xFFFF as "at least this many" for every counter.
-
-| Target | Limit | Measured (release 1.2, straight build of 583ef16) | Source |
+| Target | Limit | Measured (release 2.0 candidate, 43601d9) | Source |
 |---|---|---|---|
 | Throughput, workload | at most 2.0 cycles per hit | 2.000 (9,000 cycles for 4,500 hits) | sign-off bench, `+test=workload` |
-| Bench runs | all pass | 16 of 16 items, 12 runs, the `spi` run ending with 65,540 clusters and `CLUSTER_COUNT` held at 0xFFFF | sign-off bench |
-| RTL assertions | none fires, bad copies rejected | 12 of 12 runs with `--assert`, no assertion fired; `a_head_op` and `a_map_write_latency` each stopped their broken copy (CI on main) | `make bench-assert`, `make bench-assert-bad` |
-| `CLUSTER_COUNT` saturating | a wrapping counter is caught | the planted `cluster_count_wraps` fault fails the `spi` run (`CLUSTER_COUNT after 65540 clusters reads 0004`) | sign-off faults |
-| Mutants, all modules and control logic | at least 85% and 70% | 27 of 30 (90%), 20 of 20 (100%) | sign-off mutants |
-| Coverage, lines and branches | 90% each | 100% and 100% (1,229 and 507), six listed exclusions | sign-off coverage |
-| Gate simulation, synthesized and final netlists | all pass | 24 of 24 items: 12 tests on each netlist, four seeds each, the saturation phases and `REVISION` 0x0102 on the fix's final netlist | sign-off gatesim |
-| BIST on the final netlist | every macro passes | `BIST_DONE` 23,056 cycles after `BIST_START`, the bench's BIST checks pass | sign-off gatesim, `+test=bist` |
-| Scan shift through every chain, final netlist | all eight chains | 750 x 5 and 749 x 3 flops (5,997), every bit correct | `make release-1-2-own` (scan-shift) |
-| Equivalence, final netlist against main's RTL | every register and SRAM input proved | equiv 6 of 6 (against main's RTL synthesised), rtl 6 of 6, 5,997 registers | sign-off equiv and rtl |
-| Metal-only fix | no cell added, removed, resized or moved; base layers and unchanged layers as released | `[frozen]` 12 of 12: base_layers, ports, pins, pin order, outline, clock tree, Cont, Via4, TopVia1, TopMetal1, TopVia2, TopMetal2; figures cells_added=4 cells_removed=4 (tie cells whose outputs were connected or left open) nets_rerouted=185, as the stage printed | sign-off frozen, `make metal-eco` |
-| Base equal to release 1.1 | every layer of the sealed GDS | 57 of 57 layers, top cell and die equal to the release's digest | `make eco-base`, `make eco-base-digest-bad` |
-| Cells | about 31,000 | 41,643 logic cells at `N_CLUSTERS` = 48 (34% over) | runs/first_synthesis.rst |
-| Setup, func and bist, slow corner | no negative slack | +0.3033 ns (`irq` output, as in release 1.1); typical +2.3686, fast +2.8926 | sign-off slack |
-| Setup with the GDS's fill, every mode and corner | no negative slack; +0.10 ns target at the slow corner | +0.1544 ns (func and bist, slow corner; fill grounded), 0.1546 on release 1.1; typical +2.3379, fast +2.8707; shift +1.3981 at the slow corner | `make release-1-2-own` (timing-fill) |
-| SPI inputs from the falling edge of `spi_sclk` | no negative slack | setup +7.13 ns (slow), +8.64 ns (fast) | runs/release_1_0_1.rst |
-| Hold and removal, every mode and corner | no negative slack | hold +0.0498 ns (fast corner), +0.0534 ns with fill; removal in shift mode +0.5596 ns | sign-off slack, `make timing-fill` |
-| Slew, capacitance, fanout | Liberty's limits | met, 28 of 28 | sign-off electrical |
-| Clock pin slew, port skew | at most 150 ps, 0.5 ns | 89.15 ps, 0.350 ns; 21 of 21 | sign-off clocks |
-| IR drop | 1.6% at the workload's power | 0.3125% (3.75 mV, VSS), 0.297% VDD | sign-off ir |
-| Current density | 56% of the LEF limit | 17.74% worst (VSS, Metal5) at the workload, 22.17% at 1.25 times the power, as in release 1.1 | `make current-density`, runs/grid.rst |
-| Power, workload, typical corner | no limit set | 142.7 mW (81.94 mW in the pads) | sign-off power |
-| Utilization, routed | 52.5% to 53.5% | 53.06% | `make utilization` |
-| Die area | 10.60 to 10.95 mm2 | 10.84 mm2 (3,292.38 um square) | sign-off goals |
+| Hot pixels, merges | 2 cycles per hit, `hl_busy` low | 2.000 for one pixel and two pixels of one map word, merges of two and one merge in six hits, 1,000 and 1,200 hits each, `hl_busy` high in 0 cycles; merges of four 2.000 (printed, not judged) | sign-off bench, `noisy_pixel`, `forwarding` |
+| Late hits after a FLUSH, close order, `IDLE_LIMIT` lowered | as the specification | pass: no hit late against clusters that the FLUSH closes, 0 of 30 rounds out of order after a FLUSH and after an idle close, clusters within 40 cycles of the lower limit | sign-off bench, `time_bands`, `ready_pause`, `resets` |
+| Bench runs | all pass | 16 of 16 items, 12 runs | sign-off bench |
+| RTL assertions | none fires, bad copies rejected | 12 of 12 runs with `--assert`, no assertion fired; each of the five planted bugs stopped by its assertion (`a_head_op` 10 of 12 runs, `a_map_write_latency` 12, `a_late_cleared` 12, `a_close_write` 7, `a_new_entry` 10) | `make bench-assert`, `make bench-assert-bad` |
+| Mutants, all modules and control logic | at least 85% and 70% | 26 of 30 (86.7%), 18 of 20 (90%) | sign-off mutants |
+| Coverage, lines and branches | 90% each | 100% and 100%, five listed exclusions | sign-off coverage |
+| Gate simulation, synthesized and final netlists | all pass | 24 of 24 items | sign-off gatesim |
+| Scan shift through every chain, final netlist | all eight chains | 808 x 3 and 807 x 5 flops (6,459), every bit correct | `make scan-shift` |
+| Equivalence, final netlist against the RTL | every register and SRAM input proved | equiv 6 of 6, rtl 6 of 6 | sign-off equiv and rtl, `make signoff-rtl` |
+| Cells | about 31,000 | 44,792 logic cells, 6,459 registers (44% over) | sign-off size |
+| Setup, func and bist | no negative slack | +0.1916 ns slow, +2.6193 typical, +3.1100 fast; shift +2.3459 slow | sign-off slack |
+| Setup with the GDS's fill | no negative slack; +0.10 ns target at the slow corner | +0.1597 ns (func and bist, slow corner; fill grounded); typical +2.5550, fast +3.0763; shift +1.9924 at the slow corner; hold with fill +0.0170 ns (shift, fast) | `make timing-fill` |
+| Hold and removal, every mode and corner | no negative slack | hold +0.0436 ns (shift, fast), +0.0495 ns in func | sign-off slack, `make timing-fill` |
+| Slew, capacitance, fanout | Liberty's limits | **missed**: fanout 9 on `clkbuf_4_7_0_clk_regs` (limit 8) in every mode and corner; 19 of 28 items | sign-off electrical |
+| Clock pin slew, port skew | at most 150 ps, 0.5 ns | met, 21 of 21 | sign-off clocks |
+| IR drop, slow corner | 24 mV at 1.25 times the workload's power | 4.159 mV (0.385% of 1.08 V), 5.20 mV at 1.25 times | sign-off ir, runs/grid.rst |
+| Current density, slow corner | 56% of the LEF limit | 14.98% worst (VDD, Metal1) at the workload, 18.73% at 1.25 times the power | `make current-density`, runs/grid.rst |
+| Power, workload, typical corner | no limit set | 117.8 mW (65.8 mW in the pads) | sign-off power |
+| Utilization, routed | 52.5% to 53.5% | 53.07% | `make utilization`, sign-off |
+| Die area | 10.60 to 10.95 mm2 | 10.92 mm2 (3,303.84 um square) | sign-off goals |
 | LVS | clean | clean, 29 of 29 items | sign-off lvs |
-| DRC | clean | clean, 591 rules and density, no marker | sign-off drc |
-| Signal routing | clean, signal wires on Metal1 to Metal5 | 0 opens, shorts and router violations; the 66 signal bond pads on TopMetal2 (tool row) | sign-off routing, `make signal-layers` |
-| Spare cells | at least 1% of the cells, every point within 200 um of a group | release 1.1: 1,921 in 113 groups, 1,356 logic (2.32% of 58,495), largest distance 168.1 um; release 1.2 uses 16 logic spares and 2 tie-highs (groups 28, 29, 40), leaving 1,340 logic spares; every point still within 168.1 um of a group | `make spare-cells` (with `SPARE_USED` on the fix), `make eco-spares` |
-| `REVISION` | read back on the RTL and the final netlist, from tie pairs found by name | 0x0102 from 16 pairs side by side; read in the bench and in the gate simulation of the fix's final netlist | `make revision-pairs`, sign-off bench and gatesim |
-| BIST fault runs | every macro kind, both FIFO ports, every byte lane flagged | 10 of 10: `BIST_FAIL` holds the faulty macro's bit alone, `STATUS` pass bit 0, the core clusters after; RTL and both netlists | sign-off bench and gatesim, `+test=bist` |
-| Metal-only rehearsal, new stage | `[frozen]` passes | 0x0101 to 0x0102 on the release build: frozen 10 of 10, equiv, rtl, structure, antenna pass; 7 GDS layers changed (13 before), 1 untouched net rewired (34 before) | `make eco-rehearsal` |
-| Hand-off views | every view read back | all read back from the fix; timed netlist equal to sign-off at all three corners (0.3033, 2.3686, 2.8926 ns); every broken view rejected | `make release-1-2-views` |
+| DRC | clean | **missed**: 1 marker, TM2.bR at (1651.92, 2950.06) | sign-off drc |
+| Signal routing | clean, signal wires on Metal1 to Metal5 | 0 router violations; the 66 signal bond pads on TopMetal2 (tool row); every signal wire on Metal1 to Metal5 | sign-off routing, `make signal-layers` |
+| Spare cells | at least 1% of the cells, every point within 200 um of a group | 1,921 in 113 groups, 1,356 logic (2.16% of 62,876), largest distance 172.1 um; unchanged in 10 stage databases | `make spare-cells` |
+| `REVISION` | read back on the RTL and the final netlist | 0x0200 from 16 pairs side by side; read in the bench and the gate simulation | sign-off bench and gatesim, `make revision-pairs` |
 
 ### Closed
 
 - Specification, interface, review table, reference model and its cases.
 - Complete RTL at full size, the testbench with twelve runs, coverage.
-- Mutants: 26 of 30 over all modules and 19 of 20 in the control logic in
-  release 1.0.1; on main 27 of 30 and 20 of 20, with mutants 7 and 93 caught
-  by the BIST fault runs. The survivors are listed with their reasons
+- The five repairs at the pins, each with a bench phase that fails on
+  release 1.2's RTL (06055dc) and passes on the candidate
+  (runs/release_2_0.rst).
+- Mutants over the bars in the release 2.0 draw; the skip twins fill all
+  ten skip entries. Survivors are listed with what is known
   (doc/verification.rst).
-- BIST fault runs: a stuck-at bit planted in one macro's read data during
-  BIST, on every macro kind, both ports of both FIFO macros and every byte
-  lane of a 32-bit word, flagged in `BIST_FAIL` for that macro alone.
-- Spare cells and the `REVISION` tie pairs in the flow, with their checks
-  (`make spare-cells`, `spare-stages`, `revision-pairs`) and bad inputs, and
-  the metal-only ECO stage (`make metal-eco`, doc/integration.rst).
-- The RTL assertions in every CI and sign-off run (`make bench-assert`).
-- `N_CLUSTERS` set to 48 from the measured count and the workload's
-  throughput.
-- Constraints for the func, bist and shift modes, with the SPI inputs timed
-  from the falling edge of `spi_sclk` as a mode 0 master drives them.
+- BIST fault runs on every macro kind, both FIFO ports and every byte lane.
+- The RTL assertions in every CI and sign-off run, each with a planted bug
+  that it stops (`make bench-assert-bad`).
+- Constraints for the func, bist and shift modes.
 - The flow from RTL to a sealed and filled GDS, with scan stitching into
-  eight balanced chains, the clock tree with the forwarded clock outside it,
-  routing without overflow or router violations, three rounds of repair after
-  routing and an ECO for the SPI input's shift-mode hold, each keeping every
-  wire it does not change, seal ring and fill.
-- Setup, hold and removal in every mode and corner at sign-off, and again
-  with the sealed GDS's metal fill (`make timing-fill`), which keeps away from
-  the wires of timing-critical nets.
+  eight balanced chains, repair after routing, seal ring and fill.
+- IR drop and current density judged at the slow corner, where the
+  requirements set every target (runs/grid.rst, runs/maps).
 - The core sized for 53% routed utilization, inside the die area goal.
-- DRC clean, with fill strips on Metal2 to Metal4 for the dense logic and on
-  Metal5 in its thin windows; LVS clean.
-- The comparison of the final netlist with the RTL in the whole sign-off run.
-- Hand-off views with read-back (`make views`), the integration guide
-  (doc/integration.rst), the generated pad table (doc/pad_list.rst) and the
-  grid report and maps (runs/grid.rst, runs/maps, `make grid-report`); the
-  pad table from release 1.1, the views, grid report and maps from release
-  1.2.
-- A rebuild from a fresh clone with an empty `build/` and the release run
-  (runs/release_1_1.rst, runs/release_1_2.rst).
-- Release 1.2 in metal only on release 1.1's rebuilt base: `CLUSTER_COUNT`
-  saturating from 18 spare cells, `REVISION` 0x0102, `[frozen]` passing on
-  the base layers and six unchanged layers, equivalence and the RTL
-  comparison against main's RTL, the saturation phases on the RTL and the
-  fix's final netlist, and a planted wrapping fault caught by the bench.
-- Releases named by commit (flow/releases.tsv) and a layer digest of release
-  1.1's sealed GDS that `make eco-base` checks, with its bad input.
-- The ECO stage keeps untouched wires: the clock roots' markers that made
-  the router rewire 34 nets are explained and avoided, fill is made again
-  only near changed wires, and the stage's figures equal `[frozen]`'s
-  (`cells_added`, `cells_removed`: tie cells joining or leaving the netlist).
+- Release 1.2 in metal only on release 1.1's base (583ef16,
+  runs/release_1_2.rst).
 - A check of every listed tool before `make signoff`, `make views` and `make
   ci` start (`make tools`).
 - The project's own checks, each seen to fail on a bad input and each run by
@@ -154,33 +108,34 @@ reads 0xFFFF as "at least this many" for every counter.
 
 ### Open
 
+- Release 2.0 is not signed off: the DRC marker TM2.bR (the top TopMetal2
+  VSS strap of the core grid 4.68 um from the VSS core ring) and the fanout
+  of 9 on one clock buffer. The next run needs the strap offset and the
+  clock tree's fanout fixed, or an ECO stage for both.
 - The routing check counts the TopMetal2 bond pads against the top signal
-  layer ('tool:' row, tried again on release 1.2 with signoff 1.6d); `make
-  signal-layers` stands in. Because of this row the release bars
-  (`--release`) end SIGNOFF FAIL (runs/release_1_2.rst).
-- Metal5 is not in the fix's `[frozen]` layers. Its masks are the release's,
-  but the router writes the clock roots' wires again once their non-default
-  rule is lifted for the route, and three of their Metal5 wires differ in the
-  database while their shapes don't.
-- The fix changes Metal4 and Via3 (four short hops of new nets and the event
-  net's old wire), because the detailed router can't be held below Metal5
-  on a routed database (DRT-0155).
-- Three quads of the fix's detect take their inputs from another spare
-  group, up to 481 um away.
-- Release fill that the fix's critical-net list would keep away stays where
-  it was outside the refill windows (1,266 shapes on Metal2 to Metal4).
-- No full-layer build of main's RTL has been signed off since the change;
-  CI runs main's flow through placement.
+  layer ('tool:' row); `make signal-layers` stands in. The release bars
+  (`--release`) therefore end `SIGNOFF FAIL`.
+- Hand-off views (`make views`) were not made from the candidate; the
+  integration guide's view list refers to release 1.2's.
+- Mutant survivors 21, 28, 98 and 109 are weaknesses of the bench: no run
+  shows them and no proof says that they change nothing
+  (doc/verification.rst).
+- Merges of four are printed at 2.000 cycles per hit but not judged.
+- When the hits and their erases fall in one map bank, the chip runs at
+  about one hit every four cycles (15,920 cycles for 4,000 hits; doc/spec.rst).
+- The SPI loses a frame at `hl_clk` below about 4.4 MHz when `cs_n` rises
+  100 ns after the last edge; seen in RTL simulation only. The interface
+  asks for `hl_clk` of 5 MHz or more.
+- A probe outside the bench ran the hot-pixel stream with `cl_ready`
+  jitter at 2.15 to 2.20 cycles per hit; the bench has no such phase.
 - Paths from the SPI flops into flops on hl_clk through logic, and into the
-  synchronizers' first stages, are timed in shift mode by sign-off only; no
-  flow repair sees them, and the flow delays only the direct ones.
-- Fill is timed as grounded, the pessimistic bound. Sign-off's own extraction
-  does not see the fill.
+  synchronizers' first stages, are timed in shift mode by sign-off only.
+- Fill is timed as grounded, the pessimistic bound.
 - The kit's rule file gives 2.0 um as the minimum fill width where its extra
   deck and fill macro use 1.0 um (doc/floorplan.rst).
-- The cell count is 34% above the planned 31,000.
-- Two sign-off runs side by side run out of memory on a 47 GB machine (28.3
-  GB for one run).
+- The cell count is 44% above the planned 31,000; the table cache rework
+  added about 450 cells.
+- Two sign-off runs side by side run out of memory on a 47 GB machine.
 
 ## Using the repository
 
