@@ -14,15 +14,26 @@
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 700
 
-# Clock the irq register two tree levels up. Its output delay counts from
-# hl_clk at the pin, while the tree's leaves take 2.4 ns at the slow corner,
-# and on the ninth pass the irq output had 0.069 ns of setup, the worst path.
-# Estimated after the tree at the slow corner, the move takes 0.30 ns off the
-# register's clock arrival and gives the irq output 0.23 ns, and the register
-# stays 0.38 ns below the mean arrival of the port registers, inside the
-# 0.5 ns that sign-off allows.
+# Clock the irq register up to two tree levels up, on the highest net whose
+# buffer still drives fewer loads than the kit's fanout limit of 8. Its output
+# delay counts from hl_clk at the pin, while the tree's leaves take 2.4 ns at
+# the slow corner, and on the ninth pass the irq output had 0.069 ns of setup,
+# the worst path. Estimated after the tree at the slow corner, two levels take
+# 0.30 ns off the register's clock arrival and give the irq output 0.23 ns, and
+# the register stays 0.38 ns below the mean arrival of the port registers,
+# inside the 0.5 ns that sign-off allows. A level-4 buffer that already drives
+# eight buffers gets no ninth load.
+proc irq_net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} { incr loads }
+    }
+    return $loads
+}
+set irq_fanout_limit 8
 set irq_clock [[[ord::get_db_block] findInst {u_core.u_spi.irq$_DFF_PN0_}] findITerm CLK]
 set irq_net [$irq_clock getNet]
+set irq_leaf $irq_net
 foreach level {1 2} {
     set driver ""
     foreach iterm [$irq_net getITerms] {
@@ -31,10 +42,17 @@ foreach level {1 2} {
     if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
         error "irq clock: no tree buffer above [$irq_net getName]"
     }
-    set irq_net [[$driver findITerm A] getNet]
+    set parent [[$driver findITerm A] getNet]
+    if {[irq_net_loads $parent] >= $irq_fanout_limit} {
+        puts "irq clock: [$parent getName] drives [irq_net_loads $parent] loads, stop at level [expr {$level - 1}]"
+        break
+    }
+    set irq_net $parent
 }
-$irq_clock disconnect
-$irq_clock connect $irq_net
+if {$irq_net ne $irq_leaf} {
+    $irq_clock disconnect
+    $irq_clock connect $irq_net
+}
 puts "irq clock: register moved to [$irq_net getName]"
 
 # Feed the forwarded clock's pad from the clock root, outside the tree, by a
