@@ -213,7 +213,10 @@ rules start above 30 um. VDD straps are on TopMetal2 and VSS straps on
 TopMetal1, with TopVia2 arrays where the layer changes. The pad straps are
 drawn by flow/pad_straps.tcl, because the grid generator's own pad connection
 joined none of these pads. TopMetal1 straps run vertically and TopMetal2 straps
-horizontally, 4 um wide at a 75.6 um pitch. Over the SRAMs, Metal5 straps
+horizontally, 4 um wide at a 75.6 um pitch, in VSS and VDD pairs from a
+20 um offset. Where the last strap would end within 1 um of the core edge,
+``flow/pdn.tcl`` lowers the offset by whole microns, so that every strap
+keeps the 5 um that TM1.bR and TM2.bR ask from the 10 um ring. Over the SRAMs, Metal5 straps
 (pairs of 2 um every 40 um, about one Metal5 track in six) cross the macros'
 Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``. Metal1 follow-pins feed the
 rows. A pad strap keeps 3 um from any shape of another net on its layer, and

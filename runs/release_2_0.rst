@@ -138,7 +138,12 @@ bist, slow corner), +2.5550 typical, +3.0763 fast, shift +1.9924 slow; hold
 What is open
 ------------
 
-* The DRC marker and the fanout above. The next layout needs the TopMetal2
-  strap offset kept 5 um from the ring, and the clock tree's fanout held at
-  8, or an ECO stage on the routed database for both.
+* The DRC marker and the fanout above. The fanout's cause is the flow's own
+  move of the ``irq`` register two tree levels up, onto a level-4 buffer that
+  already drove eight buffers. Both are mended in the flow after this build:
+  ``flow/pdn.tcl`` lowers the TopMetal2 offset to 19 um on this core (tried
+  through the floorplan stage, top strap 5.68 um from the ring), and
+  ``flow/cts_repair.tcl`` stops the climb below a buffer with eight loads
+  (tried through the clock tree stage on this placement: one level up, onto
+  ``clknet_7_58_0_clk_regs``). No full run has been made with them.
 * The routing check's 'tool:' row.

@@ -110,8 +110,13 @@ at commit 06055dc, and the release 1.2 figures come from 583ef16.
 
 - Release 2.0 is not signed off: the DRC marker TM2.bR (the top TopMetal2
   VSS strap of the core grid 4.68 um from the VSS core ring) and the fanout
-  of 9 on one clock buffer. The next run needs the strap offset and the
-  clock tree's fanout fixed, or an ECO stage for both.
+  of 9 on one clock buffer. Both causes are mended in the flow on main,
+  after the candidate: the strap offset (`flow/pdn.tcl`, tried through the
+  floorplan stage: the strap now 5.68 um from the ring) and the `irq`
+  register's clock, which took a ninth load on a buffer that drives eight
+  (`flow/cts_repair.tcl`, tried through the clock tree stage: one level up
+  instead of two). No full run of them has been made, so their effect on the
+  `irq` output's setup and on the grid is not known.
 - The routing check counts the TopMetal2 bond pads against the top signal
   layer ('tool:' row); `make signal-layers` stands in. The release bars
   (`--release`) therefore end `SIGNOFF FAIL`.
