@@ -14,15 +14,17 @@
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 700
 
-# Clock the irq register up to two tree levels up, on the highest net whose
-# buffer still drives fewer loads than the kit's fanout limit of 8. Its output
-# delay counts from hl_clk at the pin, while the tree's leaves take 2.4 ns at
-# the slow corner, and on the ninth pass the irq output had 0.069 ns of setup,
-# the worst path. Estimated after the tree at the slow corner, two levels take
-# 0.30 ns off the register's clock arrival and give the irq output 0.23 ns, and
-# the register stays 0.38 ns below the mean arrival of the port registers,
-# inside the 0.5 ns that sign-off allows. A level-4 buffer that already drives
-# eight buffers gets no ninth load.
+# Clock the irq register two tree levels up. Its output delay counts from
+# hl_clk at the pin, while the tree's leaves take 2.4 ns at the slow corner,
+# and on the ninth pass the irq output had 0.069 ns of setup, the worst path.
+# Estimated after the tree at the slow corner, two levels take 0.30 ns off the
+# register's clock arrival and give the irq output 0.23 ns, and the register
+# stays 0.38 ns below the mean arrival of the port registers, inside the
+# 0.5 ns that sign-off allows. Where the net two levels up already has the
+# kit's fanout limit of 8 loads, the register gets a copy of that net's buffer
+# of its own, fed from the level above, which arrives at the same time. One
+# level up, on the release 2.0 candidate's tree, the irq output was 0.17 ns
+# later at the tree stage.
 proc irq_net_loads {net} {
     set loads 0
     foreach iterm [$net getITerms] {
@@ -30,30 +32,45 @@ proc irq_net_loads {net} {
     }
     return $loads
 }
+proc irq_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set driver [$iterm getInst]
+            if {[string match sg13g2_buf* [[$driver getMaster] getName]]} { return $driver }
+        }
+    }
+    error "irq clock: no tree buffer drives [$net getName]"
+}
 set irq_fanout_limit 8
 set irq_clock [[[ord::get_db_block] findInst {u_core.u_spi.irq$_DFF_PN0_}] findITerm CLK]
 set irq_net [$irq_clock getNet]
-set irq_leaf $irq_net
+set irq_copy ""
 foreach level {1 2} {
-    set driver ""
-    foreach iterm [$irq_net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
-        error "irq clock: no tree buffer above [$irq_net getName]"
-    }
-    set parent [[$driver findITerm A] getNet]
+    set parent [[[irq_net_driver $irq_net] findITerm A] getNet]
     if {[irq_net_loads $parent] >= $irq_fanout_limit} {
-        puts "irq clock: [$parent getName] drives [irq_net_loads $parent] loads, stop at level [expr {$level - 1}]"
+        set irq_copy [irq_net_driver $parent]
+        set irq_net [[$irq_copy findITerm A] getNet]
+        if {[irq_net_loads $irq_net] >= $irq_fanout_limit} {
+            error "irq clock: [$irq_net getName] has no room for a copy of [$irq_copy getName]"
+        }
+        puts "irq clock: [$parent getName] drives [irq_net_loads $parent] loads, copy [$irq_copy getName] at level $level"
         break
     }
     set irq_net $parent
 }
-if {$irq_net ne $irq_leaf} {
-    $irq_clock disconnect
-    $irq_clock connect $irq_net
+$irq_clock disconnect
+$irq_clock connect $irq_net
+if {$irq_copy ne ""} {
+    set copy_box [$irq_copy getBBox]
+    set copy_dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    insert_buffer -buffer_cell [[$irq_copy getMaster] getName] \
+        -load_pins [get_pins {u_core.u_spi.irq$_DFF_PN0_/CLK}] \
+        -buffer_name clkbuf_irq_clk_regs -net_name clknet_irq_clk_regs \
+        -location [list [expr {[$copy_box xMin] / $copy_dbu}] [expr {[$copy_box yMin] / $copy_dbu}]]
+    set irq_net [$irq_clock getNet]
+    $irq_net setSigType CLOCK
 }
-puts "irq clock: register moved to [$irq_net getName]"
+puts "irq clock: register on [$irq_net getName], [irq_net_loads $irq_net] loads"
 
 # Feed the forwarded clock's pad from the clock root, outside the tree, by a
 # chain of buffers from beside the hl_clk pad across the die, one every 1000 um,
