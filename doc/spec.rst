@@ -743,9 +743,10 @@ the pad a sharp edge. The margin was -0.0054 ns on the fourth full pass,
 with the flop 1,031 um away, -0.064 ns on the fifth, with the flop beside
 the pad but driving it itself, +0.245 ns on the sixth with both buffers,
 and +0.225 ns on the seventh (sign-off, slow corner). After the clock tree
-the flow clocks the flop up to two tree levels higher, but never from a
-buffer that already drives eight loads (``flow/cts_repair.tcl``). ``irq`` is
-the port to watch when the tree changes.
+the flow clocks the flop two tree levels higher (``flow/cts_repair.tcl``).
+Where the buffer at that level already drives eight loads, the kit's fanout
+limit, the flop gets its own copy of that buffer, fed from the level above.
+``irq`` is the port to watch when the tree changes.
 
 Sizes and margins
 -----------------
