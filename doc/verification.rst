@@ -474,9 +474,9 @@ with ``BENCH FAIL``, which names the first failed check and its phase.
        (x-1,y-1), (x+1,y+1), then (x,y), which merges the two, 1,200 hits.
        Then the same with three lone hits after each group, and merges of
        four (the four diagonal neighbours of a pixel, then the pixel).
-     - 2 cycles per hit with ``hl_busy`` low for the merges of two, and every
-       cluster exact. The merges of four print their cycles per hit and the
-       peak of ``OPEN_LABELS`` only.
+     - 2 cycles per hit with ``hl_busy`` low for every kind of merge, and
+       every cluster exact. The merges of four also print the peak of
+       ``OPEN_LABELS``.
      - 10,000
 
 The cycles are those of a chip that meets the rates. The phases add about

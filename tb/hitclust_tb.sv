@@ -2108,7 +2108,7 @@ module hitclust_tb;
     end
     wait_upstream_idle();
     cycles = last_beat_cycle - first_beat_cycle + 1;
-    check_rate("merges of four", 1'b0);
+    check_rate("merges of four", 1'b1);
     $display("[%0d] %s: merges of four: %.3f cycles per hit, OPEN_LABELS peaked at %0d", cycle, test_name,
              real'(cycles) / real'(sent_count), peak_labels);
   endtask
