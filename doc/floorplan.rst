@@ -103,7 +103,7 @@ Metal2 pitch, because each macro is snapped so that its pins land on tracks).
 .. list-table::
    :header-rows: 1
 
-   * - Macro (release 2.0 candidate, commit 43601d9)
+   * - Macro (release 2.0, commit 1de0a99)
      - Orientation
      - Lower left (um)
      - Upper right (um)

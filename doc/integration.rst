@@ -11,18 +11,17 @@ function is described in the Hit clusterer specification and every pin and
 register in the Hit clusterer interface. This guide gives what you need to put
 the chip on a board and bring it up.
 
-The current layout is the release 2.0 candidate, a new full-mask layout of
-the RTL with ``REVISION`` 0x0200. It is not signed off yet: the README gives
-its sign-off state and its figures, and doc/pad_list.rst its pads. Release
-1.2, release 1.1's base layers with new metal, is the last released layout.
-Each figure below names the build that it comes from.
+The current layout is release 2.0, a new full-mask layout of the RTL with
+``REVISION`` 0x0200. The README gives its sign-off state and its figures,
+and doc/pad_list.rst its pads. Release 1.2 is release 1.1's base layers with
+new metal. Each figure below names the build that it comes from.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - Die (release 2.0 candidate)
+   * - Die (release 2.0)
      - 3,303.84 um square (10.92 mm2)
    * - Pads
      - 86: 29 inputs, 37 outputs, 12 core supply and 8 I/O supply pads
@@ -30,7 +29,7 @@ Each figure below names the build that it comes from.
      - 70 um square, on TopMetal2
    * - Core clock
      - ``hl_clk``, 85 MHz (11.764 ns)
-   * - Power on the workload, typical corner (release 2.0 candidate)
+   * - Power on the workload, typical corner (release 2.0)
      - 117.8 mW, of which 52.0 mW in the core and SRAMs and 65.8 mW in the pad
        cells
 
@@ -108,12 +107,12 @@ that they span:
      - 3.6 V
      - -40 C
 
-On the workload the core and the SRAMs of the release 2.0 candidate draw
+On the workload the core and the SRAMs of release 2.0 draw
 about 43 mA from VDD (52.0 mW at 1.20 V). The pad figure of 65.8 mW assumes
 the 10 pF output load of the constraints. Connect all six VDD and all six VSS pads, because the core grid
-is fed from all of them. On the release 2.0 candidate the static drop of
-the core grid at the slow corner (1.08 V) is 4.16 mV on VSS (0.385%) at the
-workload's power and 5.20 mV at 1.25 times that power, against the
+is fed from all of them. On release 2.0 the static drop of the core grid
+at the slow corner (1.08 V) is 4.16 mV on VSS (0.386%) at the workload's
+power and 5.21 mV at 1.25 times that power, against the
 specification's 24 mV (runs/grid.rst).
 
 The chip has no power-on reset. Hold ``rst_n`` low while the supplies ramp
@@ -237,9 +236,9 @@ them on the rising edge. In the BIST mode the same budget applies. In test
 mode the SPI flops run on ``hl_clk`` and the SPI pins are timed as tester pins
 against it instead. On the seventh full pass (release 1.0.1) the SPI inputs
 keep 7.13 ns of setup at the slow corner and 8.64 ns at the fast corner, and
-``spi_miso`` keeps 1.29 ns and 6.17 ns. The release 2.0 candidate meets setup
-and hold in every mode and corner at sign-off; its SPI figures are not
-broken out here.
+``spi_miso`` keeps 1.29 ns and 6.17 ns. Release 2.0 meets setup and hold
+in every mode and corner at sign-off; its SPI figures are not broken out
+here.
 
 Reset and initialization
 ------------------------
@@ -394,8 +393,8 @@ is held low. The SRAMs are not in the chains, since BIST covers them.
      - at most 20 MHz
      - at most 20 MHz
 
-Chain ``i`` enters at ``hl_data[i]`` and leaves at ``cl_data[i]``. On the release
-2.0 candidate (commit 43601d9) the chains hold 6,459 flops, and ``make
+Chain ``i`` enters at ``hl_data[i]`` and leaves at ``cl_data[i]``. On release 2.0
+(commit 1de0a99) the chains hold 6,459 flops, and ``make
 scan-shift`` shifted a pattern through each of them on the final netlist:
 
 .. list-table::
@@ -404,7 +403,7 @@ scan-shift`` shifted a pattern through each of them on the final netlist:
    * - Chains
      - Scan in
      - Scan out
-     - Length (release 2.0 candidate)
+     - Length (release 2.0)
    * - 0 to 2
      - ``hl_data[0]`` to ``hl_data[2]``
      - ``cl_data[0]`` to ``cl_data[2]``
@@ -561,37 +560,37 @@ are the ones that the sign-off run judged, then writes each view and reads it
 back in a fresh tool session. None of them is committed, since each is
 rebuilt from the final database; the pad table (doc/pad_list.rst) and the
 grid report (runs/grid.rst) are committed with the commands that made them.
-The views have not been made from the release 2.0 candidate. On the seventh
-full pass (commit 91d325a) every view was built and read back:
+On release 2.0 (commit 1de0a99) every view was built and read back:
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File in ``build/views``
-     - Read-back on the seventh full pass
+     - Read-back on release 2.0
    * - GDS with seal ring and fill
      - ``hitclust_top.gds``
-     - KLayout: 579 cells, die 3,289.44 um square as in the DEF, 24 seal
+     - KLayout: 577 cells, die 3,303.84 um square as in the DEF, 24 seal
        ring shapes, fill on Metal1 to Metal5
    * - Verilog netlist, without and with supply pins
      - ``hitclust_top.v``, ``hitclust_top_pg.v``
-     - OpenSTA: 58,756 instances, 64,746 nets, 66 ports
+     - OpenSTA: 64,855 instances, 69,650 nets, 66 ports
    * - LEF abstract
      - ``hitclust_top.lef``
      - OpenROAD: class BLOCK, 70 pins on 86 TopMetal2 bond pad shapes,
-       14,793 obstruction shapes
+       16,966 obstruction shapes
    * - DEF
      - ``hitclust_top.def``
-     - OpenROAD: 273,747 components, 64,680 nets, 70 special nets
+     - OpenROAD: 288,352 components, 69,584 nets, 70 special nets
    * - Liberty timing models, func mode
      - ``hitclust_top_slow_1p08V_125C.lib``, ``..._typ_1p20V_25C.lib``,
        ``..._fast_1p32V_m40C.lib``
-     - OpenSTA: one cell, 70 pins, 97 arc sets each
+     - OpenSTA: one cell, 70 pins, 97 arc sets each; every clock-to-output
+       delay falls from slow to typical to fast
    * - SPEF at each corner
      - ``hitclust_top_CORNER.spef``
      - timed with the netlist and SDC by OpenSTA: worst func setup slack
-       0.0575 ns slow, 2.0519 ns typical, 2.6767 ns fast, equal to the
+       0.3181 ns slow, 2.6245 ns typical, 3.1139 ns fast, equal to the
        sign-off figures
    * - SDC of each mode
      - ``hitclust_top_func.sdc``, ``_bist.sdc``, ``_shift.sdc``
@@ -605,12 +604,11 @@ full pass (commit 91d325a) every view was built and read back:
 Open items
 ----------
 
-The README lists what is open, with the sign-off state of the release 2.0
-candidate. These items concern the board:
+The README lists what is open, with the sign-off state of release 2.0.
+These items concern the board:
 
-* The release 2.0 candidate is not signed off: one DRC marker on TopMetal2
-  and one clock buffer over its fanout limit remain.
-* Hand-off views of the release 2.0 candidate have not been made.
+* Release 2.0's sign-off run ends ``SIGNOFF OPEN`` on one item, the routing
+  check, which counts the TopMetal2 bond pads against the top signal layer.
 * Fill is timed as grounded metal; sign-off's own extraction does not see
   the fill.
 * Scan capture and ATPG patterns are not part of the project. Only the shift

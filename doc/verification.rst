@@ -198,8 +198,7 @@ when a test fails and with 2 when it could not run.
        each copy
      - about 30 min
 
-The results below come from the sign-off of the release 2.0 candidate
-(commit 43601d9).
+The results below come from the sign-off of release 2.0 (commit 1de0a99).
 
 .. list-table::
    :header-rows: 1
@@ -519,7 +518,7 @@ it into a folder of your own, use:
    signoff run signoff/hitclust.toml --only lock,design,bench,mutants -j 4 --out FOLDER
 
 The folder's ``mutants/mutants.csv`` lists every mutant with its verdict. In
-the release 2.0 draw (sign-off run of 43601d9), the bench catches 26 of 30
+the release 2.0 draw (sign-off run of 1de0a99), the bench catches 26 of 30
 mutants over all modules and 18 of 20 in the control logic. Survivors 11 and
 13 cannot be seen at the ports (table below). Survivors 21, 28, 98 and 109
 are weaknesses of the bench: no run shows them, and no proof says that they

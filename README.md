@@ -10,8 +10,8 @@ SystemVerilog RTL with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed layout of the release 2.0 candidate (`make
-image-routed`, straight build of 43601d9): the four map banks in the south
+The picture shows the routed layout of release 2.0 (`make image-routed`,
+straight build of 1de0a99): the four map banks in the south
 and centre-west, the FIFO and table SRAMs on the north row, the hit store in
 the south-east, the logic between and north of the banks, and the TopMetal1
 and TopMetal2 grid over the whole core. runs/release_1_2_fix.png and
@@ -33,15 +33,15 @@ runs/spares.png show release 1.2's metal fix and release 1.1's spare groups.
 
 Release 2.0 is a new full-mask layout of main's RTL with five repairs at the
 pins (late hits after a FLUSH, close order, a lowered `IDLE_LIMIT`, hot-pixel
-and merge throughput) and `REVISION` 0x0200. Its candidate, built from
-commit 43601d9 (layout inputs as at 1a6756d) in one straight build from a
-fresh clone with an empty `build/`, is **not signed off**: its recorded
-sign-off run ends `SIGNOFF FAIL` with 27 checks passed, on one DRC marker
-(TM2.bR, a TopMetal2 core strap 4.68 um from the core ring where 5.0 um is
-asked) and one clock buffer with fanout 9 where 8 is the limit; the routing
-check is open on its 'tool:' row (runs/release_2_0.rst). The RTL comparison
-(`make signoff-rtl`) and every own check of `make signoff` pass on it. Every
-figure below comes from that build unless its row names another.
+and merge throughput) and `REVISION` 0x0200. It was built from commit
+1de0a99 (layout inputs as at 4d38290) in one straight build from a fresh
+clone with an empty `build/`. Its recorded sign-off run ends `SIGNOFF OPEN`
+with 29 checks passed, on the routing check's 'tool:' row alone
+(runs/release_2_0.rst). Only `SIGNOFF PASS` counts as signed off, so release
+2.0 stays open on that row, as release 1.2 does. The RTL
+comparison (`make signoff-rtl`), every own check of `make signoff` and the
+hand-off views' read-back pass on it. Every figure below comes from that
+build unless its row names another.
 
 Release 1.2 is commit 583ef16, release 1.1 bda01e1, release 1.0.1 91d325a and
 release 1.0 a8d027c (flow/releases.tsv). Release 1.2 is release 1.1's base
@@ -51,10 +51,10 @@ Its scripts and patches (`make eco-base`, `make release-1-2-fix`, `make
 metal-eco`, the `release-1-2-*` targets) stay in the tree outside CI; they run
 at commit 06055dc, and the release 1.2 figures come from 583ef16.
 
-| Target | Limit | Measured (release 2.0 candidate, 43601d9) | Source |
+| Target | Limit | Measured (release 2.0, 1de0a99) | Source |
 |---|---|---|---|
 | Throughput, workload | at most 2.0 cycles per hit | 2.000 (9,000 cycles for 4,500 hits) | sign-off bench, `+test=workload` |
-| Hot pixels, merges | 2 cycles per hit, `hl_busy` low | 2.000 for one pixel and two pixels of one map word, merges of two and one merge in six hits, 1,000 and 1,200 hits each, `hl_busy` high in 0 cycles; merges of four 2.000 (printed, not judged) | sign-off bench, `noisy_pixel`, `forwarding` |
+| Hot pixels, merges | 2 cycles per hit, `hl_busy` low | 2.000 for one pixel and two pixels of one map word, merges of two and one merge in six hits, merges of four, 1,000 and 1,200 hits each, `hl_busy` high in 0 cycles | sign-off bench, `noisy_pixel`, `forwarding` |
 | Late hits after a FLUSH, close order, `IDLE_LIMIT` lowered | as the specification | pass: no hit late against clusters that the FLUSH closes, 0 of 30 rounds out of order after a FLUSH and after an idle close, clusters within 40 cycles of the lower limit | sign-off bench, `time_bands`, `ready_pause`, `resets` |
 | Bench runs | all pass | 16 of 16 items, 12 runs | sign-off bench |
 | RTL assertions | none fires, bad copies rejected | 12 of 12 runs with `--assert`, no assertion fired; each of the five planted bugs stopped by its assertion (`a_head_op` 10 of 12 runs, `a_map_write_latency` 12, `a_late_cleared` 12, `a_close_write` 7, `a_new_entry` 10) | `make bench-assert`, `make bench-assert-bad` |
@@ -64,20 +64,20 @@ at commit 06055dc, and the release 1.2 figures come from 583ef16.
 | Scan shift through every chain, final netlist | all eight chains | 808 x 3 and 807 x 5 flops (6,459), every bit correct | `make scan-shift` |
 | Equivalence, final netlist against the RTL | every register and SRAM input proved | equiv 6 of 6, rtl 6 of 6 | sign-off equiv and rtl, `make signoff-rtl` |
 | Cells | about 31,000 | 44,792 logic cells, 6,459 registers (44% over) | sign-off size |
-| Setup, func and bist | no negative slack | +0.1916 ns slow, +2.6193 typical, +3.1100 fast; shift +2.3459 slow | sign-off slack |
-| Setup with the GDS's fill | no negative slack; +0.10 ns target at the slow corner | +0.1597 ns (func and bist, slow corner; fill grounded); typical +2.5550, fast +3.0763; shift +1.9924 at the slow corner; hold with fill +0.0170 ns (shift, fast) | `make timing-fill` |
-| Hold and removal, every mode and corner | no negative slack | hold +0.0436 ns (shift, fast), +0.0495 ns in func | sign-off slack, `make timing-fill` |
-| Slew, capacitance, fanout | Liberty's limits | **missed**: fanout 9 on `clkbuf_4_7_0_clk_regs` (limit 8) in every mode and corner; 19 of 28 items | sign-off electrical |
-| Clock pin slew, port skew | at most 150 ps, 0.5 ns | met, 21 of 21 | sign-off clocks |
-| IR drop, slow corner | 24 mV at 1.25 times the workload's power | 4.159 mV (0.385% of 1.08 V), 5.20 mV at 1.25 times | sign-off ir, runs/grid.rst |
-| Current density, slow corner | 56% of the LEF limit | 14.98% worst (VDD, Metal1) at the workload, 18.73% at 1.25 times the power | `make current-density`, runs/grid.rst |
+| Setup, func and bist | no negative slack | +0.3181 ns slow (`irq` output), +2.6245 typical, +3.1139 fast; shift +2.2852 slow | sign-off slack |
+| Setup with the GDS's fill | no negative slack; +0.10 ns target at the slow corner | +0.2131 ns (func and bist, slow corner; fill grounded); typical +2.5600, fast +3.0797; shift +1.9298 at the slow corner; hold with fill +0.0248 ns (shift, fast) | `make timing-fill` |
+| Hold and removal, every mode and corner | no negative slack | hold +0.0470 ns (shift, fast), +0.0538 ns in func | sign-off slack, `make timing-fill` |
+| Slew, capacitance, fanout | Liberty's limits | met, 28 of 28 items | sign-off electrical |
+| Clock pin slew, port skew | at most 150 ps, 0.5 ns | met, 21 of 21; the `irq` register 0.400 ns before the port registers' mean at the slow corner | sign-off clocks |
+| IR drop, slow corner | 24 mV at 1.25 times the workload's power | 4.164 mV (0.386% of 1.08 V), 5.21 mV at 1.25 times | sign-off ir, runs/grid.rst |
+| Current density, slow corner | 56% of the LEF limit | 15.00% worst (VDD, Metal1) at the workload, 18.75% at 1.25 times the power | `make current-density`, runs/grid.rst |
 | Power, workload, typical corner | no limit set | 117.8 mW (65.8 mW in the pads) | sign-off power |
 | Utilization, routed | 52.5% to 53.5% | 53.07% | `make utilization`, sign-off |
 | Die area | 10.60 to 10.95 mm2 | 10.92 mm2 (3,303.84 um square) | sign-off goals |
 | LVS | clean | clean, 29 of 29 items | sign-off lvs |
-| DRC | clean | **missed**: 1 marker, TM2.bR at (1651.92, 2950.06) | sign-off drc |
+| DRC | clean | clean, 0 markers | sign-off drc |
 | Signal routing | clean, signal wires on Metal1 to Metal5 | 0 router violations; the 66 signal bond pads on TopMetal2 (tool row); every signal wire on Metal1 to Metal5 | sign-off routing, `make signal-layers` |
-| Spare cells | at least 1% of the cells, every point within 200 um of a group | 1,921 in 113 groups, 1,356 logic (2.16% of 62,876), largest distance 172.1 um; unchanged in 10 stage databases | `make spare-cells` |
+| Spare cells | at least 1% of the cells, every point within 200 um of a group | 1,921 in 113 groups, 1,356 logic (2.16% of 62,857), largest distance 172.1 um; unchanged in 10 stage databases | `make spare-cells` |
 | `REVISION` | read back on the RTL and the final netlist | 0x0200 from 16 pairs side by side; read in the bench and the gate simulation | sign-off bench and gatesim, `make revision-pairs` |
 
 ### Closed
@@ -85,7 +85,7 @@ at commit 06055dc, and the release 1.2 figures come from 583ef16.
 - Specification, interface, review table, reference model and its cases.
 - Complete RTL at full size, the testbench with twelve runs, coverage.
 - The five repairs at the pins, each with a bench phase that fails on
-  release 1.2's RTL (06055dc) and passes on the candidate
+  release 1.2's RTL (06055dc) and passes on release 2.0
   (runs/release_2_0.rst).
 - Mutants over the bars in the release 2.0 draw; the skip twins fill all
   ten skip entries. Survivors are listed with what is known
@@ -105,27 +105,25 @@ at commit 06055dc, and the release 1.2 figures come from 583ef16.
   ci` start (`make tools`).
 - The project's own checks, each seen to fail on a bad input and each run by
   `make signoff`.
+- Release 2.0's layout: DRC clean, every clock buffer within the fanout limit
+  (the `irq` register on its own copy of a full level-4 buffer), setup and
+  hold met in every mode and corner with and without fill, hand-off views
+  made and read back (`make views`, `make views-bad`).
+- Merges of four judged at 2 cycles per hit with `hl_busy` low.
 
 ### Open
 
-- Release 2.0 is not signed off: the DRC marker TM2.bR (the top TopMetal2
-  VSS strap of the core grid 4.68 um from the VSS core ring) and the fanout
-  of 9 on one clock buffer. Both causes are mended in the flow on main,
-  after the candidate: the strap offset (`flow/pdn.tcl`, tried through the
-  floorplan stage: the strap now 5.68 um from the ring) and the `irq`
-  register's clock, which took a ninth load on a buffer that drives eight
-  (`flow/cts_repair.tcl`, tried through the clock tree stage: one level up
-  instead of two). No full run of them has been made, so their effect on the
-  `irq` output's setup and on the grid is not known.
 - The routing check counts the TopMetal2 bond pads against the top signal
-  layer ('tool:' row); `make signal-layers` stands in. The release bars
-  (`--release`) therefore end `SIGNOFF FAIL`.
-- Hand-off views (`make views`) were not made from the candidate; the
-  integration guide's view list refers to release 1.2's.
+  layer ('tool:' row, tried again on release 2.0); `make signal-layers`
+  stands in. The release bars (`--release`) were not run on release 2.0;
+  with that row they end `SIGNOFF FAIL`.
+- Release 1.2's `[frozen]` check holds Cont, Via4 and TopVia1 to TopMetal2
+  but not Metal5: three clock roots' Metal5 wires were written again with
+  the same shapes, which the check counts as new wires
+  (runs/release_1_2.rst).
 - Mutant survivors 21, 28, 98 and 109 are weaknesses of the bench: no run
   shows them and no proof says that they change nothing
   (doc/verification.rst).
-- Merges of four are printed at 2.000 cycles per hit but not judged.
 - When the hits and their erases fall in one map bank, the chip runs at
   about one hit every four cycles (15,920 cycles for 4,000 hits; doc/spec.rst).
 - The SPI loses a frame at `hl_clk` below about 4.4 MHz when `cs_n` rises
