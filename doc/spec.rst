@@ -394,11 +394,12 @@ previous tail to its slot. A merge of k clusters splices their lists into R's
 
 The table controller takes joins and the streamer's header reads from one
 in-order queue of at least eight entries, so the hit pipeline does not stall
-on merges and a close always sees every earlier join. It does one action per
-cycle: a write-back, a fill, a splice, an append or a header. It keeps five
-table entries in flops, so the clusters that a merge joins are normally still
-cached when the merging hit arrives, and a run of hits that join one cluster
-needs no SRAM read.
+on merges and a close always sees every earlier join. In each cycle it makes
+one access to ``u_ctab`` (a new entry, a header read, a write-back or a fill)
+and one step of the operation at the head of the queue (a splice, an append
+or a cached header). It keeps five table entries in flops, so the clusters
+that a merge joins are normally still cached when the merging hit arrives,
+and a run of hits that join one cluster needs no SRAM read.
 
 .. list-table:: Table cache
    :header-rows: 1
@@ -407,8 +408,8 @@ needs no SRAM read.
      - Cache
      - ``u_ctab``
    * - new cluster
-     - takes the spare way, unless the head operation needs it or a
-       write-back has just emptied it for a fill
+     - takes the spare way, unless the head or an operation up to the one
+       being filled needs it, or a write-back has just emptied it for a fill
      - one write in the hit's write slot: the entry itself, which leaves the
        copy clean, or the write-back of the dirty way it displaces, which
        leaves the copy dirty. An entry that cannot take the spare way is
@@ -416,10 +417,10 @@ needs no SRAM read.
    * - join queued
      - its root becomes the most recently used way
      -
-   * - root missing at the head of the queue
+   * - root missing in one of the first four operations of the queue
      - filled into the spare way, after its write-back when it is dirty.
-       The macro output is written straight into the way, and the queue
-       waits until it is there.
+       The macro output is written straight into the way, and the
+       operations that need it wait until it is there.
      - one read, and one write for a dirty spare way
    * - splice
      - frees the merged root's way, marks the survivor dirty
@@ -431,11 +432,20 @@ needs no SRAM read.
      - none
      - one read
 
+The controller fills the missing roots of the first four operations of the
+queue in queue order, so the write-back and fill of one join run on the macro
+while the join ahead of it waits for its fill or its link slot. A run of joins whose roots
+have left the cache thus costs two macro cycles per join, the hit slot's two.
+A fill in flight already answers to its root in the lookups, so a root is
+never filled twice.
+
 The spare way is chosen one cycle ahead from the registered cache state. It
 is a free way, else the least recently used clean way, else the least recently
-used dirty way, and never a way that the head operation needs or that a fill
-is using. It is checked once more against the head operation in the cycle
-that uses it. Every decision of the controller is thus made from flops, and
+used dirty way, and never a way that a fill is using. It avoids the ways that
+the first four operations need while another way is left, and never takes
+one that the head operation needs. In the cycle that uses it, it is checked
+once more against the ways of the head and of every operation up to the one
+being filled. Every decision of the controller is thus made from flops, and
 no decision waits for the macro output of the same cycle. The use order is
 kept as one bit per pair of ways.
 
@@ -451,11 +461,15 @@ are busy with the hit anyway, and the streamer keeps every read cycle. A merge
 of k therefore takes 2k cycles of the controller, which a merge of four just
 fits within its five hits.
 
-The operation at the head of the queue is held in its own register, loaded
-from the queue's next entry on a pop and from the pushed operation when the
-queue runs empty, so the cache lookup starts at a flop rather than behind a
-16-way read of the queue. An assertion (``a_head_op``) holds the register to
-the queue's head whenever the queue is not empty.
+A header is answered in the order asked. A cached header waits until no
+header read is in flight, since a read returns two cycles after it starts.
+
+The first four operations of the queue are held in their own registers,
+each loaded from the one behind it on a pop (the fourth from the queue's fifth
+entry) and from the pushed operation when the queue holds fewer, so the cache
+lookups start at a flop rather than behind a 16-way read of the queue. An
+assertion (``a_head_op``) holds the registers to the queue's first four
+entries whenever the queue holds them.
 
 Hit store
 ~~~~~~~~~
@@ -502,9 +516,11 @@ Each macro port does at most one access per cycle. In a two-cycle slot:
 Every single-port memory of the store and the table is busy for at most two
 accesses per hit, which is one hit per two cycles at full rate. A merge of
 clusters that are still cached costs no table access and saves k-1 header
-reads later. A root that has left the cache costs a fill, and a write-back
-when the spare way is dirty, and these cycles are won back only while hits
-pause. While no hit arrives, the streamer uses both cycles of the slot and reads one
+reads later. A join whose root has left the cache costs a fill, and a
+write-back when the spare way is dirty, which are the two cycles of its own
+hit slot. Per cluster of m hits that is at most one new entry, m-1 fills, m-1
+write-backs and one header read, 2m accesses in the 2m cycles of its hits.
+While no hit arrives, the streamer uses both cycles of the slot and reads one
 member per cycle.
 
 Closing and streaming

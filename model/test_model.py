@@ -219,7 +219,7 @@ def test_read_only_registers():
     clusterer.write_register(model.REG_REVISION, 0xFFFF)
     clusterer.write_register(model.REG_CONTROL, model.CORE_RESET)
     assert clusterer.read_register(model.REG_ID) == 0x4843
-    assert clusterer.read_register(model.REG_REVISION) == 0x0200
+    assert clusterer.read_register(model.REG_REVISION) == 0x0201
 
 
 def main():

@@ -53,7 +53,7 @@ module spi_regs (
     localparam logic [15:0] CHIP_ID = 16'h4843;
 
     // Major and minor revision of the metal layers
-    localparam logic [15:0] REVISION = 16'h0200;
+    localparam logic [15:0] REVISION = 16'h0201;
 
     // Counters in address order: drop, late, link error, cluster, forced
     localparam int COUNTERS = 5;

@@ -75,26 +75,56 @@ module table_ctrl
         end
     end
 
-    // Head of the queue, kept in its own register, so that the operation starts the cycle at a
-    // flop rather than behind the 16-way read of the queue
-    table_op_t head_op;
-    table_op_t next_op;
+    // First four entries of the queue, kept in their own registers, so that the lookups start the
+    // cycle at a flop rather than behind the 16-way read of the queue
+    localparam int LOOK = 4;
 
-    assign next_op = queue[head_ptr + 1'b1];
+    table_op_t [LOOK-1:0] window;
+    logic [LOOK-1:0]      window_valid;
+    table_op_t            behind_window;
+
+    assign behind_window = queue[head_ptr + QUEUE_BITS'(LOOK)];
 
     always_ff @(posedge clk) begin
         if (pop) begin
-            head_op <= (push_valid & (count == 5'd1)) ? push_op : next_op;
-        end else if (push_valid & (count == 5'd0)) begin
-            head_op <= push_op;
+            for (int k = 0; k < LOOK; k++) begin
+                if (k < LOOK - 1) begin
+                    window[k] <= (count > 5'(k + 1)) ? window[k+1] : push_op;
+                end else begin
+                    window[k] <= (count > 5'(k + 1)) ? behind_window : push_op;
+                end
+            end
+        end else if (push_valid) begin
+            for (int k = 0; k < LOOK; k++) begin
+                if (count == 5'(k)) begin
+                    window[k] <= push_op;
+                end
+            end
         end
     end
 
-    // The head register holds the queue's head entry whenever the queue is not empty
-    a_head_op: assert property (@(posedge clk) disable iff (!rst_n) (count != 5'd0) |-> (head_op == queue[head_ptr]));
+    always_comb begin
+        for (int k = 0; k < LOOK; k++) begin
+            window_valid[k] = count > 5'(k);
+        end
+    end
 
-    assign op       = head_op;
-    assign op_valid = count != 5'd0;
+    // The window registers hold the queue's first entries whenever the queue holds them
+    logic window_match;
+
+    always_comb begin
+        window_match = 1'b1;
+        for (int k = 0; k < LOOK; k++) begin
+            if ((count > 5'(k)) && (window[k] != queue[head_ptr + QUEUE_BITS'(k)])) begin
+                window_match = 1'b0;
+            end
+        end
+    end
+
+    a_head_op: assert property (@(posedge clk) disable iff (!rst_n) window_match);
+
+    assign op       = window[0];
+    assign op_valid = window_valid[0];
     assign info     = op.info;
 
     // Cache of the last roots created or touched by joins. A new cluster's entry goes straight into
@@ -136,72 +166,136 @@ module table_ctrl
     logic [LABEL_BITS-1:0] read2_label;
     logic                  capture_clk;
     entry_t                read_entry;
-    logic                  fill_pending;
 
     // A fill goes from the macro output straight into its way flops and is looked up from the
-    // next cycle on. Every operation waits for it, so no decision depends on the macro output.
-    assign fill_pending = read1_way != '0;
-
-    // Look up the roots the head operation needs
-    logic [3:0]                  need_valid;
-    logic [3:0][LABEL_BITS-1:0]  need_tag;
-    logic [3:0][WAYS-1:0]        need_hit;
-    logic [3:0]                  need_missing;
-    logic [WAYS-1:0]             root_hit;
-    logic                        root_cached;
-    logic                        missing;
-    logic [LABEL_BITS-1:0]       missing_tag;
-    logic [2:0]                  splice_first;
-    logic                        splicing;
-    logic [WAYS-1:0]             splice_hit;
-    logic [WAYS-1:0]             held;
+    // next cycle on. While it is in flight its way already answers to its root, so no second fill
+    // starts for that root, and every operation that needs the root waits for it.
+    logic [WAYS-1:0]                 way_present;
+    logic [WAYS-1:0][LABEL_BITS-1:0] way_label;
 
     always_comb begin
-        need_valid[0] = op.kind == OP_JOIN;
-        need_tag[0]   = op.root;
-        for (int k = 0; k < 3; k++) begin
-            need_valid[k+1] = (op.kind == OP_JOIN) & info.valid[k] & ~merged_done[k];
-            need_tag[k+1]   = info.label[k];
+        for (int w = 0; w < WAYS; w++) begin
+            way_present[w] = way_valid[w] | read1_way[w];
+            way_label[w]   = read1_way[w] ? read1_label : way_tag[w];
         end
-        for (int k = 0; k < 4; k++) begin
-            for (int w = 0; w < WAYS; w++) begin
-                need_hit[k][w] = way_valid[w] & (way_tag[w] == need_tag[k]);
-            end
-            need_missing[k] = need_valid[k] & (need_hit[k] == '0);
-        end
-        root_hit    = need_hit[0];
-        root_cached = root_hit != '0;
-        missing     = need_missing != '0;
-        missing_tag = need_missing[0] ? need_tag[0]
-                    : need_missing[1] ? need_tag[1]
-                    : need_missing[2] ? need_tag[2] : need_tag[3];
+    end
 
-        splice_first[0] = need_valid[1];
-        splice_first[1] = need_valid[2] & ~need_valid[1];
-        splice_first[2] = need_valid[3] & ~need_valid[2] & ~need_valid[1];
-        splicing        = need_valid[3:1] != '0;
+    // Look up the roots of the first four operations: the root of each, and the merged roots of
+    // each join, less those the head has already spliced
+    logic [LOOK-1:0][3:0]                 need_valid;
+    logic [LOOK-1:0][3:0][LABEL_BITS-1:0] need_tag;
+    logic [LOOK-1:0][3:0][WAYS-1:0]       need_hit;
+    logic [LOOK-1:0][3:0]                 need_missing;
+    logic [LOOK-1:0]                      op_missing;
+    logic [LOOK-1:0]                      op_waiting;
+    logic [LOOK-1:0][WAYS-1:0]            op_held;
+
+    always_comb begin
+        for (int k = 0; k < LOOK; k++) begin
+            need_valid[k][0] = window_valid[k];
+            need_tag[k][0]   = window[k].root;
+            for (int j = 0; j < 3; j++) begin
+                need_valid[k][j+1] = window_valid[k] & (window[k].kind == OP_JOIN) & window[k].info.valid[j]
+                                   & ~((k == 0) & merged_done[j]);
+                need_tag[k][j+1]   = window[k].info.label[j];
+            end
+            op_missing[k] = 1'b0;
+            op_waiting[k] = 1'b0;
+            op_held[k]    = '0;
+            for (int j = 0; j < 4; j++) begin
+                for (int w = 0; w < WAYS; w++) begin
+                    need_hit[k][j][w] = way_present[w] & (way_label[w] == need_tag[k][j]);
+                end
+                need_missing[k][j] = need_valid[k][j] & (need_hit[k][j] == '0);
+                if (need_valid[k][j]) begin
+                    op_held[k]    = op_held[k] | need_hit[k][j];
+                    op_waiting[k] = op_waiting[k] | ((need_hit[k][j] & read1_way) != '0);
+                end
+            end
+
+            // Only joins fill; a header of a root that is not cached is read instead
+            op_missing[k] = (window[k].kind == OP_JOIN) & (need_missing[k] != '0);
+        end
+    end
+
+    // The head operation
+    logic [WAYS-1:0] root_hit;
+    logic            root_cached;
+    logic            head_ready;
+    logic [2:0]      splice_first;
+    logic            splicing;
+    logic [WAYS-1:0] splice_hit;
+
+    always_comb begin
+        root_hit    = need_hit[0][0];
+        root_cached = root_hit != '0;
+        head_ready  = op_valid & ~op_missing[0] & ~op_waiting[0];
+
+        splice_first[0] = need_valid[0][1];
+        splice_first[1] = need_valid[0][2] & ~need_valid[0][1];
+        splice_first[2] = need_valid[0][3] & ~need_valid[0][2] & ~need_valid[0][1];
+        splicing        = need_valid[0][3:1] != '0;
         splice_hit      = '0;
         for (int k = 0; k < 3; k++) begin
             if (splice_first[k]) begin
-                splice_hit = splice_hit | need_hit[k+1];
+                splice_hit = splice_hit | need_hit[0][k+1];
             end
         end
+    end
 
-        // Hold every way the head operation reads, a header's root included
-        held = '0;
-        if (op_valid) begin
-            held = root_hit;
-            for (int k = 1; k < 4; k++) begin
-                if (need_valid[k]) begin
-                    held = held | need_hit[k];
+    // Fill target: the first of the four operations with a missing root, and its first missing
+    // root. Filling for the operations behind the head lets the fills and write-backs of a run of
+    // joins outside the cache follow each other on the macro while the head waits for its fill or
+    // its link slot.
+    logic [LOOK-1:0]       target;
+    logic [LOOK-1:0]       target_reach;
+    logic [LABEL_BITS-1:0] missing_tag;
+
+    always_comb begin
+        for (int k = 0; k < LOOK; k++) begin
+            target[k] = op_missing[k];
+            for (int j = 0; j < k; j++) begin
+                target[k] = target[k] & ~op_missing[j];
+            end
+        end
+        for (int k = 0; k < LOOK; k++) begin
+            target_reach[k] = 1'b0;
+            for (int j = k; j < LOOK; j++) begin
+                target_reach[k] = target_reach[k] | target[j];
+            end
+        end
+        missing_tag = '0;
+        for (int k = LOOK - 1; k >= 0; k--) begin
+            if (target[k]) begin
+                for (int j = 3; j >= 0; j--) begin
+                    if (need_missing[k][j]) begin
+                        missing_tag = need_tag[k][j];
+                    end
                 end
             end
         end
     end
 
+    // Ways held: those of the head and of every operation up to the fill target are never the
+    // spare, and the spare avoids those of all four while it can
+    logic [WAYS-1:0] held;
+    logic [WAYS-1:0] held_window;
+
+    always_comb begin
+        held        = op_held[0];
+        held_window = op_held[0];
+        for (int k = 1; k < LOOK; k++) begin
+            if (target_reach[k]) begin
+                held = held | op_held[k];
+            end
+            held_window = held_window | op_held[k];
+        end
+    end
+
     // Spare way, chosen a cycle ahead from registered state: a free way, else the least recently
-    // used clean way, else the least recently used dirty way. It is checked again against the head
-    // operation when it is used, and a new entry that cannot take it goes to the macro instead.
+    // used clean way, else the least recently used dirty way, among the ways that none of the four
+    // operations needs, else among those the head does not need. It is checked again against the
+    // held ways when it is used, and a new entry that cannot take it goes to the macro instead.
     logic [WAYS-1:0] spare;
     logic [WAYS-1:0] spare_next;
     logic            spare_ok;
@@ -213,15 +307,17 @@ module table_ctrl
     assign spare_dirty = (spare & way_valid & way_dirty) != '0;
 
     always_comb begin
+        logic [WAYS-1:0] unused;
         logic [WAYS-1:0] avail;
         logic [WAYS-1:0] free;
         logic [WAYS-1:0] clean;
         logic [WAYS-1:0] first_free;
         logic [WAYS-1:0] oldest_clean;
         logic [WAYS-1:0] oldest_avail;
-        avail = ~held & ~read1_way & ~(spare_used ? spare : '0);
-        free  = avail & ~way_valid;
-        clean = avail & way_valid & ~way_dirty;
+        unused = ~read1_way & ~(spare_used ? spare : '0);
+        avail  = ((unused & ~held_window) != '0) ? (unused & ~held_window) : (unused & ~op_held[0]);
+        free   = avail & ~way_valid;
+        clean  = avail & way_valid & ~way_dirty;
         for (int i = 0; i < WAYS; i++) begin
             first_free[i]   = free[i];
             oldest_clean[i] = clean[i];
@@ -237,55 +333,63 @@ module table_ctrl
         spare_next = (free != '0) ? first_free : (clean != '0) ? oldest_clean : oldest_avail;
     end
 
-    // A new entry takes the spare way unless the head operation holds it or a write-back has just
-    // emptied it for a fill. New entries would otherwise take every way that write-backs empty
-    // while hits keep starting clusters.
+    // A new entry takes the spare way unless the head operation or one up to the fill target needs
+    // it, or a write-back has just emptied it for a fill. New entries would otherwise take every way that write-backs
+    // empty while hits keep starting clusters.
     logic insert;
 
     assign insert = new_valid & spare_ok & ~emptied;
 
-    // One action per cycle on the table macro
-    typedef enum logic [2:0] {
-        ACT_NONE,
-        ACT_WRITE_BACK,
-        ACT_FILL,
-        ACT_SPLICE,
-        ACT_APPEND,
-        ACT_HEADER_CACHED,
-        ACT_HEADER_READ
-    } action_t;
+    // Two actions per cycle: one access to the table macro, and one step of the head operation.
+    // The macro serves a new entry first, then the header read of an uncached root at the head,
+    // then the write-back or fill of the fill target.
+    typedef enum logic [1:0] {
+        MEM_NONE,
+        MEM_WRITE_BACK,
+        MEM_FILL,
+        MEM_HEADER_READ
+    } mem_action_t;
 
-    action_t action;
+    typedef enum logic [1:0] {
+        STEP_NONE,
+        STEP_SPLICE,
+        STEP_APPEND,
+        STEP_HEADER_CACHED
+    } step_t;
 
-    // A new entry owns the macro in its cycle. Splices and appends wait for the cycle before a
-    // write cycle, so that their link write meets the hit's record write and the streamer keeps
-    // every read cycle of u_next.
+    mem_action_t mem_action;
+    step_t       step;
+
     always_comb begin
-        action = ACT_NONE;
-        if (op_valid & ~fill_pending) begin
-            if (op.kind == OP_JOIN) begin
-                if (missing) begin
-                    if (~new_valid & spare_ok) begin
-                        action = spare_dirty ? ACT_WRITE_BACK : ACT_FILL;
-                    end
-                end else if (~link_slot) begin
-                    action = ACT_NONE;
-                end else if (splicing) begin
-                    action = ACT_SPLICE;
-                end else begin
-                    action = ACT_APPEND;
-                end
-            end else if (root_cached) begin
-                action = read2_header ? ACT_NONE : ACT_HEADER_CACHED;
-            end else if (~new_valid) begin
-                action = ACT_HEADER_READ;
+        mem_action = MEM_NONE;
+        if (~new_valid) begin
+            if (op_valid & (op.kind == OP_HEADER) & ~root_cached) begin
+                mem_action = MEM_HEADER_READ;
+            end else if ((target != '0) & spare_ok) begin
+                mem_action = spare_dirty ? MEM_WRITE_BACK : MEM_FILL;
             end
         end
     end
 
-    assign pop         = (action == ACT_APPEND) | (action == ACT_HEADER_CACHED) | (action == ACT_HEADER_READ);
-    assign splice_mark = (action == ACT_SPLICE) ? splice_first : 3'b000;
-    assign spare_used  = insert | (action == ACT_FILL);
+    // Splices and appends wait for the cycle before a write cycle, so that their link write meets
+    // the hit's record write and the streamer keeps every read cycle of u_next. A cached header
+    // waits until no header read is in flight, so that headers leave in the order asked.
+    always_comb begin
+        step = STEP_NONE;
+        if (head_ready) begin
+            if (op.kind == OP_JOIN) begin
+                if (link_slot) begin
+                    step = splicing ? STEP_SPLICE : STEP_APPEND;
+                end
+            end else if (root_cached & ~read1_header & ~read2_header) begin
+                step = STEP_HEADER_CACHED;
+            end
+        end
+    end
+
+    assign pop         = (step == STEP_APPEND) | (step == STEP_HEADER_CACHED) | (mem_action == MEM_HEADER_READ);
+    assign splice_mark = (step == STEP_SPLICE) ? splice_first : 3'b000;
+    assign spare_used  = insert | (mem_action == MEM_FILL);
 
     // Keep the spare way after a write-back, because the fill goes into it
     always_ff @(posedge clk or negedge rst_n) begin
@@ -293,10 +397,10 @@ module table_ctrl
             spare   <= '0;
             emptied <= 1'b0;
         end else begin
-            if (action != ACT_WRITE_BACK) begin
+            if (mem_action != MEM_WRITE_BACK) begin
                 spare <= spare_next;
             end
-            emptied <= action == ACT_WRITE_BACK;
+            emptied <= mem_action == MEM_WRITE_BACK;
         end
     end
 
@@ -322,7 +426,7 @@ module table_ctrl
     // Table macro port
     logic write_back;
 
-    assign write_back = (action == ACT_WRITE_BACK) | (insert & spare_dirty);
+    assign write_back = (mem_action == MEM_WRITE_BACK) | (insert & spare_dirty);
 
     always_comb begin
         ctab_men  = new_valid;
@@ -333,17 +437,17 @@ module table_ctrl
         if (write_back) begin
             ctab_addr = 6'(spare_tag);
         end
-        case (action)
-            ACT_WRITE_BACK: begin
+        case (mem_action)
+            MEM_WRITE_BACK: begin
                 ctab_men = 1'b1;
                 ctab_wen = 1'b1;
             end
-            ACT_FILL: begin
+            MEM_FILL: begin
                 ctab_men  = 1'b1;
                 ctab_ren  = 1'b1;
                 ctab_addr = 6'(missing_tag);
             end
-            ACT_HEADER_READ: begin
+            MEM_HEADER_READ: begin
                 ctab_men = 1'b1;
                 ctab_ren = 1'b1;
             end
@@ -360,16 +464,16 @@ module table_ctrl
             read2_valid  <= 1'b0;
             read2_header <= 1'b0;
         end else begin
-            read1_valid  <= (action == ACT_FILL) | (action == ACT_HEADER_READ);
-            read1_header <= action == ACT_HEADER_READ;
-            read1_way    <= (action == ACT_FILL) ? spare : '0;
+            read1_valid  <= (mem_action == MEM_FILL) | (mem_action == MEM_HEADER_READ);
+            read1_header <= mem_action == MEM_HEADER_READ;
+            read1_way    <= (mem_action == MEM_FILL) ? spare : '0;
             read2_valid  <= read1_valid;
             read2_header <= read1_header;
         end
     end
 
     always_ff @(posedge clk) begin
-        read1_label <= (action == ACT_FILL) ? missing_tag : op.root;
+        read1_label <= (mem_action == MEM_FILL) ? missing_tag : op.root;
         read2_label <= read1_label;
     end
 
@@ -385,7 +489,7 @@ module table_ctrl
     end
 
     // Header responses, from the macro or from the cache
-    assign header_valid = read2_header | (action == ACT_HEADER_CACHED);
+    assign header_valid = read2_header | (step == STEP_HEADER_CACHED);
     assign header_root  = read2_header ? read2_label : op.root;
     assign header_head  = read2_header ? read_entry.head : root_entry.head;
     assign header_count = read2_header ? read_entry.count : root_entry.count;
@@ -398,11 +502,11 @@ module table_ctrl
 
     // First times lie within half the time range of each other, so the sign decides
     assign first_gap = other_entry.first - root_entry.first;
-    assign joining   = (action == ACT_SPLICE) | (action == ACT_APPEND);
+    assign joining   = (step == STEP_SPLICE) | (step == STEP_APPEND);
 
     always_comb begin
         joined_entry = root_entry;
-        if (action == ACT_SPLICE) begin
+        if (step == STEP_SPLICE) begin
             joined_entry.tail  = other_entry.tail;
             joined_entry.count = root_entry.count + other_entry.count;
             if (first_gap[TIME_BITS-1]) begin
@@ -424,29 +528,29 @@ module table_ctrl
 
     always_ff @(posedge clk) begin
         link_addr <= root_entry.tail;
-        link_data <= (action == ACT_SPLICE) ? {1'b0, other_entry.head} : {info.no_erase, op.slot};
+        link_data <= (step == STEP_SPLICE) ? {1'b0, other_entry.head} : {info.no_erase, op.slot};
     end
 
-    // Ways emptied or dirtied by the action
+    // Ways emptied or dirtied by the macro access and the step
     logic [WAYS-1:0] emptying;
     logic [WAYS-1:0] dirtying;
 
     always_comb begin
         emptying = '0;
         dirtying = '0;
-        case (action)
-            ACT_WRITE_BACK, ACT_FILL: begin
-                emptying = spare;
-            end
-            ACT_SPLICE: begin
-                emptying = splice_hit;
+        if ((mem_action == MEM_WRITE_BACK) | (mem_action == MEM_FILL)) begin
+            emptying = spare;
+        end
+        case (step)
+            STEP_SPLICE: begin
+                emptying = emptying | splice_hit;
                 dirtying = root_hit;
             end
-            ACT_APPEND: begin
+            STEP_APPEND: begin
                 dirtying = root_hit;
             end
-            ACT_HEADER_CACHED: begin
-                emptying = root_hit;
+            STEP_HEADER_CACHED: begin
+                emptying = emptying | root_hit;
             end
             default: begin
             end
@@ -461,7 +565,7 @@ module table_ctrl
 
     always_comb begin
         for (int w = 0; w < WAYS; w++) begin
-            push_hit[w] = way_valid[w] & (way_tag[w] == push_op.root);
+            push_hit[w] = way_present[w] & (way_label[w] == push_op.root);
         end
         if (insert) begin
             touch = spare;
@@ -528,7 +632,7 @@ module table_ctrl
 
     always_comb begin
         for (int w = 0; w < WAYS; w++) begin
-            new_hit[w] = (way_valid[w] | read1_way[w]) & ((read1_way[w] ? read1_label : way_tag[w]) == new_root);
+            new_hit[w] = way_present[w] & (way_label[w] == new_root);
         end
     end
 
