@@ -27,7 +27,7 @@ module hitclust_tb;
 
   // Register values and fields
   localparam logic [15:0] CHIP_ID       = 16'h4843;
-  localparam logic [15:0] REVISION      = 16'h0200;
+  localparam logic [15:0] REVISION      = 16'h0201;
   localparam logic [15:0] CORE_RESET    = 16'h0001;
   localparam logic [15:0] FLUSH         = 16'h0002;
   localparam logic [15:0] BIST_START    = 16'h0004;
@@ -196,6 +196,7 @@ module hitclust_tb;
   longint busy_fall_deadline = 0;
   longint busy_cycles = 0;
   longint busy_rises = 0;
+  longint busy_high_cycles [$];
   bit     irq_seen = 1'b0;
 
   // Upstream state
@@ -224,6 +225,7 @@ module hitclust_tb;
   bit          recording = 1'b0;
   int unsigned sent_hits [logic [25:0]];
   longint      sent_count = 0;
+  longint      hit_cycles [$];
   longint      total_sent = 0;
   longint      first_beat_cycle = -1;
   longint      last_beat_cycle = 0;
@@ -237,6 +239,7 @@ module hitclust_tb;
   longint      link_idle = 0;
   bit          ready_hold = 1'b0;
   bit          ready_jitter = 1'b0;
+  bit          ready_sparse = 1'b0;
   longint      pause_left = 0;
   longint      jitter_left = 0;
   longint      pause_marks [$];
@@ -383,6 +386,7 @@ module hitclust_tb;
     // Count hl_busy during recorded traffic
     if (recording && first_beat_cycle >= 0 && busy_now) begin
       busy_cycles++;
+      busy_high_cycles.push_back(cycle);
       if (!busy_before) busy_rises++;
     end
   endtask
@@ -395,6 +399,7 @@ module hitclust_tb;
     if (recording) begin
       sent_hits[hit_key(beat0, beat1)]++;
       sent_count++;
+      hit_cycles.push_back(cycle);
       last_beat_cycle = cycle;
     end
   endtask
@@ -568,6 +573,10 @@ module hitclust_tb;
         ready_state = xorshift(ready_state);
         if (ready_state[4:0] == 5'd0) jitter_left = 64'(ready_state[7:6]) + 1;
       end
+    end else if (ready_sparse) begin
+      // Low in one cycle in ten, at random
+      ready_state = xorshift(ready_state);
+      if (ready_state % 10 == 0) ready = 1'b0;
     end
     cl_ready = ready;
     ready_history[2'(link_cycle)] = ready;
@@ -888,10 +897,12 @@ module hitclust_tb;
     clear_received();
     sent_hits.delete();
     sent_count = 0;
+    hit_cycles.delete();
     first_beat_cycle = -1;
     last_beat_cycle = 0;
     busy_cycles = 0;
     busy_rises = 0;
+    busy_high_cycles.delete();
     recording = 1'b1;
   endtask
 
@@ -1246,6 +1257,7 @@ module hitclust_tb;
     if (pauses_done < 3) fail($sformatf("only %0d cl_ready pauses during the case", pauses_done));
     check_read(REG_FORCED_COUNT, 16'h0000, "FORCED_COUNT after cl_ready pauses");
     close_order();
+    aged_close_order();
   endtask
 
   // Wait for the BIST_DONE interrupt that follows the last BIST_START
@@ -2008,6 +2020,139 @@ module hitclust_tb;
     check_rate(what, 1'b1);
   endtask
 
+  // Tracks side by side: hits go to the tracks in turn, one tick apart, each one row below the last hit of its
+  // track, so every hit joins its track's cluster. With more tracks than the table cache has ways, most joins
+  // find their root outside the cache. Every TRACK_LENGTH hits a track starts a new cluster TRACK_STEP rows on,
+  // and with WINDOW at twice the track count plus 10 the old one ages out soon after.
+
+  localparam int TRACK_HITS       = 4000;
+  localparam int TRACK_LENGTH     = 25;
+  localparam int TRACK_STEP       = 28;
+  localparam int TRACK_SETS       = 7;
+  localparam int TRACK_COUNTS [TRACK_SETS] = '{5, 6, 8, 12, 16, 18, 20};
+  localparam int TRACK_BUSY_SLACK = 4;
+
+  function automatic int track_column(input int track);
+    return 4 + 12 * track;
+  endfunction
+
+  function automatic int track_row(input int position);
+    return 10 + TRACK_STEP * ((position / TRACK_LENGTH) % 8) + position % TRACK_LENGTH;
+  endfunction
+
+  // Around each boundary the old clusters of all tracks stay open until hit 2 * tracks + 11 after it, so with
+  // twice the track count at the label limit hl_busy may rise there and nowhere else. The old clusters keep
+  // their labels while their members stream out, so each window runs one track length past the last close.
+  task automatic check_boundary_busy(input string what, input int tracks);
+    bit     near_boundary [];
+    int     period;
+    int     last;
+    int     hit;
+    longint traffic_busy;
+    longint busy_outside;
+    longint first_outside;
+    int     first_outside_hit;
+    longint slow_hits;
+
+    if (sent_count == 0 || hit_cycles.size() != sent_count) begin
+      report_problem($sformatf("%s: %0d hit cycles recorded for %0d hits", what, hit_cycles.size(), sent_count));
+      return;
+    end
+
+    // Hits from each boundary to the release of its old clusters. The slack covers the hits in flight that
+    // hl_busy counts and the two frames the upstream takes to act on it.
+    period = tracks * TRACK_LENGTH;
+    last = 2 * tracks + 12 + TRACK_LENGTH;
+    near_boundary = new[sent_count];
+    for (int first = 0; first < sent_count; first += period)
+      for (int i = first - TRACK_BUSY_SLACK; i <= first + last + TRACK_BUSY_SLACK; i++)
+        if (i >= 0 && i < sent_count) near_boundary[i] = 1'b1;
+
+    // Each busy cycle holds the hit whose second beat follows it
+    traffic_busy = 0;
+    busy_outside = 0;
+    first_outside = -1;
+    first_outside_hit = 0;
+    hit = 0;
+    foreach (busy_high_cycles[i]) begin
+      if (busy_high_cycles[i] > last_beat_cycle) break;
+      while (hit_cycles[hit] <= busy_high_cycles[i]) hit++;
+      traffic_busy++;
+      if (!near_boundary[hit]) begin
+        busy_outside++;
+        if (first_outside < 0) begin
+          first_outside = busy_high_cycles[i];
+          first_outside_hit = hit;
+        end
+      end
+    end
+
+    // Away from the boundaries every hit follows the one before by one frame
+    slow_hits = 0;
+    for (int i = 1; i < sent_count; i++)
+      if (!near_boundary[i] && hit_cycles[i] - hit_cycles[i - 1] != 2) slow_hits++;
+
+    $display("[%0d] %s: %s: hits from %0d before to %0d after each of %0d boundaries, %0d cycles over two per hit, hl_busy high in %0d cycles up to the last hit, %0d of them outside, %0d hits outside later than two cycles after the hit before",
+             cycle, test_name, what, TRACK_BUSY_SLACK, last + TRACK_BUSY_SLACK, (sent_count + period - 1) / period,
+             last_beat_cycle - first_beat_cycle + 1 - 2 * sent_count, traffic_busy, busy_outside, slow_hits);
+    if (busy_outside != 0)
+      report_problem($sformatf("%s: hl_busy high in %0d cycles away from the cluster boundaries, first at cycle %0d before hit %0d, %0d hits after boundary %0d",
+                               what, busy_outside, first_outside, first_outside_hit, first_outside_hit % period,
+                               first_outside_hit / period));
+    if (slow_hits != 0)
+      report_problem($sformatf("%s: %0d hits away from the cluster boundaries left later than two cycles after the hit before",
+                               what, slow_hits));
+  endtask
+
+  task automatic track_joins(input int tracks, input bit full_rate);
+    logic [31:0] members [$];
+    logic [13:0] start;
+    logic [15:0] labels;
+    logic [15:0] peak_labels;
+    int          hit;
+    int          length;
+    longint      cycles;
+    string       what;
+
+    what = $sformatf("%0d tracks", tracks);
+    enter_phase($sformatf("%0d tracks side by side, WINDOW %0d", tracks, 2 * tracks + 10));
+    spi_write(REG_WINDOW, 16'(2 * tracks + 10));
+    begin_recording();
+
+    // Hit n goes to track n mod tracks as its hit n / tracks
+    start = 14'h0100;
+    for (int n = 0; n < TRACK_HITS; n++)
+      queue_pixel(track_column(n % tracks), track_row(n / tracks), start + 14'(n), 10'(n));
+
+    // One cluster per track and TRACK_LENGTH hits, the last one of each track cut short
+    for (int track = 0; track < tracks; track++) begin
+      length = (TRACK_HITS - track + tracks - 1) / tracks;
+      for (int first = 0; first < length; first += TRACK_LENGTH) begin
+        members.delete();
+        for (int position = first; position < first + TRACK_LENGTH && position < length; position++) begin
+          hit = position * tracks + track;
+          members.push_back(member_word(track_column(track), track_row(position), 10'(hit),
+                                        5'((position - first) * tracks > 31 ? 31 : (position - first) * tracks)));
+        end
+        expect_cluster(start + 14'(first * tracks + track), members);
+      end
+    end
+
+    // Sample OPEN_LABELS while the hits flow
+    peak_labels = 0;
+    while (first_beat_cycle < 0) tick();
+    while (link_queue.size() != 0) begin
+      spi_read(REG_OPEN_LABELS, labels);
+      if (labels > peak_labels) peak_labels = labels;
+    end
+    wait_upstream_idle();
+    cycles = last_beat_cycle - first_beat_cycle + 1;
+    check_rate(what, full_rate);
+    if (!full_rate) check_boundary_busy(what, tracks);
+    $display("[%0d] %s: %s: %.3f cycles per hit, OPEN_LABELS peaked at %0d", cycle, test_name, what,
+             real'(cycles) / real'(sent_count), peak_labels);
+  endtask
+
   task automatic run_noisy_pixel();
     run_case();
 
@@ -2016,6 +2161,9 @@ module hitclust_tb;
     hot_pixel_rate("one pixel", 77, 77, 88);
     hot_pixel_rate("two neighbours in one map word", 77, 78, 88);
     hot_pixel_rate("two pixels apart in one map word", 40, 42, 60);
+
+    // At the last track count the open clusters at each boundary reach the label reserve
+    foreach (TRACK_COUNTS[i]) track_joins(TRACK_COUNTS[i], i < TRACK_SETS - 1);
     spi_write(REG_WINDOW, DEFAULT_WINDOW);
     end_phase_checks();
   endtask
@@ -2314,6 +2462,98 @@ module hitclust_tb;
     spi_write(REG_WINDOW, 16'd0);
     close_order_rounds(1'b0, ahead_of_close, out_of_order);
     close_order_rounds(1'b1, ahead_of_close, out_of_order);
+    spi_write(REG_WINDOW, DEFAULT_WINDOW);
+    spi_write(REG_IDLE_LIMIT, DEFAULT_IDLE_LIMIT);
+    end_phase_checks();
+  endtask
+
+  // Close order of aged clusters: with WINDOW 0 every hit ages the cluster of the hit before it, so the
+  // clusters close one per hit and must leave in hit order, while cl_ready drops at random
+
+  localparam int AGED_ORDER_HITS    = 500;
+  localparam int AGED_ORDER_ROUNDS  = 8;
+  localparam int AGED_ORDER_SHOWN   = 8;
+  localparam int AGED_ORDER_COLUMNS = 80;
+
+  function automatic int aged_order_index(input logic [31:0] member);
+    return int'(member[30:23]) / 3 + AGED_ORDER_COLUMNS * (int'(member[22:15]) / 3);
+  endfunction
+
+  task automatic aged_order_round(input int round, output int overtakes);
+    logic [13:0] stamp;
+    int          position [int];
+    int          column;
+    int          row;
+    int          index;
+    longint      cycles;
+    longint      busy;
+
+    // Start each round from a reset chip, so that only the cl_ready pattern differs
+    enter_phase($sformatf("close order of aged clusters, round %0d", round + 1));
+    drive_chip_reset(16);
+    while (core_down) tick();
+    spi_write(REG_WINDOW, 16'd0);
+    spi_write(REG_IDLE_LIMIT, 16'd0);
+
+    // Single hits one tick apart, one per frame
+    begin_recording();
+    ready_state = xorshift(32'h6A09_E667 ^ 32'(round + 1));
+    ready_sparse = 1'b1;
+    stamp = 14'h0100;
+    for (int i = 0; i < AGED_ORDER_HITS; i++) begin
+      column = 3 * (i % AGED_ORDER_COLUMNS);
+      row = 3 * (i / AGED_ORDER_COLUMNS);
+      queue_pixel(column, row, stamp, 10'(i));
+      expect_single(column, row, stamp, 10'(i));
+      stamp++;
+    end
+    wait_upstream_idle();
+    cycles = last_beat_cycle - first_beat_cycle + 1;
+    busy = busy_cycles;
+
+    // Hold cl_ready high once the aged clusters are out, as the drain needs a quiet link
+    while (got_cluster_count < AGED_ORDER_HITS - 1 && cycle < last_beat_cycle + BUSY_RECOVERY) tick();
+    ready_sparse = 1'b0;
+
+    // The FLUSH closes the last cluster
+    flush_and_drain();
+    recording = 1'b0;
+    check_conservation(0);
+    compare_phase($sformatf("round %0d", round + 1));
+
+    // Each cluster must leave after the cluster of the hit before it
+    foreach (arrival_first[j]) begin
+      index = aged_order_index(arrival_first[j]);
+      if (!position.exists(index)) position[index] = j;
+    end
+    overtakes = 0;
+    for (int i = 1; i < AGED_ORDER_HITS; i++) begin
+      if (position.exists(i) && position.exists(i - 1) && position[i] < position[i - 1]) begin
+        overtakes++;
+        if (overtakes <= AGED_ORDER_SHOWN)
+          $display("[%0d] %s: round %0d: the cluster of hit %0d left before that of hit %0d (arrivals %0d and %0d)", cycle,
+                   test_name, round + 1, i, i - 1, position[i], position[i - 1]);
+      end
+    end
+    $display("[%0d] %s: round %0d: %0d hits in %0d cycles, %.3f cycles per hit, hl_busy high in %0d cycles, %0d clusters, %0d ahead of the cluster of the hit before",
+             cycle, test_name, round + 1, sent_count, cycles, real'(cycles) / real'(sent_count), busy,
+             got_cluster_count, overtakes);
+    if (overtakes != 0)
+      report_problem($sformatf("round %0d: %0d of %0d clusters left ahead of the cluster of the hit before them, which closed earlier",
+                               round + 1, overtakes, AGED_ORDER_HITS));
+  endtask
+
+  task automatic aged_close_order();
+    int overtakes;
+    int rounds_out_of_order;
+
+    rounds_out_of_order = 0;
+    for (int round = 0; round < AGED_ORDER_ROUNDS; round++) begin
+      aged_order_round(round, overtakes);
+      if (overtakes != 0) rounds_out_of_order++;
+    end
+    $display("[%0d] %s: aged clusters left out of their closing order in %0d of %0d rounds", cycle, test_name,
+             rounds_out_of_order, AGED_ORDER_ROUNDS);
     spi_write(REG_WINDOW, DEFAULT_WINDOW);
     spi_write(REG_IDLE_LIMIT, DEFAULT_IDLE_LIMIT);
     end_phase_checks();
