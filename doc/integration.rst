@@ -51,9 +51,8 @@ pads are grouped by interface:
 
 Each side also has one IOVDD and one IOVSS pad. The exact order, the I/O cell
 and the bond pad centre of every pad are in the `Pad list`_, which
-``make pad-list-doc`` generates from the routed database. The current table
-comes from the fourth full pass. Regenerate it from the final database before
-you draw the bonding diagram.
+``make pad-list-doc`` generates from the routed database. The table is
+release 2.1's.
 
 .. _Pad list: pad_list.rst
 
@@ -250,8 +249,8 @@ domains at once. The release passes through a two-stage synchronizer on
 ``rst_n`` directly.
 
 After every core reset the chip clears its four map banks and fills its
-free-slot list. ``hl_busy`` falls 2,051 ``hl_clk`` cycles after ``rst_n``
-rises (24.1 us at 85 MHz). The counts after ``CORE_RESET`` and BIST are in the
+free-slot list. ``hl_busy`` falls 2,051 or 2,052 ``hl_clk`` cycles after
+``rst_n`` rises (24.1 us at 85 MHz). The counts after ``CORE_RESET`` and BIST are in the
 Hit clusterer specification, section Reset and initialization. ``hl_busy``
 stays high and ``cl_valid`` low until this initialization ends, and beats sent
 meanwhile are discarded.

@@ -191,8 +191,10 @@ For the hits on the link, give each hit the cycle in which its second beat is
 on ``hl_data``, on the same count. A ``FLUSH`` closes the cluster of every hit
 up to cycle 2 and of no hit from cycle 4 on. The cluster of a hit in cycle 3
 can close with it or stay open. A new ``WINDOW`` or ``LATE_BAND`` applies to
-every hit from cycle 0 on and to no hit up to cycle -2, and a hit in
-cycle -1 can see either value. The first
+every hit from cycle 0 on and to no hit up to cycle -3. A hit in cycle -2 or
+-1 can see either value, and a hit that waits in the FIFO (its second beat in
+the cycle before ``hl_busy`` rises or later while it is high) sees the value in
+force when it leaves the FIFO. The first
 rising edge of ``spi_sclk`` must come at least 50 ns after ``spi_cs_n`` falls,
 and ``spi_cs_n`` must stay high for at least 100 ns between frames.
 
@@ -383,7 +385,7 @@ Requests that meet
      - The cluster waits. Labels and slots run short, ``hl_busy`` rises, and
        the streamer catches up once ``cl_ready`` returns.
    * - Idle flush and a beat in the same cycle
-     - The order is free, as for ``FLUSH``.
+     - The flush comes first. The hit starts or joins new clusters.
    * - A forced close and a flush in one cycle
      - The forced close is counted in ``FORCED_COUNT`` and sets
        ``FORCED_CLOSE``.

@@ -162,8 +162,8 @@ The RTL holds six concurrent assertions: ``a_map_write_latency``,
 is classified again) in ``map_lookup``, ``a_close_write`` (closes fall in
 write cycles only, which the close batches rely on) in ``cluster_table``, and
 ``a_head_op`` and ``a_new_entry`` (a new root is never already cached) in
-``table_ctrl``. ``a_head_op`` holds the queue's head register to the queue's
-head entry. The sign-off
+``table_ctrl``. ``a_head_op`` holds the four registers that keep the queue's
+first entries to those entries. The sign-off
 bench's Verilator command line names neither ``--assert`` nor ``--no-assert``.
 Verilator 5.046 compiles concurrent assertions unless ``--no-assert`` is
 given, and the sign-off bench's generated model does hold the assertion
@@ -207,8 +207,8 @@ The results below come from the sign-off of release 2.0 (commit 1de0a99).
      - Planted bug
      - Result
    * - ``assert_bad_head_op.patch``
-     - ``table_ctrl`` keeps the popped entry in the head register instead of
-       loading the next one
+     - ``table_ctrl`` keeps the popped entries in the queue's first-entry
+       registers instead of moving them up
      - ``a_head_op`` stops 10 of 12 tests
    * - ``assert_bad_map_write.patch``
      - ``map_lookup`` has an extra register in front of the WR stage and
@@ -461,6 +461,15 @@ with ``BENCH FAIL``, which names the first failed check and its phase.
        cycles and ``cl_ready`` high until the link is quiet
      - clusters leave in the order in which they close
      - 45,000
+   * - ``ready_pause``, close order of aged clusters
+     - ``WINDOW`` 0, ``IDLE_LIMIT`` 0, eight rounds, each after a chip reset:
+       500 single hits one tick apart on (3(i mod 80), 3(i div 80)), so each
+       hit ages the cluster of the hit before, with ``cl_ready`` low in one
+       cycle in ten at random (a fixed seed per round) until 499 clusters are
+       out, then a FLUSH
+     - no cluster leaves before the cluster of the hit before it, and every
+       cluster exact
+     - 34,000
    * - ``noisy_pixel``, hot pixels at full rate
      - ``WINDOW`` 0, 1,000 hits one tick apart on (77,88), then alternating
        between (77,88) and (78,88), then between (40,60) and (42,60), so each
@@ -468,6 +477,21 @@ with ``BENCH FAIL``, which names the first failed check and its phase.
      - 2,000 cycles from the first beat to the last with ``hl_busy`` low, and
        every cluster exact
      - 9,000
+   * - ``noisy_pixel``, tracks side by side
+     - 4,000 hits on T tracks at columns 4 + 12k, for T = 5, 6, 8, 12, 16,
+       18 and 20, sent to the tracks in turn one tick apart, each one row
+       below its track's last hit. Every 25 hits a track starts a new
+       cluster 28 rows on and the old one ages out. ``WINDOW`` is 2T + 10,
+       so with T above 5 every join finds its root outside the table cache.
+     - 8,000 cycles with ``hl_busy`` low and every cluster exact. At T = 20
+       all 40 clusters are open for the 2T + 12 hits after each boundary
+       (every 500 hits, where the tracks start new clusters), which reaches
+       the label margin of the specification (Sizes and margins). There the
+       old clusters keep their labels until they are streamed and erased, so
+       ``hl_busy`` may be high only from 4 hits before to 81 hits after each
+       boundary, and every other hit must follow the one before by two
+       cycles.
+     - 70,000
    * - ``forwarding``, merges at full rate
      - ``WINDOW`` 6, groups 4 ticks apart on places 6 pixels apart:
        (x-1,y-1), (x+1,y+1), then (x,y), which merges the two, 1,200 hits.
@@ -479,7 +503,7 @@ with ``BENCH FAIL``, which names the first failed check and its phase.
      - 10,000
 
 The cycles are those of a chip that meets the rates. The phases add about
-95,000 cycles to the bench.
+200,000 cycles to the bench.
 
 Where a FLUSH lands
 ~~~~~~~~~~~~~~~~~~~
