@@ -57,6 +57,49 @@ dict for {net pins} $frame_nets {
 }
 puts "SPI hold ECO: $frame_pins frame reset pins on [dict size $frame_nets] nets behind two delay cells each"
 
+# A second delay cell in front of every scan entry into the SPI flops that comes
+# straight from a scan input pad. The flow gives each scan entry into the SPI
+# flops one delay cell, which covers an entry from a core flop, but a chain
+# that starts at an SPI flop takes hl_data at its 1 ns input delay:
+# hl_data[4] into bit_count[3] was 0.33 ns inside its hold window in shift
+# mode at the slow corner on the release 2.1 build. In shift mode these paths
+# have 50 ns of setup, and in the func mode scan_en holds them off.
+proc ::spi_hold_driver {net} {
+    while {$net ne "NULL"} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+set scan_entries {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match shift_scan_delay* [$inst getName]]} continue
+    set source [::spi_hold_driver [[$inst findITerm A] getNet]]
+    if {$source eq "" || [[$source getMaster] getName] ne "sg13g2_IOPadIn"} continue
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend scan_entries [get_pins "[[$iterm getInst] getName]/SCD"]
+        }
+    }
+}
+foreach pin $scan_entries {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+        -buffer_name spi_scan_delay -net_name spi_scan_delayed
+}
+puts "SPI hold ECO: [llength $scan_entries] scan entries from a scan input pad behind a second delay cell"
+
 # Place the new cells only, then route the changed nets with the flow's own router arguments
 lassign [::route_incremental_prepare $cell_record $net_record] rerouted kept
 set route_args [::route_incremental_args $::env(REPORTS_DIR)/5_7_spi_hold_drc.rpt]
