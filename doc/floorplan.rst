@@ -9,7 +9,7 @@ the scripts in flow/, which find every pad and macro by name.
 Die and core
 ------------
 
-The core is square and sized so that the routed design fills 53% of it
+The core is square and sized so that the routed design fills 53.4% of it
 (standard cells without fill, decap and tap cells, plus the macros, over the
 core area, as ``make utilization`` counts them). The floorplan step measures
 the synthesized cells, with each flop at the area of its scan twin and without
@@ -41,7 +41,7 @@ after the floorplan, and the third full pass measured them:
 
 The standard cells grew by a factor of 916,805 / 712,589 = 1.287 from the
 floorplan's measure to the routed design, and ``flow/floorplan.tcl`` takes
-that factor. For release 2.0 (commit 1a6756d) the sizing reads:
+that factor. With the RTL of release 2.1 the sizing reads:
 
 .. list-table::
    :header-rows: 1
@@ -49,22 +49,26 @@ that factor. For release 2.0 (commit 1a6756d) the sizing reads:
    * - Quantity
      - Value
    * - Standard cells measured at the floorplan, scan twins, no ABC buffers
-     - 788,740 um2
+     - 815,798 um2
    * - Expected routed standard cells (x 1.287)
-     - 1,015,108 um2
+     - 1,049,932 um2
    * - Macros (eleven SRAMs)
      - 2,550,015 um2
-   * - Core for 53% routed, snapped to sites and rows
-     - 2,593.44 x 2,593.08 um
+   * - Core for 53.4% routed, snapped to sites and rows
+     - 2,596.32 x 2,596.86 um
    * - Core origin (seal ring 70, bond pad 70, pad 180, core ring and straps 35, then up to the next site across and the next row up)
      - 355.20 um across, 355.32 um up
    * - Die
-     - 3,303.84 x 3,303.84 um (10.92 mm2)
+     - 3,307.50 x 3,307.50 um (10.94 mm2)
 
-The die lies inside the specification's goal of 10.60 to 10.95 mm2. The
-placed design is expected near 51.7%, so the floorplan check accepts 50.5% to
-53.0% at placement, and ``make utilization`` accepts 52.5% to 53.5% on the
-routed design.
+The die lies inside the specification's goal of 10.60 to 10.95 mm2. The target
+sits near the top of the routed band because the table controller's queue
+registers grew the cells by 3.4%: at 53% the release 2.1 candidate's die came
+to 3,316.80 um square (11.00 mm2), over the goal. These figures come from the
+floorplan step run alone on the RTL of release 2.1; no full build has been
+made with them yet. The placed design is expected near 52%, so the floorplan
+check accepts 50.5% to 53.0% at placement, and ``make utilization`` accepts
+52.5% to 53.5% on the routed design.
 
 Pads
 ----

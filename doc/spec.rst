@@ -829,8 +829,8 @@ except ``u_next``, whose output returns to the store address in the same cycle
 Floorplan
 ~~~~~~~~~
 
-The die is square and the core is sized to 53% utilization (standard cells and
-macros over the core area). The macros cover 2.550 mm2. The floorplan is
+The die is square and the core is sized to 53.4% utilization (standard cells
+and macros over the core area). The macros cover 2.550 mm2. The floorplan is
 described with its measured figures in the Floorplan document.
 
 Power grid

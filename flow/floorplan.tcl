@@ -2,7 +2,10 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set utilization 0.53
+# Routed utilization target, near the top of the 52.5% to 53.5% band, so that
+# the die stays within 10.95 mm2: at 53% the release 2.1 candidate's core came
+# to 2,606.40 um and its die to 3,316.80 um square (11.00 mm2)
+set utilization 0.534
 
 # Routed standard-cell area over the area measured here (scan twins, no ABC
 # buffers): 916,805 / 712,589 um2 on the third full pass

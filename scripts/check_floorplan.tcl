@@ -4,9 +4,10 @@
 set db_file $::env(FLOORPLAN_DB)
 set config_file [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.mk"}]
 
-# The core is sized so that the routed design lands at 53%; the clock tree and
-# the repairs after placement add about 1.5 points, so placement sits near 51.7%
-set utilization_target 53.0
+# The core is sized so that the routed design lands at 53.4%; the clock tree
+# and the repairs after placement add about 1.5 points, so placement sits near
+# 52%
+set utilization_target 53.4
 set utilization_low 50.5
 set utilization_high 53.0
 set halo 40.0
