@@ -11,9 +11,11 @@ function is described in the Hit clusterer specification and every pin and
 register in the Hit clusterer interface. This guide gives what you need to put
 the chip on a board and bring it up.
 
-The current layout is release 2.0, a new full-mask layout of the RTL with
-``REVISION`` 0x0200. The README gives its sign-off state and its figures,
-and doc/pad_list.rst its pads. Release 1.2 is release 1.1's base layers with
+The current RTL reads ``REVISION`` 0x0201. Its first full-mask layout, the
+release 2.1 candidate, is not signed off, because its die is over the area
+goal; a build with a smaller core follows. Release 2.0 (``REVISION`` 0x0200)
+is the layout before it. The README gives the sign-off state and the figures,
+and doc/pad_list.rst the pads. Release 1.2 is release 1.1's base layers with
 new metal. Each figure below names the build that it comes from.
 
 .. list-table::
@@ -21,16 +23,16 @@ new metal. Each figure below names the build that it comes from.
 
    * - Item
      - Value
-   * - Die (release 2.0)
-     - 3,303.84 um square (10.92 mm2)
+   * - Die (release 2.1 candidate)
+     - 3,316.80 um square (11.00 mm2)
    * - Pads
      - 86: 29 inputs, 37 outputs, 12 core supply and 8 I/O supply pads
    * - Bond pads
      - 70 um square, on TopMetal2
    * - Core clock
      - ``hl_clk``, 85 MHz (11.764 ns)
-   * - Power on the workload, typical corner (release 2.0)
-     - 117.8 mW, of which 52.0 mW in the core and SRAMs and 65.8 mW in the pad
+   * - Power on the workload, slow corner (release 2.1 candidate)
+     - 118.8 mW, of which 53.0 mW in the core and SRAMs and 65.8 mW in the pad
        cells
 
 Pads
@@ -51,8 +53,8 @@ pads are grouped by interface:
 
 Each side also has one IOVDD and one IOVSS pad. The exact order, the I/O cell
 and the bond pad centre of every pad are in the `Pad list`_, which
-``make pad-list-doc`` generates from the routed database. The table is
-release 2.1's.
+``make pad-list-doc`` generates from the routed database. The table is the
+release 2.1 candidate's.
 
 .. _Pad list: pad_list.rst
 
@@ -106,13 +108,13 @@ that they span:
      - 3.6 V
      - -40 C
 
-On the workload the core and the SRAMs of release 2.0 draw
-about 43 mA from VDD (52.0 mW at 1.20 V). The pad figure of 65.8 mW assumes
-the 10 pF output load of the constraints. Connect all six VDD and all six VSS pads, because the core grid
-is fed from all of them. On release 2.0 the static drop of the core grid
-at the slow corner (1.08 V) is 4.16 mV on VSS (0.386%) at the workload's
-power and 5.21 mV at 1.25 times that power, against the
-specification's 24 mV (runs/grid.rst).
+On the workload at the slow corner the core and the SRAMs of the release 2.1
+candidate draw about 49 mA from VDD (53.0 mW at 1.08 V). The pad figure of
+65.8 mW assumes the 10 pF output load of the constraints. Connect all six VDD
+and all six VSS pads, because the core grid is fed from all of them. On the
+release 2.1 candidate the static drop of the core grid at the slow corner
+(1.08 V) is 4.34 mV on VSS (0.402%) at the workload's power and 5.42 mV at
+1.25 times that power, against the specification's 24 mV (runs/grid.rst).
 
 The chip has no power-on reset. Hold ``rst_n`` low while the supplies ramp
 and until ``hl_clk`` runs.
@@ -235,9 +237,9 @@ them on the rising edge. In the BIST mode the same budget applies. In test
 mode the SPI flops run on ``hl_clk`` and the SPI pins are timed as tester pins
 against it instead. On the seventh full pass (release 1.0.1) the SPI inputs
 keep 7.13 ns of setup at the slow corner and 8.64 ns at the fast corner, and
-``spi_miso`` keeps 1.29 ns and 6.17 ns. Release 2.0 meets setup and hold
-in every mode and corner at sign-off; its SPI figures are not broken out
-here.
+``spi_miso`` keeps 1.29 ns and 6.17 ns. The release 2.1 candidate meets
+setup and hold in every mode and corner at sign-off; its SPI figures are not
+broken out here.
 
 Reset and initialization
 ------------------------
@@ -296,7 +298,7 @@ section Interrupt. Reading ``ID`` (address 0x00) gives 0x4843 and is a good
 first test of the board once ``hl_clk`` runs. ``REVISION`` (address 0x0F) gives the layout's
 revision, with the major revision in bits 15:8 and the minor revision in
 bits 7:0. Read it to tell which layout a part carries: 0x0101 for release 1.1,
-0x0102 for release 1.2 and 0x0200 for release 2.0.
+0x0102 for release 1.2, 0x0200 for release 2.0 and 0x0201 for release 2.1.
 
 Parts of release 1.1 and 1.2 differ in one register. On release 1.2
 ``CLUSTER_COUNT`` (0x0C) saturates at 0xFFFF like the other four counters, so
@@ -317,6 +319,14 @@ the clusters that the flush closes, clusters that close in different cycles
 leave in that order, a lower ``IDLE_LIMIT`` closes idle clusters at once,
 and hot pixels and merges run at 2 cycles per hit. Firmware that reads
 ``REVISION`` 0x0200 can rely on these.
+
+Release 2.1 has the same pinout, pad order and timing budgets. It differs
+from release 2.0 in the table controller: a cluster never leaves before one
+that closed in an earlier cycle, also while ``cl_ready`` pauses, and hits
+that join clusters whose table entries have left the controller's cache
+keep 2 cycles per hit, as long as the labels in use stay below
+``N_CLUSTERS`` - 8. Firmware that reads ``REVISION`` 0x0201 can rely on
+these.
 
 ``spi_miso`` is 0 outside the data phase of a read and whenever ``test_mode``
 is high. Reads and writes need ``hl_clk`` running, because the registers sit
@@ -392,8 +402,8 @@ is held low. The SRAMs are not in the chains, since BIST covers them.
      - at most 20 MHz
      - at most 20 MHz
 
-Chain ``i`` enters at ``hl_data[i]`` and leaves at ``cl_data[i]``. On release 2.0
-(commit 1de0a99) the chains hold 6,459 flops, and ``make
+Chain ``i`` enters at ``hl_data[i]`` and leaves at ``cl_data[i]``. On the
+release 2.1 candidate (commit f30862b) the chains hold 6,576 flops, and ``make
 scan-shift`` shifted a pattern through each of them on the final netlist:
 
 .. list-table::
@@ -402,19 +412,15 @@ scan-shift`` shifted a pattern through each of them on the final netlist:
    * - Chains
      - Scan in
      - Scan out
-     - Length (release 2.0)
-   * - 0 to 2
-     - ``hl_data[0]`` to ``hl_data[2]``
-     - ``cl_data[0]`` to ``cl_data[2]``
-     - 808 flops each
-   * - 3 to 7
-     - ``hl_data[3]`` to ``hl_data[7]``
-     - ``cl_data[3]`` to ``cl_data[7]``
-     - 807 flops each
+     - Length (release 2.1 candidate)
+   * - 0 to 7
+     - ``hl_data[0]`` to ``hl_data[7]``
+     - ``cl_data[0]`` to ``cl_data[7]``
+     - 822 flops each
 
 The flow writes the order of every chain to ``scan_chains.tsv`` beside its
 databases, position 0 being the flop next to the scan input. A full load
-takes 808 shifts (40.4 us at 20 MHz). In shift mode the tester's inputs may
+takes 822 shifts (41.1 us at 20 MHz). In shift mode the tester's inputs may
 settle up to 20 ns after the rising edge of ``hl_clk`` and must not change
 before 1.0 ns after it. The scan outputs are timed against ``cl_clk`` and are
 stable for the last 20 ns before each rising edge, which is where you strobe
@@ -559,7 +565,8 @@ are the ones that the sign-off run judged, then writes each view and reads it
 back in a fresh tool session. None of them is committed, since each is
 rebuilt from the final database; the pad table (doc/pad_list.rst) and the
 grid report (runs/grid.rst) are committed with the commands that made them.
-On release 2.0 (commit 1de0a99) every view was built and read back:
+The views of the release 2.1 candidate were not made. On release 2.0 (commit
+1de0a99) every view was built and read back:
 
 .. list-table::
    :header-rows: 1
@@ -603,11 +610,15 @@ On release 2.0 (commit 1de0a99) every view was built and read back:
 Open items
 ----------
 
-The README lists what is open, with the sign-off state of release 2.0.
+The README lists what is open, with the sign-off state of each layout.
 These items concern the board:
 
-* Release 2.0's sign-off run ends ``SIGNOFF OPEN`` on one item, the routing
-  check, which counts the TopMetal2 bond pads against the top signal layer.
+* The release 2.1 candidate is not signed off: its die of 11.00 mm2 is over
+  the 10.95 mm2 goal. The next build sizes the core for 53.4% utilization
+  (3,307.50 um square).
+* The sign-off runs of release 2.0 and of the release 2.1 candidate stay
+  open on the routing check, which counts the TopMetal2 bond pads against
+  the top signal layer.
 * Fill is timed as grounded metal; sign-off's own extraction does not see
   the fill.
 * Scan capture and ATPG patterns are not part of the project. Only the shift

@@ -303,10 +303,10 @@ that are not listed read 0 and ignore writes.
    * - 0x0F
      - ``REVISION``
      - R
-     - 0x0200
-     - 15:8 major and 7:0 minor revision of the chip's layout (release 2.0
-       reads 2.0, releases 1.1 and 1.2 read 1.1 and 1.2); a metal-only change
-       steps the minor field
+     - 0x0201
+     - 15:8 major and 7:0 minor revision of the chip's layout (release 2.1
+       reads 2.1, releases 1.1, 1.2 and 2.0 read 1.1, 1.2 and 2.0); a
+       metal-only change steps the minor field
 
 Each ``REVISION`` bit is driven by one of a pair of tie cells, a tie-high and
 a tie-low that sit side by side. A metal-only change moves a bit's wire from

@@ -633,8 +633,8 @@ scan clock and the pin would carry no register data.
 
 The RTL ties each scan mux's ``A1`` input low. The flow replaces every flop by
 its scan twin before the power grid is built, and stitches the chains after
-global placement (``flow/scan_stitch.tcl``). The flops, 6,459 in release 2.0, are
-split by height into eight bands, south to north, with 808 or 807 flops each. Chain ``i`` takes
+global placement (``flow/scan_stitch.tcl``). The flops, 6,576 in the release 2.1 candidate,
+are split by height into eight bands, south to north, with 822 flops each. Chain ``i`` takes
 band ``i``, enters at ``hl_data[i]``, runs west to east and back in 50 um rows,
 and ends on the ``A1`` input of the mux in front of ``cl_data[i]``. The first
 stage of each synchronizer is followed in its chain by its second stage, so no
@@ -674,7 +674,7 @@ Metal-only changes
 A fix after tapeout is made in the metal and via layers alone, on the base
 layers of the first tapeout. Two parts of the design serve it.
 
-``REVISION`` (SPI address 0x0F) reads 0x0200, major 2 and minor 0. Each of its
+``REVISION`` (SPI address 0x0F) reads 0x0201, major 2 and minor 1. Each of its
 16 bits comes from its own pair of kit tie cells (``u_revision``, module
 ``revision_tie``), a tie-high and a tie-low placed side by side, of which only
 one drives the bit. A metal change steps the value by moving a bit's wire to

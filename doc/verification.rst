@@ -198,7 +198,8 @@ when a test fails and with 2 when it could not run.
        each copy
      - about 30 min
 
-The results below come from the sign-off of release 2.0 (commit 1de0a99).
+The results below come from the run of c6d566b, whose RTL and bench are
+those of the release 2.1 candidate.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +210,7 @@ The results below come from the sign-off of release 2.0 (commit 1de0a99).
    * - ``assert_bad_head_op.patch``
      - ``table_ctrl`` keeps the popped entries in the queue's first-entry
        registers instead of moving them up
-     - ``a_head_op`` stops 10 of 12 tests
+     - ``a_head_op`` stops 11 of 12 tests
    * - ``assert_bad_map_write.patch``
      - ``map_lookup`` has an extra register in front of the WR stage and
        writes the map in the read phase, one cycle late
@@ -542,24 +543,18 @@ it into a folder of your own, use:
    signoff run signoff/hitclust.toml --only lock,design,bench,mutants -j 4 --out FOLDER
 
 The folder's ``mutants/mutants.csv`` lists every mutant with its verdict. In
-the release 2.0 draw (sign-off run of 1de0a99), the bench catches 26 of 30
-mutants over all modules and 18 of 20 in the control logic. Survivors 11 and
-13 cannot be seen at the ports (table below). Survivors 21, 28, 98 and 109
-are weaknesses of the bench: no run shows them, and no proof says that they
-change nothing.
+the draw of the release 2.1 candidate (sign-off run of f30862b), the bench
+catches 27 of 30 mutants over all modules and 18 of 20 in the control logic.
+Survivors 11 and 13 cannot be seen at the ports (table below). Survivors 28,
+98 and 108 are weaknesses of the bench: no run shows them, and no proof says
+that they change nothing.
 
-.. list-table:: Survivors of release 2.0 that the bench misses
+.. list-table:: Survivors of the release 2.1 candidate that the bench misses
    :header-rows: 1
 
    * - Mutant
      - Change
      - What is known
-   * - 21
-     - in ``table_ctrl``, way 3 is taken as busy when the oldest available
-       way is chosen
-     - The spare way can then be another than the oldest one, or two ways at
-       once. Only the choice of the cache way changes; no run shows a
-       difference at the ports.
    * - 28
      - in ``table_ctrl``, one lower free way is ignored when the first free
        way is chosen
@@ -571,7 +566,7 @@ change nothing.
      - The ``spi`` run's 20 clusters that the idle timer closes at once
        caught it in release 1.0. Since closes leave in batches, that
        stimulus no longer shows it.
-   * - 109
+   * - 108
      - a skip-list insertion fills every free entry instead of the lowest
      - The copies are dropped with their root's release, and the list fills
        sooner. No run shows a difference at the ports.

@@ -241,14 +241,27 @@ global router's, and DRC counts the markers of the kit's deck.
      - 0 markers, LVS clean, IR drop 4.16 mV at 1.08 V
      - die 3.304 mm square, 53.07% utilization
      - release_2_0.rst
+   * - release 2.1 candidate, full layout
+     - c6eee90 from a fresh clone (three queue entries in registers first,
+       stopped in detailed routing), then the ECO stage again at f30862b
+     - sealed GDS, ``make signoff-run SIGNOFF_FLAGS=--record``, SIGNOFF FAIL
+       (goals: die 11.00 mm2 over 10.95; routing tool row); own checks; grid
+       report, pad table, picture
+     - +0.1477 (sign-off, slow corner, ``irq`` output); +0.1167 with fill
+     - 0.000 (sign-off, slow corner)
+     - +0.0580 (fast corner); -0.3273 (shift, slow) before the ECO change
+     - 0
+     - 0 markers, LVS clean, IR drop 4.34 mV at 1.08 V
+     - die 3.317 mm square, 53.05% utilization
+     - release_2_1.rst
 
 The file signoff.csv is written by the ``signoff`` command itself, with
 ``--record`` (``make signoff SIGNOFF_FLAGS=--record``). It holds the figures
-of the last complete sign-off run, now that of release 2.0. The
+of the last complete sign-off run, now that of the release 2.1 candidate. The
 pictures in maps/ are the IR drop and current density maps of both rails
 that ``scripts/current_density.py`` drew from that run's IR results at the
 slow corner (``make grid-report``), and grid.rst is that run's grid report.
-routed.png is release 2.0's routed layout (``make
+routed.png is the release 2.1 candidate's routed layout (``make
 image-routed``). placed.png and spares.png are release 1.1's layout after placement and
 with the spare groups highlighted (``make image``, ``make image-spares``),
 whose base layers release 1.2 keeps. release_1_2_fix.png shows release 1.2's fix, its spare

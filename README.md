@@ -10,8 +10,8 @@ SystemVerilog RTL with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed layout of release 2.0 (`make image-routed`,
-straight build of 1de0a99): the four map banks in the south
+The picture shows the routed layout of the release 2.1 candidate (`make
+image-routed`, build of f30862b): the four map banks in the south
 and centre-west, the FIFO and table SRAMs on the north row, the hit store in
 the south-east, the logic between and north of the banks, and the TopMetal1
 and TopMetal2 grid over the whole core. runs/release_1_2_fix.png and
@@ -31,63 +31,74 @@ runs/spares.png show release 1.2's metal fix and release 1.1's spare groups.
 
 ## Status
 
-Release 2.0 is a new full-mask layout of main's RTL with five repairs at the
-pins (late hits after a FLUSH, close order, a lowered `IDLE_LIMIT`, hot-pixel
-and merge throughput) and `REVISION` 0x0200. It was built from commit
-1de0a99 (layout inputs as at 4d38290) in one straight build from a fresh
-clone with an empty `build/`. Its recorded sign-off run ends `SIGNOFF OPEN`
-with 29 checks passed, on the routing check's 'tool:' row alone
-(runs/release_2_0.rst). Only `SIGNOFF PASS` counts as signed off, so release
-2.0 stays open on that row, as release 1.2 does. The RTL
-comparison (`make signoff-rtl`), every own check of `make signoff` and the
-hand-off views' read-back pass on it. Every figure below comes from that
-build unless its row names another.
+Main's RTL carries two repairs of the table controller at the pins (headers
+leave in the order asked, and joins whose roots have left the table cache run
+at the hit rate) and reads `REVISION` 0x0201. Its first full-mask layout, the
+release 2.1 candidate, was built from a fresh clone with an empty `build/`
+(layout inputs of c6eee90, the routed-design ECO stage of f30862b), and its
+recorded sign-off run ends `SIGNOFF FAIL` with 28 checks passed
+(runs/release_2_1.rst). The die, 3,316.80 um square (11.00 mm2), is over the
+specification's goal of 10.95 mm2, and the routing check stays open on its
+'tool:' row. Every other check, the RTL comparison (`make signoff-rtl`) and
+every own check of `make signoff` pass on it. The floorplan now sizes the
+core for 53.4% utilization, which gives a die of 3,307.50 um square (10.94
+mm2, commit 139e448, tried through placement); the full build and its
+sign-off with that size are still to do, so main's RTL has no signed-off
+layout yet. Every figure below comes from the candidate's build unless its
+row names another.
 
-Release 1.2 is commit 583ef16, release 1.1 bda01e1, release 1.0.1 91d325a and
-release 1.0 a8d027c (flow/releases.tsv). Release 1.2 is release 1.1's base
-layers with new metal (`CLUSTER_COUNT` saturating, `REVISION` 0x0102); its
-sign-off ends `SIGNOFF OPEN` on the routing tool row (runs/release_1_2.rst).
-Its scripts and patches (`make eco-base`, `make release-1-2-fix`, `make
-metal-eco`, the `release-1-2-*` targets) stay in the tree outside CI; they run
-at commit 06055dc, and the release 1.2 figures come from 583ef16.
+Release 2.0 is commit 1de0a99, release 1.2 583ef16, release 1.1 bda01e1,
+release 1.0.1 91d325a and release 1.0 a8d027c (flow/releases.tsv). Release
+2.0 (`REVISION` 0x0200) carries the five repairs at the pins before these two,
+and its sign-off ends `SIGNOFF OPEN` on the routing tool row
+(runs/release_2_0.rst). Release 1.2 is release 1.1's base layers with new
+metal (`CLUSTER_COUNT` saturating, `REVISION` 0x0102); its sign-off ends
+`SIGNOFF OPEN` on the routing tool row (runs/release_1_2.rst). Its scripts
+and patches (`make eco-base`, `make release-1-2-fix`, `make metal-eco`, the
+`release-1-2-*` targets) stay in the tree outside CI; they run at commit
+06055dc, and the release 1.2 figures come from 583ef16.
 
-| Target | Limit | Measured (release 2.0, 1de0a99) | Source |
+| Target | Limit | Measured (release 2.1 candidate, f30862b) | Source |
 |---|---|---|---|
 | Throughput, workload | at most 2.0 cycles per hit | 2.000 (9,000 cycles for 4,500 hits) | sign-off bench, `+test=workload` |
 | Hot pixels, merges | 2 cycles per hit, `hl_busy` low | 2.000 for one pixel and two pixels of one map word, merges of two and one merge in six hits, merges of four, 1,000 and 1,200 hits each, `hl_busy` high in 0 cycles | sign-off bench, `noisy_pixel`, `forwarding` |
-| Late hits after a FLUSH, close order, `IDLE_LIMIT` lowered | as the specification | pass: no hit late against clusters that the FLUSH closes, 0 of 30 rounds out of order after a FLUSH and after an idle close, clusters within 40 cycles of the lower limit | sign-off bench, `time_bands`, `ready_pause`, `resets` |
+| Joins outside the table cache (tracks side by side) | 2 cycles per hit, `hl_busy` low, while the labels in use stay below `N_CLUSTERS` - 8 | 8,000 cycles for 4,000 hits at 5, 6, 8, 12, 16 and 18 tracks, `hl_busy` high in 0 cycles; 20 tracks, where 40 clusters are open at each boundary: 8,798 cycles, `hl_busy` high in 798, all of them at the boundaries | sign-off bench, `noisy_pixel` |
+| Late hits after a FLUSH, close order, `IDLE_LIMIT` lowered | as the specification | pass: no hit late against clusters that the FLUSH closes, 0 of 30 rounds out of order after a FLUSH and after an idle close, 0 of 8 rounds of aged clusters with `cl_ready` low one cycle in ten, clusters within 40 cycles of the lower limit | sign-off bench, `time_bands`, `ready_pause`, `resets` |
 | Bench runs | all pass | 16 of 16 items, 12 runs | sign-off bench |
-| RTL assertions | none fires, bad copies rejected | 12 of 12 runs with `--assert`, no assertion fired; each of the five planted bugs stopped by its assertion (`a_head_op` 10 of 12 runs, `a_map_write_latency` 12, `a_late_cleared` 12, `a_close_write` 7, `a_new_entry` 10) | `make bench-assert`, `make bench-assert-bad` |
-| Mutants, all modules and control logic | at least 85% and 70% | 26 of 30 (86.7%), 18 of 20 (90%) | sign-off mutants |
-| Coverage, lines and branches | 90% each | 100% and 100%, five listed exclusions | sign-off coverage |
+| RTL assertions | none fires, bad copies rejected | 12 of 12 runs with `--assert`, no assertion fired; each of the five planted bugs stopped by its assertion (`a_head_op` 11 of 12 runs, `a_map_write_latency` 12, `a_late_cleared` 12, `a_close_write` 7, `a_new_entry` 10) | `make bench-assert`, `make bench-assert-bad` |
+| Mutants, all modules and control logic | at least 85% and 70% | 27 of 30 (90%), 18 of 20 (90%) | sign-off mutants |
+| Coverage, lines and branches | 90% each | 99.85% (1,338 of 1,340 lines) and 99.82% (560 of 561 branches); the points left are the clearing of the `a_head_op` assertion's helper in `table_ctrl`; five listed exclusions | sign-off coverage |
 | Gate simulation, synthesized and final netlists | all pass | 24 of 24 items | sign-off gatesim |
-| Scan shift through every chain, final netlist | all eight chains | 808 x 3 and 807 x 5 flops (6,459), every bit correct | `make scan-shift` |
+| Scan shift through every chain, final netlist | all eight chains | 822 x 8 flops (6,576), every bit correct | `make scan-shift` |
 | Equivalence, final netlist against the RTL | every register and SRAM input proved | equiv 6 of 6, rtl 6 of 6 | sign-off equiv and rtl, `make signoff-rtl` |
-| Cells | about 31,000 | 44,792 logic cells, 6,459 registers (44% over) | sign-off size |
-| Setup, func and bist | no negative slack | +0.3181 ns slow (`irq` output), +2.6245 typical, +3.1139 fast; shift +2.2852 slow | sign-off slack |
-| Setup with the GDS's fill | no negative slack; +0.10 ns target at the slow corner | +0.2131 ns (func and bist, slow corner; fill grounded); typical +2.5600, fast +3.0797; shift +1.9298 at the slow corner; hold with fill +0.0248 ns (shift, fast) | `make timing-fill` |
-| Hold and removal, every mode and corner | no negative slack | hold +0.0470 ns (shift, fast), +0.0538 ns in func | sign-off slack, `make timing-fill` |
+| Cells | about 31,000 | 46,768 logic cells, 6,576 registers (51% over) | sign-off size |
+| Setup, func and bist | no negative slack | +0.1477 ns slow (`irq` output), +2.2344 typical, +2.8949 fast; shift +2.2831 slow | sign-off slack |
+| Setup with the GDS's fill | no negative slack; +0.10 ns target at the slow corner | +0.1167 ns (func and bist, slow corner; fill grounded); typical +2.1129, fast +2.8115; shift +2.0694 at the slow corner; hold with fill +0.0607 ns (fast) | `make timing-fill` |
+| Hold and removal, every mode and corner | no negative slack | +0.0580 ns (fast corner, every mode), +0.1721 ns at the slow corner; shift hold at the slow corner after the ECO stage's second delay cell on `hl_data[4]` | sign-off slack, `make timing-fill` |
 | Slew, capacitance, fanout | Liberty's limits | met, 28 of 28 items | sign-off electrical |
-| Clock pin slew, port skew | at most 150 ps, 0.5 ns | met, 21 of 21; the `irq` register 0.400 ns before the port registers' mean at the slow corner | sign-off clocks |
-| IR drop, slow corner | 24 mV at 1.25 times the workload's power | 4.164 mV (0.386% of 1.08 V), 5.21 mV at 1.25 times | sign-off ir, runs/grid.rst |
-| Current density, slow corner | 56% of the LEF limit | 15.00% worst (VDD, Metal1) at the workload, 18.75% at 1.25 times the power | `make current-density`, runs/grid.rst |
-| Power, workload, typical corner | no limit set | 117.8 mW (65.8 mW in the pads) | sign-off power |
-| Utilization, routed | 52.5% to 53.5% | 53.07% | `make utilization`, sign-off |
-| Die area | 10.60 to 10.95 mm2 | 10.92 mm2 (3,303.84 um square) | sign-off goals |
+| Clock pin slew, port skew | at most 150 ps, 0.5 ns | met, 21 of 21; the `irq` register 0.262 ns before the port registers' mean at the slow corner | sign-off clocks |
+| IR drop, slow corner | 24 mV at 1.25 times the workload's power | 4.34 mV (0.402% of 1.08 V), 5.42 mV at 1.25 times | sign-off ir, runs/grid.rst |
+| Current density, slow corner | 56% of the LEF limit | 17.63% worst (VSS, Metal1) at the workload, 22.03% at 1.25 times the power | `make current-density`, runs/grid.rst |
+| Power, workload, slow corner | no limit set | 118.8 mW (65.8 mW in the pads) | sign-off power |
+| Utilization, routed | 52.5% to 53.5% | 53.05% | `make utilization`, sign-off |
+| Die area | 10.60 to 10.95 mm2 | **missed**: 11.00 mm2 (3,316.80 um square); 10.94 mm2 (3,307.50 um) from the floorplan step at 53.4%, no full build yet | sign-off goals |
 | LVS | clean | clean, 29 of 29 items | sign-off lvs |
 | DRC | clean | clean, 0 markers | sign-off drc |
 | Signal routing | clean, signal wires on Metal1 to Metal5 | 0 router violations; the 66 signal bond pads on TopMetal2 (tool row); every signal wire on Metal1 to Metal5 | sign-off routing, `make signal-layers` |
-| Spare cells | at least 1% of the cells, every point within 200 um of a group | 1,921 in 113 groups, 1,356 logic (2.16% of 62,857), largest distance 172.1 um; unchanged in 10 stage databases | `make spare-cells` |
-| `REVISION` | read back on the RTL and the final netlist | 0x0200 from 16 pairs side by side; read in the bench and the gate simulation | sign-off bench and gatesim, `make revision-pairs` |
+| Spare cells | at least 1% of the cells, every point within 200 um of a group | 1,989 in 117 groups, 1,404 logic (2.15% of 65,348), largest distance 174.4 um; unchanged in 10 stage databases | `make spare-cells` |
+| `REVISION` | read back on the RTL and the final netlist | 0x0201 from 16 pairs side by side; read in the bench and the gate simulation | sign-off bench and gatesim, `make revision-pairs` |
 
 ### Closed
 
 - Specification, interface, review table, reference model and its cases.
 - Complete RTL at full size, the testbench with twelve runs, coverage.
-- The five repairs at the pins, each with a bench phase that fails on
-  release 1.2's RTL (06055dc) and passes on release 2.0
-  (runs/release_2_0.rst).
-- Mutants over the bars in the release 2.0 draw; the skip twins fill all
+- The five repairs at the pins of release 2.0, each with a bench phase that
+  fails on release 1.2's RTL (06055dc) (runs/release_2_0.rst).
+- The two repairs of the table controller in release 2.1, each with a bench
+  phase that fails on release 2.0's RTL (8ce7086): headers leave in the
+  order asked, and joins whose roots have left the table cache run at 2
+  cycles per hit (runs/release_2_1.rst).
+- Mutants over the bars in the release 2.1 draw; the skip twins fill all
   ten skip entries. Survivors are listed with what is known
   (doc/verification.rst).
 - BIST fault runs on every macro kind, both FIFO ports and every byte lane.
@@ -95,7 +106,8 @@ at commit 06055dc, and the release 1.2 figures come from 583ef16.
   that it stops (`make bench-assert-bad`).
 - Constraints for the func, bist and shift modes.
 - The flow from RTL to a sealed and filled GDS, with scan stitching into
-  eight balanced chains, repair after routing, seal ring and fill.
+  eight balanced chains, repair after routing, the shift-mode hold ECO on the
+  routed design, seal ring and fill.
 - IR drop and current density judged at the slow corner, where the
   requirements set every target (runs/grid.rst, runs/maps).
 - The core sized for 53% routed utilization, inside the die area goal.
@@ -105,23 +117,33 @@ at commit 06055dc, and the release 1.2 figures come from 583ef16.
   ci` start (`make tools`).
 - The project's own checks, each seen to fail on a bad input and each run by
   `make signoff`.
-- Release 2.0's layout: DRC clean, every clock buffer within the fanout limit
-  (the `irq` register on its own copy of a full level-4 buffer), setup and
-  hold met in every mode and corner with and without fill, hand-off views
-  made and read back (`make views`, `make views-bad`).
-- Merges of four judged at 2 cycles per hit with `hl_busy` low.
+- Release 2.0's layout: DRC clean, every clock buffer within the fanout
+  limit, setup and hold met in every mode and corner with and without fill,
+  hand-off views made and read back (`make views`, `make views-bad`).
+- The release 2.1 candidate's layout: DRC and LVS clean, setup and hold met
+  in every mode and corner with and without fill, after the ECO stage's
+  second delay cell on a scan entry from a pad.
 
 ### Open
 
+- Main's RTL (`REVISION` 0x0201) has no signed-off layout: the release 2.1
+  candidate's die is 11.00 mm2, over the 10.95 mm2 goal. The full build at
+  53.4% utilization, its sign-off, hand-off views, GDS digest and release
+  entry are still to do.
 - The routing check counts the TopMetal2 bond pads against the top signal
-  layer ('tool:' row, tried again on release 2.0); `make signal-layers`
-  stands in. The release bars (`--release`) were not run on release 2.0;
+  layer ('tool:' row, tried again on the release 2.1 candidate); `make
+  signal-layers` stands in. The release bars (`--release`) were not run;
   with that row they end `SIGNOFF FAIL`.
 - Release 1.2's `[frozen]` check holds Cont, Via4 and TopVia1 to TopMetal2
   but not Metal5: three clock roots' Metal5 wires were written again with
   the same shapes, which the check counts as new wires
   (runs/release_1_2.rst).
-- Mutant survivors 21, 28, 98 and 109 are weaknesses of the bench: no run
+- Twenty tracks side by side take 8,798 cycles for 4,000 hits, not 8,000:
+  after each of the eight rounds in which the tracks start new clusters, 40
+  clusters are open, which reaches the label margin of the specification
+  (Sizes and margins), and `hl_busy` rises there. Up to 18 tracks run at 2
+  cycles per hit. Full rate at 20 tracks would need more labels.
+- Mutant survivors 28, 98 and 108 are weaknesses of the bench: no run
   shows them and no proof says that they change nothing
   (doc/verification.rst).
 - When the hits and their erases fall in one map bank, the chip runs at
@@ -136,8 +158,9 @@ at commit 06055dc, and the release 1.2 figures come from 583ef16.
 - Fill is timed as grounded, the pessimistic bound.
 - The kit's rule file gives 2.0 um as the minimum fill width where its extra
   deck and fill macro use 1.0 um (doc/floorplan.rst).
-- The cell count is 44% above the planned 31,000; the table cache rework
-  added about 450 cells.
+- The cell count is 51% above the planned 31,000 (46,768 logic cells); the
+  table cache rework added about 450 cells, and the table controller's
+  queue registers and lookups about 2,000 more.
 - Two sign-off runs side by side run out of memory on a 47 GB machine.
 
 ## Using the repository
