@@ -64,9 +64,8 @@ that factor. With the RTL of release 2.1 the sizing reads:
 The die lies inside the specification's goal of 10.60 to 10.95 mm2. The target
 sits near the top of the routed band because the table controller's queue
 registers grew the cells by 3.4%: at 53% the release 2.1 candidate's die came
-to 3,316.80 um square (11.00 mm2), over the goal. These figures come from the
-floorplan step run alone on the RTL of release 2.1; no full build has been
-made with them yet. The placed design is expected near 52%, so the floorplan
+to 3,316.80 um square (11.00 mm2), over the goal. Release 2.1 is built with
+these figures. The placed design is expected near 52%, so the floorplan
 check accepts 50.5% to 53.0% at placement, and ``make utilization`` accepts
 52.5% to 53.5% on the routed design.
 
@@ -107,7 +106,7 @@ Metal2 pitch, because each macro is snapped so that its pins land on tracks).
 .. list-table::
    :header-rows: 1
 
-   * - Macro (release 2.0, commit 1de0a99)
+   * - Macro (release 2.1, commit e369100)
      - Orientation
      - Lower left (um)
      - Upper right (um)
@@ -129,32 +128,32 @@ Metal2 pitch, because each macro is snapped so that its pins land on tracks).
      - 1965.22, 2008.72
    * - u_fifo_lo
      - R0
-     - 355.28, 2811.43
-     - 1058.11, 2948.40
+     - 355.28, 2815.21
+     - 1058.11, 2952.18
    * - u_fifo_hi
      - R0
-     - 1098.80, 2811.43
-     - 1518.75, 2948.40
+     - 1098.80, 2815.21
+     - 1518.75, 2952.18
    * - u_ctab
      - R0
-     - 1559.46, 2884.04
-     - 2343.94, 2948.40
+     - 1559.46, 2887.82
+     - 2343.94, 2952.18
    * - u_rec_lo
      - MX
-     - 2254.50, 355.32
-     - 2671.14, 691.78
+     - 2257.38, 355.32
+     - 2674.02, 691.78
    * - u_rec_hi
      - MX
-     - 2711.46, 355.32
-     - 2948.26, 691.78
+     - 2714.34, 355.32
+     - 2951.14, 691.78
    * - u_next
      - MX
-     - 2434.50, 811.78
-     - 2671.30, 1148.24
+     - 2437.38, 811.78
+     - 2674.18, 1148.24
    * - u_free
      - MX
-     - 2711.46, 811.78
-     - 2948.26, 1148.24
+     - 2714.34, 811.78
+     - 2951.14, 1148.24
 
 The FIFO macros and the table SRAM form the north row next to the hit link
 pads, with the table controller in the band below them. The record macros

@@ -11,10 +11,8 @@ function is described in the Hit clusterer specification and every pin and
 register in the Hit clusterer interface. This guide gives what you need to put
 the chip on a board and bring it up.
 
-The current RTL reads ``REVISION`` 0x0201. Its first full-mask layout, the
-release 2.1 candidate, is not signed off, because its die is over the area
-goal; a build with a smaller core follows. Release 2.0 (``REVISION`` 0x0200)
-is the layout before it. The README gives the sign-off state and the figures,
+The current RTL reads ``REVISION`` 0x0201, and release 2.1 is its layout.
+Release 2.0 (``REVISION`` 0x0200) is the layout before it. The README gives the sign-off state and the figures,
 and doc/pad_list.rst the pads. Release 1.2 is release 1.1's base layers with
 new metal. Each figure below names the build that it comes from.
 
@@ -23,16 +21,16 @@ new metal. Each figure below names the build that it comes from.
 
    * - Item
      - Value
-   * - Die (release 2.1 candidate)
-     - 3,316.80 um square (11.00 mm2)
+   * - Die (release 2.1)
+     - 3,307.50 um square (10.94 mm2)
    * - Pads
      - 86: 29 inputs, 37 outputs, 12 core supply and 8 I/O supply pads
    * - Bond pads
      - 70 um square, on TopMetal2
    * - Core clock
      - ``hl_clk``, 85 MHz (11.764 ns)
-   * - Power on the workload, slow corner (release 2.1 candidate)
-     - 118.8 mW, of which 53.0 mW in the core and SRAMs and 65.8 mW in the pad
+   * - Power on the workload, slow corner (release 2.1)
+     - 118.2 mW, of which 52.3 mW in the core and SRAMs and 65.8 mW in the pad
        cells
 
 Pads
@@ -53,8 +51,8 @@ pads are grouped by interface:
 
 Each side also has one IOVDD and one IOVSS pad. The exact order, the I/O cell
 and the bond pad centre of every pad are in the `Pad list`_, which
-``make pad-list-doc`` generates from the routed database. The table is the
-release 2.1 candidate's.
+``make pad-list-doc`` generates from the routed database. The table is
+release 2.1's.
 
 .. _Pad list: pad_list.rst
 
@@ -108,13 +106,13 @@ that they span:
      - 3.6 V
      - -40 C
 
-On the workload at the slow corner the core and the SRAMs of the release 2.1
-candidate draw about 49 mA from VDD (53.0 mW at 1.08 V). The pad figure of
+On the workload at the slow corner the core and the SRAMs of release 2.1
+draw about 48 mA from VDD (52.3 mW at 1.08 V). The pad figure of
 65.8 mW assumes the 10 pF output load of the constraints. Connect all six VDD
 and all six VSS pads, because the core grid is fed from all of them. On the
-release 2.1 candidate the static drop of the core grid at the slow corner
-(1.08 V) is 4.34 mV on VSS (0.402%) at the workload's power and 5.42 mV at
-1.25 times that power, against the specification's 24 mV (runs/grid.rst).
+release 2.1 the static drop of the core grid at the slow corner (1.08 V) is
+3.94 mV on VSS (0.365%) at the workload's power and 4.92 mV at 1.25 times
+that power, against the specification's 24 mV (runs/grid.rst).
 
 The chip has no power-on reset. Hold ``rst_n`` low while the supplies ramp
 and until ``hl_clk`` runs.
@@ -237,7 +235,7 @@ them on the rising edge. In the BIST mode the same budget applies. In test
 mode the SPI flops run on ``hl_clk`` and the SPI pins are timed as tester pins
 against it instead. On the seventh full pass (release 1.0.1) the SPI inputs
 keep 7.13 ns of setup at the slow corner and 8.64 ns at the fast corner, and
-``spi_miso`` keeps 1.29 ns and 6.17 ns. The release 2.1 candidate meets
+``spi_miso`` keeps 1.29 ns and 6.17 ns. Release 2.1 meets
 setup and hold in every mode and corner at sign-off; its SPI figures are not
 broken out here.
 
@@ -320,13 +318,13 @@ leave in that order, a lower ``IDLE_LIMIT`` closes idle clusters at once,
 and hot pixels and merges run at 2 cycles per hit. Firmware that reads
 ``REVISION`` 0x0200 can rely on these.
 
-Release 2.1 has the same pinout, pad order and timing budgets. It differs
-from release 2.0 in the table controller: a cluster never leaves before one
-that closed in an earlier cycle, also while ``cl_ready`` pauses, and hits
-that join clusters whose table entries have left the controller's cache
-keep 2 cycles per hit, as long as the labels in use stay below
-``N_CLUSTERS`` - 8. Firmware that reads ``REVISION`` 0x0201 can rely on
-these.
+Release 2.1 has the same pinout, pad order and timing budgets, on a die of
+3,307.50 um square. It differs from release 2.0 in the table controller: a
+cluster never leaves before one that closed in an earlier cycle, also while
+``cl_ready`` pauses, and hits that join clusters whose table entries have left
+the controller's cache keep 2 cycles per hit, as long as the labels in use
+stay below ``N_CLUSTERS`` - 8. Firmware that reads ``REVISION`` 0x0201 can
+rely on these.
 
 ``spi_miso`` is 0 outside the data phase of a read and whenever ``test_mode``
 is high. Reads and writes need ``hl_clk`` running, because the registers sit
@@ -403,7 +401,7 @@ is held low. The SRAMs are not in the chains, since BIST covers them.
      - at most 20 MHz
 
 Chain ``i`` enters at ``hl_data[i]`` and leaves at ``cl_data[i]``. On the
-release 2.1 candidate (commit f30862b) the chains hold 6,576 flops, and ``make
+release 2.1 (commit e369100) the chains hold 6,576 flops, and ``make
 scan-shift`` shifted a pattern through each of them on the final netlist:
 
 .. list-table::
@@ -412,7 +410,7 @@ scan-shift`` shifted a pattern through each of them on the final netlist:
    * - Chains
      - Scan in
      - Scan out
-     - Length (release 2.1 candidate)
+     - Length (release 2.1)
    * - 0 to 7
      - ``hl_data[0]`` to ``hl_data[7]``
      - ``cl_data[0]`` to ``cl_data[7]``
@@ -565,29 +563,28 @@ are the ones that the sign-off run judged, then writes each view and reads it
 back in a fresh tool session. None of them is committed, since each is
 rebuilt from the final database; the pad table (doc/pad_list.rst) and the
 grid report (runs/grid.rst) are committed with the commands that made them.
-The views of the release 2.1 candidate were not made. On release 2.0 (commit
-1de0a99) every view was built and read back:
+On release 2.1 (commit e369100) every view was built and read back:
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File in ``build/views``
-     - Read-back on release 2.0
+     - Read-back on release 2.1
    * - GDS with seal ring and fill
      - ``hitclust_top.gds``
-     - KLayout: 577 cells, die 3,303.84 um square as in the DEF, 24 seal
+     - KLayout: 579 cells, die 3,307.50 um square as in the DEF, 24 seal
        ring shapes, fill on Metal1 to Metal5
    * - Verilog netlist, without and with supply pins
      - ``hitclust_top.v``, ``hitclust_top_pg.v``
-     - OpenSTA: 64,855 instances, 69,650 nets, 66 ports
+     - OpenSTA: 67,254 instances, 72,102 nets, 66 ports
    * - LEF abstract
      - ``hitclust_top.lef``
      - OpenROAD: class BLOCK, 70 pins on 86 TopMetal2 bond pad shapes,
-       16,966 obstruction shapes
+       16,577 obstruction shapes
    * - DEF
      - ``hitclust_top.def``
-     - OpenROAD: 288,352 components, 69,584 nets, 70 special nets
+     - OpenROAD: 291,347 components, 72,036 nets, 70 special nets
    * - Liberty timing models, func mode
      - ``hitclust_top_slow_1p08V_125C.lib``, ``..._typ_1p20V_25C.lib``,
        ``..._fast_1p32V_m40C.lib``
@@ -596,7 +593,7 @@ The views of the release 2.1 candidate were not made. On release 2.0 (commit
    * - SPEF at each corner
      - ``hitclust_top_CORNER.spef``
      - timed with the netlist and SDC by OpenSTA: worst func setup slack
-       0.3181 ns slow, 2.6245 ns typical, 3.1139 ns fast, equal to the
+       0.2514 ns slow, 2.7424 ns typical, 3.1579 ns fast, equal to the
        sign-off figures
    * - SDC of each mode
      - ``hitclust_top_func.sdc``, ``_bist.sdc``, ``_shift.sdc``
@@ -613,10 +610,7 @@ Open items
 The README lists what is open, with the sign-off state of each layout.
 These items concern the board:
 
-* The release 2.1 candidate is not signed off: its die of 11.00 mm2 is over
-  the 10.95 mm2 goal. The next build sizes the core for 53.4% utilization
-  (3,307.50 um square).
-* The sign-off runs of release 2.0 and of the release 2.1 candidate stay
+* The sign-off runs of release 2.0 and release 2.1 stay
   open on the routing check, which counts the TopMetal2 bond pads against
   the top signal layer.
 * Fill is timed as grounded metal; sign-off's own extraction does not see

@@ -633,7 +633,7 @@ scan clock and the pin would carry no register data.
 
 The RTL ties each scan mux's ``A1`` input low. The flow replaces every flop by
 its scan twin before the power grid is built, and stitches the chains after
-global placement (``flow/scan_stitch.tcl``). The flops, 6,576 in the release 2.1 candidate,
+global placement (``flow/scan_stitch.tcl``). The flops, 6,576 in release 2.1,
 are split by height into eight bands, south to north, with 822 flops each. Chain ``i`` takes
 band ``i``, enters at ``hl_data[i]``, runs west to east and back in 50 um rows,
 and ends on the ``A1`` input of the mux in front of ``cl_data[i]``. The first

@@ -198,8 +198,8 @@ when a test fails and with 2 when it could not run.
        each copy
      - about 30 min
 
-The results below come from the run of c6d566b, whose RTL and bench are
-those of the release 2.1 candidate.
+The results below come from the runs of c6d566b and e369100, whose RTL and
+bench are those of release 2.1; both runs gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -543,13 +543,14 @@ it into a folder of your own, use:
    signoff run signoff/hitclust.toml --only lock,design,bench,mutants -j 4 --out FOLDER
 
 The folder's ``mutants/mutants.csv`` lists every mutant with its verdict. In
-the draw of the release 2.1 candidate (sign-off run of f30862b), the bench
-catches 27 of 30 mutants over all modules and 18 of 20 in the control logic.
-Survivors 11 and 13 cannot be seen at the ports (table below). Survivors 28,
-98 and 108 are weaknesses of the bench: no run shows them, and no proof says
-that they change nothing.
+the draw of release 2.1's RTL (the candidate's sign-off run at f30862b and
+release 2.1's at e369100, with the same verdicts), the bench catches 27 of 30
+mutants over all modules and 18 of 20 in the control logic. Survivors 11 and
+13 cannot be seen at the ports (table below). Survivors 28, 98 and 108 are
+weaknesses of the bench: no run shows them, and no proof says that they change
+nothing.
 
-.. list-table:: Survivors of the release 2.1 candidate that the bench misses
+.. list-table:: Survivors of release 2.1 that the bench misses
    :header-rows: 1
 
    * - Mutant

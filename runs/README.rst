@@ -254,19 +254,33 @@ global router's, and DRC counts the markers of the kit's deck.
      - 0 markers, LVS clean, IR drop 4.34 mV at 1.08 V
      - die 3.317 mm square, 53.05% utilization
      - release_2_1.rst
+   * - release 2.1, full layout at 53.4%
+     - 139e448 from a fresh clone, stopped by the end of a session in route
+       repair and run on from its saved database; sign-off at e369100
+     - sealed GDS, ``make signoff-run SIGNOFF_FLAGS=--record``, SIGNOFF OPEN
+       (routing tool row only); own checks; grid report, pad table, picture,
+       views, GDS digest
+     - +0.2514 (sign-off, slow corner, ``irq`` output); +0.1263 with fill
+     - 0.000 (sign-off, slow corner)
+     - +0.0608 (fast corner)
+     - 0
+     - 0 markers, LVS clean, IR drop 3.94 mV at 1.08 V
+     - die 3.308 mm square, 53.32% utilization
+     - release_2_1.rst
 
 The file signoff.csv is written by the ``signoff`` command itself, with
 ``--record`` (``make signoff SIGNOFF_FLAGS=--record``). It holds the figures
-of the last complete sign-off run, now that of the release 2.1 candidate. The
+of the last complete sign-off run, now that of release 2.1. The
 pictures in maps/ are the IR drop and current density maps of both rails
 that ``scripts/current_density.py`` drew from that run's IR results at the
 slow corner (``make grid-report``), and grid.rst is that run's grid report.
-routed.png is the release 2.1 candidate's routed layout (``make
+routed.png is release 2.1's routed layout (``make
 image-routed``). placed.png and spares.png are release 1.1's layout after placement and
 with the spare groups highlighted (``make image``, ``make image-spares``),
 whose base layers release 1.2 keeps. release_1_2_fix.png shows release 1.2's fix, its spare
 cells and nets highlighted (``make image-release-1-2``). The files
 release_1_2_masks.tsv, release_1_2_wires.tsv and release_1_2_spares.tsv are
 written by ``scripts/eco_masks.py``, ``make eco-wires`` and ``make
-eco-spares`` on release 1.2's build, and release_1_1_gds_digest.tsv and release_2_0_gds_digest.tsv by
-``scripts/gds_digest.py`` from the sealed GDS of releases 1.1 and 2.0.
+eco-spares`` on release 1.2's build, and release_1_1_gds_digest.tsv,
+release_2_0_gds_digest.tsv and release_2_1_gds_digest.tsv by
+``scripts/gds_digest.py`` from the sealed GDS of releases 1.1, 2.0 and 2.1.

@@ -10,8 +10,8 @@ SystemVerilog RTL with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed design](runs/routed.png)
 
-The picture shows the routed layout of the release 2.1 candidate (`make
-image-routed`, build of f30862b): the four map banks in the south
+The picture shows the routed layout of release 2.1 (`make image-routed`,
+build of 139e448): the four map banks in the south
 and centre-west, the FIFO and table SRAMs on the north row, the hit store in
 the south-east, the logic between and north of the banks, and the TopMetal1
 and TopMetal2 grid over the whole core. runs/release_1_2_fix.png and
@@ -33,32 +33,29 @@ runs/spares.png show release 1.2's metal fix and release 1.1's spare groups.
 
 Main's RTL carries two repairs of the table controller at the pins (headers
 leave in the order asked, and joins whose roots have left the table cache run
-at the hit rate) and reads `REVISION` 0x0201. Its first full-mask layout, the
-release 2.1 candidate, was built from a fresh clone with an empty `build/`
-(layout inputs of c6eee90, the routed-design ECO stage of f30862b), and its
-recorded sign-off run ends `SIGNOFF FAIL` with 28 checks passed
-(runs/release_2_1.rst). The die, 3,316.80 um square (11.00 mm2), is over the
-specification's goal of 10.95 mm2, and the routing check stays open on its
-'tool:' row. Every other check, the RTL comparison (`make signoff-rtl`) and
-every own check of `make signoff` pass on it. The floorplan now sizes the
-core for 53.4% utilization, which gives a die of 3,307.50 um square (10.94
-mm2, commit 139e448, tried through placement); the full build and its
-sign-off with that size are still to do, so main's RTL has no signed-off
-layout yet. Every figure below comes from the candidate's build unless its
-row names another.
+at the hit rate) and reads `REVISION` 0x0201. Its layout is release 2.1
+(commit e369100), built from a fresh clone with an empty `build/` (flow
+inputs as at 139e448, the core sized for 53.4%). Its recorded sign-off run
+ends `SIGNOFF OPEN` with 29 checks passed, open only on the routing check's
+'tool:' row, as release 2.0's did (runs/release_2_1.rst). The RTL comparison
+(`make signoff-rtl`), every own check of `make signoff`, the hand-off views
+and their read-back pass on it. Every figure below comes from release 2.1's
+build and its sign-off at e369100 unless its row names another.
 
-Release 2.0 is commit 1de0a99, release 1.2 583ef16, release 1.1 bda01e1,
-release 1.0.1 91d325a and release 1.0 a8d027c (flow/releases.tsv). Release
-2.0 (`REVISION` 0x0200) carries the five repairs at the pins before these two,
-and its sign-off ends `SIGNOFF OPEN` on the routing tool row
-(runs/release_2_0.rst). Release 1.2 is release 1.1's base layers with new
-metal (`CLUSTER_COUNT` saturating, `REVISION` 0x0102); its sign-off ends
-`SIGNOFF OPEN` on the routing tool row (runs/release_1_2.rst). Its scripts
-and patches (`make eco-base`, `make release-1-2-fix`, `make metal-eco`, the
-`release-1-2-*` targets) stay in the tree outside CI; they run at commit
-06055dc, and the release 1.2 figures come from 583ef16.
+Release 2.1 is commit e369100, release 2.0 1de0a99, release 1.2 583ef16,
+release 1.1 bda01e1, release 1.0.1 91d325a and release 1.0 a8d027c
+(flow/releases.tsv). Release 2.0 (`REVISION` 0x0200) carries the five
+repairs at the pins before these two, and its sign-off ends `SIGNOFF OPEN` on
+the routing tool row (runs/release_2_0.rst). The release 2.1 candidate, the
+same RTL on a core sized for 53%, failed sign-off on its die of 11.00 mm2.
+Release 1.2 is release 1.1's base layers with new metal (`CLUSTER_COUNT`
+saturating, `REVISION` 0x0102); its sign-off ends `SIGNOFF OPEN` on the
+routing tool row (runs/release_1_2.rst). Its scripts and patches (`make
+eco-base`, `make release-1-2-fix`, `make metal-eco`, the `release-1-2-*`
+targets) stay in the tree outside CI; they run at commit 06055dc, and the
+release 1.2 figures come from 583ef16.
 
-| Target | Limit | Measured (release 2.1 candidate, f30862b) | Source |
+| Target | Limit | Measured (release 2.1, e369100) | Source |
 |---|---|---|---|
 | Throughput, workload | at most 2.0 cycles per hit | 2.000 (9,000 cycles for 4,500 hits) | sign-off bench, `+test=workload` |
 | Hot pixels, merges | 2 cycles per hit, `hl_busy` low | 2.000 for one pixel and two pixels of one map word, merges of two and one merge in six hits, merges of four, 1,000 and 1,200 hits each, `hl_busy` high in 0 cycles | sign-off bench, `noisy_pixel`, `forwarding` |
@@ -72,20 +69,20 @@ and patches (`make eco-base`, `make release-1-2-fix`, `make metal-eco`, the
 | Scan shift through every chain, final netlist | all eight chains | 822 x 8 flops (6,576), every bit correct | `make scan-shift` |
 | Equivalence, final netlist against the RTL | every register and SRAM input proved | equiv 6 of 6, rtl 6 of 6 | sign-off equiv and rtl, `make signoff-rtl` |
 | Cells | about 31,000 | 46,768 logic cells, 6,576 registers (51% over) | sign-off size |
-| Setup, func and bist | no negative slack | +0.1477 ns slow (`irq` output), +2.2344 typical, +2.8949 fast; shift +2.2831 slow | sign-off slack |
-| Setup with the GDS's fill | no negative slack; +0.10 ns target at the slow corner | +0.1167 ns (func and bist, slow corner; fill grounded); typical +2.1129, fast +2.8115; shift +2.0694 at the slow corner; hold with fill +0.0607 ns (fast) | `make timing-fill` |
-| Hold and removal, every mode and corner | no negative slack | +0.0580 ns (fast corner, every mode), +0.1721 ns at the slow corner; shift hold at the slow corner after the ECO stage's second delay cell on `hl_data[4]` | sign-off slack, `make timing-fill` |
+| Setup, func and bist | no negative slack | +0.2514 ns slow (`irq` output), +2.7424 typical, +3.1579 fast; shift +2.6648 slow | sign-off slack |
+| Setup with the GDS's fill | no negative slack; +0.10 ns target at the slow corner | +0.1263 ns (func and bist, slow corner; fill grounded); typical +2.7310, fast +3.1524; shift +2.3080 at the slow corner; hold with fill +0.0716 ns (fast) | `make timing-fill` |
+| Hold and removal, every mode and corner | no negative slack | +0.0608 ns (fast corner, every mode), +0.1561 ns at the slow corner | sign-off slack, `make timing-fill` |
 | Slew, capacitance, fanout | Liberty's limits | met, 28 of 28 items | sign-off electrical |
-| Clock pin slew, port skew | at most 150 ps, 0.5 ns | met, 21 of 21; the `irq` register 0.262 ns before the port registers' mean at the slow corner | sign-off clocks |
-| IR drop, slow corner | 24 mV at 1.25 times the workload's power | 4.34 mV (0.402% of 1.08 V), 5.42 mV at 1.25 times | sign-off ir, runs/grid.rst |
-| Current density, slow corner | 56% of the LEF limit | 17.63% worst (VSS, Metal1) at the workload, 22.03% at 1.25 times the power | `make current-density`, runs/grid.rst |
-| Power, workload, slow corner | no limit set | 118.8 mW (65.8 mW in the pads) | sign-off power |
-| Utilization, routed | 52.5% to 53.5% | 53.05% | `make utilization`, sign-off |
-| Die area | 10.60 to 10.95 mm2 | **missed**: 11.00 mm2 (3,316.80 um square); 10.94 mm2 (3,307.50 um) from the floorplan step at 53.4%, no full build yet | sign-off goals |
+| Clock pin slew, port skew | at most 150 ps, 0.5 ns | met, 21 of 21; the `irq` register 0.358 ns before the port registers' mean at the slow corner | sign-off clocks |
+| IR drop, slow corner | 24 mV at 1.25 times the workload's power | 3.94 mV on VSS (0.365% of 1.08 V), 4.92 mV at 1.25 times | sign-off ir, runs/grid.rst |
+| Current density, slow corner | 56% of the LEF limit | 14.47% worst (VSS, Metal1) at the workload, 18.08% at 1.25 times the power | `make current-density`, runs/grid.rst |
+| Power, workload, slow corner | no limit set | 118.2 mW (65.8 mW in the pads) | sign-off power |
+| Utilization, routed | 52.5% to 53.5% | 53.32% | `make utilization`, sign-off |
+| Die area | 10.60 to 10.95 mm2 | 10.94 mm2 (3,307.50 um square) | sign-off goals |
 | LVS | clean | clean, 29 of 29 items | sign-off lvs |
 | DRC | clean | clean, 0 markers | sign-off drc |
 | Signal routing | clean, signal wires on Metal1 to Metal5 | 0 router violations; the 66 signal bond pads on TopMetal2 (tool row); every signal wire on Metal1 to Metal5 | sign-off routing, `make signal-layers` |
-| Spare cells | at least 1% of the cells, every point within 200 um of a group | 1,989 in 117 groups, 1,404 logic (2.15% of 65,348), largest distance 174.4 um; unchanged in 10 stage databases | `make spare-cells` |
+| Spare cells | at least 1% of the cells, every point within 200 um of a group | 2,006 in 118 groups, 1,416 logic (2.17% of 65,171), largest distance 173.8 um; unchanged in 10 stage databases | `make spare-cells` |
 | `REVISION` | read back on the RTL and the final netlist | 0x0201 from 16 pairs side by side; read in the bench and the gate simulation | sign-off bench and gatesim, `make revision-pairs` |
 
 ### Closed
@@ -110,7 +107,7 @@ and patches (`make eco-base`, `make release-1-2-fix`, `make metal-eco`, the
   routed design, seal ring and fill.
 - IR drop and current density judged at the slow corner, where the
   requirements set every target (runs/grid.rst, runs/maps).
-- The core sized for 53% routed utilization, inside the die area goal.
+- The core sized for 53.4% routed utilization, inside the die area goal.
 - Release 1.2 in metal only on release 1.1's base (583ef16,
   runs/release_1_2.rst).
 - A check of every listed tool before `make signoff`, `make views` and `make
@@ -120,18 +117,14 @@ and patches (`make eco-base`, `make release-1-2-fix`, `make metal-eco`, the
 - Release 2.0's layout: DRC clean, every clock buffer within the fanout
   limit, setup and hold met in every mode and corner with and without fill,
   hand-off views made and read back (`make views`, `make views-bad`).
-- The release 2.1 candidate's layout: DRC and LVS clean, setup and hold met
-  in every mode and corner with and without fill, after the ECO stage's
-  second delay cell on a scan entry from a pad.
+- Release 2.1's layout: die inside the area goal, DRC and LVS clean, setup
+  and hold met in every mode and corner with and without fill, hand-off
+  views made and read back, the sealed GDS's digest in flow/releases.tsv.
 
 ### Open
 
-- Main's RTL (`REVISION` 0x0201) has no signed-off layout: the release 2.1
-  candidate's die is 11.00 mm2, over the 10.95 mm2 goal. The full build at
-  53.4% utilization, its sign-off, hand-off views, GDS digest and release
-  entry are still to do.
 - The routing check counts the TopMetal2 bond pads against the top signal
-  layer ('tool:' row, tried again on the release 2.1 candidate); `make
+  layer ('tool:' row, tried again on release 2.1); `make
   signal-layers` stands in. The release bars (`--release`) were not run;
   with that row they end `SIGNOFF FAIL`.
 - Release 1.2's `[frozen]` check holds Cont, Via4 and TopVia1 to TopMetal2
@@ -162,6 +155,9 @@ and patches (`make eco-base`, `make release-1-2-fix`, `make metal-eco`, the
   table cache rework added about 450 cells, and the table controller's
   queue registers and lookups about 2,000 more.
 - Two sign-off runs side by side run out of memory on a 47 GB machine.
+- `make timing-fill` and `make timing-fill-bad` collide when started side by
+  side (`make -j 2`): both build the same session files and a rename fails.
+  Run them one after the other, as `make signoff` does.
 
 ## Using the repository
 
