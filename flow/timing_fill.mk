@@ -23,6 +23,10 @@ TIMING_FILL_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TIMING_FILL_MODES   = func bist shift
 
 TIMING_FILL_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
+
+# Inner make under a lock: timing-fill and its bad cases build the same files,
+# and may be started side by side
+TIMING_FILL_LOCKED = flock $(TIMING_FILL_DIR)/sessions.lock $(MAKE) --no-print-directory -j $(TIMING_FILL_JOBS)
 TIMING_FILL_EXTRACT  = FILL_DB=$(TIMING_FILL_DB) FILL_RULES=$(TIMING_FILL_RULES) FILL_CUTS="$(TIMING_FILL_CUTS)"
 
 .PHONY: timing-fill timing-fill-sessions timing-fill-bad
@@ -32,7 +36,7 @@ TIMING_FILL_EXTRACT  = FILL_DB=$(TIMING_FILL_DB) FILL_RULES=$(TIMING_FILL_RULES)
 timing-fill:
 	@mkdir -p $(TIMING_FILL_DIR)/log
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j $(TIMING_FILL_JOBS) timing-fill-sessions; status=$$?; \
+	$(TIMING_FILL_LOCKED) timing-fill-sessions; status=$$?; \
 	echo "timing-fill: extraction and timing took $$(( $$(date +%s) - start )) s"; exit $$status
 	$(TIMING_FILL_PYTHON) scripts/timing_fill_report.py report --work $(TIMING_FILL_DIR) --signoff $(TIMING_FILL_SIGNOFF) \
 		--gds-counts $(TIMING_FILL_DIR)/fill_gds.tsv --copy-counts $(TIMING_FILL_DIR)/fill_copy.tsv \
@@ -117,8 +121,9 @@ TIMING_FILL_BAD = $(TIMING_FILL_DIR)/bad
 timing-fill-bad: timing-fill-bad-strips timing-fill-bad-slack
 
 .PHONY: timing-fill-bad-strips timing-fill-bad-slack
-timing-fill-bad-strips: $(TIMING_FILL_DIR)/fill_shapes.txt $(TIMING_FILL_DIR)/fill_gds.tsv
+timing-fill-bad-strips:
 	@mkdir -p $(TIMING_FILL_BAD)
+	@$(TIMING_FILL_LOCKED) $(TIMING_FILL_DIR)/fill_shapes.txt $(TIMING_FILL_DIR)/fill_gds.tsv
 	$(TIMING_FILL_PYTHON) tests/cases/timing_fill_bad_strips.py --shapes $(TIMING_FILL_DIR)/fill_shapes.txt \
 		--layer Metal3 --out $(TIMING_FILL_BAD)/fill_shapes.txt
 	@{ $(TIMING_FILL_EXTRACT) FILL_SHAPES=$(TIMING_FILL_BAD)/fill_shapes.txt FILL_GDS_COUNTS=$(TIMING_FILL_DIR)/fill_gds.tsv \
@@ -139,7 +144,9 @@ timing-fill-bad-strips: $(TIMING_FILL_DIR)/fill_shapes.txt $(TIMING_FILL_DIR)/fi
 TIMING_FILL_BAD_SLACK = $(TIMING_FILL_BAD)/slack
 TIMING_FILL_BAD_SESSION = $(TIMING_FILL_BAD_SLACK)/sta/filled/func/slow_1p08V_125C
 
-timing-fill-bad-slack: $(TIMING_FILL_SLACK)
+timing-fill-bad-slack:
+	@mkdir -p $(TIMING_FILL_DIR)/log
+	@$(TIMING_FILL_LOCKED) timing-fill-sessions
 	@rm -rf $(TIMING_FILL_BAD_SLACK)
 	@mkdir -p $(TIMING_FILL_BAD_SLACK)
 	@cp -rs $(abspath $(TIMING_FILL_DIR))/sta $(TIMING_FILL_BAD_SLACK)/sta

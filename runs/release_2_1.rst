@@ -188,10 +188,11 @@ Timing with the sealed GDS's fill, grounded (1,510,371 fill shapes): setup
 shift +2.3080 slow; hold +0.0716 ns (fast corner). The unfilled sessions
 give sign-off's slack to the last digit at every corner.
 
-``make timing-fill`` and ``make timing-fill-bad`` must run one after the
-other. Started side by side (``make -j 2``), the bad case's rule built the
-same session files as the run's own inner make and one rename failed; the
-run alone then passed. ``make signoff`` runs them one after the other.
+Started side by side (``make -j 2``), ``make timing-fill`` failed at first:
+the bad cases' rules built the same session files as the run's own inner
+make, and one rename failed. The run alone then passed. The inner make now
+runs under a lock (``flow/timing_fill.mk``); with the session results
+removed, the two side by side then passed with the same figures.
 
 Hand-off views
 --------------

@@ -25,6 +25,7 @@ COMMANDS = [
     ("klayout", ("signoff",), "flow GDS, seal ring and fill", "KLayout 0.30.8"),
     ("signoff", ("signoff", "ci"), "sign-off run", "signoff 1.6d"),
     ("patch", ("signoff", "ci"), "broken RTL copies for the assertion run", "the Debian package patch"),
+    ("flock", ("signoff",), "lock around the sessions of timing with fill", "the Debian package util-linux"),
 ]
 
 FEATURES = [

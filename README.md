@@ -155,9 +155,6 @@ release 1.2 figures come from 583ef16.
   table cache rework added about 450 cells, and the table controller's
   queue registers and lookups about 2,000 more.
 - Two sign-off runs side by side run out of memory on a 47 GB machine.
-- `make timing-fill` and `make timing-fill-bad` collide when started side by
-  side (`make -j 2`): both build the same session files and a rename fails.
-  Run them one after the other, as `make signoff` does.
 
 ## Using the repository
 
