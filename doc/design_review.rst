@@ -48,7 +48,8 @@ on the design as it stands: passes, or open with the result of the last run.
        live, and the forced close waits for the hit in MG: deadlock.
      - serious
      - Replay without holding a root; busy when fewer than eight labels or
-       slots are free; forced close only with the input stopped.
+       slots, plus one for each hit between RD and MG, are free; forced close
+       only with the input stopped.
      - bench run ``resources``
      - passes
    * - 5

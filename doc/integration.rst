@@ -323,7 +323,7 @@ Release 2.1 has the same pinout, pad order and timing budgets, on a die of
 cluster never leaves before one that closed in an earlier cycle, also while
 ``cl_ready`` pauses, and hits that join clusters whose table entries have left
 the controller's cache keep 2 cycles per hit, as long as the labels in use
-stay below ``N_CLUSTERS`` - 8. Firmware that reads ``REVISION`` 0x0201 can
+stay below ``N_CLUSTERS`` - 10. Firmware that reads ``REVISION`` 0x0201 can
 rely on these.
 
 ``spi_miso`` is 0 outside the data phase of a read and whenever ``test_mode``

@@ -145,9 +145,12 @@ the four map banks, because every erase that is written waits for a write
 cycle in which no hit writes its bank. Hits whose map words and erases all
 fall in one bank run at about one hit every four cycles (15,920 cycles for
 4,000 single-pixel hits), and hits in two banks in random order at 2.2 to 2.3
-cycles per hit. With uncorrelated hits at full rate every
-cluster has one member, so the cluster link carries exactly one word per cycle
-(a header and a member per hit).
+cycles per hit. A merge of k clusters takes k write cycles of the table
+controller, so a run of merges among hits that join clusters outside the
+table cache can raise ``hl_busy`` for a few cycles (six merges of two in six
+rounds of 13 hits among twelve such tracks: about ten cycles). With
+uncorrelated hits at full rate every cluster has one member, so the cluster
+link carries exactly one word per cycle (a header and a member per hit).
 
 A hit's map entry is written within 9 cycles of its second beat reaching the
 pads, for every hit that was accepted while ``hl_busy`` was low (the
@@ -350,8 +353,8 @@ Closes
 Busy
    ``hl_busy`` is high while the core is in reset, initializing or in BIST,
    while the FIFO holds a hit, while fewer than eight labels or eight record
-   slots are free, and while the table queue or the skip list is nearly full,
-   counting hits in flight. For the skip list, the entries kept past the
+   slots, plus one for each hit between RD and MG, are free, and while the
+   table queue or the skip list is nearly full, counting hits in flight. For the skip list, the entries kept past the
    current cycle (not those whose erase is dropped in it) plus the hits
    between RD and MG must stay below ``SKIP_DEPTH`` - 2, which leaves room
    for the three hits that can still arrive after ``hl_busy`` rises. A hit
@@ -777,15 +780,18 @@ synthesis has 41,526 cells without ABC buffers (34,469 at 32 and 47,104 at
 64), 34% above the plan. The count per unit is recorded in runs/.
 
 The core sustains one hit every two cycles as long as the labels in use stay
-below ``N_CLUSTERS`` - 8. Labels in use are the open clusters and, for 10 to 15
-more, the clusters that are being streamed or wait for their erases and
-release, as long as the hits spread over the four map banks. When the erases
-of one bank fall behind, closed clusters keep their labels until the labels in
-use reach the ``hl_busy`` margin (42 of 48), and ``hl_busy`` then paces the
-input. A merged cluster keeps the label of every cluster merged into it
-until it is released. The workload keeps up to 20 clusters open at full rate, and at 48
-labels it runs at exactly 2.0 cycles per hit. With
-more open clusters, ``hl_busy`` rises and the rate falls.
+below ``N_CLUSTERS`` - 10 (38), because ``hl_busy`` keeps eight labels free
+and one more for each hit between RD and MG (up to three at full rate).
+Labels in use are the open clusters and, for 10 to 15 more, the clusters that
+are being streamed or wait for their erases and release, as long as the hits
+spread over the four map banks. When the erases of one bank fall behind,
+closed clusters keep their labels until the labels in use reach the
+``hl_busy`` margin (eight labels free besides one for each hit between RD and
+MG), and ``hl_busy`` then paces the input. A merged cluster keeps the label
+of every cluster merged into it until it is released. The workload keeps up
+to 20 clusters open at full rate, and at 48 labels it runs at exactly 2.0
+cycles per hit. With more open clusters, ``hl_busy`` rises and the rate
+falls.
 
 ``SKIP_DEPTH`` is set to 10. A hot pixel, or two pixels of one map word hit in
 turn, makes a skip entry with every hit once each hit ages the cluster of the

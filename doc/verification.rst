@@ -486,8 +486,9 @@ with ``BENCH FAIL``, which names the first failed check and its phase.
        so with T above 5 every join finds its root outside the table cache.
      - 8,000 cycles with ``hl_busy`` low and every cluster exact. At T = 20
        all 40 clusters are open for the 2T + 12 hits after each boundary
-       (every 500 hits, where the tracks start new clusters), which reaches
-       the label margin of the specification (Sizes and margins). There the
+       (every 500 hits, where the tracks start new clusters), while the
+       specification keeps the full rate only below 38 labels in use
+       (``N_CLUSTERS`` - 10, Sizes and margins). There the
        old clusters keep their labels until they are streamed and erased, so
        ``hl_busy`` may be high only from 4 hits before to 81 hits after each
        boundary, and every other hit must follow the one before by two

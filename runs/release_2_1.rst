@@ -74,10 +74,11 @@ reach 8,000 cycles, and 16,000 hits at 7 to 18 tracks also run at two
 cycles per hit with four.
 
 At 20 tracks the limit is the label margin of the specification (Sizes and
-margins). All tracks start their new clusters within one round, and each
+margins), which keeps the full rate only below ``N_CLUSTERS`` - 10 (38) labels
+in use. All tracks start their new clusters within one round, and each
 old cluster stays open until a hit WINDOW ticks after its last hit, so 40
 clusters are open for 52 hits after each boundary. ``hl_busy`` rises when
-fewer than eight labels are free, counting the hits in flight. The bench
+fewer than eight labels, plus one for each hit between RD and MG, are free. The bench
 therefore allows ``hl_busy`` at 20 tracks only from 4 hits before to 81
 hits after each boundary, and measures 798 busy cycles there and none
 elsewhere. 8,000 cycles at 20 tracks would need more labels.
@@ -259,5 +260,5 @@ What is open
 * The release bars (``--release``) were not run; with that row they end
   ``SIGNOFF FAIL``.
 * At 20 tracks the bench allows ``hl_busy`` at the cluster boundaries, where
-  the label margin is reached; 8,000 cycles there would need more labels.
+  40 labels are in use, above ``N_CLUSTERS`` - 10; 8,000 cycles there would need more labels.
 * Mutant survivors 28, 98 and 108 remain weaknesses of the bench.

@@ -59,7 +59,7 @@ release 1.2 figures come from 583ef16.
 |---|---|---|---|
 | Throughput, workload | at most 2.0 cycles per hit | 2.000 (9,000 cycles for 4,500 hits) | sign-off bench, `+test=workload` |
 | Hot pixels, merges | 2 cycles per hit, `hl_busy` low | 2.000 for one pixel and two pixels of one map word, merges of two and one merge in six hits, merges of four, 1,000 and 1,200 hits each, `hl_busy` high in 0 cycles | sign-off bench, `noisy_pixel`, `forwarding` |
-| Joins outside the table cache (tracks side by side) | 2 cycles per hit, `hl_busy` low, while the labels in use stay below `N_CLUSTERS` - 8 | 8,000 cycles for 4,000 hits at 5, 6, 8, 12, 16 and 18 tracks, `hl_busy` high in 0 cycles; 20 tracks, where 40 clusters are open at each boundary: 8,798 cycles, `hl_busy` high in 798, all of them at the boundaries | sign-off bench, `noisy_pixel` |
+| Joins outside the table cache (tracks side by side) | 2 cycles per hit, `hl_busy` low, while the labels in use stay below `N_CLUSTERS` - 10 | 8,000 cycles for 4,000 hits at 5, 6, 8, 12, 16 and 18 tracks, `hl_busy` high in 0 cycles; 20 tracks, where 40 clusters are open at each boundary: 8,798 cycles, `hl_busy` high in 798, all of them at the boundaries | sign-off bench, `noisy_pixel` |
 | Late hits after a FLUSH, close order, `IDLE_LIMIT` lowered | as the specification | pass: no hit late against clusters that the FLUSH closes, 0 of 30 rounds out of order after a FLUSH and after an idle close, 0 of 8 rounds of aged clusters with `cl_ready` low one cycle in ten, clusters within 40 cycles of the lower limit | sign-off bench, `time_bands`, `ready_pause`, `resets` |
 | Bench runs | all pass | 16 of 16 items, 12 runs | sign-off bench |
 | RTL assertions | none fires, bad copies rejected | 12 of 12 runs with `--assert`, no assertion fired; each of the five planted bugs stopped by its assertion (`a_head_op` 11 of 12 runs, `a_map_write_latency` 12, `a_late_cleared` 12, `a_close_write` 7, `a_new_entry` 10) | `make bench-assert`, `make bench-assert-bad` |
@@ -133,9 +133,10 @@ release 1.2 figures come from 583ef16.
   (runs/release_1_2.rst).
 - Twenty tracks side by side take 8,798 cycles for 4,000 hits, not 8,000:
   after each of the eight rounds in which the tracks start new clusters, 40
-  clusters are open, which reaches the label margin of the specification
-  (Sizes and margins), and `hl_busy` rises there. Up to 18 tracks run at 2
-  cycles per hit. Full rate at 20 tracks would need more labels.
+  clusters are open, while the specification keeps the full rate only below
+  38 labels in use (`N_CLUSTERS` - 10, Sizes and margins), and `hl_busy`
+  rises there. Up to 18 tracks run at 2 cycles per hit. Full rate
+  at 20 tracks would need more labels.
 - Mutant survivors 28, 98 and 108 are weaknesses of the bench: no run
   shows them and no proof says that they change nothing
   (doc/verification.rst).
@@ -146,6 +147,12 @@ release 1.2 figures come from 583ef16.
   asks for `hl_clk` of 5 MHz or more.
 - A probe outside the bench ran the hot-pixel stream with `cl_ready`
   jitter at 2.15 to 2.20 cycles per hit; the bench has no such phase.
+- A run of merges among hits that join clusters outside the table cache
+  raises `hl_busy` for a few cycles (Throughput and latency in
+  doc/spec.rst). A probe outside the bench at the release 2.1 RTL ran six
+  merges of two in six rounds of 13 hits among twelve such tracks: 8,090
+  cycles for 4,000 hits, `hl_busy` high in 90 cycles in 9 spells, every
+  hit delivered. The bench has no such phase.
 - Paths from the SPI flops into flops on hl_clk through logic, and into the
   synchronizers' first stages, are timed in shift mode by sign-off only.
 - Fill is timed as grounded, the pessimistic bound.
