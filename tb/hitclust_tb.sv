@@ -1537,14 +1537,18 @@ module hitclust_tb;
   endtask
 
   // Clusters opened one by one on a drained chip take the labels 0 to count - 1 in hit order. Hit i
-  // sits on column 8 * i + 3. When they all close at once, each one must leave right after the one
-  // with the next lower label, with one wrap.
-  task automatic check_label_order(input int count, input string after);
+  // sits on column 8 * i + 3. When they all close at once, the first to leave is the one with the
+  // lowest label above the last root taken, and each one after it must leave right after the one with
+  // the next lower label, with one wrap.
+  task automatic check_label_order(input int count, input string after, input int first);
     int index [$];
 
     foreach (arrival_first[i]) index.push_back((int'(arrival_first[i][30:23]) - 3) / 8);
     if (index.size() != count)
       fail($sformatf("%0d clusters after %s, expected %0d", index.size(), after, count));
+    if (index[0] != first)
+      fail($sformatf("cluster of hit %0d left first after %s, expected that of hit %0d, the lowest label above the last root taken",
+                     index[0], after, first));
     for (int i = 1; i < count; i++) begin
       if (index[i] != (index[i - 1] + 1) % count)
         fail($sformatf("cluster of hit %0d left after that of hit %0d, not in round-robin label order after %s",
@@ -1608,7 +1612,26 @@ module hitclust_tb;
     if (cycle < start + DEFAULT_IDLE_LIMIT) fail("clusters closed before IDLE_LIMIT idle cycles");
     drain();
     check_read(REG_OPEN_LABELS, 16'd0, "OPEN_LABELS after the idle flush");
-    check_label_order(20, "the idle flush");
+    // The late hit phase took label 0 last
+    check_label_order(20, "the idle flush", 1);
+
+    // Round robin resumes after the last root taken: label 0 ages out alone, labels 1 to 6 leave with
+    // a FLUSH, so the next batch starts at label 7
+    enter_phase("round-robin start");
+    clear_received();
+    spi_write(REG_WINDOW, 16'd4);
+    queue_pixel(3, 230, 14'h1140, 10'd0);
+    for (int i = 1; i < 6; i++) queue_pixel(8 * i + 3, 230, 14'h1145, 10'(i));
+    queue_pixel(200, 240, 14'h1148, 10'd6);
+    wait_upstream_idle();
+    flush_and_drain();
+    if (got_cluster_count != 7) fail($sformatf("%0d clusters before the round-robin batch, expected 7", got_cluster_count));
+    clear_received();
+    for (int i = 0; i < 20; i++) queue_pixel(8 * i + 3, 210, 14'h1160, 10'(i));
+    wait_upstream_idle();
+    flush_and_drain();
+    check_label_order(20, "a FLUSH that follows the batch of labels 1 to 6", 7);
+    spi_write(REG_WINDOW, DEFAULT_WINDOW);
 
     // Forced closes: more isolated clusters than labels, at one time stamp
     enter_phase("forced closes");
