@@ -350,9 +350,9 @@ The ``REVISION`` register is read in three runs. The ``spi`` run reads it at
 reset, after writes of its inverse and of zeros, after the writes to the
 unused addresses (which now start at 0x10) and after each ``rst_n``. The
 ``resets`` run reads it after ``rst_n`` and after each ``CORE_RESET``, and the
-``bist`` run during and after BIST. The expected value is 0x0102 for release
-1.2, held in the localparam ``REVISION`` of the testbench, so a metal-only
-change of the minor field changes one line there.
+``bist`` run during and after BIST. The expected value is 0x0201, held in the
+localparam ``REVISION`` of the testbench, so a metal-only change of the minor
+field changes one line there.
 
 The fault checking was seen to fail once on a bad input. With the fault
 planted on the next macro in ``BIST_FAIL`` order instead of the one that the
@@ -533,6 +533,28 @@ specification, Clustering rules). The run counts the rounds in which a later
 cluster left ahead of the group and, apart from these, the rounds in which the
 later hits left out of their order.
 
+The ``spi`` run checks the round-robin label order itself where the labels
+are known. Clusters opened one by one on a drained chip take the labels from
+0 up in hit order, since a new cluster takes the lowest free label. When 20
+such clusters close at once, the first to leave must be the one with the
+lowest label above the last root taken, and each next one the cluster with
+the next label, with one wrap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Stimulus
+     - First to leave
+   * - open labels and idle flush
+     - 20 clusters that the idle timer closes, after the late hit phase has
+       taken label 0 last
+     - label 1
+   * - round-robin start
+     - ``WINDOW`` 4: label 0 ages out alone, a FLUSH closes labels 1 to 6,
+       then 20 new clusters and a FLUSH
+     - label 7
+
 Mutants that survive
 --------------------
 
@@ -545,13 +567,16 @@ it into a folder of your own, use:
 
 The folder's ``mutants/mutants.csv`` lists every mutant with its verdict. In
 the draw of release 2.1's RTL (the candidate's sign-off run at f30862b and
-release 2.1's at e369100, with the same verdicts), the bench catches 27 of 30
-mutants over all modules and 18 of 20 in the control logic. Survivors 11 and
-13 cannot be seen at the ports (table below). Survivors 28, 98 and 108 are
-weaknesses of the bench: no run shows them, and no proof says that they change
-nothing.
+release 2.1's at e369100, with the same verdicts), the bench of release 2.1
+catches 27 of 30 mutants over all modules and 18 of 20 in the control logic.
+The round-robin start phase of the ``spi`` run was added after release 2.1 and
+catches survivor 98 (first to leave: label 1 instead of 7). With it the same
+draw gives 27 of 30 and 19 of 20 (sign-off mutation check at aedb2c4, whose
+RTL is release 2.1's). Survivors 11 and 13 cannot be
+seen at the ports (table below). Survivors 28 and 108 are weaknesses of the
+bench: no run shows them, and no proof says that they change nothing.
 
-.. list-table:: Survivors of release 2.1 that the bench misses
+.. list-table:: Survivors that the bench misses
    :header-rows: 1
 
    * - Mutant
@@ -562,16 +587,14 @@ nothing.
        way is chosen
      - The spare way can then be two free ways at once, which a new entry
        fills with the same words. No run shows a difference at the ports.
-   * - 98
-     - ``last_taken`` in ``cluster_out`` loads in every cycle without a
-       header request instead of with one
-     - The ``spi`` run's 20 clusters that the idle timer closes at once
-       caught it in release 1.0. Since closes leave in batches, that
-       stimulus no longer shows it.
    * - 108
-     - a skip-list insertion fills every free entry instead of the lowest
-     - The copies are dropped with their root's release, and the list fills
-       sooner. No run shows a difference at the ports.
+     - skip-list entry 4 is filled only together with a lower free entry,
+       as a copy of it, and is passed over when no lower entry is free
+     - The copy is dropped with its root's release, so the list holds one
+       entry more. A probe outside the bench with ``cl_ready`` held low took
+       16 hits of a hot pixel (``WINDOW`` 0) before ``hl_busy`` stayed high,
+       against 17 without the mutant, and kept every cluster exact. The
+       specification does not derive that count, so no run checks it.
 
 The skip twins of the ``label_reuse`` run fill all ten skip entries in every
 bank, and each entry's twin erase, with the same bank, byte and root in

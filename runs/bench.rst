@@ -186,3 +186,35 @@ Not run
 Gate-level simulation and the netlist checks. The new phases were written to
 hold on a netlist (no check looks at the scan outputs, and ``test_mode`` is
 held at 0 there), but that was not run.
+
+Round-robin start
+-----------------
+
+Survivor 98 of release 2.1's draw loads ``last_taken`` in every cycle without
+a header request instead of with one. Its clusters still leave one label after
+the other, so the old check, which accepted any starting label, passed. The
+``spi`` run now also checks where the round robin starts (aedb2c4). The new
+phase ages label 0 out alone, flushes labels 1 to 6 and then 20 new clusters,
+which must start at label 7. The mutant ends that run with::
+
+    BENCH FAIL cluster of hit 1 left first after a FLUSH that follows the batch
+    of labels 1 to 6, expected that of hit 7, the lowest label above the last
+    root taken (round-robin start, cycle 92393)
+
+The sign-off bench and mutation check at aedb2c4 (RTL of release 2.1)::
+
+    PASS  bench        16 of 16 items passed, 543 s
+    PASS  mutants      2 of 2 items passed, 702 s
+        note: survivor 11 (all): ...
+        note: survivor 13 (all): ...
+        note: survivor 28 (all): ...
+        note: survivor 108 (control): ...
+
+That is 27 of 30 over all modules and 19 of 20 in the control logic. The new
+``spi`` run was also simulated outside sign-off on release 2.1's synthesized
+and final netlists, with the sign-off gate simulation's build and two seeds,
+and passed. At aedb2c4 the sign-off coverage check passed with the same
+99.85% of lines and 99.82% of branches, and ``make bench-assert`` and
+``make bench-assert-bad`` passed with the same counts (12 of 12 runs, no
+assertion fired; the five planted bugs stopped in 11, 12, 12, 7 and 10 runs).
+The sign-off gate simulation itself was not run on aedb2c4.

@@ -63,7 +63,7 @@ release 1.2 figures come from 583ef16.
 | Late hits after a FLUSH, close order, `IDLE_LIMIT` lowered | as the specification | pass: no hit late against clusters that the FLUSH closes, 0 of 30 rounds out of order after a FLUSH and after an idle close, 0 of 8 rounds of aged clusters with `cl_ready` low one cycle in ten, clusters within 40 cycles of the lower limit | sign-off bench, `time_bands`, `ready_pause`, `resets` |
 | Bench runs | all pass | 16 of 16 items, 12 runs | sign-off bench |
 | RTL assertions | none fires, bad copies rejected | 12 of 12 runs with `--assert`, no assertion fired; each of the five planted bugs stopped by its assertion (`a_head_op` 11 of 12 runs, `a_map_write_latency` 12, `a_late_cleared` 12, `a_close_write` 7, `a_new_entry` 10) | `make bench-assert`, `make bench-assert-bad` |
-| Mutants, all modules and control logic | at least 85% and 70% | 27 of 30 (90%), 18 of 20 (90%) | sign-off mutants |
+| Mutants, all modules and control logic | at least 85% and 70% | 27 of 30 (90%), 18 of 20 (90%); with the bench at aedb2c4, whose round-robin start phase catches mutant 98: 27 of 30 (90%), 19 of 20 (95%) | sign-off mutants |
 | Coverage, lines and branches | 90% each | 99.85% (1,338 of 1,340 lines) and 99.82% (560 of 561 branches); the points left are the clearing of the `a_head_op` assertion's helper in `table_ctrl`; five listed exclusions | sign-off coverage |
 | Gate simulation, synthesized and final netlists | all pass | 24 of 24 items | sign-off gatesim |
 | Scan shift through every chain, final netlist | all eight chains | 822 x 8 flops (6,576), every bit correct | `make scan-shift` |
@@ -137,9 +137,10 @@ release 1.2 figures come from 583ef16.
   38 labels in use (`N_CLUSTERS` - 10, Sizes and margins), and `hl_busy`
   rises there. Up to 18 tracks run at 2 cycles per hit. Full rate
   at 20 tracks would need more labels.
-- Mutant survivors 28, 98 and 108 are weaknesses of the bench: no run
-  shows them and no proof says that they change nothing
-  (doc/verification.rst).
+- Mutant survivors 28 and 108 are weaknesses of the bench: no run shows
+  them and no proof says that they change nothing (doc/verification.rst).
+  Survivor 98 of release 2.1's sign-off is caught by the bench since
+  aedb2c4.
 - When the hits and their erases fall in one map bank, the chip runs at
   about one hit every four cycles (15,920 cycles for 4,000 hits; doc/spec.rst).
 - The SPI loses a frame at `hl_clk` below about 4.4 MHz when `cs_n` rises
