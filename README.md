@@ -124,8 +124,9 @@ release 1.2 figures come from 583ef16.
 ### Open
 
 - The routing check counts the TopMetal2 bond pads against the top signal
-  layer ('tool:' row, tried again on release 2.1); `make
-  signal-layers` stands in. The release bars (`--release`) were not run;
+  layer ('tool:' row, tried again in release 2.1's recorded sign-off and
+  once more alone on its routed design with signoff 1.6d: the same 66
+  nets); `make signal-layers` stands in. The release bars (`--release`) were not run;
   with that row they end `SIGNOFF FAIL`.
 - Release 1.2's `[frozen]` check holds Cont, Via4 and TopVia1 to TopMetal2
   but not Metal5: three clock roots' Metal5 wires were written again with
